@@ -1,0 +1,191 @@
+Bignay-GCE design review
+========================
+
+The design was reviewed in two rounds, the first on the plan before any design
+work and the second on the specification. The reviewers had no part in the
+design. They worked concrete cases through it step by step and reported only
+faults they could show. Every row below is one such fault with its failing
+case, and the design documents carry the fix. Rows 1 to 10 come from the first
+round and rows 11 to 15 from the second.
+
+None of the runs in the last column has been made yet. Bench runs are the
+named runs of the top-level testbench (*Bignay-GCE specification*, section
+Verification). Layout runs need the routed design, and their records will go
+into runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - A brick with no successor (the last of a job, or one followed by an
+       input gap) never finished. The missing-half stall froze the pipeline
+       with the last steps of plane 7 in flight, and a plane's sum only moved
+       to the result register with the next plane's first product. After
+       reset that first product would also have moved a plane that never ran.
+     - serious
+     - The ``last`` tag loads the result register from the adder output. At a
+       brick boundary with the next half missing, the sequencer issues empty
+       slots until the earlier brick has left the accumulators and only then
+       raises the stall. The drain freezes only for back-pressure.
+     - bench runs slow_input and stalls (seeds 1 and 2), bench run core_reset
+       for the first brick after reset
+   * - 2
+     - A brick whose charges were complete started although its prefill came
+       more than about 730 cycles later, so plane 0 added old prefill. Under
+       long back-pressure during a drain, the next prefill overwrote
+       potentials that the potential unit had not read yet.
+     - serious
+     - A half counts as loaded only after its ``tlast`` beat, prefill
+       included. A potential memory is released only once the potential unit
+       has read its last word, and ``s_axis_tready`` holds prefill beats off
+       until then.
+     - bench run stalls, seed 2 (late prefill, output held about 2,000 cycles
+       during a drain)
+   * - 3
+     - Bank writes were allowed only in sweep phases 0, 2, 3, 7 and 8. The
+       missing-half stall holds the sequencer in a read phase, so no write
+       slot came and the half could never finish loading, a deadlock.
+     - serious
+     - A bank takes a write in every cycle in which it is not read, frozen and
+       idle cycles included. The cycle in which a freeze ends goes to the read
+       that the freeze held.
+     - bench run slow_input
+   * - 4
+     - ``rst_n`` alone stopped ``clk_axil`` in the middle of a transfer and
+       left the AXI4-Lite ready and valid outputs at stale values. The divider
+       phase after release was unknown outside the block, so an AXI4-Lite path
+       could get 889 ps instead of 1,778 ps (about -28 ps on inputs and
+       -118 ps on outputs).
+     - serious
+     - First round: the AXI4-Lite reset asserted with either reset, ready and
+       valid outputs cleared at once, and ``s_axil_phase`` added for the
+       fabric. Replaced in the second round by rows 11 to 13.
+     - bench runs core_reset, axil_reset and both_reset, with the phase
+       outputs checked after every release
+   * - 5
+     - A toggle-flop divider put 210 to 275 ps (flop, mux, tree) into
+       ``clk_axil``. Landing ``clk_axil`` with the ``clk`` flops left the
+       divider flop 2 to 2.7 times the 100 ps skew early, and landing the
+       divider with the rest put ``clk_axil`` at 693 to 761 ps with OCV, over
+       714 ps.
+     - serious
+     - ``clk_axil`` is an ICG on a ``clk`` branch, enabled every other cycle
+       by a ``clk`` register, with the generated clock on the gate's output.
+       It lands like any gated branch.
+     - run: flat insertion and skew for ``clk`` and ``clk_axil`` on the
+       routed design (not yet run)
+   * - 6
+     - With one source point per bump at a 50 um pitch, the kit's IR figure
+       scaled to the SRAM cluster's 1.9 W/mm2 gave about 3.2%, over the top's
+       share of 2.0% and over the whole 3%.
+     - serious
+     - The shares are 0.5% for the tile and 2.5% for the top. Each bump is
+       modelled as the points on the M9 straps under its pad, and M8 and M9
+       are denser over the middle of the spine.
+     - run: static IR drop at both levels on the first full layout (not yet
+       run)
+   * - 7
+     - Toggle requests between ``clk_axil`` and ``clk`` were replayed after a
+       one-sided reset. ``s_axil_aresetn`` alone cleared the AXI4-Lite side's
+       toggle, the core took the change for a request, and kernel word 0 was
+       written with 0.
+     - serious
+     - A level request and acknowledge, idle in reset on both sides. A request
+       in flight at a one-sided reset is dropped, and the interface
+       specification says what that leaves.
+     - bench runs axil_reset and core_reset (a kernel write, the reset, then
+       a readback)
+   * - 8
+     - The stream and memory formats assumed 8 columns although 7 are
+       accepted. With 7, the beat counts, the ``tlast`` position and the
+       prefill layout were wrong.
+     - minor
+     - Formats are stated in terms of ``MAC_COLUMNS``. Charge rows are padded
+       to 16 charges and potential rows to 8, ignored on input and zero on
+       output.
+     - reference model cases and bench runs workload and levels at the
+       package's ``MAC_COLUMNS``
+   * - 9
+     - With the banks in order, a rotation by 4 fed all four west tiles from
+       east banks, so 512 link wires crossed the middle of the spine and the
+       cut was about 800 wires instead of 460.
+     - minor
+     - Tiles 0 to 3 west and 4 to 7 east, even banks on the west side of the
+       cluster and odd banks on the east side. Any rotation now sends 256 link
+       wires across, and the cut comes to about 580 wires.
+     - run: global-route congestion map of the first top placement (not yet
+       run)
+   * - 10
+     - Balancing the top's clock leaves against the tile's timing view
+       carried a bias of 25 to 40 ps (the clock port's driving cell in every
+       arc, and an early abstract), against 8 ps of hold uncertainty.
+     - minor
+     - The tile's insertion is taken from its routed database with
+       parasitics at the slow and fast corners, its views are written from an
+       SDC without ``set_driving_cell``, and flat timing confirms.
+     - run: flat timing into every tile at SS and FF (not yet run)
+   * - 11
+     - The fabric had only ``s_axil_phase``, with its 890 ps budget against
+       ``clk_axil``. That output is only good at ``clk_axil`` edges, so a
+       fabric that samples it on ``clk`` cannot find the phase it would
+       already need to know.
+     - serious
+     - ``axil_phase``, a ``clk`` register with a 400 ps output budget, is 1 in
+       exactly the ``clk`` cycles that end on a ``clk_axil`` rising edge. The
+       fabric aligns to it and checks with ``s_axil_phase``.
+     - bench runs axil_reset and both_reset (phase checked after every
+       release), run: port budgets on the routed design (not yet run)
+   * - 12
+     - ``rst_n`` alone also reset the divider and the AXI4-Lite domain. A
+       fabric in the middle of a transfer waited for a response that never
+       came, and after the release ``clk_axil`` could come back on the other
+       ``clk`` edge.
+     - serious
+     - The divider and the AXI4-Lite port are reset by ``s_axil_aresetn``
+       alone. During ``rst_n`` the port keeps its ready outputs low and
+       answers SLVERR to a request that it accepted and the core dropped.
+     - bench run core_reset
+   * - 13
+     - A request dropped by ``rst_n`` was performed after the reset, because
+       ``clk_axil`` was stopped and the request register could not clear.
+     - serious
+     - ``clk_axil`` keeps running through ``rst_n``. The request register
+       clears asynchronously with the AXI4-Lite reset and as soon as the
+       AXI4-Lite side sees the core in reset.
+     - bench runs core_reset (access in the first cycle after the release)
+       and both_reset
+   * - 14
+     - The tile had a single freeze input. At a missing-brick stall it froze
+       the readout registers with the compute, so the last plane of the last
+       brick could not drain.
+     - serious
+     - A second freeze, ``feed_hold``, from the top's hold register
+       (back-pressure only), gates the ``feed_res_sel`` and ``res_data``
+       registers.
+     - bench runs slow_input and stalls (seeds 1 and 2)
+   * - 15
+     - ``s_axis_tready`` had a synchronous reset, so at the first ``clk``
+       edge of a core reset the input still took a beat while the logic
+       behind it was in reset. ``m_axis_tvalid`` likewise still offered one.
+     - minor
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are cleared asynchronously by
+       the core reset and released synchronously.
+     - bench runs core_reset and both_reset
+
+The first round also worked these through and found them to hold: the main
+schedule in a concrete case (one tile, one sweep, one plane), the bank
+addresses, the rotator select, the 44-bit accumulator width, the 5,832-cycle
+brick, the write bandwidth while computing, the tile and die estimate, the pin
+counts on the west edge and the tile edge, the SRAM read stage (about 550 ps
+of 889 ps) and the clock insertion (476 to 528 ps against 595 ps).
+
+One change was made after the first round without a failing case behind it.
+SRAM clock pins are hung about 60 ps ahead of the registers that drive them,
+because the macros' 50 ps hold at every corner would otherwise need about five
+buffers on each of some 800 inputs.

@@ -1,0 +1,795 @@
+Bignay-GCE interface
+====================
+
+``gce_top`` is the whole engine as the chip sees it. Bricks of charges and
+their prefill potentials come in on a 128-bit AXI4-Stream, finished potentials
+leave on a second 128-bit stream, and a 32-bit AXI4-Lite slave holds the level
+shifts, status, counters and the kernel. Both streams and the core run on
+``clk``. The AXI4-Lite port runs on ``clk_axil``, which the block makes from
+``clk`` by dividing it by two, so there is no asynchronous crossing anywhere.
+The eight MAC tiles (``gce_tile``) are hardened once, and their ports are
+given at the end so that the tile can be checked on its own.
+
+``MAC_COLUMNS`` is 8. Where a format depends on it, the rule for 7 columns is
+given as well.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - clock
+     - source
+     - period
+   * - ``clk``
+     - port ``clk``
+     - 889 ps (1.125 GHz) in functional mode, 5.0 ns in scan shift
+   * - ``clk_axil``
+     - a clock gate on ``clk``, enabled in every other cycle by a ``clk``
+       register (functional mode only)
+     - 1,778 ps (562.5 MHz)
+
+Every rising edge of ``clk_axil`` is also a rising edge of ``clk``, and a path
+between the two domains is an ordinary single-cycle ``clk`` path. Because the
+gate passes one ``clk`` pulse in two, ``clk_axil`` is high for 445 ps out of
+1,778 ps. Only rising edges are used.
+
+The chip's control fabric drives the AXI4-Lite port from across the die, and
+its copy of ``clk_axil`` must rise on the same ``clk`` edges as ours. Two
+outputs give it the phase:
+
+* ``axil_phase`` is a ``clk`` register that is 1 in exactly the ``clk`` cycles
+  that end on a ``clk_axil`` rising edge. The fabric samples it on ``clk`` and
+  aligns its own divider to it. It has a 400 ps output budget against ``clk``.
+* ``s_axil_phase`` is a ``clk_axil`` register that toggles in every
+  ``clk_axil`` cycle once the AXI4-Lite domain is out of reset (reset value 0).
+  It has the 890 ps budget of the other AXI4-Lite ports, so it is only good at
+  ``clk_axil`` edges. The fabric uses it to check, in its AXI4-Lite domain,
+  that the alignment holds. It cannot be used to find the phase.
+
+For example, with ``clk_axil`` rising at ``clk`` edges 2, 4 and 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``clk_axil`` rising edge
+     -
+     - yes
+     -
+     - yes
+     -
+     - yes
+   * - ``axil_phase`` after the edge
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``s_axil_phase`` after the edge
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+
+While the divider is in reset ``clk_axil`` is stopped and ``axil_phase`` is 0.
+After every release of ``s_axil_aresetn`` the phase can be different, so the
+fabric aligns again. In test mode both phase outputs have no meaning.
+
+
+Ports of ``gce_top``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 8 12 49
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan modes
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - input beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - register, cleared asynchronously by the core reset
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a brick
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - ``clk``
+     - [1:0] level, [2] kind (0 charge, 1 prefill)
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - output beat
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - register, cleared asynchronously by the core reset
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a brick
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - async
+     - AXI4-Lite domain reset, active low
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``clk_axil``
+     - byte address
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``clk_axil``
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``clk_axil``
+     - byte enables
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``clk_axil``
+     - 00 OKAY, 10 SLVERR
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``clk_axil``
+     - byte address
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``clk_axil``
+     -
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``clk_axil``
+     - 00 OKAY, 10 SLVERR
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - ``clk_axil``
+     -
+   * - ``s_axil_phase``
+     - out
+     - 1
+     - ``clk_axil``
+     - toggles every ``clk_axil`` cycle after the AXI4-Lite reset
+   * - ``axil_phase``
+     - out
+     - 1
+     - ``clk``
+     - 1 in the ``clk`` cycles that end on a ``clk_axil`` rising edge
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 88
+     - ``clk``
+     - one bit per scan chain
+   * - ``scan_out``
+     - out
+     - 88
+     - ``clk``
+     - one bit per scan chain
+
+The AXI4-Lite slave has no ``AWPROT`` or ``ARPROT`` and never answers EXOKAY or
+DECERR. The 88 scan chains are ``SCAN_CHAINS`` = 8 x ``TILE_SCAN_CHAINS`` +
+``TOP_SCAN_CHAINS`` = 8 x 9 + 16 in the package, and the two counts will be
+set from the first synthesis.
+
+Port budgets count from the mean clock arrival at the port registers. Every
+port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input delay
+     - output delay
+   * - ``s_axis_*``, ``m_axis_*``
+     - functional
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``s_axil_*`` (``s_axil_phase`` included)
+     - functional
+     - ``clk_axil``
+     - 890 ps
+     - 890 ps
+   * - ``axil_phase``
+     - functional
+     - ``clk``
+     -
+     - 400 ps
+   * - every port
+     - scan shift
+     - ``clk`` at 5.0 ns
+     - 2.0 ns
+     - 2.0 ns
+
+
+Input stream
+------------
+
+A brick is 640 beats, whatever ``MAC_COLUMNS`` is. The first 512 carry the
+halo-inclusive 16 x 16 x 16 cube of 16-bit signed charges and the last 128
+carry the 8 x 8 x 8 prefill potentials, 32-bit signed. Charge index x' = x + 4
+for output point x, so the cube runs from x = -4 to x = 11, and likewise in y
+and z.
+
+For beat b of a brick (0 to 639):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - beats
+     - position
+     - lanes
+   * - 0 to 511, ``tuser[2]`` = 0
+     - z' = b div 32, y' = (b div 2) mod 16, h = b mod 2
+     - lane i = bits [16i+15:16i] = q[x' = 8h+i][y'][z'], i = 0 to 7
+   * - 512 to 639, ``tuser[2]`` = 1
+     - z = p div 16, y = (p div 2) mod 8, h = p mod 2, where p = b - 512
+     - lane i = bits [32i+31:32i] = prefill[x = 4h+i][y][z], i = 0 to 3
+
+So beat 0 holds q[0..7][0][0], beat 1 holds q[8..15][0][0], beat 33 holds
+q[8..15][0][1] and beat 513 holds prefill[4..7][0][0]. With 7 columns the
+lanes for x' = 15 and x = 7 are ignored. ``s_axis_tlast`` is 1 on beat 639
+only. The level is ``tuser[1:0]`` of beat 0, and ``tuser[1:0]`` of the other
+beats is ignored.
+
+The input counts beats and only checks ``tuser[2]`` and ``tlast``. A beat whose
+kind or ``tlast`` does not match its position sets ``ERROR.format`` and is
+still written where its count puts it. The count does not resynchronize. A
+brick that ends early with ``tlast`` on beat 600, for example, sets the error
+and the next 39 beats are still taken as part of it.
+
+Bricks go to halves 0, 1, 0, 1 and so on from reset. A brick's charges go to
+charge half h and its prefill to potential memory h. A half counts as loaded
+once beat 639 has been written.
+
+
+Output stream
+-------------
+
+A brick leaves as 128 beats of four 32-bit signed potentials, in the order the
+bricks came in. For beat b (0 to 127), z = b div 16, y = (b div 2) mod 8,
+h = b mod 2, and lane i = bits [32i+31:32i] = P[x = 4h+i][y][z].
+``m_axis_tlast`` is 1 on beat 127 of each brick. With 7 columns the lane for
+x = 7 is driven as zero. P is defined bit-exactly in *Bignay-GCE
+specification*, section Arithmetic.
+
+The output never freezes. A beat offered on the output is withdrawn only by a
+core reset.
+
+
+Throughput
+----------
+
+A brick takes 8 planes x 81 sweeps x 9 steps = 5,832 cycles of compute. With
+the input always valid and the output always ready, consecutive bricks leave
+the output at most 6,088 cycles apart, which is 5,832 cycles plus at most 256
+of turnaround. The workload run of the testbench measures this and prints it
+as ``FIGURE brick_cycles N``.
+
+The input is not the limit. While the engine computes, charge writes fit into
+the cycles in which the banks are not read, which allows 2.5 beats per 9
+cycles, so a brick's 512 charge beats take about 1,850 cycles against 5,832 of
+compute. Because there are two halves, one brick can load while the one before
+computes. The beats of the brick after that wait at ``s_axis_tready`` until a
+half is free.
+
+
+Stalls
+------
+
+The engine freezes its compute pipeline for either of two reasons. A freeze
+loses nothing, and at the ports it only changes when beats are taken and sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - source
+     - asserted while
+     - seen at the ports
+     - registers
+   * - back-pressure
+     - the output FIFO lacks room for what can still arrive before the drain
+       freezes (``m_axis_tready`` held low)
+     - compute and drain freeze. The input keeps taking beats for a free half,
+       and the output sends again as soon as ``m_axis_tready`` returns
+     - ``STALL_OUTPUT``, ``STATUS[1]``, ``STATUS[2]``
+   * - missing brick
+     - the sequencer is at a brick boundary, the next half is not loaded, and
+       the earlier brick has left the accumulators
+     - compute freezes. The earlier brick drains and leaves on the output in
+       full, ``tlast`` included
+     - ``STALL_INPUT``, ``STATUS[1]``
+
+The missing-brick source is also asserted while the engine waits for its
+first brick after reset and after the last brick of a job, so ``STATUS[1]``
+reads 1 and ``STALL_INPUT`` counts up whenever the engine is idle. Input
+writes, the output stream and the AXI4-Lite port never freeze.
+
+
+AXI4-Lite registers
+-------------------
+
+Addresses are byte addresses of 32-bit registers. The host uses aligned
+addresses (``awaddr[1:0]`` and ``araddr[1:0]`` zero). Bits not listed read 0
+and are ignored on write. The reset column gives the value after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 14 46
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4743_0008
+     - 0x4743_0000 + ``MAC_COLUMNS``
+   * - 0x004
+     - ``STATUS``
+     - RO
+     -
+     - [0] busy (sequencer inside a brick), [1] stall register, [2] hold
+       register, [3] half 0 loaded, [4] half 1 loaded
+   * - 0x008
+     - ``SHIFT``
+     - RW
+     - 0
+     - [5:0] level 0, [13:8] level 1, [21:16] level 2, [29:24] level 3
+   * - 0x00C
+     - ``BRICKS``
+     - RO
+     - 0
+     - bricks whose last output beat was sent, wraps at 2^32
+   * - 0x010
+     - ``STALL_OUTPUT``
+     - RO
+     - 0
+     - ``clk`` cycles with the back-pressure source asserted, saturates at
+       2^32 - 1
+   * - 0x014
+     - ``STALL_INPUT``
+     - RO
+     - 0
+     - ``clk`` cycles with the missing-brick source asserted, saturates at
+       2^32 - 1
+   * - 0x018
+     - ``ERROR``
+     - RW1C
+     - 0
+     - [0] format, sticky
+   * - 0x800 + 16w + 4l
+     - ``KERNEL[w][l]``
+     - RW
+     - not reset
+     - [15:0] coefficient of kernel word w (0 to 127), lane l (0 to 3)
+
+Every other address reads 0, ignores writes and answers OKAY. ``wstrb``
+applies per byte to RW and RW1C registers, and for ``KERNEL`` only
+``wstrb[1:0]`` count.
+
+Lane l of kernel word w is the coefficient for level l. Word
+w = 25c + 5b + a holds K(a, b, c) for a = \|dx\|, b = \|dy\| and c = \|dz\|,
+so words 0 to 124 are used and 125 to 127 are storage only. For example,
+K(1, 0, 2) of level 3 is at 0x800 + 16 x 51 + 12 = 0xB3C.
+
+The kernel memory is read in every compute cycle, so ``KERNEL`` is open only
+while the sequencer is idle (``STATUS[0]`` = 0). An access while it is busy
+gets SLVERR, has no effect and reads 0. A kernel access is performed in a
+cycle in which the sequencer is idle, and the sequencer does not start a
+brick while an access is in progress. The host therefore loads the kernel
+before the first brick of a job. The kernel keeps its contents through
+``rst_n``.
+
+The slave handles one transaction at a time, and each is performed in the core
+before it is answered. A read therefore sees every write answered before it.
+The slave may wait for both ``awvalid`` and ``wvalid`` before it raises
+``awready`` and ``wready``.
+
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer. No port accepts a transfer while the logic behind it is in
+reset. The AXI4-Lite port during ``rst_n`` alone is the one exception. It stays
+alive to answer the requests it had already taken, but keeps its ready outputs
+low. Both resets must be held low for at
+least 8 ``clk`` cycles. That covers the synchronizer, the two registers of
+the tiles' reset, and two ``clk_axil`` edges at which the AXI4-Lite side sees
+the core in reset, with room to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - ``rst_n`` alone
+     - ``s_axil_aresetn`` alone
+   * - release
+     - synchronizer on ``clk``
+     - divider through a synchronizer on ``clk``, then the AXI4-Lite domain
+       through a synchronizer on ``clk_axil``
+   * - minimum low time
+     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles (4 ``clk_axil`` cycles)
+   * - input stream
+     - ``s_axis_tready`` low at once. Input FIFO and beat count cleared. The
+       first beat taken after release is beat 0 of a brick for half 0
+     - not affected
+   * - output stream
+     - ``m_axis_tvalid`` low at once. Output FIFO cleared, so a brick being
+       sent is cut short without ``tlast``
+     - not affected
+   * - compute
+     - sequencer, drain and half state reset (all halves free, none loaded,
+       half pointers 0). Bricks in progress are lost
+     - not affected
+   * - registers
+     - ``SHIFT``, ``BRICKS``, ``STALL_*`` and ``ERROR`` to their reset values
+     - kept
+   * - memories
+     - kernel, charge banks and potential memories keep their contents
+     - kept
+   * - AXI4-Lite port
+     - stays up with ``awready``, ``wready`` and ``arready`` low. An accepted
+       request that the core has not performed is answered SLVERR (rdata 0)
+     - all ready and valid outputs low at once. The request in flight is
+       dropped and its response is lost
+   * - ``clk_axil``
+     - keeps running
+     - stopped until the divider is released, then restarts with a phase that
+       can differ from the one before
+   * - ``s_axil_phase``, ``axil_phase``
+     - keep going
+     - 0 in reset, then as described under Clocks
+
+Once the AXI4-Lite side sees the core in reset, it drops its request to the
+core, so nothing is performed after the release. A request accepted at the edge at which the core reset is first seen
+also gets SLVERR. SLVERR here only says that the access was not confirmed. A
+kernel write that meets the assertion of ``rst_n`` may or may not reach the
+kernel memory, which is not reset, so the host writes that word again.
+
+After ``s_axil_aresetn`` alone, a request that was in flight may or may not
+have been performed. The core side drops its acknowledge and never performs a
+request twice. The fabric's AXI4-Lite master shares ``s_axil_aresetn``, as
+AXI4-Lite expects, and aligns again with ``axil_phase`` after the release.
+
+The two resets may overlap in any way and in either order. Each does what it
+does alone, and the AXI4-Lite port raises its ready outputs only when its own
+domain and the core are both out of reset.
+
+How many cycles a port takes to become ready after a release is not part of
+the interface. It is at least 2 ``clk`` cycles after ``rst_n`` rises, and at
+least 2 ``clk`` cycles plus 2 ``clk_axil`` cycles after ``s_axil_aresetn``
+rises. A transfer offered in the first cycle after a release simply waits for
+ready, and is then performed once and normally.
+
+``s_axis_tready`` and ``m_axis_tvalid`` drop as soon as ``rst_n`` falls, so no
+beat moves at a ``clk`` edge after the fall. A beat at an edge that coincides
+with the fall may or may not be counted as transferred, and on the input it is
+discarded with the FIFO either way. In the same way a handshake at the
+``clk_axil`` edge that coincides with the fall of ``s_axil_aresetn`` may or may
+not happen.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests
+     - outcome
+   * - stream write and compute read on one charge bank
+     - The read wins. Writes go into every cycle in which the bank is not
+       read, frozen and idle cycles included, and the cycle in which a freeze
+       ends belongs to the read that the freeze held. At the ports this only
+       sets the rate of ``s_axis_tready``
+   * - charges for a half that an earlier brick still uses
+     - held off by ``s_axis_tready`` (once the input FIFO is full) until the
+       half is free
+   * - prefill into a potential memory that is still being read
+     - held off by ``s_axis_tready`` (once the input FIFO is full) until the
+       potential unit has read the last word of the earlier brick
+   * - ``KERNEL`` access while a brick computes
+     - SLVERR, no effect, rdata 0
+   * - ``KERNEL`` access and the start of a brick
+     - order free. Either the access is performed (OKAY) and the brick starts
+       after it, or the brick starts first and the access gets SLVERR
+   * - read and write of one register
+     - one transaction at a time. When ``awvalid``, ``wvalid`` and
+       ``arvalid`` are all 1 in the same ``clk_axil`` cycle, the write goes
+       first
+   * - ``awvalid`` without ``wvalid``, together with ``arvalid``
+     - order free
+   * - ``SHIFT`` write while a brick computes
+     - order free per output point (old or new value). The host writes
+       ``SHIFT`` while ``STATUS[0]`` is 0
+   * - ``ERROR`` clear and a new format error in one cycle
+     - order free, so the bit may stay set
+   * - counter read and counter update in one cycle
+     - either value is returned
+   * - ``rst_n`` or ``s_axil_aresetn`` and a transfer in flight
+     - as given under Resets
+   * - ``rst_n`` and ``s_axil_aresetn``
+     - any overlap and order. Each acts as it does alone
+
+
+Test mode and scan
+------------------
+
+``test_mode`` is 1 in the scan modes and static. It bypasses each reset
+synchronizer with its port, and it makes the divider's clock gate pass
+``clk``, so the whole block shifts on one clock. ``scan_en`` is the test
+enable of every clock gate. Scan shift runs at 5.0 ns, and no chain is longer
+than 256 flops.
+
+Chains 0 to 71 go straight to the tiles, with chain k of tile t on top chain
+9t + k. Chains 72 to 87 are the top's own. In the RTL the top's own
+``scan_out`` bits and every tile's ``scan_out`` are tied to 0, and the chains
+are stitched in layout.
+
+
+Tile ports (``gce_tile``)
+-------------------------
+
+A tile computes one output row of a plane, column c for x = c. Every input is
+captured in a register next to its pin, and ``res_data`` comes straight from a
+register, so every path that crosses a tile pin starts or ends at a register
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 8 65
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a register in the top. The tile
+       registers it once more
+   * - ``test_mode``
+     - in
+     - 1
+     - static, 1 in scan modes
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 9
+     - ``TILE_SCAN_CHAINS`` chains
+   * - ``scan_out``
+     - out
+     - 9
+     - tied to 0 in the RTL
+   * - ``feed_stall``
+     - in
+     - 1
+     - compute freeze, from the top's stall register
+   * - ``feed_hold``
+     - in
+     - 1
+     - readout freeze, from the top's hold register (back-pressure only)
+   * - ``feed_charge``
+     - in
+     - 64
+     - four charges, lane j = bits [16j+15:16j] = row[4w+j] for word w
+   * - ``feed_charge_op``
+     - in
+     - 2
+     - 0 none, 1 stage, 2 head, 3 tail, travels with ``feed_charge``
+   * - ``feed_coef``
+     - in
+     - 16
+     - coefficient for every column
+   * - ``feed_tag``
+     - in
+     - 3
+     - {valid, first, last}, travels with ``feed_coef``
+   * - ``feed_res_sel``
+     - in
+     - 3
+     - column whose result register is read out
+   * - ``res_data``
+     - out
+     - 44
+     - result register of the selected column
+
+Timing is given in tile ``clk`` edges. A frozen edge loads nothing into the
+registers that its freeze gates.
+
+An operand captured in the tile input registers at an unfrozen edge E moves as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - what loads
+   * - E
+     - tile input registers
+   * - E+1
+     - the op is applied to the charge shift register, the column coefficient
+       registers load, tags advance. The multipliers see P[c] and the
+       coefficient in the cycle after E+1
+   * - E+2
+     - partial products (for example two 16 x 8 products) and tags
+   * - E+3
+     - 32-bit product and tags
+   * - E+4
+     - accumulator. With ``first``, acc = product. With ``valid`` alone,
+       acc = acc + product. Without ``valid`` it holds. With ``last``,
+       result[c] = (``first`` ? 0 : acc) + product
+
+The charge shift register is P[0..10] of 16 bits, plus a 64-bit staging
+register. Column c multiplies P[c]. At every unfrozen edge the op does this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - op
+     - effect
+   * - none
+     - P[i] = P[i+1] (P[10] undefined)
+   * - stage
+     - as none, and staging = ``feed_charge``
+   * - head
+     - P[0..3] = staging lanes 0 to 3, P[4..7] = ``feed_charge`` lanes 0 to 3
+       (P[8..10] undefined)
+   * - tail
+     - P[i] = P[i+1] for i < 7, P[7..10] = ``feed_charge`` lanes 0 to 3
+
+Let T be the cycle in which step 0 of a sweep is at the multipliers. The top
+sends word 0 with op stage so that it is captured at E = T-3, word 1 with head
+at T-2, word 2 with tail at T-1 and word 3 with tail at T+3. Coefficient and
+tags for step s are captured at E = T+s-2. Column c then sees row[c+s] at step
+s. For example, column 7 needs row[15] at step 8, and word 3 put it into P[10]
+at edge T+4, from where three shifts bring it to P[7] by edge T+7.
+
+``feed_stall`` is captured at every edge in the tile's stall input register
+(edge 1) and copied into a few local registers (edge 2) that drive the enables
+of every clock gate of the compute registers. A top stall register that is set
+at edge 0 therefore freezes the tile at edge 3 and later, and one that clears
+at edge d lets it load again from edge d+3. ``feed_hold`` goes through the same
+two stages and gates only the readout, which is the ``feed_res_sel`` input
+register and the ``res_data`` register. The hold register is set only when the
+stall register is, so the readout runs on while the compute waits for a
+missing brick.
+
+``feed_res_sel`` is captured at edge R unless held, and ``res_data`` loads
+result[sel] at edge R+1 unless held. So ``res_data`` shows result[sel] two
+unheld edges after the top drives the select.
+
+The tile reset clears the tags of every stage, the op, and the stall and hold
+registers. Data registers are not reset. The reset acts while a freeze is
+asserted, because it forces the clock-gate enables on.

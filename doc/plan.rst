@@ -1,0 +1,678 @@
+Bignay-GCE specification
+========================
+
+Bignay-GCE convolves one level of a multilevel-summation charge grid with a
+kernel cut off at radius 4. For every point of an 8 x 8 x 8 brick it sums
+kernel times charge over the 9 x 9 x 9 offset cube, scales the 44-bit sum by
+the level's shift with rounding half to even, saturates it to 32 bits and adds
+it, again with saturation, to the potential that the coarser level prefilled
+for that point.
+
+The engine is a two-level hard macro on ASAP7 at 1.125 GHz (889 ps). Eight
+identical MAC tiles (``gce_tile``) of 8 columns each cover one 8 x 8 plane of
+output points. The top (``gce_top``) holds the 11 SRAMs, the feeders, the
+potential unit and the interfaces. In all it comes to about 192,000 placed
+cells. What is seen at the ports and registers is specified in *Bignay-GCE
+interface*.
+
+
+Arithmetic
+----------
+
+Charges and coefficients are 16-bit signed, products 32-bit signed, and
+potentials (prefill and result) 32-bit signed. For output point (x, y, z) of a
+brick, with q the halo-inclusive 16-cube of charges::
+
+    S   = sum over dx, dy, dz in -4..4 of
+          K(|dx|, |dy|, |dz|)[level] * q[x+dx+4][y+dy+4][z+dz+4]
+    r   = round_half_even(S / 2^shift[level])
+    r32 = saturate(r, -2^31, 2^31 - 1)
+    P   = saturate(r32 + prefill[x][y][z], -2^31, 2^31 - 1)
+
+A product of two 16-bit signed values lies between -2^30 + 2^15 and 2^30, so
+729 of them stay within 729 x 2^30 < 2^40 in magnitude and 41 bits would hold
+S exactly. The accumulator has 44 bits and never wraps.
+
+The shift is 0 to 63, one 6-bit field per level. Shift 0 gives S itself. For
+s > 0 we round on the two's complement value with f = S >>> s (floor),
+rem = S mod 2^s (never negative) and half = 2^(s-1). The result is f + 1 if
+rem > half, f + (f & 1) if rem = half, and f otherwise. Any shift of 44 or more
+gives 0. For example, with s = 2, S = 6 gives 2, S = 10 gives 2, S = 7 gives 2
+and S = -6 gives -2.
+
+
+Schedule
+--------
+
+Tile t computes output row y = t, and its column c computes x = c. For each of
+the 8 planes the sequencer walks dz and dy over -4..4, which makes 81 sweeps,
+and inside a sweep it walks dx over -4..4 in 9 steps. One coefficient is
+broadcast to all 64 MACs in every cycle, so a plane takes 729 cycles and a
+brick 8 x 729 = 5,832. Planes follow each other without a gap, and so do
+bricks whose input has fully arrived. At a brick change the pipeline refills
+in about 10 cycles while the last plane of the earlier brick drains, so the
+turnaround stays far below the 256 cycles allowed.
+
+A sweep uses one row of 16 charges along x, at y' = t + dy + 4 and
+z' = z + dz + 4 of the 16-cube. At step s (dx = s - 4) column c needs
+row[c + s]. The row comes from one bank as four 64-bit words of four charges,
+and the tile holds it in its charge shift register, which moves by one charge
+per step.
+
+The coefficient of offset (dx, dy, dz) is K(\|dx\|, \|dy\|, \|dz\|), read from
+kernel word 25 \|dz\| + 5 \|dy\| + \|dx\|, lane level. The sequencer unfolds
+the octant by symmetry and sends ``first`` with step 0 of a plane's first
+sweep and ``last`` with step 8 of its last sweep.
+
+As an example, take tile 6 in plane 2, in the sweep with dy = +1 and dz = -3.
+Its row is y' = 11, z' = 3, which is in bank 3 at address {half, 1, 0011,
+word}. In this sweep tile t reads bank (t + 5) mod 8, so tiles 0 to 7 read
+banks 5, 6, 7, 0, 1, 2, 3, 4. The nine steps read kernel words 84, 83, 82, 81,
+80, 81, 82, 83, 84. At step 6 (dx = +2) column 2 multiplies row[8], which is
+q[8][11][3], the charge at offset (+2, +1, -3) from point (2, 6, 2).
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 17 13 7 49
+
+   * - memory
+     - macro
+     - size (um)
+     - count
+     - contents and address
+   * - charge bank b
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     - rows with y' mod 8 = b. Address {half, y' div 8, z' (4 bits), word
+       (2 bits)}. Half 0 and half 1 alternate between bricks
+   * - kernel
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 1
+     - address 25 \|dz\| + 5 \|dy\| + \|dx\| (125 of 128 words), 16-bit lane
+       = level
+   * - potential h
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - one brick of prefill, two potentials per word. Address {z, y, x[2:1]},
+       lane x[0]. Memories 0 and 1 alternate between bricks
+
+The sizes come out exact. A bank half holds 2 rows in y' times 16 in z' times
+4 words, which is 128 words, so two halves fill the 256. A brick's 512 prefill
+potentials fill a potential memory's 256 words.
+
+Every memory is single ported. For a given dy the eight tiles need rows
+y' = dy + 4 to dy + 11, which lie in eight different banks, so all banks read
+in lockstep and a rotator sends bank (t + dy + 4) mod 8 to tile t. The select
+travels with each read.
+
+Reads are issued just in time. With step 0 of a sweep at the multipliers in
+cycle T, every bank reads word 0 at T-5, word 1 at T-4, word 2 at T-3 and word
+3 at T+1, just in time for column 7 at step 5. That is phases 1, 4, 5 and 6
+of the 9-cycle sweep, counting the phase as (cycle - T) mod 9. A bank takes a
+stream write in every cycle in which it is not read, frozen and idle cycles
+included, and the cycle in which a freeze ends belongs to the read that the
+freeze held. This leaves at least 5 write slots in 9 cycles. An input beat is
+two words of one bank, so while the engine computes the charges load at up to
+2.5 beats per 9 cycles. A brick's 512 charge beats take about 1,850 cycles,
+which is about a third of the 5,832 cycles of compute.
+
+The kernel memory is read in every compute cycle, so an AXI4-Lite access to
+it is refused with SLVERR while a brick computes.
+
+We do not rely on the kit's fakeram models to hold their output. Each memory
+wrapper keeps a read that a freeze leaves unconsumed in a hold register of its
+own and shows it until the consumer loads it, and reads are not issued in
+frozen cycles. The fakeram Liberty is typical only, so every figure that rests
+on it is an estimate, and sign-off derates it by 10%.
+
+
+Operand pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - stage
+     - where
+   * - n
+     - read address at the memory pins
+     - top, spine
+   * - n+1
+     - memory output, then the rotator (charges) or the lane select
+       (coefficient), captured in the bank read register
+     - top, spine
+   * - n+2
+     - captured in the tile input register
+     - tile, at its pins
+   * - n+3
+     - captured in the operand register (charge shift register or the
+       column's coefficient register)
+     - tile
+   * - n+4
+     - at the multiplier inputs
+     - tile
+
+Word 0 of a row waits one cycle in the staging register, so its latency is 5
+cycles and every other operand's is 4. The target is 5. Coefficients and
+charges go through the same stages in every tile, so they meet at all 64
+multipliers in the same cycle. The op codes that steer the charge shift
+register, and the cycles in which the top sends each word, are given with the
+tile ports in *Bignay-GCE interface*.
+
+The cycle n+1 stage, from the SRAM clock through the rotator to the bank read
+register, is the tightest stage we expect in the top. The design review estimated it at
+about 550 ps of the 889 ps, before the 60 ps that the early SRAM clock adds
+(section Clock tree).
+
+
+MAC column
+----------
+
+The multiplier is split over two register stages (for example two 16 x 8
+partial products, then their shifted sum), and the third stage is the 44-bit
+accumulator. The accumulator loop holds only the adder, the load of a plane's
+first product and the clock-gated hold, so it closes in one cycle. The tags
+``first`` and ``last`` travel down the pipeline with the operands. The first
+product of a plane loads the accumulator, and the last one loads the 44-bit
+result register straight from the adder output. A plane's result therefore
+never waits for the next plane, and empty operand slots, which carry no tag,
+change nothing.
+
+
+Stall and freeze
+----------------
+
+The top has two freeze registers. The stall register is set by output
+back-pressure or by a missing brick, and freezes the compute pipeline. The
+hold register is set by back-pressure alone, and freezes the drain path. A
+freeze is synchronous. Each register feeds a register at every tile's input
+and a few local copies in the tile, whose outputs drive every clock-gate
+enable behind them. The top's own compute and drain registers get the freeze
+through the same two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - edge
+     - top
+     - tile
+   * - 0
+     - stall (or hold) register loads 1
+     -
+   * - 1
+     - first copy
+     - input register at the pin
+   * - 2
+     - second copies, which drive the clock-gate enables
+     - local copies, which drive the clock-gate enables
+   * - 3
+     - first frozen edge
+     - first frozen edge
+
+So every MAC pipeline register, shift register and accumulator stops loading
+at the third edge after the stall register asserts, which meets the target of
+3 cycles. The last stage reaches every enable in a tile within one cycle. The
+stall register clears after edge d and everything loads again from edge d+3.
+Because the decision is taken three cycles ahead, the output FIFO's threshold
+counts those cycles and the potential unit's pipeline.
+
+Back-pressure is asserted when the output FIFO lacks room for what can still
+arrive before the drain freezes. A missing brick is raised only at a brick
+boundary with the next half not loaded. The sequencer first issues empty
+operand slots until the earlier brick has left the accumulators, and only then
+asserts the stall, so the last brick of a job always completes. The drain
+then keeps reading the result registers, because the tiles gate their readout
+with the hold register (``feed_hold``) and not with the stall. Input stream
+writes, the output stream and AXI4-Lite never freeze.
+
+A charge half counts as loaded only once its last beat, prefill included, has
+been written, so a brick never starts with part of its prefill missing.
+
+
+Drain and potential unit
+------------------------
+
+The top drains the 64 result registers of a plane one per cycle, in 64 of the
+729 cycles of the next plane. The 44-bit result path is muxed tile by tile
+along the spine, so a single narrow bus runs to the west end. There the
+potential unit shifts, rounds and saturates each result, reads the prefill two
+potentials per word, adds with saturation and packs four potentials per
+128-bit beat, 16 beats per plane, into the output FIFO. A potential memory is
+released for the next prefill only after the potential unit has read its last
+word.
+
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the southwest corner pin. ``clk_axil`` is the output of an
+ICG cell (``ICGx1_ASAP7_75t_R``) on a ``clk`` branch in the west interface
+area. A ``clk`` register that toggles in every cycle enables it, and the
+generated clock (divide by 2) is defined on the gate's output, so it lands
+like any other gated branch. The gate's test enable is ``test_mode``, so in
+test mode it passes ``clk`` and the whole block shifts on one clock.
+``axil_phase`` is a ``clk`` register beside the divider.
+
+``rst_n`` asserts asynchronously and releases through a two-flop synchronizer
+on ``clk``. Every core register resets synchronously from it, and the tiles
+get it through a register in the top and one more in the tile. The divider and
+the AXI4-Lite domain are reset by ``s_axil_aresetn`` alone, the divider
+through a synchronizer on ``clk`` and the AXI4-Lite domain through one on
+``clk_axil``. The AXI4-Lite side and the clk-domain register file talk
+through a level request and acknowledge whose reset state is idle on both
+sides, so a one-sided reset drops a request and never replays one.
+
+ASAP7 scan flops have no asynchronous reset, so every register uses a
+synchronous reset except a few that must act before the next edge. These are
+the synchronizer flops, the divider, the AXI4-Lite ready and valid outputs and
+request register, ``s_axis_tready`` and ``m_axis_tvalid``. They are plain flops
+with an asynchronous clear and a scan mux in front. What each reset does at
+the ports, and its minimum length, is in *Bignay-GCE interface*, section
+Resets.
+
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The cell counts are the plan's estimate. The first synthesis replaces them,
+and its figures go into the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - estimate
+     - first synthesis
+   * - cells per tile
+     - 22,000
+     - see runs/
+   * - cells of the top's own logic
+     - 16,000
+     - see runs/
+   * - placed cells in all (8 tiles and top)
+     - 192,000
+     - see runs/
+   * - flops per tile
+     - about 1,900
+     - see runs/
+   * - scan chains per tile
+     - 9
+     - see runs/
+   * - scan chains of the top
+     - 16
+     - see runs/
+
+We take an average cell area of 0.12 um2 at ASAP7, flops included. A tile's
+cells then cover 22,000 x 0.12 = 2,640 um2, and at 58% utilization its core is
+4,550 um2. At 1.2:1 that is 73.9 x 61.6 um, which we round to 74.0 x 62.1 um
+(230 rows of 0.27 um). This outline has 4,595 um2 and puts the utilization at
+57.5%. The tile has no ring, so the outline is the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - area
+     - um2
+     - share of the die
+   * - 8 tiles of 74.0 x 62.1 um
+     - 36,760
+     - 52%
+   * - 10 ``fakeram_256x64`` of 16.72 x 42.0 um
+     - 7,022
+     - 10%
+   * - 1 ``fakeram7_128x64`` of 16.72 x 21.6 um
+     - 361
+     - 0.5%
+   * - top's own cells, 16,000 x 0.12 um2
+     - 1,920
+     - 3%
+   * - die, 360.0 x 195.0 um
+     - 70,200
+     - 100%
+
+The die follows from the tiles and the macros, not from the top's logic. Its
+width is the west interface area (34 um), four tiles (4 x 74.0 um) and three
+channels of 10 um, which is 360 um. Its height is two tile rows (2 x 62.1 um)
+and the spine. The spine holds a 42.0 um macro with a logic band of 14.4 um on
+either side for the read registers, rotators and tile links, which makes
+70.8 um and a die height of 195.0 um. The die is 1.85:1. The top's own cells
+at 58% would need 3,310 um2, a small part of the 26,100 um2 left beside the
+tiles and macros, so the spine and west area keep plenty of room for the
+clock trunk, buffers and routing.
+
+Placement
+~~~~~~~~~
+
+The tiles sit in two rows of four on either side of a horizontal spine, with
+channels of at most 10 um between them. Tiles 0 to 3 take the two west columns
+and tiles 4 to 7 the two east columns. Tile pins are on one long edge. The
+south-row tiles are placed R0 with their pins facing north, and the north-row
+tiles MX with their pins facing south, so every tile's pins face the spine.
+
+The eight charge banks and the kernel memory are clustered at the middle of
+the spine, which is x = 197 um between the second and third tile columns. They
+stand in mirrored pairs whose pin edges (M4, the left edge of the macro) face
+a common channel. The bank read registers and the rotator sit in these pair
+channels, and each tile link runs outward from the middle. Even banks are on
+the west side of the cluster and odd banks on the east side. Any four
+consecutive tiles read two even and two odd banks, so for any rotation only
+two banks' words cross the middle in each direction. Nine macros of 16.72 um
+and five channels of about 10 um make the cluster about 200 x 70 um. The two
+potential memories sit at the west end of the spine with the potential unit.
+The west interface area holds the stream FIFOs, the AXI4-Lite registers, the
+clock divider and the reset synchronizers. Channels between macros get soft
+placement blockages where global routing shows crowding.
+
+Pins
+~~~~
+
+Every tile pin is on the spine-facing edge, on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile port group
+     - pins
+   * - ``feed_charge``, ``feed_charge_op``
+     - 66
+   * - ``feed_coef``, ``feed_tag``
+     - 19
+   * - ``feed_stall``, ``feed_hold``, ``feed_res_sel``
+     - 5
+   * - ``res_data``
+     - 44
+   * - ``scan_in``, ``scan_out``
+     - 18
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 4
+   * - total
+     - 156
+
+The feed and result pins alone are 134. At a pitch of 0.192 um (4 M5 tracks)
+the 74.0 um edge has 385 places, so the tile uses 41% of its edge.
+
+The top's pins are on two edges and the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``s_axis_*`` (128 + 6)
+     - 134
+   * - west
+     - ``m_axis_*`` (128 + 3)
+     - 131
+   * - west
+     - ``s_axil_*`` with ``s_axil_aresetn`` and ``s_axil_phase``
+     - 108
+   * - west
+     - ``axil_phase``, ``rst_n``
+     - 2
+   * - south, west of the southwest tile
+     - ``scan_in``, ``scan_out`` (2 x 88)
+     - 176
+   * - south, west of the southwest tile
+     - ``scan_en``, ``test_mode``
+     - 2
+   * - southwest corner
+     - ``clk``
+     - 1
+   * - total
+     -
+     - 554
+
+The west edge takes 375 pins. On M4 and M6 at 0.192 um (4 and 3 tracks) its
+195 um give 2 x 1,015 places, so 18% are used and each group can sit beside
+its logic. The south strip west of the first tile is only the 34 um of the
+west interface area. On M5 and M7 at 0.192 um it has 2 x 177 places, so the
+178 pins use half of them, and there is room for the chain counts to grow
+after synthesis.
+
+Spine cut
+~~~~~~~~~
+
+The busiest cut is the one across the middle of the spine. Counting from the
+port widths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signals
+     - wires
+     - why they cross
+   * - charge links
+     - 256
+     - for any rotation, two even banks feed east tiles and two odd banks feed
+       west tiles, at 64 bits each
+   * - write path
+     - about 140
+     - a 128-bit beat with its word address and bank enables, to the odd banks
+   * - result path and select
+     - 47
+     - 44-bit ``res_data`` going west, 3-bit ``feed_res_sel`` going east
+   * - coefficient and tags
+     - 19
+     - broadcast to every tile
+   * - control
+     - about 14
+     - stall, hold, reset, charge op codes of the east tiles, ``test_mode``,
+       ``scan_en``
+   * - scan
+     - about 100
+     - 36 chains of the east tiles (72 wires) and the top chains that are
+       stitched across
+   * - total
+     - about 580
+     -
+
+Only M6 runs east to west over a macro, which blocks M1 to M4. A 42.0 um macro
+leaves 42.0 / 0.064 = 656 M6 tracks, so the cut would fill 88% of them alone.
+The two logic bands of 14.4 um add 600 M4 tracks (pitch 0.048 um) and 450 M6
+tracks, 1,706 tracks in all, and the cut then takes 34% before the power
+straps. The links must therefore use the logic bands, which is where the read
+registers and rotators already are.
+
+
+Clock tree
+----------
+
+The top's clock is a designed trunk, not the stock tree. A buffered trunk runs
+from the southwest pin to the middle of the spine and splits there as an
+H-tree to the four tile columns. Each tap drives the north tile's clock pin,
+the south tile's clock pin and the spine's local register groups. Every tile
+has the same internal tree, so equal arrival at the eight tile pins gives
+equal arrival at every tile flop.
+
+The top's own leaf groups are built to land with the tiles' flops. For that
+we use the tile's internal insertion as measured on its routed database with
+parasitics at the slow and fast corners. The tile's timing views are written
+from an SDC without ``set_driving_cell``, and flat timing confirms the
+result. SRAM clock pins are taken off the tree before clock tree synthesis and
+hung on the register tree after it, about 60 ps ahead of the registers that
+drive them. The macros' 50 ps hold (55 ps with the 10% derate) then needs few
+buffers, and the read path gains the same 60 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - segment
+     - budget
+     - limit and margin
+   * - corner pin to the tile clock pins
+     - 250 ps
+     -
+   * - tile clock pin to the tile flops
+     - 200 ps
+     -
+   * - ``clk`` to any flop
+     - 450 ps
+     - 595 ps, 145 ps margin
+   * - ``clk_axil`` to any flop (lands with the ``clk`` flops)
+     - about 450 ps
+     - 714 ps, about 260 ps margin
+   * - skew over every flop of the engine, measured flat
+     -
+     - 100 ps
+
+The design review worked out 476 to 528 ps for the ``clk`` insertion at the
+slow corner with OCV, which still leaves 67 ps.
+
+
+Power grid
+----------
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
+The top has rails and M5 and M6 straps in the spine and interface areas, M7
+straps, and an M8 and M9 mesh that reaches every tile supply pin and SRAM.
+Signals use M1 to M6 in the tiles and M1 to M7 in the top.
+
+The static IR drop may be 3% of the kit's nominal 0.7 V (TT), which is 21 mV.
+The drops of the two levels add, so we give 0.5% (3.5 mV) to the tile and 2.5%
+(17.5 mV) to the top. Timing is closed at the SS corner, 0.63 V and 100 C.
+Every SRAM is taken at 3 mW. Nine of them in the 200 x 70 um cluster draw
+27 mW, about 1.9 W/mm2, so M8 and M9 are denser over the middle of the spine.
+The top's check takes its supply from the chip's bumps at a 50 um pitch, each
+modelled as the points on the M9 straps under its pad, not as every strap.
+
+
+Scan
+----
+
+The engine has full scan with chains of at most 256 flops. Flops are swapped
+for ASAP7 scan flops by an odb script after the floorplan and stitched by
+location after the first global placement. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells with their test enable on ``scan_en``.
+
+Each level's chain count is its flop count divided by 240 and rounded up.
+Dividing by 240 rather than 256 leaves 16 flops per chain for what the layout
+adds. Counting the registers of the tile's pipeline gives about 1,900 flops,
+which is 8 chains. The package holds 9 (2,160 flops by the same rule) and the
+top 16 (3,840 flops) until the first synthesis gives the real counts. The top wires
+each tile chain straight to its own pair of top ports, so the top has
+8 x 9 + 16 = 88 scan port pairs.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - item
+     - target
+   * - core clock
+     - 889 ps at SS, 0.63 V, 100 C, and hold at FF as well, with 5% OCV
+   * - clock uncertainty
+     - 27 ps setup, 8 ps hold
+   * - setup at SS after placement
+     - worst slack no worse than -45 ps (5% of 889 ps), with scan flops,
+       clock gates, OCV and uncertainty in
+   * - tile boundary
+     - every path across a tile pin starts or ends at a register beside the
+       pin
+   * - throughput
+     - at most 6,088 cycles per brick (5,832 plus 256)
+   * - freeze latency
+     - 3 cycles from the stall register
+   * - operand latency
+     - at most 5 cycles from the SRAM read, the same cycle at all 64
+       multipliers
+   * - insertion delay
+     - 595 ps for ``clk``, 714 ps for ``clk_axil``, skew 100 ps
+   * - static IR drop
+     - 0.5% in the tile and 2.5% in the top, of 0.7 V
+   * - SLVT cells
+     - at most 25%, aiming at 15%
+   * - tile utilization and shape
+     - 58%, 1.2:1, channels between tiles at most 10 um
+   * - routing layers
+     - M1 to M6 in the tile, M1 to M7 in the top, M8 and M9 for power
+   * - scan chains
+     - at most 256 flops each
+
+
+Verification
+------------
+
+A bit-exact Python reference model writes the test cases. The self-checking
+top-level testbench is written from this specification and *Bignay-GCE
+interface*, not by the RTL's author, and compares every potential. Its runs
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - what it shows
+   * - workload
+     - at least three bricks without stalls, prints ``FIGURE brick_cycles N``
+   * - stalls, seeds 1 and 2
+     - random back-pressure and input gaps, bit-exact. Seed 2 includes late
+       prefill and an output hold of about 2,000 cycles during a drain
+   * - slow_input
+     - input slower than compute, and a last brick with no successor
+   * - levels
+     - all four levels, shifts 0, 43, 44 and 63, rounding ties, saturation at
+       both ends
+   * - core_reset
+     - ``rst_n`` alone in mid-traffic at the minimum length, an access in the
+       first cycle after it
+   * - axil_reset
+     - ``s_axil_aresetn`` alone in each cycle of a transfer
+   * - both_reset
+     - both resets together and overlapped, at the minimum length, from a
+       random start state
+   * - registers
+     - registers, kernel window, SLVERR while computing, read and write order
+
+All runs together take under 40 s in Verilator, each with a watchdog. The
+freeze latency is measured by a stall testbench of its own, which may probe
+inside the design. The tile is tested where it stands, in the top's bench.
+
+
+Changes after the design review
+-------------------------------
+
+The first round of the design review, on the plan, found faults whose fixes
+are built into the sections above. The second round, on this specification,
+brought these changes:
+
+* ``axil_phase`` was added, a ``clk`` register with a 400 ps output budget
+  that marks the ``clk`` cycles ending on a ``clk_axil`` edge. The fabric
+  aligns to it, and ``s_axil_phase`` is kept for checking the alignment in the
+  AXI4-Lite domain.
+* The divider and the AXI4-Lite domain are reset by ``s_axil_aresetn`` alone.
+  During ``rst_n`` the AXI4-Lite port stays up with its ready outputs low, and
+  a request that it accepted but the core dropped is answered SLVERR.
+* ``clk_axil`` keeps running through ``rst_n``. The AXI4-Lite request register
+  clears asynchronously with the AXI4-Lite reset and when the AXI4-Lite side
+  sees the core in reset.
+* The tile has a second freeze input, ``feed_hold``, driven by the hold
+  register. It gates only the readout, so the drain keeps going while the
+  compute waits for a missing brick.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are cleared asynchronously by the
+  core reset and released synchronously.
+
+The review table is in *Bignay-GCE design review*.
