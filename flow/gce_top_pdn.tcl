@@ -1,0 +1,42 @@
+# gce_top power grid: rails with M5 and M6 straps among the cells, M7 straps,
+# and an M8 and M9 mesh over the whole die. The mesh reaches each tile's M6
+# supply pins through M7, and each memory's M4 pins through M5.
+
+source flow/setup.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid; its M9 straps are the top's supply pins
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches that keep the via arrays within the kit's spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: M7 straps onto their M6 pins
+define_pdn_grid -name tiles -macro -cells {gce_tile} -halo 0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# Memories: M5 straps onto their M4 pins
+define_pdn_grid -name memories -macro -cells {fakeram.*} -halo 2
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_checkpoint_files pdn

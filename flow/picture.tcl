@@ -1,0 +1,19 @@
+# Pictures of a placed level from its DEF: the layout, and the routing congestion
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+set reports $::env(REPORTS_DIR)
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/place.png
+
+# Congestion map from a global route of the DEF
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/* false} -display_option {{Heat Maps/Routing Congestion} true} \
+  $reports/place_congestion.png
