@@ -10,7 +10,7 @@ package gce_pkg;
   localparam int POT_W            = 32;
   localparam int SHIFT_W          = 6;
   localparam int TILE_SCAN_CHAINS = 9;   // tile flops / 240, rounded up
-  localparam int TOP_SCAN_CHAINS  = 16;
+  localparam int TOP_SCAN_CHAINS  = 18;  // top flops / 240, rounded up
   localparam int SCAN_CHAINS      = TILES*TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage
