@@ -139,7 +139,8 @@ module gce_axil_slave (
   assign s_axil_rresp = response;
 
   // Divided clock phase for the control fabric
-  always_ff @(posedge clk) begin
+  // Cleared asynchronously, because clk_axil stops while the AXI4-Lite reset holds.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axil_phase <= 1'b0;
     end else begin
