@@ -26,25 +26,72 @@
     "rtl/gce_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gce_tb",
-    "files": ["tb/gce_tb.sv"],
+    "files": [
+      "tb/gce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=slow_input",
+      "+test=levels",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gce_model.py",
   "macros": [
-    {"name": "fakeram_256x64", "model": "rtl/models/fakeram_256x64.sv"},
-    {"name": "fakeram7_128x64", "model": "rtl/models/fakeram7_128x64.sv"}
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/models/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_128x64",
+      "model": "rtl/models/fakeram7_128x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gce_top_func.sdc"]},
-  "goal": {"figure": "bench_brick_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gce_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_brick_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
