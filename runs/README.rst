@@ -1,0 +1,62 @@
+Runs
+====
+
+One line per run that decided something. Slack figures are at SS with 5% OCV
+and 27 ps setup uncertainty; before clock tree synthesis the clocks are ideal
+and wires are estimated from placement. Hold is at SS on the same estimate
+until the routed runs, which time hold at FF. Area is the standard-cell area
+of the level (macros excluded). The record of each run tells what it showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `first synthesis <01_first_synthesis.rst>`_
+     - 7543267
+     - gce_tile
+     - synthesis
+     - -43.1 (estimate)
+     - -1,329
+     - n/a
+     - n/a
+     - n/a
+     - 1,398
+   * - `first synthesis <01_first_synthesis.rst>`_
+     - 7543267
+     - gce_top
+     - synthesis
+     - -272.9 (estimate)
+     - -148,833
+     - n/a
+     - n/a
+     - n/a
+     - 2,406 (own cells; 22,205 with macros)
+   * - `trial placement <02_trial_placement.rst>`_
+     - 7543267
+     - gce_tile
+     - placement
+     - +41.5
+     - 0
+     - -6.7 (before hold repair)
+     - 0
+     - not routed
+     - 1,587 (design area)
+   * - `trial placement <02_trial_placement.rst>`_
+     - 7543267
+     - gce_top
+     - placement
+     - +68.2
+     - 0
+     - +157.6
+     - 0
+     - not routed
+     - 34,483 (design area, macros included)
