@@ -8,10 +8,14 @@ faults they could show. Every row below is one such fault with its failing
 case, and the design documents carry the fix. Rows 1 to 10 come from the first
 round and rows 11 to 15 from the second.
 
-None of the runs in the last column has been made yet. Bench runs are the
-named runs of the top-level testbench (*Bignay-GCE specification*, section
-Verification). Layout runs need the routed design, and their records will go
-into runs/.
+Bench runs are the named runs of the top-level testbench (*Bignay-GCE
+specification*, section Verification). All nine pass in
+``signoff run --only lock,design,bench`` at commit 7543267, and so do the
+stall probe (``scripts/stall_probe.py``, freeze latency 3, operand latency 5
+for word 0 and 4 otherwise) and the four-state reset check
+(``scripts/reset_x.py``). The layout runs that need the routed design (flat
+insertion and skew, static IR drop, flat hold at FF) have not been made yet,
+and their records will go into runs/.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +38,7 @@ into runs/.
        slots until the earlier brick has left the accumulators and only then
        raises the stall. The drain freezes only for back-pressure.
      - bench runs slow_input and stalls (seeds 1 and 2), bench run core_reset
-       for the first brick after reset
+       for the first brick after reset (pass)
    * - 2
      - A brick whose charges were complete started although its prefill came
        more than about 730 cycles later, so plane 0 added old prefill. Under
@@ -46,7 +50,7 @@ into runs/.
        has read its last word, and ``s_axis_tready`` holds prefill beats off
        until then.
      - bench run stalls, seed 2 (late prefill, output held about 2,000 cycles
-       during a drain)
+       during a drain) (pass)
    * - 3
      - Bank writes were allowed only in sweep phases 0, 2, 3, 7 and 8. The
        missing-half stall holds the sequencer in a read phase, so no write
@@ -55,7 +59,7 @@ into runs/.
      - A bank takes a write in every cycle in which it is not read, frozen and
        idle cycles included. The cycle in which a freeze ends goes to the read
        that the freeze held.
-     - bench run slow_input
+     - bench run slow_input (pass)
    * - 4
      - ``rst_n`` alone stopped ``clk_axil`` in the middle of a transfer and
        left the AXI4-Lite ready and valid outputs at stale values. The divider
@@ -67,7 +71,7 @@ into runs/.
        valid outputs cleared at once, and ``s_axil_phase`` added for the
        fabric. Replaced in the second round by rows 11 to 13.
      - bench runs core_reset, axil_reset and both_reset, with the phase
-       outputs checked after every release
+       outputs checked after every release (pass)
    * - 5
      - A toggle-flop divider put 210 to 275 ps (flop, mux, tree) into
        ``clk_axil``. Landing ``clk_axil`` with the ``clk`` flops left the
@@ -79,7 +83,7 @@ into runs/.
        by a ``clk`` register, with the generated clock on the gate's output.
        It lands like any gated branch.
      - run: flat insertion and skew for ``clk`` and ``clk_axil`` on the
-       routed design (not yet run)
+       routed design (not made yet)
    * - 6
      - With one source point per bump at a 50 um pitch, the kit's IR figure
        scaled to the SRAM cluster's 1.9 W/mm2 gave about 3.2%, over the top's
@@ -88,8 +92,8 @@ into runs/.
      - The shares are 0.5% for the tile and 2.5% for the top. Each bump is
        modelled as the points on the M9 straps under its pad, and M8 and M9
        are denser over the middle of the spine.
-     - run: static IR drop at both levels on the first full layout (not yet
-       run)
+     - run: static IR drop at both levels on the first full layout (not made
+       yet)
    * - 7
      - Toggle requests between ``clk_axil`` and ``clk`` were replayed after a
        one-sided reset. ``s_axil_aresetn`` alone cleared the AXI4-Lite side's
@@ -100,7 +104,7 @@ into runs/.
        in flight at a one-sided reset is dropped, and the interface
        specification says what that leaves.
      - bench runs axil_reset and core_reset (a kernel write, the reset, then
-       a readback)
+       a readback) (pass)
    * - 8
      - The stream and memory formats assumed 8 columns although 7 are
        accepted. With 7, the beat counts, the ``tlast`` position and the
@@ -110,7 +114,7 @@ into runs/.
        to 16 charges and potential rows to 8, ignored on input and zero on
        output.
      - reference model cases and bench runs workload and levels at the
-       package's ``MAC_COLUMNS``
+       package's ``MAC_COLUMNS`` (pass)
    * - 9
      - With the banks in order, a rotation by 4 fed all four west tiles from
        east banks, so 512 link wires crossed the middle of the spine and the
@@ -119,8 +123,8 @@ into runs/.
      - Tiles 0 to 3 west and 4 to 7 east, even banks on the west side of the
        cluster and odd banks on the east side. Any rotation now sends 256 link
        wires across, and the cut comes to about 580 wires.
-     - run: global-route congestion map of the first top placement (not yet
-       run)
+     - global-route congestion map of the trial placement. The spine shows no
+       overflow (trial placement record in runs/)
    * - 10
      - Balancing the top's clock leaves against the tile's timing view
        carried a bias of 25 to 40 ps (the clock port's driving cell in every
@@ -129,7 +133,7 @@ into runs/.
      - The tile's insertion is taken from its routed database with
        parasitics at the slow and fast corners, its views are written from an
        SDC without ``set_driving_cell``, and flat timing confirms.
-     - run: flat timing into every tile at SS and FF (not yet run)
+     - run: flat timing into every tile at SS and FF (not made yet)
    * - 11
      - The fabric had only ``s_axil_phase``, with its 890 ps budget against
        ``clk_axil``. That output is only good at ``clk_axil`` edges, so a
@@ -139,8 +143,11 @@ into runs/.
      - ``axil_phase``, a ``clk`` register with a 400 ps output budget, is 1 in
        exactly the ``clk`` cycles that end on a ``clk_axil`` rising edge. The
        fabric aligns to it and checks with ``s_axil_phase``.
-     - bench runs axil_reset and both_reset (phase checked after every
-       release), run: port budgets on the routed design (not yet run)
+     - bench runs axil_reset and both_reset, which check ``s_axil_phase``
+       and ``axil_phase`` after every release (pass). Both failed before
+       commit 04c25ef, because ``s_axil_phase`` kept its value through the
+       AXI4-Lite reset while ``clk_axil`` was stopped. Port budgets on the
+       routed design are not checked yet
    * - 12
      - ``rst_n`` alone also reset the divider and the AXI4-Lite domain. A
        fabric in the middle of a transfer waited for a response that never
@@ -150,7 +157,10 @@ into runs/.
      - The divider and the AXI4-Lite port are reset by ``s_axil_aresetn``
        alone. During ``rst_n`` the port keeps its ready outputs low and
        answers SLVERR to a request that it accepted and the core dropped.
-     - bench run core_reset
+     - bench run core_reset, which resets the core in each cycle of a kernel
+       write and checks that an access taken during the reset is answered
+       SLVERR (pass). Bench run registers covers SLVERR while a brick
+       computes (pass)
    * - 13
      - A request dropped by ``rst_n`` was performed after the reset, because
        ``clk_axil`` was stopped and the request register could not clear.
@@ -158,8 +168,9 @@ into runs/.
      - ``clk_axil`` keeps running through ``rst_n``. The request register
        clears asynchronously with the AXI4-Lite reset and as soon as the
        AXI4-Lite side sees the core in reset.
-     - bench runs core_reset (access in the first cycle after the release)
-       and both_reset
+     - bench runs core_reset, axil_reset and both_reset, which check after
+       every reset that an interrupted kernel write is not performed again
+       (pass)
    * - 14
      - The tile had a single freeze input. At a missing-brick stall it froze
        the readout registers with the compute, so the last plane of the last
@@ -168,7 +179,9 @@ into runs/.
      - A second freeze, ``feed_hold``, from the top's hold register
        (back-pressure only), gates the ``feed_res_sel`` and ``res_data``
        registers.
-     - bench runs slow_input and stalls (seeds 1 and 2)
+     - bench runs stalls (seeds 1 and 2), in which back-pressure freezes the
+       readout during drains, and slow_input, in which the last brick drains
+       under a missing-brick stall (pass)
    * - 15
      - ``s_axis_tready`` had a synchronous reset, so at the first ``clk``
        edge of a core reset the input still took a beat while the logic
@@ -176,7 +189,9 @@ into runs/.
      - minor
      - ``s_axis_tready`` and ``m_axis_tvalid`` are cleared asynchronously by
        the core reset and released synchronously.
-     - bench runs core_reset and both_reset
+     - bench runs core_reset and both_reset, which check that
+       ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge
+       after ``rst_n`` falls (pass)
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

@@ -33,9 +33,10 @@ Clocks
      - 1,778 ps (562.5 MHz)
 
 Every rising edge of ``clk_axil`` is also a rising edge of ``clk``, and a path
-between the two domains is an ordinary single-cycle ``clk`` path. Because the
-gate passes one ``clk`` pulse in two, ``clk_axil`` is high for 445 ps out of
-1,778 ps. Only rising edges are used.
+between the two domains is an ordinary single-cycle ``clk`` path.
+``clk_axil`` is the generated clock on the gate's output, on edges 1, 2 and 5
+of ``clk``. The gate passes one ``clk`` pulse in two, so ``clk_axil`` is high
+for 445 ps out of 1,778 ps. Only rising edges are used.
 
 The chip's control fabric drives the AXI4-Lite port from across the die, and
 its copy of ``clk_axil`` must rise on the same ``clk`` edges as ours. Two
@@ -268,19 +269,19 @@ Ports of ``gce_top``
      - scan shift enable
    * - ``scan_in``
      - in
-     - 88
+     - 90
      - ``clk``
      - one bit per scan chain
    * - ``scan_out``
      - out
-     - 88
+     - 90
      - ``clk``
      - one bit per scan chain
 
 The AXI4-Lite slave has no ``AWPROT`` or ``ARPROT`` and never answers EXOKAY or
-DECERR. The 88 scan chains are ``SCAN_CHAINS`` = 8 x ``TILE_SCAN_CHAINS`` +
-``TOP_SCAN_CHAINS`` = 8 x 9 + 16 in the package, and the two counts will be
-set from the first synthesis.
+DECERR. The 90 scan chains are ``SCAN_CHAINS`` = 8 x ``TILE_SCAN_CHAINS`` +
+``TOP_SCAN_CHAINS`` = 8 x 9 + 18 in the package, with both counts set from the
+first synthesis.
 
 Port budgets count from the mean clock arrival at the port registers. Every
 port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
@@ -378,7 +379,9 @@ A brick takes 8 planes x 81 sweeps x 9 steps = 5,832 cycles of compute. With
 the input always valid and the output always ready, consecutive bricks leave
 the output at most 6,088 cycles apart, which is 5,832 cycles plus at most 256
 of turnaround. The workload run of the testbench measures this and prints it
-as ``FIGURE brick_cycles N``.
+as ``FIGURE brick_cycles N``. At commit 7543267 it prints
+``FIGURE brick_cycles 5832``, so bricks follow each other with no turnaround
+beyond the compute itself.
 
 The input is not the limit. While the engine computes, charge writes fit into
 the cycles in which the banks are not read, which allows 2.5 beats per 9
@@ -403,22 +406,24 @@ loses nothing, and at the ports it only changes when beats are taken and sent.
      - seen at the ports
      - registers
    * - back-pressure
-     - the output FIFO lacks room for what can still arrive before the drain
-       freezes (``m_axis_tready`` held low)
+     - the output FIFO holds 5 or more of its 8 beats (``m_axis_tready`` held
+       low). The 3 free entries take the beats that can still arrive before
+       the drain freezes
      - compute and drain freeze. The input keeps taking beats for a free half,
        and the output sends again as soon as ``m_axis_tready`` returns
      - ``STALL_OUTPUT``, ``STATUS[1]``, ``STATUS[2]``
    * - missing brick
-     - the sequencer is at a brick boundary, the next half is not loaded, and
-       the earlier brick has left the accumulators
+     - no brick is in flight and the next half is not loaded
      - compute freezes. The earlier brick drains and leaves on the output in
        full, ``tlast`` included
      - ``STALL_INPUT``, ``STATUS[1]``
 
-The missing-brick source is also asserted while the engine waits for its
-first brick after reset and after the last brick of a job, so ``STATUS[1]``
-reads 1 and ``STALL_INPUT`` counts up whenever the engine is idle. Input
-writes, the output stream and the AXI4-Lite port never freeze.
+A brick is in flight from its start until its last plane's results are
+loaded into the result registers, which is the time ``STATUS[0]`` reads 1.
+The missing-brick source is therefore also asserted after reset, while the
+engine waits for its first brick, and after the last brick of a job, so
+``STATUS[1]`` reads 1 and ``STALL_INPUT`` counts up whenever the engine is
+idle. Input writes, the output stream and the AXI4-Lite port never freeze.
 
 
 AXI4-Lite registers
@@ -446,8 +451,9 @@ and are ignored on write. The reset column gives the value after ``rst_n``.
      - ``STATUS``
      - RO
      -
-     - [0] busy (sequencer inside a brick), [1] stall register, [2] hold
-       register, [3] half 0 loaded, [4] half 1 loaded
+     - [0] busy (from a brick's start until its last plane's results are
+       loaded), [1] stall register, [2] hold register, [3] half 0 loaded,
+       [4] half 1 loaded
    * - 0x008
      - ``SHIFT``
      - RW
@@ -491,17 +497,19 @@ so words 0 to 124 are used and 125 to 127 are storage only. For example,
 K(1, 0, 2) of level 3 is at 0x800 + 16 x 51 + 12 = 0xB3C.
 
 The kernel memory is read in every compute cycle, so ``KERNEL`` is open only
-while the sequencer is idle (``STATUS[0]`` = 0). An access while it is busy
-gets SLVERR, has no effect and reads 0. A kernel access is performed in a
-cycle in which the sequencer is idle, and the sequencer does not start a
-brick while an access is in progress. The host therefore loads the kernel
-before the first brick of a job. The kernel keeps its contents through
-``rst_n``.
+while ``STATUS[0]`` is 0. An access from a brick's start until its last
+plane's results are loaded gets SLVERR, has no effect and reads 0. A kernel
+access is performed in a cycle in which the sequencer is idle, and the
+sequencer does not start a brick while an access is in progress. The host
+therefore loads the kernel before the first brick of a job. The kernel keeps
+its contents through ``rst_n``.
 
 The slave handles one transaction at a time, and each is performed in the core
 before it is answered. A read therefore sees every write answered before it.
-The slave may wait for both ``awvalid`` and ``wvalid`` before it raises
-``awready`` and ``wready``.
+The slave waits for both ``awvalid`` and ``wvalid`` and then raises
+``awready`` and ``wready`` together. OKAY always means that the access was
+performed. SLVERR means that it was not, except during a core reset, where it
+only means that the access was not confirmed (section Resets).
 
 
 Resets
@@ -509,12 +517,15 @@ Resets
 
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer. No port accepts a transfer while the logic behind it is in
-reset. The AXI4-Lite port during ``rst_n`` alone is the one exception. It stays
-alive to answer the requests it had already taken, but keeps its ready outputs
-low. Both resets must be held low for at
-least 8 ``clk`` cycles. That covers the synchronizer, the two registers of
-the tiles' reset, and two ``clk_axil`` edges at which the AXI4-Lite side sees
-the core in reset, with room to spare.
+reset, with one exception. During ``rst_n`` alone the AXI4-Lite port stays up
+to answer the requests it has taken. It sees the core reset through a two-flop
+synchronizer on ``clk_axil``, so its ready outputs are held low from two to
+three ``clk_axil`` edges after ``rst_n`` asserts until after the release. An
+access accepted in that window is answered SLVERR.
+
+Both resets must be held low for at least 8 ``clk`` cycles. That covers the
+synchronizer, the two registers of the tiles' reset, and the ``clk_axil``
+edges that the AXI4-Lite side takes to see the core in reset.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +560,8 @@ the core in reset, with room to spare.
      - kernel, charge banks and potential memories keep their contents
      - kept
    * - AXI4-Lite port
-     - stays up with ``awready``, ``wready`` and ``arready`` low. An accepted
+     - stays up. ``awready``, ``wready`` and ``arready`` are held low from
+       two to three ``clk_axil`` edges after the assertion. An accepted
        request that the core has not performed is answered SLVERR (rdata 0)
      - all ready and valid outputs low at once. The request in flight is
        dropped and its response is lost
@@ -562,10 +574,10 @@ the core in reset, with room to spare.
      - 0 in reset, then as described under Clocks
 
 Once the AXI4-Lite side sees the core in reset, it drops its request to the
-core, so nothing is performed after the release. A request accepted at the edge at which the core reset is first seen
-also gets SLVERR. SLVERR here only says that the access was not confirmed. A
-kernel write that meets the assertion of ``rst_n`` may or may not reach the
-kernel memory, which is not reset, so the host writes that word again.
+core and answers SLVERR, so nothing is performed after the release. SLVERR
+here only says that the access was not confirmed. A kernel write that meets
+the assertion of ``rst_n`` may have reached the kernel memory, which is not
+reset, so the host writes that word again.
 
 After ``s_axil_aresetn`` alone, a request that was in flight may or may not
 have been performed. The core side drops its acknowledge and never performs a
@@ -616,11 +628,12 @@ Where requests meet
      - order free. Either the access is performed (OKAY) and the brick starts
        after it, or the brick starts first and the access gets SLVERR
    * - read and write of one register
-     - one transaction at a time. When ``awvalid``, ``wvalid`` and
-       ``arvalid`` are all 1 in the same ``clk_axil`` cycle, the write goes
-       first
+     - one transaction at a time. A complete write (``awvalid`` and
+       ``wvalid`` both 1) goes before a read offered in the same ``clk_axil``
+       cycle
    * - ``awvalid`` without ``wvalid``, together with ``arvalid``
-     - order free
+     - the read goes first, and the write waits for ``wvalid`` and for the
+       read's response
    * - ``SHIFT`` write while a brick computes
      - order free per output point (old or new value). The host writes
        ``SHIFT`` while ``STATUS[0]`` is 0
@@ -644,9 +657,10 @@ enable of every clock gate. Scan shift runs at 5.0 ns, and no chain is longer
 than 256 flops.
 
 Chains 0 to 71 go straight to the tiles, with chain k of tile t on top chain
-9t + k. Chains 72 to 87 are the top's own. In the RTL the top's own
+9t + k. Chains 72 to 89 are the top's own. In the RTL the top's own
 ``scan_out`` bits and every tile's ``scan_out`` are tied to 0, and the chains
-are stitched in layout.
+are stitched in layout. The top's flops with an asynchronous reset and the two
+flops of the core-ready synchronizer are on no chain.
 
 
 Tile ports (``gce_tile``)
@@ -751,7 +765,9 @@ follows:
        result[c] = (``first`` ? 0 : acc) + product
 
 The charge shift register is P[0..10] of 16 bits, plus a 64-bit staging
-register. Column c multiplies P[c]. At every unfrozen edge the op does this:
+register. Column c multiplies P[c]. It keeps all 11 positions with 7 columns
+too, because word 2 lane 3 (row[11]) is loaded into P[10] and shifts down
+from there to column 3. At every unfrozen edge the op does this:
 
 .. list-table::
    :header-rows: 1

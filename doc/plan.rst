@@ -11,9 +11,9 @@ for that point.
 The engine is a two-level hard macro on ASAP7 at 1.125 GHz (889 ps). Eight
 identical MAC tiles (``gce_tile``) of 8 columns each cover one 8 x 8 plane of
 output points. The top (``gce_top``) holds the 11 SRAMs, the feeders, the
-potential unit and the interfaces. In all it comes to about 192,000 placed
-cells. What is seen at the ports and registers is specified in *Bignay-GCE
-interface*.
+potential unit and the interfaces. The first synthesis gives 88,977 cells in
+all, less than half of the 192,000 that were planned (section Sizes). What is
+seen at the ports and registers is specified in *Bignay-GCE interface*.
 
 
 Arithmetic
@@ -124,7 +124,8 @@ two words of one bank, so while the engine computes the charges load at up to
 which is about a third of the 5,832 cycles of compute.
 
 The kernel memory is read in every compute cycle, so an AXI4-Lite access to
-it is refused with SLVERR while a brick computes.
+it is refused with SLVERR from the start of a brick until its last plane's
+results are in the result registers.
 
 We do not rely on the kit's fakeram models to hold their output. Each memory
 wrapper keeps a read that a freeze leaves unconsumed in a hold register of its
@@ -226,14 +227,19 @@ stall register clears after edge d and everything loads again from edge d+3.
 Because the decision is taken three cycles ahead, the output FIFO's threshold
 counts those cycles and the potential unit's pipeline.
 
-Back-pressure is asserted when the output FIFO lacks room for what can still
-arrive before the drain freezes. A missing brick is raised only at a brick
-boundary with the next half not loaded. The sequencer first issues empty
-operand slots until the earlier brick has left the accumulators, and only then
-asserts the stall, so the last brick of a job always completes. The drain
-then keeps reading the result registers, because the tiles gate their readout
-with the hold register (``feed_hold``) and not with the stall. Input stream
-writes, the output stream and AXI4-Lite never freeze.
+The output FIFO has 8 entries, and back-pressure is asserted at a fill of 5
+or more. The three free entries take the one write that can arrive at each of
+the three edges before the drain freezes.
+
+A brick is in flight from its start until its last plane's results are in the
+result registers. The missing-brick source is asserted whenever no brick is in
+flight and the next half is not loaded, after reset as well. At a brick
+boundary the sequencer therefore issues empty operand slots until the earlier
+brick has left the accumulators, and only then asserts the stall, so the last
+brick of a job always completes. The drain then keeps reading the result
+registers, because the tiles gate their readout with the hold register
+(``feed_hold``) and not with the stall. Input stream writes, the output stream
+and AXI4-Lite never freeze.
 
 A charge half counts as loaded only once its last beat, prefill included, has
 been written, so a brick never starts with part of its prefill missing.
@@ -243,8 +249,10 @@ Drain and potential unit
 ------------------------
 
 The top drains the 64 result registers of a plane one per cycle, in 64 of the
-729 cycles of the next plane. The 44-bit result path is muxed tile by tile
-along the spine, so a single narrow bus runs to the west end. There the
+729 cycles of the next plane. It reads tile column c, which holds tiles 2c
+(south row) and 2c + 1 (north row), through a 44-bit result path that has one
+registered stage per tile column along the spine, so a single narrow bus runs
+to the west end. There the
 potential unit shifts, rounds and saturates each result, reads the prefill two
 potentials per word, adds with saturation and packs four potentials per
 128-bit beat, 16 beats per plane, into the output FIFO. A potential memory is
@@ -258,27 +266,29 @@ Clocks and resets
 ``clk`` enters at the southwest corner pin. ``clk_axil`` is the output of an
 ICG cell (``ICGx1_ASAP7_75t_R``) on a ``clk`` branch in the west interface
 area. A ``clk`` register that toggles in every cycle enables it, and the
-generated clock (divide by 2) is defined on the gate's output, so it lands
-like any other gated branch. The gate's test enable is ``test_mode``, so in
-test mode it passes ``clk`` and the whole block shifts on one clock.
-``axil_phase`` is a ``clk`` register beside the divider.
+generated clock is defined on the gate's output with edges 1, 2 and 5 of
+``clk``, so it lands like any other gated branch. The gate's test enable is
+``test_mode``, so in test mode it passes ``clk`` and the whole block shifts on
+one clock. ``axil_phase`` is a ``clk`` register beside the divider.
 
 ``rst_n`` asserts asynchronously and releases through a two-flop synchronizer
 on ``clk``. Every core register resets synchronously from it, and the tiles
 get it through a register in the top and one more in the tile. The divider and
 the AXI4-Lite domain are reset by ``s_axil_aresetn`` alone, the divider
 through a synchronizer on ``clk`` and the AXI4-Lite domain through one on
-``clk_axil``. The AXI4-Lite side and the clk-domain register file talk
-through a level request and acknowledge whose reset state is idle on both
-sides, so a one-sided reset drops a request and never replays one.
+``clk_axil``. The AXI4-Lite side sees the core reset through a two-flop
+synchronizer on ``clk_axil`` (the core-ready synchronizer). The AXI4-Lite side
+and the clk-domain register file talk through a level request and acknowledge
+whose reset state is idle on both sides, so a one-sided reset drops a request
+and never replays one.
 
 ASAP7 scan flops have no asynchronous reset, so every register uses a
 synchronous reset except a few that must act before the next edge. These are
-the synchronizer flops, the divider, the AXI4-Lite ready and valid outputs and
-request register, ``s_axis_tready`` and ``m_axis_tvalid``. They are plain flops
-with an asynchronous clear and a scan mux in front. What each reset does at
-the ports, and its minimum length, is in *Bignay-GCE interface*, section
-Resets.
+the reset synchronizer flops, the AXI4-Lite ready, valid and request
+registers, ``s_axil_phase``, ``s_axis_tready`` and ``m_axis_tvalid``. They are
+plain flops with an asynchronous clear. They have no scan mux yet, so they
+stay out of the scan chains (section Scan). What each reset does at the
+ports, and its minimum length, is in *Bignay-GCE interface*, section Resets.
 
 
 Floorplan
@@ -287,8 +297,8 @@ Floorplan
 Sizes
 ~~~~~
 
-The cell counts are the plan's estimate. The first synthesis replaces them,
-and its figures go into the last column.
+The plan estimated the cell counts before any netlist existed. The first
+synthesis record in runs/ gives the real figures.
 
 .. list-table::
    :header-rows: 1
@@ -299,28 +309,49 @@ and its figures go into the last column.
      - first synthesis
    * - cells per tile
      - 22,000
-     - see runs/
+     - 9,021
+   * - cell area per tile
+     - 2,640 um2
+     - 1,398 um2
+   * - registers per tile
+     - about 1,900
+     - 1,925
    * - cells of the top's own logic
      - 16,000
-     - see runs/
-   * - placed cells in all (8 tiles and top)
+     - 16,809
+   * - cell area of the top's own logic
+     - 1,920 um2
+     - 2,406 um2
+   * - registers of the top's own logic
+     -
+     - 4,258
+   * - cells in all (8 tiles and top)
      - 192,000
-     - see runs/
-   * - flops per tile
-     - about 1,900
-     - see runs/
+     - 88,977
    * - scan chains per tile
      - 9
-     - see runs/
+     - 9
    * - scan chains of the top
      - 16
-     - see runs/
+     - 18
 
-We take an average cell area of 0.12 um2 at ASAP7, flops included. A tile's
-cells then cover 22,000 x 0.12 = 2,640 um2, and at 58% utilization its core is
-4,550 um2. At 1.2:1 that is 73.9 x 61.6 um, which we round to 74.0 x 62.1 um
-(230 rows of 0.27 um). This outline has 4,595 um2 and puts the utilization at
-57.5%. The tile has no ring, so the outline is the core.
+The design is off its planned size. A tile has 9,021 cells, 41% of the
+22,000 planned, and the engine 88,977 against 192,000, which is 46%. Nothing
+has been added to make up the difference. ``MAC_COLUMNS`` stays at 8, because
+7 columns give fewer cells and 8 come nearer 22,000 a tile (first synthesis
+record in runs/). The outlines below are derived from the synthesized
+netlists.
+
+The average cell in the tile is 1,398 / 9,021 = 0.155 um2, against the
+0.12 um2 we had assumed. The floorplan sizes the tile's core from its netlist.
+Because the scan swap comes after the floorplan, every flop counts with the
+area of its scan flop, which brings the cells to 1,538 um2. At 58% that needs
+2,652 um2 of core, which at 1.2:1 is about 174 rows of 0.27 um. Rounded up to
+an even count this gives 176 rows (47.52 um) of 1,056 sites (57.02 um). A
+margin of 1.08 um (4 rows) on every side keeps the rails and tracks in step
+when the top places the tile mirrored, so the outline is 59.18 x 49.68 um.
+After placement the cells fill 58.6% of the core (trial placement record in
+runs/).
 
 .. list-table::
    :header-rows: 1
@@ -329,54 +360,63 @@ cells then cover 22,000 x 0.12 = 2,640 um2, and at 58% utilization its core is
    * - area
      - um2
      - share of the die
-   * - 8 tiles of 74.0 x 62.1 um
-     - 36,760
-     - 52%
+   * - 8 tiles of 59.18 x 49.68 um
+     - 23,522
+     - 45%
    * - 10 ``fakeram_256x64`` of 16.72 x 42.0 um
      - 7,022
-     - 10%
+     - 13%
    * - 1 ``fakeram7_128x64`` of 16.72 x 21.6 um
      - 361
-     - 0.5%
-   * - top's own cells, 16,000 x 0.12 um2
-     - 1,920
-     - 3%
-   * - die, 360.0 x 195.0 um
-     - 70,200
+     - 0.7%
+   * - top's own cells after synthesis
+     - 2,406
+     - 5%
+   * - die, 324.0 x 162.0 um
+     - 52,488
      - 100%
 
 The die follows from the tiles and the macros, not from the top's logic. Its
-width is the west interface area (34 um), four tiles (4 x 74.0 um) and three
-channels of 10 um, which is 360 um. Its height is two tile rows (2 x 62.1 um)
-and the spine. The spine holds a 42.0 um macro with a logic band of 14.4 um on
-either side for the read registers, rotators and tile links, which makes
-70.8 um and a die height of 195.0 um. The die is 1.85:1. The top's own cells
-at 58% would need 3,310 um2, a small part of the 26,100 um2 left beside the
-tiles and macros, so the spine and west area keep plenty of room for the
-clock trunk, buffers and routing.
+height is two tile rows (2 x 49.68 um) and the spine. The spine holds a
+42.0 um memory with a logic band of 30 rows (8.1 um) on either side for the
+read registers, rotators and tile links, which makes 58.2 um. The two rows and
+the spine come to 157.56 um, which is rounded up to whole row pairs
+(157.68 um), and a margin of 8 rows (2.16 um) on each side gives a die height
+of 162.0 um. The width is twice the height, 324.0 um, for a 2.00:1 outline.
+That leaves a core 319.68 um wide. Four tiles and three channels of 5.4 um
+(100 sites) take 252.94 um of it at the east end, and the remaining 66.7 um at
+the west end is the interface area. The top's own cells at 58% would need
+4,150 um2, about a fifth of the 21,600 um2 left beside the tiles and macros,
+so the spine and west area keep plenty of room for the clock trunk, buffers
+and routing.
 
 Placement
 ~~~~~~~~~
 
-The tiles sit in two rows of four on either side of a horizontal spine, with
-channels of at most 10 um between them. Tiles 0 to 3 take the two west columns
-and tiles 4 to 7 the two east columns. Tile pins are on one long edge. The
-south-row tiles are placed R0 with their pins facing north, and the north-row
-tiles MX with their pins facing south, so every tile's pins face the spine.
+The tiles sit in two rows of four on either side of a horizontal spine, flush
+with the east edge of the core and 5.4 um apart. Tile t is in column t div 2,
+counted from the west, with even tiles in the south row and odd tiles in the
+north row. Tiles 0 to 3 therefore take the two west columns and tiles 4 to 7
+the two east columns. Tile pins are on one long edge. The south-row tiles are
+placed R0 with their pins facing north, and the north-row tiles MX with their
+pins facing south, so every tile's pins face the spine.
 
 The eight charge banks and the kernel memory are clustered at the middle of
-the spine, which is x = 197 um between the second and third tile columns. They
-stand in mirrored pairs whose pin edges (M4, the left edge of the macro) face
-a common channel. The bank read registers and the rotator sit in these pair
-channels, and each tile link runs outward from the middle. Even banks are on
-the west side of the cluster and odd banks on the east side. Any four
-consecutive tiles read two even and two odd banks, so for any rotation only
-two banks' words cross the middle in each direction. Nine macros of 16.72 um
-and five channels of about 10 um make the cluster about 200 x 70 um. The two
-potential memories sit at the west end of the spine with the potential unit.
-The west interface area holds the stream FIFOs, the AXI4-Lite registers, the
-clock divider and the reset synchronizers. Channels between macros get soft
-placement blockages where global routing shows crowding.
+the spine, which is x = 195.4 um between the second and third tile columns.
+The banks stand in mirrored pairs (west memory MY, east memory R0) whose pin
+edges (M4) face a common channel of about 20 um (370 sites). The bank read
+registers and the rotator sit in these pair channels, and each tile link runs
+outward from the middle. Even banks are on the west side of the cluster and
+odd banks on the east side. Any four consecutive tiles read two even and two
+odd banks, so for any rotation only two banks' words cross the middle in each
+direction. The kernel memory sits between the two sides with its pins facing
+a channel of the same width to its west. Nine macros of 16.72 um and five
+channels make the cluster about 250 um long. The two potential memories are a
+mirrored pair at the west end of the spine with the potential unit in their
+channel. The west interface area holds the stream FIFOs, the AXI4-Lite
+registers, the clock divider and the reset synchronizers. Channels between
+macros get soft placement blockages where global routing shows crowding, and
+the trial placement needed none.
 
 Pins
 ~~~~
@@ -403,8 +443,11 @@ Every tile pin is on the spine-facing edge, on M5.
    * - total
      - 156
 
-The feed and result pins alone are 134. At a pitch of 0.192 um (4 M5 tracks)
-the 74.0 um edge has 385 places, so the tile uses 41% of its edge.
+At a pitch of 0.192 um (4 M5 tracks) the 59.18 um edge has 308 places, so
+the tile needs about half of its edge. The floorplan spreads the 156 pins
+over the middle nine tenths of the edge, which puts them 0.336 um (7 tracks)
+apart, with the readout to the west, the operand feeds and ``clk`` in the
+middle, and the reset, test and scan pins to the east.
 
 The top's pins are on two edges and the corner.
 
@@ -427,8 +470,8 @@ The top's pins are on two edges and the corner.
      - ``axil_phase``, ``rst_n``
      - 2
    * - south, west of the southwest tile
-     - ``scan_in``, ``scan_out`` (2 x 88)
-     - 176
+     - ``scan_in``, ``scan_out`` (2 x 90)
+     - 180
    * - south, west of the southwest tile
      - ``scan_en``, ``test_mode``
      - 2
@@ -437,14 +480,16 @@ The top's pins are on two edges and the corner.
      - 1
    * - total
      -
-     - 554
+     - 558
 
-The west edge takes 375 pins. On M4 and M6 at 0.192 um (4 and 3 tracks) its
-195 um give 2 x 1,015 places, so 18% are used and each group can sit beside
-its logic. The south strip west of the first tile is only the 34 um of the
-west interface area. On M5 and M7 at 0.192 um it has 2 x 177 places, so the
-178 pins use half of them, and there is room for the chain counts to grow
-after synthesis.
+The west edge takes 375 pins on its 162 um. At 0.192 um (4 tracks) M4 alone
+has 843 places there, so the floorplan puts every west pin on M4, 0.384 um
+(8 tracks) apart over 144 um, and M6 stays free. From south to north they
+run in the order of the logic behind them: the resets and AXI4-Lite, then the
+output stream, then the input stream. The south strip west of the first tile
+is the 66.7 um of the west interface area. On M5 at 0.192 um it has 347
+places, so the 182 test pins use about half of them. The floorplan sets them
+0.288 um (6 tracks) apart.
 
 Spine cut
 ~~~~~~~~~
@@ -484,12 +529,15 @@ port widths:
      - about 580
      -
 
-Only M6 runs east to west over a macro, which blocks M1 to M4. A 42.0 um macro
-leaves 42.0 / 0.064 = 656 M6 tracks, so the cut would fill 88% of them alone.
-The two logic bands of 14.4 um add 600 M4 tracks (pitch 0.048 um) and 450 M6
-tracks, 1,706 tracks in all, and the cut then takes 34% before the power
-straps. The links must therefore use the logic bands, which is where the read
-registers and rotators already are.
+Only M6 runs east to west over a memory, which blocks M1 to M4. A 42.0 um
+memory leaves 42.0 / 0.064 = 656 M6 tracks, so the cut would fill 88% of them
+alone. The two logic bands of 8.1 um add 337 M4 tracks (pitch 0.048 um) and
+253 M6 tracks, 1,246 tracks in all, and the cut then takes 47% before the
+power straps. The links must therefore use the logic bands and the channels,
+which is where the read registers and rotators already are. At global route
+after the trial placement the spine shows no overflow. Usage is highest in the
+logic band south of the memory cluster and in the channels on either side of
+the kernel memory (trial placement record in runs/).
 
 
 Clock tree
@@ -549,27 +597,31 @@ Signals use M1 to M6 in the tiles and M1 to M7 in the top.
 The static IR drop may be 3% of the kit's nominal 0.7 V (TT), which is 21 mV.
 The drops of the two levels add, so we give 0.5% (3.5 mV) to the tile and 2.5%
 (17.5 mV) to the top. Timing is closed at the SS corner, 0.63 V and 100 C.
-Every SRAM is taken at 3 mW. Nine of them in the 200 x 70 um cluster draw
-27 mW, about 1.9 W/mm2, so M8 and M9 are denser over the middle of the spine.
-The top's check takes its supply from the chip's bumps at a 50 um pitch, each
-modelled as the points on the M9 straps under its pad, not as every strap.
+Every SRAM is taken at 3 mW. Nine of them in the cluster of about 250 x 58 um
+draw 27 mW, about 1.9 W/mm2, so M8 and M9 are denser over the middle of the
+spine. The top's check takes its supply from the chip's bumps at a 50 um
+pitch, each modelled as the points on the M9 straps under its pad, not as
+every strap.
 
 
 Scan
 ----
 
-The engine has full scan with chains of at most 256 flops. Flops are swapped
+Every flop is on a scan chain except the few named below, and no chain has
+more than 256 flops. Flops are swapped
 for ASAP7 scan flops by an odb script after the floorplan and stitched by
 location after the first global placement. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells with their test enable on ``scan_en``.
 
 Each level's chain count is its flop count divided by 240 and rounded up.
 Dividing by 240 rather than 256 leaves 16 flops per chain for what the layout
-adds. Counting the registers of the tile's pipeline gives about 1,900 flops,
-which is 8 chains. The package holds 9 (2,160 flops by the same rule) and the
-top 16 (3,840 flops) until the first synthesis gives the real counts. The top wires
-each tile chain straight to its own pair of top ports, so the top has
-8 x 9 + 16 = 88 scan port pairs.
+adds. The first synthesis gives 1,925 registers in the tile, which makes 9
+chains, and the stitched chains have 213 or 214 flops. In the top, 14
+registers with an asynchronous reset and the two flops of the core-ready
+synchronizer stay out of the chains. That leaves 4,242 of its 4,258
+registers, which makes 18 chains of at most 236 flops (trial placement record
+in runs/). The top wires each tile chain straight to its own pair of top
+ports, so the top has 8 x 9 + 18 = 90 scan port pairs.
 
 
 Targets
@@ -649,7 +701,11 @@ are:
 
 All runs together take under 40 s in Verilator, each with a watchdog. The
 freeze latency is measured by a stall testbench of its own, which may probe
-inside the design. The tile is tested where it stands, in the top's bench.
+inside the design, and a short four-state simulation checks that no control
+output is unknown after reset. The tile is tested where it stands, in the
+top's bench. At commit 7543267 all nine runs pass, the workload run prints
+``FIGURE brick_cycles 5832``, and the stall probe measures a freeze latency of
+3 cycles and an operand latency of 5 cycles for word 0 and 4 for the others.
 
 
 Changes after the design review

@@ -41,7 +41,7 @@ and die outlines are derived again from these figures in the specification
 (tile 59.2 x 49.7 um, die 324 x 162 um).
 
 Scan chains follow from the registers at 240 a chain: 1,925 / 240 rounds up
-to 9 chains a tile, and the top's 4,243 scan-capable registers (the 13
+to 9 chains a tile, and the top's 4,242 scan-capable registers (the 14
 asynchronous-reset registers and the core-ready synchronizer stay out of the
 chains) give 18, so the top has 8 x 9 + 18 = 90 scan port pairs.
 
