@@ -36,3 +36,9 @@ OPENROAD_EXE = openroad
 # $(1) script, $(2) log
 open_command = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) \
   -log $(2) $(1) > /dev/null
+
+# GDS merge: a KLayout script, run by the Python that has the klayout module
+GDS_EXE = $(PYTHON_EXE)
+
+# $(1) script, $(2) log
+gds_command = $(GDS_EXE) $(1) > $(2) 2>&1
