@@ -1,8 +1,11 @@
 # Bignay-GCE build: synthesis and layout of the tile (gce_tile) and the top (gce_top)
 #
 #   make gce_tile-place        one level through a stage (synth floorplan scan_swap pdn
-#   make gce_top-place         global_place scan_stitch place); gce_tile-abstract gives the
-#   make gce_tile-check        tile's views for the top, LEVEL-check the floorplan check
+#   make gce_top-gds           global_place scan_stitch place cts global_route
+#                              detailed_route eco fill final gds)
+#   make gce_tile-views        the routed tile's abstract and timing models for the top
+#   make gce_tile-check        the floorplan check of a placed level
+#   make signoff               every level to GDS, then the sign-off of each level
 #
 # A stage is redone when the content of its inputs or settings changes: each
 # stage keeps a hash of them in build/LEVEL/STAGE.inputs.
@@ -16,7 +19,8 @@ BUILD ?= build
 include tools/tools.mk
 
 LEVELS := gce_tile gce_top
-STAGES := synth floorplan scan_swap pdn global_place scan_stitch place
+STAGES := synth floorplan scan_swap pdn global_place scan_stitch place \
+  cts global_route detailed_route eco fill final gds
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -31,6 +35,10 @@ SS_LIBS := $(foreach vt,$(VTS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+SC_GDS  := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # The memories have a typical view only
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
@@ -48,7 +56,10 @@ gce_tile_RTL := rtl/gce_pkg.sv rtl/gce_clock_gate.sv rtl/gce_charge_shift.sv \
   rtl/gce_mac_column.sv rtl/gce_tile.sv
 gce_tile_BLACKBOXES :=
 gce_tile_MACRO_LIBS :=
+gce_tile_MACRO_LIBS_FF :=
+gce_tile_MACRO_LIBS_TT :=
 gce_tile_MACRO_LEFS :=
+gce_tile_MACRO_GDS :=
 # Scan flops come in by the scan swap, and the tile has no asynchronous reset.
 gce_tile_SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF* DFFASRHQN*
 gce_tile_MAX_ROUTING_LAYER := M6
@@ -56,12 +67,16 @@ gce_tile_PLACE_DENSITY := 0.70
 gce_tile_SCAN_EXCLUDE :=
 gce_tile_PICTURE_RESOLUTION := 0.05
 
-# gce_top: the tile is a black box with the views of its placed database
+# gce_top: the tile is a black box with the views of its routed database
 gce_top_RTL := $(filter-out $(gce_tile_RTL),$(wildcard rtl/*.sv))
 gce_top_RTL := rtl/gce_pkg.sv $(gce_top_RTL) $(filter-out rtl/gce_pkg.sv,$(gce_tile_RTL))
 gce_top_BLACKBOXES := gce_tile
-gce_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/gce_tile/gce_tile.lib
+gce_top_MACRO_LIBS := $(SRAM_LIBS) $(BUILD)/gce_tile/gce_tile_ss.lib
+gce_top_MACRO_LIBS_FF := $(SRAM_LIBS) $(BUILD)/gce_tile/gce_tile_ff.lib
+gce_top_MACRO_LIBS_TT := $(SRAM_LIBS) $(BUILD)/gce_tile/gce_tile_tt.lib
 gce_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/gce_tile/gce_tile.lef
+# The memories have no layout of their own in the kit
+gce_top_MACRO_GDS := $(BUILD)/gce_tile/final.gds
 # The reset synchronizers and the handshake registers that either reset clears
 # at once keep their asynchronous reset (no scan twin, so out of the chains).
 gce_top_SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
@@ -77,6 +92,9 @@ flow_settings = DESIGN_NAME=$(1) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   LEF_FILES='$(SC_LEFS) $($(1)_MACRO_LEFS)' \
   LIB_FILES='$(SS_LIBS) $($(1)_MACRO_LIBS)' \
+  LIB_FILES_FF='$(FF_LIBS) $($(1)_MACRO_LIBS_FF)' \
+  LIB_FILES_TT='$(TT_LIBS) $($(1)_MACRO_LIBS_TT)' \
+  RCX_RULES=$(RCX_RULES) \
   SDC_FILE=constraints/$(1)_func.sdc \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
@@ -106,8 +124,8 @@ endef
 
 # $(1) level, $(2) stage, $(3) its script, $(4) its input, $(5) more settings
 define stage_rules
-$(BUILD)/$(1)/$(2).inputs: $(4) $(3) flow/setup.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $(call sdc_files,$(1)) FORCE
-	$$(call content_hash,$$(filter-out FORCE,$$^),$(call flow_settings,$(1)))
+$(BUILD)/$(1)/$(2).inputs: $(4) $(3) flow/setup.tcl $($(1)_MACRO_LEFS) $($(1)_MACRO_LIBS) $($(1)_MACRO_LIBS_FF) $(call sdc_files,$(1)) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^),$(call flow_settings,$(1)) $(5))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@echo "== $(1) $(2)"
@@ -126,17 +144,55 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(level)/global_place.odb)) \
   $(eval $(call stage_rules,$(level),place,flow/place.tcl,$(BUILD)/$(level)/scan_stitch.odb)))
 
-# Views of the placed tile for the top
-# Their timing model is written from the constraints without the driving cell.
-$(eval $(call stage_rules,gce_tile,abstract,flow/abstract.tcl,$(BUILD)/gce_tile/place.odb,SDC_NO_DRIVERS=1))
-$(BUILD)/gce_tile/gce_tile.lef $(BUILD)/gce_tile/gce_tile.lib: $(BUILD)/gce_tile/abstract.odb
+# Stages after placement see the tree: both corners, hold repaired at the fast one
+routed_settings = CORNERS='ss ff' CLOCK_TREE_BUILT=1
+$(foreach level,$(LEVELS),\
+  $(eval $(call stage_rules,$(level),cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/place.odb,CORNERS='ss ff')) \
+  $(eval $(call stage_rules,$(level),global_route,flow/global_route.tcl,$(BUILD)/$(level)/cts.odb,$(routed_settings))) \
+  $(eval $(call stage_rules,$(level),detailed_route,flow/detailed_route.tcl,$(BUILD)/$(level)/global_route.odb,$(routed_settings))) \
+  $(eval $(call stage_rules,$(level),eco,flow/eco.tcl,$(BUILD)/$(level)/detailed_route.odb,$(routed_settings))) \
+  $(eval $(call stage_rules,$(level),fill,flow/fill.tcl,$(BUILD)/$(level)/eco.odb,$(routed_settings))) \
+  $(eval $(call stage_rules,$(level),final,flow/final.tcl,$(BUILD)/$(level)/fill.odb,$(routed_settings))))
+
+# GDS: the final DEF merged with the cells' layouts (and the tile's, at the top)
+$(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/final.gds))
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
+	@echo "== $* gds"
+	@env DESIGN_NAME=$* TECH_LEF=$(TECH_LEF) LEF_FILES='$(SC_LEFS) $($*_MACRO_LEFS)' \
+	  GDS_FILES='$(SC_GDS) $($*_MACRO_GDS)' LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ \
+	  $(call gds_command,flow/gds.py,$(BUILD)/$*/logs/gds.log) || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+$(BUILD)/gce_top/final.gds: $(BUILD)/gce_tile/final.gds
+
+# Views of the routed tile for the top: the abstract, and a timing model for
+# each corner, each written in a session of its own with that corner's
+# libraries and the extracted wires. The models are written from the
+# constraints without the driving cell, which would else count in every arc.
+gce_tile_VIEWS := $(foreach corner,ss ff tt,$(BUILD)/gce_tile/gce_tile_$(corner).lib) $(BUILD)/gce_tile/gce_tile.lef
+gce_tile-views: $(gce_tile_VIEWS)
+$(BUILD)/gce_tile/gce_tile_%.lib: $(BUILD)/gce_tile/final.odb $(BUILD)/gce_tile/final.spef flow/views.tcl flow/setup.tcl $(call sdc_files,gce_tile)
+	@echo "== gce_tile view $*"
+	@env $(call flow_settings,gce_tile) CORNERS=$* CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$(THREADS) \
+	  FLOW_INPUT=$(BUILD)/gce_tile/final.odb VIEW_CORNER=$* \
+	  $(call pnr_command,flow/views.tcl,$(BUILD)/gce_tile/logs/views_$*.log) || { tail -20 $(BUILD)/gce_tile/logs/views_$*.log; exit 1; }
+$(BUILD)/gce_tile/gce_tile.lef: $(BUILD)/gce_tile/gce_tile_ss.lib
+$(BUILD)/gce_tile/final.spef: $(BUILD)/gce_tile/final.odb ;
 
 # Picture of each placed level, drawn by OpenROAD from the DEF
 $(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/reports/place.png))
 $(BUILD)/%/reports/place.png: $(BUILD)/%/place.odb flow/picture.tcl
 	@echo "== $* picture"
-	@env $(call flow_settings,$*) THREADS=$(THREADS) PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_RESOLUTION=$($*_PICTURE_RESOLUTION) \
+	@env $(call flow_settings,$*) THREADS=$(THREADS) PICTURE_DEF=$(BUILD)/$*/place.def PICTURE_NAME=place \
+	  PICTURE_RESOLUTION=$($*_PICTURE_RESOLUTION) \
 	  $(call open_command,flow/picture.tcl,$(BUILD)/$*/logs/picture.log)
+
+# Picture of each routed level
+$(foreach level,$(LEVELS),$(eval $(level)-final-picture: $(BUILD)/$(level)/reports/final.png))
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final.odb flow/picture.tcl
+	@echo "== $* final picture"
+	@env $(call flow_settings,$*) THREADS=$(THREADS) PICTURE_DEF=$(BUILD)/$*/final.def PICTURE_NAME=final \
+	  PICTURE_RESOLUTION=$($*_PICTURE_RESOLUTION) \
+	  $(call open_command,flow/picture.tcl,$(BUILD)/$*/logs/final_picture.log)
 
 # Floorplan and scan check of a placed level; CHECK_STAGE may name any stage
 # from scan_stitch on (CI: scan_stitch)
@@ -148,12 +204,22 @@ $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/$$(CHECK_STAG
     && echo "== $(level) check passed" \
     || { grep FAIL $(BUILD)/$(level)/logs/check_floorplan.log; exit 1; }))
 
-.PHONY: FORCE help $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) abstract picture check))
+# Sign-off: every level rebuilt to GDS, the tile's views included, then the
+# sign-off command on each level and the project's own checks. Every step
+# runs; the target fails at the end if any of them failed.
+signoff: gce_tile-gds gce_tile-views gce_top-gds
+	@failed=0; \
+	signoff run signoff/gce_tile.toml || failed=1; \
+	signoff run signoff/gce_top.toml || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed
+
+.PHONY: FORCE help signoff gce_tile-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))
 FORCE:
 
 help:
 	@echo "targets: LEVEL-STAGE, LEVEL in $(LEVELS), STAGE in $(STAGES);"
-	@echo "         gce_tile-abstract, LEVEL-picture, LEVEL-check"
+	@echo "         gce_tile-views, LEVEL-picture, LEVEL-final-picture, LEVEL-check, signoff"
 
 print-%:
 	@echo '$($*)'

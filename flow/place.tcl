@@ -8,6 +8,9 @@ set reports $::env(REPORTS_DIR)
 global_placement -timing_driven -routability_driven -incremental \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# A buffer at every port that switches, so that no port meets logic directly
+buffer_ports
+
 # Electrical repair builds the buffer trees, scan_en among them
 estimate_parasitics -placement
 set_max_fanout $::env(MAX_FANOUT) [current_design]

@@ -2,8 +2,21 @@
 
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Corners: the slow one alone up to placement; from the clock tree on, the
+# slow and the fast one together (CORNERS), or one alone for a timing view
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
+set corner_libs [dict create ss LIB_FILES ff LIB_FILES_FF tt LIB_FILES_TT]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([dict get $corner_libs $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([dict get $corner_libs $corners]) {
+    read_liberty $lib
+  }
 }
 
 if {$::env(FLOW_INPUT) ne "" && [file extension $::env(FLOW_INPUT)] eq ".odb"} {
@@ -17,8 +30,17 @@ if {$::env(FLOW_INPUT) ne "" && [file extension $::env(FLOW_INPUT)] eq ".odb"} {
   link_design $::env(DESIGN_NAME)
 }
 
+# Behind the tree the clocks are propagated, and the port budgets count from
+# the registers' mean clock arrival
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+
 # A constraint that names nothing stops the flow
+# (STA-1122 comes from timing the tree with the fast libraries, whose XOR
+# and XNOR cells lack an arc of the slow ones, and names no constraint.)
 tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+set sdc_messages [join [lsearch -all -inline -not [split $sdc_messages \n] {*STA-1122*}] \n]
 if {[regexp -nocase {warning|error} $sdc_messages]} {
   error "constraints of $::env(SDC_FILE) do not all apply"
 }
@@ -62,17 +84,46 @@ proc check_constraints {} {
 }
 
 # Checkpoint of a stage: the database, a DEF for the open tools, and the
-# netlist without tap cells for the equivalence check
+# netlist without tap, filler and decap cells for the equivalence check
 proc write_checkpoint_files {stage} {
   write_db $::env(RESULTS_DIR)/$stage.odb
   write_def $::env(RESULTS_DIR)/$stage.def
-  set taps {}
+  set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      if {[$master getType] eq "CORE_WELLTAP"} {
-        lappend taps [$master getName]
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        lappend physical [$master getName]
       }
     }
   }
-  write_verilog -remove_cells $taps $::env(RESULTS_DIR)/$stage.v
+  write_verilog -remove_cells $physical $::env(RESULTS_DIR)/$stage.v
+}
+
+# Timing of a stage: worst paths and a summary at every corner of the session
+proc report_stage {stage} {
+  set reports $::env(REPORTS_DIR)
+  set fields {slew cap fanout input_pins}
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields $fields -digits 1 \
+    > $reports/${stage}_worst_paths.txt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields $fields -digits 1 \
+    > $reports/${stage}_hold_paths.txt
+  with_output_to_variable summary {
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+      puts "corner $corner setup"
+      report_check_types -max_delay -scenes $corner -digits 1
+      puts "corner $corner hold"
+      report_check_types -min_delay -scenes $corner -digits 1
+      report_clock_latency -scenes $corner -digits 1
+      report_clock_skew -scenes $corner -digits 1
+      report_clock_skew -hold -scenes $corner -digits 1
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set file [open $reports/${stage}_summary.txt w]
+  puts $file $summary
+  close $file
+  puts $summary
 }

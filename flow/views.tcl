@@ -1,0 +1,19 @@
+# Views of the routed tile for the top: a timing model at one corner, with
+# the extracted wires, and the abstract (written with the slow model)
+
+source flow/setup.tcl
+
+set results $::env(RESULTS_DIR)
+set name $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+
+# One corner a session: with several loaded, every model would get the slow
+# clock-to-output. The constraints come without the driving cell
+# (SDC_NO_DRIVERS), which would else be counted into every arc.
+read_spef $results/final.spef
+write_timing_model -library_name ${name}_$corner $results/${name}_$corner.lib
+
+# M1 to M6 belong to the tile, whether or not they carry wires
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $results/$name.lef
+}
