@@ -2,6 +2,46 @@ include = "signoff/gce_tile.limits.toml"
 design = "designs/gce_tile.json"
 
 [files]
-synth = "build/gce_tile/1_synth.v"
+synth = "build/gce_tile/synth.v"
 def = "build/gce_tile/final.def"
 gds = "build/gce_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gce_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gce_tile_shift.sdc"]
+
+# Port budgets of the hardened tile: every pin is registered next to it, and
+# the top keeps the larger share of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]

@@ -2,9 +2,23 @@ include = "signoff/gce_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/gce_top/1_synth.v"
+synth = "build/gce_top/synth.v"
 def = "build/gce_top/final.def"
 gds = "build/gce_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gce_top_shift.sdc"]
+
+[[macro]]
+name = "gce_tile"
+lef = "build/gce_tile/gce_tile.lef"
+gds = "build/gce_tile/final.gds"
+lib = { slow = "build/gce_tile/gce_tile_ss.lib", fast = "build/gce_tile/gce_tile_ff.lib", typical = "build/gce_tile/gce_tile_tt.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -13,3 +27,15 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's own chains stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through two-flop synchronizers"
