@@ -61,11 +61,20 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan_out carries chain data only while scan_en is high, and the tester
 # samples it only in shift mode, where it is timed at the shift rate.
 set_false_path -to [get_ports scan_out*]
+# The tiles load scan_in only while scan_en is high, which their timing views
+# cannot see, so in this mode the paths into them get a second cycle. They
+# are timed at the shift rate in shift mode. The tile's equivalence check
+# (tools/equiv.sh, scan_en held at 0, scan_in absent from the RTL reference)
+# proves that scan_in reaches no register in functional mode.
+set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_pins g_tile*/scan_in*]
+set_multicycle_path -hold 1 -from [get_ports scan_in*] -to [get_pins g_tile*/scan_in*]
 
 # Resets
 set resets [get_ports {rst_n s_axil_aresetn}]
-set_input_delay {*}$core -max 400 $resets
-set_input_delay {*}$core -min 0 $resets
+# The resets are asynchronous, so their delay stays on the clock edge rather
+# than following the tree's mean arrival: the bound below counts from it.
+set_input_delay -clock clk -max 400 $resets
+set_input_delay -clock clk -min 0 $resets
 # Both resets assert asynchronously and release through two-flop
 # synchronizers, so their paths need a bound, not a clocked budget: one core
 # period from the port, and no hold check.

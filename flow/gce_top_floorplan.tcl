@@ -97,19 +97,22 @@ set memory_y [on_grid [expr {$core_bottom + $tile_height + $spine_band}] $row]
 set pair_width [expr {2 * $memory_width + $pair_channel}]
 set cluster_width [expr {4 * $pair_width + $pair_channel + $kernel_width}]
 set x [expr {$tiles_left + $tiles_width / 2 - $cluster_width / 2}]
+# Memories that stand back to back keep a few sites apart: their M4
+# obstructions would else come closer than the spacing rule allows.
+set back_gap [expr {4 * $site}]
 foreach {west east} {0 2 4 6 kernel - 1 3 5 7} {
   if {$west eq "kernel"} {
     set x [expr {$x + $pair_channel}]
     place_macro -macro_name [$kernel getName] \
       -location [list [on_grid $x $site] [on_grid [expr {$memory_y + ($memory_height - $kernel_height) / 2}] $row]] \
       -orientation R0
-    set x [expr {$x + $kernel_width}]
+    set x [expr {$x + $kernel_width + $back_gap}]
     continue
   }
   place_macro -macro_name [$bank($west) getName] -location [list [on_grid $x $site] $memory_y] -orientation MY
   set x [expr {$x + $memory_width + $pair_channel}]
   place_macro -macro_name [$bank($east) getName] -location [list [on_grid $x $site] $memory_y] -orientation R0
-  set x [expr {$x + $memory_width}]
+  set x [expr {$x + $memory_width + $back_gap}]
 }
 
 # Potential memories: a mirrored pair at the west end of the spine, with the
