@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=registers"
+      "+test=registers",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/interface.rst",
@@ -77,6 +78,9 @@
     {
       "name": "fakeram7_128x64",
       "model": "rtl/models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "gce_tile"
     }
   ],
   "platform": "asap7",

@@ -13,6 +13,8 @@
   "bench": {
     "top": "gce_tb",
     "files": [
+      "rtl/models/fakeram_256x64.sv",
+      "rtl/models/fakeram7_128x64.sv",
       "rtl/gce_sync.sv",
       "rtl/gce_reset_sync.sv",
       "rtl/gce_clock_divider.sv",
@@ -36,7 +38,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=slow_input",
+      "+test=levels",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=both_reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gce_model.py",

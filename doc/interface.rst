@@ -519,9 +519,9 @@ Each reset asserts asynchronously and is released through a two-flop
 synchronizer. No port accepts a transfer while the logic behind it is in
 reset, with one exception. During ``rst_n`` alone the AXI4-Lite port stays up
 to answer the requests it has taken. It sees the core reset through a two-flop
-synchronizer on ``clk_axil``, so its ready outputs are held low from two to
-three ``clk_axil`` edges after ``rst_n`` asserts until after the release. An
-access accepted in that window is answered SLVERR.
+synchronizer on ``clk``, so an access can still be accepted at the first or
+second ``clk_axil`` edge after ``rst_n`` asserts, and is then answered SLVERR.
+From then until after the release the ready outputs stay low.
 
 Both resets must be held low for at least 8 ``clk`` cycles. That covers the
 synchronizer, the two registers of the tiles' reset, and the ``clk_axil``
@@ -561,7 +561,7 @@ edges that the AXI4-Lite side takes to see the core in reset.
      - kept
    * - AXI4-Lite port
      - stays up. ``awready``, ``wready`` and ``arready`` are held low from
-       two to three ``clk_axil`` edges after the assertion. An accepted
+       the second ``clk_axil`` edge after the assertion. An accepted
        request that the core has not performed is answered SLVERR (rdata 0)
      - all ready and valid outputs low at once. The request in flight is
        dropped and its response is lost

@@ -277,7 +277,8 @@ get it through a register in the top and one more in the tile. The divider and
 the AXI4-Lite domain are reset by ``s_axil_aresetn`` alone, the divider
 through a synchronizer on ``clk`` and the AXI4-Lite domain through one on
 ``clk_axil``. The AXI4-Lite side sees the core reset through a two-flop
-synchronizer on ``clk_axil`` (the core-ready synchronizer). The AXI4-Lite side
+synchronizer on ``clk`` (the core-ready synchronizer), whose output is an
+ordinary one-period path into the ``clk_axil`` registers. The AXI4-Lite side
 and the clk-domain register file talk through a level request and acknowledge
 whose reset state is idle on both sides, so a one-sided reset drops a request
 and never replays one.

@@ -102,9 +102,10 @@ module gce_control
     .rst_n_sync (axil_rst_n)
   );
 
-  // The core reset asserts at any time, so the slave takes it through two flops
+  // The core reset asserts at any time, so the slave takes it through two flops.
+  // They run on clk, so the slave sees the reset by the second clk_axil edge.
   gce_sync u_core_ready (
-    .clk (clk_axil),
+    .clk (clk),
     .d   (core_rst_n),
     .q   (core_ready)
   );

@@ -385,8 +385,13 @@ module gce_sequencer
 
   always_ff @(posedge clk) begin
     if (access_state == ACCESS_CAPTURE) begin
-      access_word <= memory_rdata;
-      access_word[16*kern_lane +: 16] <= lane_merged;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (kern_lane == 2'(lane)) begin
+          access_word[16*lane +: 16] <= lane_merged;
+        end else begin
+          access_word[16*lane +: 16] <= memory_rdata[16*lane +: 16];
+        end
+      end
     end
   end
 

@@ -38,7 +38,7 @@ module gce_tb;
   // Design under test
   // ---------------------------------------------------------------------------------------------
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic [127:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -49,7 +49,7 @@ module gce_tb;
   logic m_axis_tvalid;
   logic m_axis_tready = 1'b0;
   logic m_axis_tlast;
-  logic s_axil_aresetn = 1'b0;
+  logic s_axil_aresetn = 1'b1;
   logic [11:0] s_axil_awaddr = '0;
   logic s_axil_awvalid = 1'b0;
   logic s_axil_awready;
@@ -137,6 +137,13 @@ module gce_tb;
   endtask
 
   // clock, with the cycle number of each rising edge set before the edge
+  // Both resets fall just after time 0, so that asynchronous clears see an edge
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+  end
+
   initial begin
     int period_ps;
     int high_ps;
@@ -313,7 +320,12 @@ module gce_tb;
 
   expect_t expect_queue[$];
   int brick_serial = 0;
-  int out_mode = 0;              // 0 always ready, 1 random
+  int out_mode = 0;              // 0 always ready, 1 random, 2 short holds, 3 holds over plane ends
+  int out_every = 5;             // mode 2: a hold of out_low_min to out_low_max cycles every out_every beats
+  int out_low_min = 18;
+  int out_low_max = 40;
+  int out_keep = 1;              // mode 3: a hold of out_plane_low cycles with out_keep beats of a plane left
+  int out_plane_low = 800;
   bit out_hold = 1'b0;           // ready held low
   int out_gap = 0;
   longint out_beats = 0;
@@ -366,6 +378,12 @@ module gce_tb;
         out_valid_seen = 1'b1;
       if (valid === 1'b1 && m_axis_tready) begin
         out_beats++;
+        if (out_mode == 2 && out_beats % out_every == 0)
+          out_gap = $urandom_range(out_low_min, out_low_max);
+        if (out_mode == 3 && out_beats % 16 == 16 - out_keep) begin
+          out_gap = out_plane_low;
+          out_keep = out_keep % 10 + 1;
+        end
         if (last)
           tlast_cycles.push_back(cycle);
         if (expect_queue.size() == 0)
@@ -382,6 +400,13 @@ module gce_tb;
     #(DRIVE_DELAY);
     if (out_hold) begin
       m_axis_tready = 1'b0;
+    end else if (out_mode == 2 || out_mode == 3) begin
+      if (out_gap > 0) begin
+        out_gap--;
+        m_axis_tready = 1'b0;
+      end else begin
+        m_axis_tready = 1'b1;
+      end
     end else if (out_mode == 1) begin
       if (out_gap > 0) begin
         out_gap--;
@@ -686,6 +711,7 @@ module gce_tb;
   bit monitor_w_seen = 1'b0;
   longint write_open_cycle = 0;
   longint read_open_cycle = 0;
+  bit axil_checks = 1'b1;        // off while test_mode runs clk_axil at the clk rate
 
   always begin : axil_monitor
     logic ap;
@@ -728,7 +754,7 @@ module gce_tb;
     rresp = s_axil_rresp;
     rdata = s_axil_rdata;
 
-    if (armed && armed_edges >= 2) begin
+    if (armed && armed_edges >= 2 && axil_checks) begin
       if ($isunknown({ap, sp, awready, wready, arready, bvalid, rvalid}))
         fail("unknown value on an AXI4-Lite control output or a phase output");
 
@@ -1048,6 +1074,31 @@ module gce_tb;
     read_expect(ADDR_BRICKS, total);
   endtask
 
+  // output held off again and again, so that the drain freezes while each tile is read out:
+  // first over plane ends with 1 to 10 beats of a plane still waiting, then in short holds
+  task automatic run_backpressure();
+    logic [31:0] value;
+    watchdog_cycles = 80000;
+    start_reset();
+    setup_case("small");
+    in_mode = 0;
+    out_mode = 3;
+    out_keep = 1;
+    queue_brick(0);
+    queue_brick(1);
+    wait_output(BEATS_OUT * 2, 40000);
+    out_mode = 2;
+    out_every = 5;
+    queue_brick(0);
+    wait_output(BEATS_OUT * 3, 20000);
+    read_expect(ADDR_BRICKS, 3);
+    read_expect(ADDR_ERROR, 0);
+    read_value(ADDR_STALL_OUTPUT, value);
+    note($sformatf("STALL_OUTPUT %0d", value));
+    if (value < 100)
+      fail($sformatf("STALL_OUTPUT %0d after repeated output holds", value));
+  endtask
+
   // time of one write transfer, from the request on the port to its response
   task automatic measure_write(input logic [11:0] addr, input logic [31:0] data, output int length);
     axil_result_t result;
@@ -1084,17 +1135,104 @@ module gce_tb;
     read_expect(kernel_addr(word, lane), {16'h0, other});
   endtask
 
-  task automatic core_reset_pulse();
-    rst_n = 1'b0;
-    drop_expected();
-    tick(RESET_CYCLES);
-    rst_n = 1'b1;
-  endtask
-
   task automatic axil_reset_pulse();
     s_axil_aresetn = 1'b0;
     tick(RESET_CYCLES);
     s_axil_aresetn = 1'b1;
+  endtask
+
+  // a request queued at a clk_axil edge, with a core reset of the minimum length that starts
+  // `offset` clk cycles after it (before it when negative)
+  task automatic request_with_core_reset(input int offset, input bit write, input logic [11:0] addr,
+                                         input logic [31:0] data, input logic [3:0] strb,
+                                         output longint reset_cycle);
+    tick_axil();
+    if (offset < 0) begin
+      reset_cycle = cycle;
+      rst_n = 1'b0;
+      drop_expected();
+      tick(-offset);
+    end
+    if (write)
+      axil_write_start(addr, data, strb);
+    else
+      axil_read_start(addr);
+    if (offset >= 0) begin
+      tick(offset);
+      reset_cycle = cycle;
+      rst_n = 1'b0;
+      drop_expected();
+      tick(RESET_CYCLES);
+    end else begin
+      tick(RESET_CYCLES + offset);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  // clk edges from the release of rst_n until s_axis_tready rises
+  task automatic core_release_latency(output int latency);
+    rst_n = 1'b0;
+    drop_expected();
+    tick(RESET_CYCLES);
+    rst_n = 1'b1;
+    latency = 0;
+    while (s_axis_tready !== 1'b1 && latency < 20) begin
+      tick();
+      latency++;
+    end
+  endtask
+
+  // clk edges from the release of s_axil_aresetn until axil_phase and s_axil_phase first rise
+  task automatic axil_release_latency(output int divider_latency, output int phase_latency);
+    s_axil_aresetn = 1'b0;
+    tick(RESET_CYCLES);
+    s_axil_aresetn = 1'b1;
+    divider_latency = 30;
+    phase_latency = 30;
+    for (int count = 1; count < 30; count++) begin
+      tick();
+      if (divider_latency == 30 && axil_phase === 1'b1)
+        divider_latency = count;
+      if (phase_latency == 30 && s_axil_phase === 1'b1)
+        phase_latency = count;
+    end
+  endtask
+
+  // test_mode bypasses every reset synchronizer, so each domain leaves reset earlier
+  task automatic check_test_mode_bypass();
+    int functional;
+    int bypassed;
+    int divider_functional;
+    int divider_bypassed;
+    int phase_functional;
+    int phase_bypassed;
+    core_release_latency(functional);
+    tick(10);
+    axil_release_latency(divider_functional, phase_functional);
+    axil_checks = 1'b0;
+    test_mode = 1'b1;
+    tick(4);
+    core_release_latency(bypassed);
+    tick(4);
+    axil_release_latency(divider_bypassed, phase_bypassed);
+    note($sformatf("edges to s_axis_tready %0d (test mode %0d), axil_phase %0d (%0d), s_axil_phase %0d (%0d)",
+                   functional, bypassed, divider_functional, divider_bypassed, phase_functional, phase_bypassed));
+    if (functional >= 20 || bypassed >= functional)
+      fail("test_mode does not bypass the core reset synchronizer");
+    if (divider_functional >= 30 || divider_bypassed >= divider_functional)
+      fail("test_mode does not bypass the divider reset synchronizer");
+    if (phase_functional >= 30 || phase_bypassed >= phase_functional)
+      fail("test_mode does not bypass the AXI4-Lite reset synchronizer");
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    tick(2);
+    test_mode = 1'b0;
+    axil_checks = 1'b1;
+    tick(RESET_CYCLES);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_SHIFT, 32'h0);
   endtask
 
   task automatic run_core_reset();
@@ -1114,20 +1252,16 @@ module gce_tb;
     // core reset in each clk cycle of a kernel write
     measure_write(kernel_addr(127, 3), 32'h0000_1234, length);
     kernel_shadow[127][3] = 16'h1234;
-    for (int offset = 0; offset <= length + 1; offset++) begin
+    for (int offset = -4; offset <= length + 1; offset++) begin
       int word;
       int lane;
       logic [15:0] old_value;
       logic [15:0] new_value;
-      word = 125 + (offset / 4) % 3;
-      lane = offset % 4;
+      word = 125 + ((offset + 4) / 4) % 3;
+      lane = (offset + 4) % 4;
       old_value = kernel_shadow[word][lane];
       new_value = old_value ^ 16'hA5C3 ^ 16'(offset);
-      tick_axil();
-      axil_write_start(kernel_addr(word, lane), {16'h0, new_value}, 4'b0011);
-      tick(offset);
-      reset_cycle = cycle;
-      core_reset_pulse();
+      request_with_core_reset(offset, 1'b1, kernel_addr(word, lane), {16'h0, new_value}, 4'b0011, reset_cycle);
       axil_read_start(kernel_addr(word, lane));
       axil_write_finish(result);
       context_text = $sformatf("write offered after edge %0d, core reset from edge %0d, response %b at edge %0d",
@@ -1139,6 +1273,22 @@ module gce_tb;
         check_no_replay(word, lane, old_value, new_value, 2, context_text);
       else
         check_no_replay(word, lane, old_value, new_value, 3, context_text);
+      read_expect(ADDR_SHIFT, 32'h0);
+    end
+
+    // core reset in each clk cycle of a read that follows a write, so the slave still holds the
+    // write's context when the read is refused
+    for (int offset = -4; offset <= length + 3; offset++) begin
+      logic [31:0] value;
+      value = 32'h0102_0304 + 32'(offset + 4);
+      write_expect(ADDR_SHIFT, value);
+      request_with_core_reset(offset, 1'b0, ADDR_SHIFT, 32'h0, 4'h0, reset_cycle);
+      axil_read_finish(result);
+      if (result.aborted)
+        fail("read aborted by a core reset");
+      else if (result.resp === RESP_OKAY && result.data !== value && result.data !== 32'h0)
+        fail($sformatf("SHIFT read with a core reset %0d cycles after its request: %h, expected %h or 0", offset,
+                       result.data, value));
       read_expect(ADDR_SHIFT, 32'h0);
     end
 
@@ -1188,6 +1338,7 @@ module gce_tb;
     queue_brick(1);
     wait_drained(20000);
     read_expect(ADDR_BRICKS, 2);
+    check_test_mode_bypass();
   endtask
 
   task automatic run_axil_reset();
@@ -1527,6 +1678,7 @@ module gce_tb;
       "axil_reset": run_axil_reset();
       "both_reset": run_both_reset();
       "registers": run_registers();
+      "backpressure": run_backpressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
