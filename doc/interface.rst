@@ -85,7 +85,11 @@ For example, with ``clk_axil`` rising at ``clk`` edges 2, 4 and 6:
      - 0
      - 1
 
-While the divider is in reset ``clk_axil`` is stopped and ``axil_phase`` is 0.
+While the divider is in reset its gate stays open, so ``clk_axil`` runs at the
+``clk`` rate and ``axil_phase`` is 1. Every register of the AXI4-Lite domain is
+then clocked while it is held in reset. That domain leaves reset two
+``clk_axil`` edges after the divider, so its first edges out of reset come at
+the divided rate.
 After every release of ``s_axil_aresetn`` the phase can be different, so the
 fabric aligns again. In test mode both phase outputs have no meaning.
 
@@ -567,11 +571,12 @@ edges that the AXI4-Lite side takes to see the core in reset.
        dropped and its response is lost
    * - ``clk_axil``
      - keeps running
-     - stopped until the divider is released, then restarts with a phase that
-       can differ from the one before
+     - runs at the ``clk`` rate until the divider is released, then divides
+       again with a phase that can differ from the one before
    * - ``s_axil_phase``, ``axil_phase``
      - keep going
-     - 0 in reset, then as described under Clocks
+     - ``s_axil_phase`` 0 and ``axil_phase`` 1 in reset, then as described
+       under Clocks
 
 Once the AXI4-Lite side sees the core in reset, it drops its request to the
 core and answers SLVERR, so nothing is performed after the release. SLVERR

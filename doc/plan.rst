@@ -275,8 +275,14 @@ one clock. ``axil_phase`` is a ``clk`` register beside the divider.
 on ``clk``. Every core register resets synchronously from it, and the tiles
 get it through a register in the top and one more in the tile. The divider and
 the AXI4-Lite domain are reset by ``s_axil_aresetn`` alone, the divider
-through a synchronizer on ``clk`` and the AXI4-Lite domain through one on
-``clk_axil``. The AXI4-Lite side sees the core reset through a two-flop
+through a synchronizer on ``clk`` and the AXI4-Lite domain, after the divider,
+through one on ``clk_axil``. While the divider is in reset its gate stays open
+and ``clk_axil`` runs at the ``clk`` rate. We chose that because an
+asynchronous clear acts on an edge in two-state simulation: from a random
+power-up state a register of the AXI4-Lite domain whose clear saw no edge
+would otherwise keep its value, with no clock to reset it, and gate-level
+simulation of the tile's bench failed that way (``s_axil_phase`` and the
+ready outputs high during the first reset). The AXI4-Lite side sees the core reset through a two-flop
 synchronizer on ``clk`` (the core-ready synchronizer), whose output is an
 ordinary one-period path into the ``clk_axil`` registers. The AXI4-Lite side
 and the clk-domain register file talk through a level request and acknowledge
@@ -723,7 +729,8 @@ brought these changes:
 * The divider and the AXI4-Lite domain are reset by ``s_axil_aresetn`` alone.
   During ``rst_n`` the AXI4-Lite port stays up with its ready outputs low, and
   a request that it accepted but the core dropped is answered SLVERR.
-* ``clk_axil`` keeps running through ``rst_n``. The AXI4-Lite request register
+* ``clk_axil`` keeps running through ``rst_n``, and runs at the ``clk`` rate
+  through ``s_axil_aresetn``. The AXI4-Lite request register
   clears asynchronously with the AXI4-Lite reset and when the AXI4-Lite side
   sees the core in reset.
 * The tile has a second freeze input, ``feed_hold``, driven by the hold

@@ -9,9 +9,12 @@ module gce_clock_divider (
 
   logic divider;
 
+  // The gate stays open while the AXI4-Lite reset holds. clk_axil then runs at
+  // the clk rate, so every register of that domain sees edges while in reset,
+  // including those whose asynchronous clear saw no edge at power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      divider <= 1'b0;
+      divider <= 1'b1;
     end else begin
       divider <= !divider;
     end

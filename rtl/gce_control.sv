@@ -95,9 +95,11 @@ module gce_control
     .rst_n_sync (divider_rst_n)
   );
 
+  // The AXI4-Lite domain leaves reset after the divider, so its first edges
+  // out of reset come at the divided rate.
   gce_reset_sync u_axil_reset (
     .clk        (clk_axil),
-    .arst_n     (s_axil_aresetn),
+    .arst_n     (divider_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (axil_rst_n)
   );

@@ -764,8 +764,8 @@ module gce_tb;
           fail("s_axil_phase not low during the AXI4-Lite reset");
           phase_reset_reported = 1'b1;
         end
-        if (!axil_reset_prev && ap !== 1'b0)
-          fail("axil_phase high while the divider is held in reset");
+        if (!axil_reset_prev && ap !== 1'b1)
+          fail("axil_phase low while the divider is held in reset (its gate stays open)");
         if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
           fail("AXI4-Lite ready or valid high during the AXI4-Lite reset");
         divider_running = 1'b0;
@@ -777,7 +777,7 @@ module gce_tb;
         if (divider_running) begin
           if (ap === ap_prev)
             fail($sformatf("axil_phase %0b in two clk cycles in a row", ap));
-        end else if (ap === 1'b1) begin
+        end else if (ap === 1'b0 && ap_prev === 1'b1) begin
           divider_running = 1'b1;
         end else if (cycle - axil_release_cycle > 8) begin
           fail("axil_phase did not start within 8 clk cycles of the AXI4-Lite reset release");
@@ -1182,7 +1182,7 @@ module gce_tb;
     end
   endtask
 
-  // clk edges from the release of s_axil_aresetn until axil_phase and s_axil_phase first rise
+  // clk edges from the release of s_axil_aresetn until axil_phase first falls and s_axil_phase first rises
   task automatic axil_release_latency(output int divider_latency, output int phase_latency);
     s_axil_aresetn = 1'b0;
     tick(RESET_CYCLES);
@@ -1191,7 +1191,7 @@ module gce_tb;
     phase_latency = 30;
     for (int count = 1; count < 30; count++) begin
       tick();
-      if (divider_latency == 30 && axil_phase === 1'b1)
+      if (divider_latency == 30 && axil_phase === 1'b0)
         divider_latency = count;
       if (phase_latency == 30 && s_axil_phase === 1'b1)
         phase_latency = count;
