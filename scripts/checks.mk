@@ -1,0 +1,157 @@
+# Project checks beyond the sign-off command, run by "make own-checks"
+
+# The Makefile includes this file. Reports go to build/checks/.
+# OWN_CHECK_STAGE=place runs the checks on the placed levels, with parasitics
+# estimated from the placement and ideal clocks for the flat timing.
+
+ifndef CHECKS_MK
+CHECKS_MK := 1
+
+OWN_CHECK_STAGE ?= final
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+CHECKS := $(BUILD)/checks
+STA_EXE ?= sta
+PYTHON ?= python3
+
+OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe reset-x
+
+# Limits of the specification
+LATENCY_LIMITS ?= clk 595 clk_axil 714
+SKEW_LIMIT ?= 100
+SLVT_LIMIT ?= 25
+
+# Timing libraries by corner; the memories have a typical view only
+TIMING_LIBS_ss := $(SS_LIBS) $(SRAM_LIBS)
+TIMING_LIBS_ff := $(subst _SS_,_FF_,$(SS_LIBS)) $(SRAM_LIBS)
+CHECK_CORNERS := ss ff
+
+check_netlist = $(BUILD)/$(1)/$(OWN_CHECK_STAGE).v
+ifeq ($(OWN_CHECK_STAGE),final)
+check_spef = $(BUILD)/$(1)/final.spef
+CHECK_PARASITICS :=
+FLAT_CLOCKS ?= propagated
+else
+check_spef = $(CHECKS)/parasitics/$(1)_$(OWN_CHECK_STAGE).spef
+CHECK_PARASITICS := $(call check_spef,gce_tile) $(call check_spef,gce_top)
+FLAT_CLOCKS ?= ideal
+endif
+
+# $(1) corner
+flat_settings = CHECK_THREADS=$(CHECK_THREADS) CHECK_CORNER=$(1) CHECK_LIBS='$(TIMING_LIBS_$(1))' \
+  CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)' \
+  CHECK_TOP_NETLIST=$(call check_netlist,gce_top) CHECK_TILE_NETLIST=$(call check_netlist,gce_tile) \
+  CHECK_TOP_SPEF=$(call check_spef,gce_top) CHECK_TILE_SPEF=$(call check_spef,gce_tile)
+
+# $(1) script, $(2) log
+sta_command = timeout $(CHECK_TIMEOUT) $(STA_EXE) -no_splash -exit -threads $(CHECK_THREADS) $(1) > $(2) 2>&1
+
+# $(1) report: its last line must be a pass line of the check
+define report_passes
+	@test -s $(1) || { echo "FAIL $(1) missing"; exit 1; }
+	@tail -n 1 $(1) | grep -Eq '^[A-Z][A-Z ]* PASS( \(.*\))?$$' || { echo "FAIL $(1):"; tail -n 3 $(1); exit 1; }
+	@tail -n 1 $(1)
+
+endef
+
+# Parasitics estimated from a placed level
+$(CHECKS)/parasitics/%_$(OWN_CHECK_STAGE).spef: $(BUILD)/%/$(OWN_CHECK_STAGE).def
+	@mkdir -p $(@D) $(CHECKS)/logs
+	@env CHECK_THREADS=$(CHECK_THREADS) CHECK_LIBS='$(TIMING_LIBS_ss) $(filter-out $(SRAM_LIBS),$($*_MACRO_LIBS))' \
+	  CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CHECK_ESTIMATE_DEF=$< CHECK_ESTIMATE_SPEF=$@ CHECK_SDC=constraints/$*_func.sdc \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_splash -threads $(CHECK_THREADS) \
+	  -log $(CHECKS)/logs/parasitics_$*.log scripts/flat_timing.tcl > /dev/null \
+	  || { tail -5 $(CHECKS)/logs/parasitics_$*.log; exit 1; }
+
+# $(1) script, $(2) report name, $(3) corner, $(4) more settings
+FLAT_SDC ?= constraints/gce_top_func.sdc
+
+define flat_session
+	@env $(call flat_settings,$(3)) CHECK_SDC=$(FLAT_SDC) $(4) \
+	  CHECK_REPORT=$(CHECKS)/$(2)_$(3).txt \
+	  $(call sta_command,$(1),$(CHECKS)/logs/$(2)_$(3).log) \
+	  || echo "FAIL $(2) at $(3) ended with $$?" >> $(CHECKS)/$(2)_$(3).txt
+
+endef
+
+# Flat timing into the tiles: setup at SS, hold at FF
+check-flat-timing: $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/flat_timing_*.txt
+	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/flat_timing.tcl,flat_timing,$(corner),CHECK_CLOCKS=$(FLAT_CLOCKS)))
+	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_$(corner).txt))
+
+# Clock insertion delay and skew, flat, at SS and FF
+check-clock-report: $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/clock_report_*.txt
+	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/clock_report.tcl,clock_report,$(corner),\
+	  CHECK_LATENCY_LIMITS='$(LATENCY_LIMITS)' CHECK_SKEW_LIMIT=$(SKEW_LIMIT)))
+	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/clock_report_$(corner).txt))
+
+# Threshold mix, outlines, utilization and channels from both levels
+check-targets:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/check_targets.py --stage $(OWN_CHECK_STAGE) --build $(BUILD) \
+	  --slvt-limit $(SLVT_LIMIT) $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(gce_top_MACRO_LEFS),--lef $(lef)) \
+	  > $(CHECKS)/targets.txt 2>&1 || echo "FAIL targets ended with $$?" >> $(CHECKS)/targets.txt
+	$(call report_passes,$(CHECKS)/targets.txt)
+
+# Clock-path slew at each corner and mode, for the flat top and the tile alone
+CLOCK_SLEW_SDC_DIR ?= constraints
+CLOCK_SLEW_RUNS := $(foreach level,gce_tile gce_top,$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+
+# $(1) level_mode_corner
+define clock_slew_session
+	@env $(call flat_settings,$(word 3,$(subst _, ,$(1:gce_%=%)))) CHECK_LEVEL=gce_$(word 1,$(subst _, ,$(1:gce_%=%))) \
+	  CHECK_MODE=$(word 2,$(subst _, ,$(1:gce_%=%))) \
+	  CHECK_SDC=$(CLOCK_SLEW_SDC_DIR)/gce_$(word 1,$(subst _, ,$(1:gce_%=%)))_$(word 2,$(subst _, ,$(1:gce_%=%))).sdc \
+	  CHECK_REPORT=$(CHECKS)/clock_slew_$(1).txt \
+	  $(call sta_command,scripts/clock_slew.tcl,$(CHECKS)/logs/clock_slew_$(1).log) \
+	  || echo "FAIL clock slew $(1) ended with $$?" >> $(CHECKS)/clock_slew_$(1).txt
+
+endef
+
+check-clock-slew: $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/clock_slew_*.txt
+	$(foreach run,$(CLOCK_SLEW_RUNS),$(call clock_slew_session,$(run)))
+	$(foreach run,$(CLOCK_SLEW_RUNS),$(call report_passes,$(CHECKS)/clock_slew_$(run).txt))
+
+# Scan shift through every chain of both netlists
+check-scan-shift:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/scan_shift.py --stage $(OWN_CHECK_STAGE) --build $(BUILD) \
+	  --work $(CHECKS)/scan_shift --jobs $(CHECK_THREADS) $(foreach lib,$(SS_LIBS),--lib $(lib)) \
+	  > $(CHECKS)/scan_shift.txt 2>&1 || echo "FAIL scan shift ended with $$?" >> $(CHECKS)/scan_shift.txt
+	$(call report_passes,$(CHECKS)/scan_shift.txt)
+
+# Freeze and operand latency, and the four-state reset simulation
+check-stall-probe:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/stall_probe.py --build $(CHECKS)/stall_probe --jobs $(CHECK_THREADS) \
+	  > $(CHECKS)/stall_probe.txt 2>&1 || echo "FAIL stall probe ended with $$?" >> $(CHECKS)/stall_probe.txt
+	$(call report_passes,$(CHECKS)/stall_probe.txt)
+
+check-reset-x:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x --threads $(CHECK_THREADS) \
+	  > $(CHECKS)/reset_x.txt 2>&1 || echo "FAIL reset check ended with $$?" >> $(CHECKS)/reset_x.txt
+	$(call report_passes,$(CHECKS)/reset_x.txt)
+
+# Every check runs, whatever an earlier one gave; the target fails if any failed
+CHECK_MAKEFILES := $(addprefix -f ,$(filter-out tools/%,$(MAKEFILE_LIST)))
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== check $$check ($(OWN_CHECK_STAGE))"; \
+	  $(MAKE) --no-print-directory $(CHECK_MAKEFILES) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
+
+endif
