@@ -223,3 +223,6 @@ help:
 
 print-%:
 	@echo '$($*)'
+
+include scripts/checks.mk
+include ci.mk

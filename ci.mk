@@ -1,0 +1,35 @@
+# Continuous integration: "make ci", the README's test command
+#
+# Function checks of both levels, the tile's flow through scan stitching after
+# the first global placement with its floorplan and scan check, equivalence of
+# that netlist with the RTL, and the early sign-off run of both levels (the
+# top on its synthesized netlist, which reads the routed tile's views).
+
+CI := $(BUILD)/ci
+TILE_CI_STAGE := scan_stitch
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early
+
+ci: ci-function ci-flow ci-equiv ci-early
+
+ci-function:
+	signoff run signoff/gce_tile.toml --only lock,design,bench,mutants --out $(CI)/gce_tile_function
+	signoff run signoff/gce_top.toml --only lock,design,bench,mutants --out $(CI)/gce_top_function
+
+ci-flow:
+	$(MAKE) gce_tile-$(TILE_CI_STAGE)
+	$(MAKE) gce_tile-check CHECK_STAGE=$(TILE_CI_STAGE)
+
+# Unzipped slow-corner libraries for the equivalence check
+$(CI)/lib/stamp: $(SS_LIBS)
+	@mkdir -p $(@D)
+	@for lib in $^; do zcat -f $$lib > $(@D)/$$(basename $$lib .gz); done
+	@touch $@
+
+ci-equiv: ci-flow $(CI)/lib/stamp
+	tools/equiv.sh gce_tile $(BUILD)/gce_tile/$(TILE_CI_STAGE).v $(CI)/equiv_gce_tile $(CI)/lib $(gce_tile_RTL)
+
+ci-early: ci-flow
+	signoff run signoff/gce_tile.toml --early $(BUILD)/gce_tile/$(TILE_CI_STAGE).def --out $(CI)/gce_tile_early
+	$(MAKE) gce_tile-views gce_top-synth
+	signoff run signoff/gce_top.toml --early $(BUILD)/gce_top/synth.v --out $(CI)/gce_top_early
