@@ -43,6 +43,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The reset synchronizers' test bypass stays as the two cells written, so that
+# case analysis on test_mode cuts the raw reset
+set bypass [get_cells -hierarchical {*u_bypass *u_functional}]
+if {[llength $bypass]} {
+  set_dont_touch $bypass
+}
+
 synthesize -effort $env(SYNTH_EFFORT)
 
 report_results > $results/synth_results.txt
