@@ -7,6 +7,7 @@ module gce_reset_sync (
 );
 
   logic [1:0] stages;
+  logic       functional;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
@@ -16,7 +17,21 @@ module gce_reset_sync (
     end
   end
 
-  // Scan modes take the reset straight from the port
-  assign rst_n_sync = test_mode ? arst_n : stages[1];
+  // Test bypass
+  // Scan modes take the reset straight from the port. The mux is built from
+  // kit cells that synthesis keeps, because a merged mux gained a consensus
+  // term that left the raw reset sensitized with test_mode held at 0.
+  INVx1_ASAP7_75t_R u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (functional),
+    .B2 (stages[1]),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

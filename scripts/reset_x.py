@@ -10,7 +10,9 @@ import subprocess
 import sys
 
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CELL_MODELS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 CONTROL_OUTPUTS = 13
 
 OUTPUT = re.compile(r"^RESETX output (\w+) unknown (\d+) last (-?\d+)$")
@@ -21,9 +23,10 @@ END = re.compile(r"^RESETX end edges (\d+)$")
 
 def write_file_list(build):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    cell_model = os.path.join(flow_home, CELL_MODEL)
-    if not os.path.isfile(cell_model):
-        raise RuntimeError(f"kit cell model not found: {cell_model}")
+    cell_models = [os.path.join(flow_home, model) for model in CELL_MODELS]
+    for cell_model in cell_models:
+        if not os.path.isfile(cell_model):
+            raise RuntimeError(f"kit cell model not found: {cell_model}")
     package = os.path.join("rtl", "gce_pkg.sv")
     rtl = sorted(path for path in glob.glob("rtl/*.sv") if path != package)
     models = sorted(glob.glob("rtl/models/*.sv"))
@@ -31,7 +34,8 @@ def write_file_list(build):
     with open(os.path.join(build, "files.f"), "w") as handle:
         for path in [package] + rtl + models:
             handle.write(path + "\n")
-        handle.write(f"-v {cell_model}\n")
+        for cell_model in cell_models:
+            handle.write(f"-v {cell_model}\n")
         handle.write("tb/reset_x_tb.sv\n")
 
 

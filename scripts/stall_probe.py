@@ -9,7 +9,9 @@ import subprocess
 import sys
 
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CELL_MODELS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 
 FREEZE = re.compile(r"^FREEZE tile (\d+) register (\S+) latency (\d+) observed (\d+)$")
 COEFFICIENT = re.compile(r"^OPERAND tile (\d+) coefficient latency (\d+) earliest (\d+) samples (\d+)$")
@@ -21,13 +23,14 @@ PREFIXES = ("FREEZE", "OPERAND", "PROBE")
 
 def source_files():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    cell_model = os.path.join(flow_home, CELL_MODEL)
-    if not os.path.isfile(cell_model):
-        raise RuntimeError(f"kit cell model not found: {cell_model}")
+    cell_models = [os.path.join(flow_home, model) for model in CELL_MODELS]
+    for cell_model in cell_models:
+        if not os.path.isfile(cell_model):
+            raise RuntimeError(f"kit cell model not found: {cell_model}")
     package = os.path.join("rtl", "gce_pkg.sv")
     rtl = sorted(path for path in glob.glob("rtl/*.sv") if path != package)
     models = sorted(glob.glob("rtl/models/*.sv"))
-    return [package] + rtl + models + [cell_model, "tb/stall_probe_tb.sv"]
+    return [package] + rtl + models + cell_models + ["tb/stall_probe_tb.sv"]
 
 
 def build_and_run(build, jobs, seed):

@@ -28,6 +28,11 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "accesses are 32-bit and aligned, so the byte offset is not decoded; no register holds data bits 22, 23, 30 and 31 (SHIFT's fields leave them free and KERNEL uses bits 15:0)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
