@@ -13,8 +13,8 @@ TILE_CI_STAGE := scan_stitch
 ci: ci-function ci-flow ci-equiv ci-early
 
 ci-function:
-	signoff run signoff/gce_tile.toml --only lock,design,bench,mutants --out $(CI)/gce_tile_function
-	signoff run signoff/gce_top.toml --only lock,design,bench,mutants --out $(CI)/gce_top_function
+	signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/gce_tile_function
+	signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/gce_top_function
 
 ci-flow:
 	$(MAKE) gce_tile-$(TILE_CI_STAGE)
