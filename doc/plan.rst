@@ -605,10 +605,12 @@ The static IR drop may be 3% of the kit's nominal 0.7 V (TT), which is 21 mV.
 The drops of the two levels add, so we give 0.5% (3.5 mV) to the tile and 2.5%
 (17.5 mV) to the top. Timing is closed at the SS corner, 0.63 V and 100 C.
 Every SRAM is taken at 3 mW. Nine of them in the cluster of about 250 x 58 um
-draw 27 mW, about 1.9 W/mm2, so M8 and M9 are denser over the middle of the
-spine. The top's check takes its supply from the chip's bumps at a 50 um
+draw 27 mW, about 1.9 W/mm2. The M8 and M9 straps stand at a 5.4 um pitch
+over the whole die rather than only over the middle of the spine, which the
+cluster's density asks for and the rest of the die does not need. The top's check takes its supply from the chip's bumps at a 50 um
 pitch, each modelled as the points on the M9 straps under its pad, not as
-every strap.
+every strap. We take a 16 um pad, as is usual for flip-chip bumps, and
+alternate VDD and VSS bumps in a checkerboard.
 
 
 Scan

@@ -1,4 +1,4 @@
-include = "signoff/gce_top.limits.toml"
+include = ["signoff/gce_top.limits.toml", "signoff/gce_top_bumps.toml"]
 design = "design.json"
 
 [files]
