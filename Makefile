@@ -164,19 +164,24 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
 	  $(call gds_command,flow/gds.py,$(BUILD)/$*/logs/gds.log) || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 $(BUILD)/gce_top/final.gds: $(BUILD)/gce_tile/final.gds
 
-# Views of the routed tile for the top: the abstract, and a timing model for
-# each corner, each written in a session of its own with that corner's
-# libraries and the extracted wires. The models are written from the
-# constraints without the driving cell, which would else count in every arc.
-gce_tile_VIEWS := $(foreach corner,ss ff tt,$(BUILD)/gce_tile/gce_tile_$(corner).lib) $(BUILD)/gce_tile/gce_tile.lef
-gce_tile-views: $(gce_tile_VIEWS)
-$(BUILD)/gce_tile/gce_tile_%.lib: $(BUILD)/gce_tile/final.odb $(BUILD)/gce_tile/final.spef flow/views.tcl flow/setup.tcl $(call sdc_files,gce_tile)
-	@echo "== gce_tile view $*"
-	@env $(call flow_settings,gce_tile) CORNERS=$* CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$(THREADS) \
-	  FLOW_INPUT=$(BUILD)/gce_tile/final.odb VIEW_CORNER=$* \
-	  $(call pnr_command,flow/views.tcl,$(BUILD)/gce_tile/logs/views_$*.log) || { tail -20 $(BUILD)/gce_tile/logs/views_$*.log; exit 1; }
-$(BUILD)/gce_tile/gce_tile.lef: $(BUILD)/gce_tile/gce_tile_ss.lib
-$(BUILD)/gce_tile/final.spef: $(BUILD)/gce_tile/final.odb ;
+# Views of each routed level: the abstract, and a timing model for each
+# corner, each written in a session of its own with that corner's libraries
+# and the extracted wires. The models are written from the constraints
+# without the driving cell, which would else count in every arc. The tile's
+# views serve the top; both levels' views are handed off.
+# $(1) level
+define view_rules
+$(1)_VIEWS := $$(foreach corner,ss ff tt,$(BUILD)/$(1)/$(1)_$$(corner).lib) $(BUILD)/$(1)/$(1).lef
+$(1)-views: $$($(1)_VIEWS)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl flow/setup.tcl $(call sdc_files,$(1))
+	@echo "== $(1) view $$*"
+	@env $$(call flow_settings,$(1)) CORNERS=$$* CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$$(THREADS) \
+	  FLOW_INPUT=$(BUILD)/$(1)/final.odb VIEW_CORNER=$$* \
+	  $$(call pnr_command,flow/views.tcl,$(BUILD)/$(1)/logs/views_$$*.log) || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb ;))
 
 # Picture of each placed level, drawn by OpenROAD from the DEF
 $(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/reports/place.png))
@@ -204,6 +209,22 @@ $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/$$(CHECK_STAG
     && echo "== $(level) check passed" \
     || { grep FAIL $(BUILD)/$(level)/logs/check_floorplan.log; exit 1; }))
 
+# Hand-off views of both levels: GDS, LEF, Liberty at SS, FF and TT,
+# netlist, parasitics and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+handoff: gce_tile-gds gce_tile-views gce_top-gds gce_top-views
+	@mkdir -p $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib $(BUILD)/$$level/$${level}_ff.lib \
+	    $(BUILD)/$$level/$${level}_tt.lib $(HANDOFF)/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	@cp constraints/boundary.sdc $(HANDOFF)/
+	@echo "== hand-off views in $(HANDOFF)"
+
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
 # sign-off command on each level and the project's own checks. Every step
 # runs; the target fails at the end if any of them failed.
@@ -214,12 +235,13 @@ signoff: gce_tile-gds gce_tile-views gce_top-gds
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 
-.PHONY: FORCE help signoff gce_tile-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))
+.PHONY: FORCE help signoff handoff gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))
 FORCE:
 
 help:
 	@echo "targets: LEVEL-STAGE, LEVEL in $(LEVELS), STAGE in $(STAGES);"
-	@echo "         gce_tile-views, LEVEL-picture, LEVEL-final-picture, LEVEL-check, signoff"
+	@echo "         LEVEL-views, LEVEL-picture, LEVEL-final-picture, LEVEL-check, handoff, signoff,"
+	@echo "         own-checks, ci"
 
 print-%:
 	@echo '$($*)'

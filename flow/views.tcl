@@ -13,7 +13,7 @@ set corner $::env(VIEW_CORNER)
 read_spef $results/final.spef
 write_timing_model -library_name ${name}_$corner $results/${name}_$corner.lib
 
-# M1 to M6 belong to the tile, whether or not they carry wires
+# Every routing layer of the level belongs to it, whether or not it carries wires
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $results/$name.lef
 }
