@@ -9,13 +9,14 @@ case, and the design documents carry the fix. Rows 1 to 10 come from the first
 round and rows 11 to 15 from the second.
 
 Bench runs are the named runs of the top-level testbench (*Bignay-GCE
-specification*, section Verification). All nine pass in
-``signoff run --only lock,design,bench`` at commit 7543267, and so do the
+specification*, section Verification). All ten pass in the whole sign-off
+runs of both levels at commit 1d08b71, which gave SIGNOFF PASS, and so do the
 stall probe (``scripts/stall_probe.py``, freeze latency 3, operand latency 5
 for word 0 and 4 otherwise) and the four-state reset check
-(``scripts/reset_x.py``). The layout runs that need the routed design (flat
-insertion and skew, static IR drop, flat hold at FF) have not been made yet,
-and their records will go into runs/.
+(``scripts/reset_x.py``). The layout runs are recorded in runs/: the flat
+checks record (flat insertion and skew, flat timing into every tile) and the
+two sign-off records (static IR drop at both levels, the top fed from the
+bumps).
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,9 @@ and their records will go into runs/.
      - ``clk_axil`` is an ICG on a ``clk`` branch, enabled every other cycle
        by a ``clk`` register, with the generated clock on the gate's output.
        It lands like any gated branch.
-     - run: flat insertion and skew for ``clk`` and ``clk_axil`` on the
-       routed design (not made yet)
+     - run: flat insertion and skew on the routed design (flat checks
+       record): ``clk`` 375 to 410 ps and skew 33 ps at SS, ``clk_axil``
+       377 to 379 ps; passes
    * - 6
      - With one source point per bump at a 50 um pitch, the kit's IR figure
        scaled to the SRAM cluster's 1.9 W/mm2 gave about 3.2%, over the top's
@@ -92,8 +94,10 @@ and their records will go into runs/.
      - The shares are 0.5% for the tile and 2.5% for the top. Each bump is
        modelled as the points on the M9 straps under its pad, and M8 and M9
        are denser over the middle of the spine.
-     - run: static IR drop at both levels on the first full layout (not made
-       yet)
+     - run: static IR drop in the sign-off runs: tile 0.31% (share 0.5%),
+       top 2.48% on VDD with the bumps as sources (share 2.5%); passes, with
+       0.13 mV to spare at the top. The M8 and M9 straps are dense over the
+       whole die, not only the spine
    * - 7
      - Toggle requests between ``clk_axil`` and ``clk`` were replayed after a
        one-sided reset. ``s_axil_aresetn`` alone cleared the AXI4-Lite side's
@@ -133,7 +137,8 @@ and their records will go into runs/.
      - The tile's insertion is taken from its routed database with
        parasitics at the slow and fast corners, its views are written from an
        SDC without ``set_driving_cell``, and flat timing confirms.
-     - run: flat timing into every tile at SS and FF (not made yet)
+     - run: flat timing into every tile (flat checks record): worst setup
+       +198 ps at SS, worst hold +40 ps at FF; passes
    * - 11
      - The fabric had only ``s_axil_phase``, with its 890 ps budget against
        ``clk_axil``. That output is only good at ``clk_axil`` edges, so a

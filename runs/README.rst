@@ -60,3 +60,33 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 0
      - not routed
      - 34,483 (design area, macros included)
+   * - `tile to GDS, sign-off run 3 <03_tile_signoff.rst>`_
+     - f738bac
+     - gce_tile
+     - GDS, sign-off
+     - +30.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 1,652
+   * - `top to GDS, sign-off run 3 <04_top_signoff.rst>`_
+     - 1d08b71
+     - gce_top
+     - GDS, sign-off
+     - +34.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 3,763 (own cells)
+   * - `flat checks <05_own_checks.rst>`_
+     - 1d08b71
+     - engine
+     - flat timing of the routed levels
+     - +198.0 (feed paths)
+     - 0
+     - +40.2 (FF, feed paths)
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,29 @@
+name,figure,value
+gce_tile,bench_brick_cycles,5832
+gce_tile,cell_area_um2,1651.56
+gce_tile,core_area_um2,2709.78
+gce_tile,die_area_um2,2940.26
+gce_tile,excepted_endpoints,9
+gce_tile,exceptions,5
+gce_tile,hold_slack_ns,0.011066
+gce_tile,period_ns,0.889
+gce_tile,power_mw,6.35235
+gce_tile,setup_slack_ns,0.030453
+gce_tile,synth_cells,9021
+gce_tile,timed_endpoints,7873
+gce_tile,wire_length_um,44416.6
+gce_top,bench_brick_cycles,5832
+gce_top,cell_area_um2,3763.49
+gce_top,core_area_um2,50407.1
+gce_top,die_area_um2,52488
+gce_top,excepted_endpoints,1050
+gce_top,exceptions,11
+gce_top,hold_slack_ns,0.012354
+gce_top,max_delays_ns,5.889
+gce_top,multicycles,3
+gce_top,period_ns,0.889
+gce_top,power_mw,133.568
+gce_top,setup_slack_ns,0.034262
+gce_top,synth_cells,16634
+gce_top,timed_endpoints,20722
+gce_top,wire_length_um,310796
