@@ -127,8 +127,10 @@ bumps).
      - Tiles 0 to 3 west and 4 to 7 east, even banks on the west side of the
        cluster and odd banks on the east side. Any rotation now sends 256 link
        wires across, and the cut comes to about 580 wires.
-     - global-route congestion map of the trial placement. The spine shows no
-       overflow (trial placement record in runs/)
+     - global-route congestion map of the trial placement (no overflow) and
+       of the routed top (spine congestion record in runs/): the crowding
+       sits in the middle of the spine on the horizontal layers, over the
+       derated capacity but with free tracks, and routes clean
    * - 10
      - Balancing the top's clock leaves against the tile's timing view
        carried a bias of 25 to 40 ps (the clock port's driving cell in every

@@ -90,3 +90,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - n/a
+   * - `spine congestion <06_spine_congestion.rst>`_
+     - 1d08b71
+     - gce_top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 900 tracks over the derated capacity, none short of tracks
+     - 0 after detailed route
+     - n/a
