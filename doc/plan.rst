@@ -707,12 +707,15 @@ are:
        random start state
    * - registers
      - registers, kernel window, SLVERR while computing, read and write order
+   * - backpressure
+     - output held over plane ends while each tile's readout is frozen, then
+       in short holds
 
 All runs together take under 40 s in Verilator, each with a watchdog. The
 freeze latency is measured by a stall testbench of its own, which may probe
 inside the design, and a short four-state simulation checks that no control
 output is unknown after reset. The tile is tested where it stands, in the
-top's bench. At commit 7543267 all nine runs pass, the workload run prints
+top's bench. At commit 1d08b71 all ten runs pass, the workload run prints
 ``FIGURE brick_cycles 5832``, and the stall probe measures a freeze latency of
 3 cycles and an operand latency of 5 cycles for word 0 and 4 for the others.
 
