@@ -100,3 +100,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 900 tracks over the derated capacity, none short of tracks
      - 0 after detailed route
      - n/a
+   * - `make signoff from a clean checkout <08_make_signoff.rst>`_
+     - b58d0e2
+     - both
+     - GDS, sign-off, own checks
+     - +30.5 tile, +34.3 top
+     - 0
+     - +11.1 tile, +12.4 top (FF)
+     - none short of tracks
+     - 0
+     - 1,652 tile, 3,763 top

@@ -13,7 +13,7 @@ potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 Both levels pass the whole sign-off run, `signoff run` on `gce_tile` and on
 `gce_top` in both modes (functional and scan shift), with **SIGNOFF PASS**,
 and the project's own checks pass (`make own-checks`), on the routed layouts
-of commit 1d08b71. The RTL is frozen at that commit. See Closed and open for
+of commit 1d08b71; `make signoff` from a clean checkout repeats this. The RTL is frozen at that commit. See Closed and open for
 what this does and does not cover.
 
 ## Targets
@@ -70,8 +70,9 @@ Open and weak points, each measured or read, none failing a limit:
   nothing that the bench can see at the ports, such as a counter's
   saturation after 2^32 cycles or a gate that reloads the same value while
   frozen.
-- The whole sign-off ran level by level from the build; `make signoff` from a
-  clean checkout is the release check (see runs/).
+- `make signoff` from a clean checkout (26 minutes) gave SIGNOFF PASS at
+  both levels and passed every own check, with the same figures
+  (runs/08_make_signoff.rst).
 
 Nothing stands in signoff/pending or tb/pending.
 
