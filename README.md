@@ -13,8 +13,9 @@ potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 Both levels pass the whole sign-off run, `signoff run` on `gce_tile` and on
 `gce_top` in both modes (functional and scan shift), with **SIGNOFF PASS**,
 and the project's own checks pass (`make own-checks`), on the routed layouts
-of commit 1d08b71; `make signoff` from a clean checkout repeats this. The RTL is frozen at that commit. See Closed and open for
-what this does and does not cover.
+of commit 1d08b71. `make signoff` from a clean checkout repeated this in 26
+minutes with the same figures (runs/08_make_signoff.rst). The RTL is frozen
+at 1d08b71. See Closed and open for what this does and does not cover.
 
 ## Targets
 
@@ -66,13 +67,10 @@ Open and weak points, each measured or read, none failing a limit:
 - The kit has no GDS for its two memories and no LVS deck; sign-off traces
   the metal to the cells' pins and treats the memories as black boxes.
 - The mutant bars pass at both levels (90% of the 30 drawn, and 80% of the
-  tile's and 100% of the top's 20 control mutants). The survivors change
-  nothing that the bench can see at the ports, such as a counter's
+  tile's and 100% of the top's 20 control mutants). By our reading the
+  survivors change nothing that the bench can see at the ports, such as a counter's
   saturation after 2^32 cycles or a gate that reloads the same value while
   frozen.
-- `make signoff` from a clean checkout (26 minutes) gave SIGNOFF PASS at
-  both levels and passed every own check, with the same figures
-  (runs/08_make_signoff.rst).
 
 Nothing stands in signoff/pending or tb/pending.
 
