@@ -3,16 +3,14 @@
 unknown after reset."""
 
 import argparse
-import glob
 import os
 import re
 import subprocess
 import sys
 
+from design_sources import cell_models, rtl_files
+
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CELL_MODELS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
-               "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
-               "platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 CONTROL_OUTPUTS = 13
 
 OUTPUT = re.compile(r"^RESETX output (\w+) unknown (\d+) last (-?\d+)$")
@@ -22,20 +20,13 @@ END = re.compile(r"^RESETX end edges (\d+)$")
 
 
 def write_file_list(build):
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    cell_models = [os.path.join(flow_home, model) for model in CELL_MODELS]
-    for cell_model in cell_models:
-        if not os.path.isfile(cell_model):
-            raise RuntimeError(f"kit cell model not found: {cell_model}")
-    package = os.path.join("rtl", "gce_pkg.sv")
-    rtl = sorted(path for path in glob.glob("rtl/*.sv") if path != package)
-    models = sorted(glob.glob("rtl/models/*.sv"))
+    models = cell_models()
     os.makedirs(build, exist_ok=True)
     with open(os.path.join(build, "files.f"), "w") as handle:
-        for path in [package] + rtl + models:
+        for path in rtl_files():
             handle.write(path + "\n")
-        for cell_model in cell_models:
-            handle.write(f"-v {cell_model}\n")
+        for model in models:
+            handle.write(f"-v {model}\n")
         handle.write("tb/reset_x_tb.sv\n")
 
 

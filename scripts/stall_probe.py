@@ -2,16 +2,14 @@
 """Build and run tb/stall_probe_tb.sv, and hold its freeze and operand latencies to the limits."""
 
 import argparse
-import glob
 import os
 import re
 import subprocess
 import sys
 
+from design_sources import cell_models, rtl_files
+
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CELL_MODELS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
-               "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
-               "platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
 
 FREEZE = re.compile(r"^FREEZE tile (\d+) register (\S+) latency (\d+) observed (\d+)$")
 COEFFICIENT = re.compile(r"^OPERAND tile (\d+) coefficient latency (\d+) earliest (\d+) samples (\d+)$")
@@ -22,15 +20,7 @@ PREFIXES = ("FREEZE", "OPERAND", "PROBE")
 
 
 def source_files():
-    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    cell_models = [os.path.join(flow_home, model) for model in CELL_MODELS]
-    for cell_model in cell_models:
-        if not os.path.isfile(cell_model):
-            raise RuntimeError(f"kit cell model not found: {cell_model}")
-    package = os.path.join("rtl", "gce_pkg.sv")
-    rtl = sorted(path for path in glob.glob("rtl/*.sv") if path != package)
-    models = sorted(glob.glob("rtl/models/*.sv"))
-    return [package] + rtl + models + cell_models + ["tb/stall_probe_tb.sv"]
+    return rtl_files() + cell_models() + ["tb/stall_probe_tb.sv"]
 
 
 def build_and_run(build, jobs, seed):

@@ -1,0 +1,24 @@
+"""The RTL with the package first, the memory models, and the kit's cell models that the RTL instantiates."""
+
+import glob
+import os
+
+CELL_MODELS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
+
+
+def rtl_files():
+    package = os.path.join("rtl", "gce_pkg.sv")
+    rtl = sorted(path for path in glob.glob("rtl/*.sv") if path != package)
+    models = sorted(glob.glob("rtl/models/*.sv"))
+    return [package] + rtl + models
+
+
+def cell_models():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    paths = [os.path.join(flow_home, model) for model in CELL_MODELS]
+    for path in paths:
+        if not os.path.isfile(path):
+            raise RuntimeError(f"kit cell model not found: {path}")
+    return paths
