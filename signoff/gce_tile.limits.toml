@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the specification's 58% utilization and 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 3100

@@ -75,3 +75,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_brick_cycles"
 max = 6088
+
+# Outline of about 2:1 around tiles at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 54500
