@@ -14,7 +14,7 @@ CHECKS := $(BUILD)/checks
 STA_EXE ?= sta
 PYTHON ?= python3
 
-OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe reset-x
+OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x
 
 # Limits of the specification
 LATENCY_LIMITS ?= clk 595 clk_axil 714
@@ -133,6 +133,13 @@ check-stall-probe:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/stall_probe.py --build $(CHECKS)/stall_probe --jobs $(CHECK_THREADS) \
 	  > $(CHECKS)/stall_probe.txt 2>&1 || echo "FAIL stall probe ended with $$?" >> $(CHECKS)/stall_probe.txt
 	$(call report_passes,$(CHECKS)/stall_probe.txt)
+
+# Random stalls from both sources, potentials against the model, freeze latency per source and tile
+check-stall-run:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/stall_run.py --build $(CHECKS)/stall_run --work $(BUILD)/stall_run_work \
+	  --jobs $(CHECK_THREADS) > $(CHECKS)/stall_run.txt 2>&1 || echo "FAIL stall run ended with $$?" >> $(CHECKS)/stall_run.txt
+	$(call report_passes,$(CHECKS)/stall_run.txt)
 
 check-reset-x:
 	@mkdir -p $(CHECKS)

@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+"""Run tb/stall_run_tb.sv over several seeds against the reference model and the freeze latency limit."""
+
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+
+from design_sources import cell_models, rtl_files
+
+REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+
+import gce_model as gce  # noqa: E402
+
+TOP = "stall_run_tb"
+SOURCES = ("backpressure", "starvation")
+TILES = 8
+MAX_BRICKS = 16
+
+OUT = re.compile(r"^OUT (\d+) ([01]) ([0-9a-f]{32})$")
+EVENT = re.compile(r"^EVENT (\d+) source (backpressure|starvation|both|none) start (\d+) length (\d+) "
+                   r"since_product (-?\d+) result_loaded (\d+) result_held (\d+) latency ([\d,]+) active ([\d,]+)$")
+PRODUCT = re.compile(r"^PRODUCT (\d+)$")
+LATE = re.compile(r"^LATE brick (\d+) beat (\d+) cycle (\d+) wait (\d+) drained ([01])$")
+REGISTER = re.compile(r"^REGISTER (BRICKS|STALL_OUTPUT|STALL_INPUT|ERROR) (\d+)$")
+SOURCE = re.compile(r"^SOURCE (backpressure|starvation) cycles (\d+)$")
+STIMULUS = re.compile(r"^STIMULUS late_halves (\d+) plane_holds (\d+) aimed_holds (\d+) aimed_quiet (\d+)$")
+FREEZE = re.compile(r"^FREEZE source (backpressure|starvation) tile (\d+) register (\S+) latency (\d+) active (\d+)$")
+START = re.compile(r"^RUN START seed (\d+) bricks (\d+) levels ([01]{4})$")
+KERNEL = re.compile(r"^RUN KERNEL writes (\d+) shift ([0-9a-f]{8}) cycle (\d+)$")
+END = re.compile(r"^RUN END seed (\d+) bricks (\d+) beats (\d+) events (\d+) cycles (\d+) registers (\d+)$")
+RUN_FAIL = re.compile(r"^RUN FAIL (.*)$")
+PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "STIMULUS", "FREEZE", "RUN")
+
+# what the simulator itself prints at $finish
+SIMULATOR_LINES = (re.compile(r"^- \S+:\d+: Verilog \$finish$"),
+                   re.compile(r"^- S i m u l a t i o n   R e p o r t: .*$"),
+                   re.compile(r"^- Verilator: .*$"))
+
+
+# Cases from the reference model
+def signed_random(rng, bits):
+    return rng.getrandbits(bits) - (1 << (bits - 1))
+
+
+def make_case(seed, bricks, folder):
+    """Write info.hex, kernel.hex and in.hex for one seed and return the expected output beats."""
+    rng = random.Random(1000 + seed)
+    shifts = [rng.randint(12, 28) for _ in range(gce.LEVELS)]
+    register = sum(shift << (8 * level) for level, shift in enumerate(shifts))
+    kernel = [rng.getrandbits(64) for _ in range(gce.KERNEL_WORDS)]
+    in_lines = []
+    expected = []
+    levels = []
+    for _ in range(bricks):
+        level = rng.randrange(gce.LEVELS)
+        charge = [[[signed_random(rng, 16) for _ in range(gce.CUBE)] for _ in range(gce.CUBE)]
+                  for _ in range(gce.CUBE)]
+        prefill = [[[signed_random(rng, 32) for _ in range(gce.BRICK)] for _ in range(gce.BRICK)]
+                   for _ in range(gce.BRICK)]
+        potentials = gce.brick_potentials(charge, prefill, kernel, level, register)
+        in_lines += [gce.input_line(beat) for beat in gce.input_beats(charge, prefill, level)]
+        expected += gce.output_beats(potentials)
+        levels.append(level)
+
+    os.makedirs(folder, exist_ok=True)
+    for name, lines in (("info.hex", [f"{bricks:08x}", f"{register:08x}"]),
+                        ("kernel.hex", [gce.kernel_line(word) for word in kernel]),
+                        ("in.hex", in_lines),
+                        ("out.hex", [gce.output_line(beat) for beat in expected])):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return expected, levels, shifts
+
+
+# Build and run
+def build(work, jobs, replacements):
+    objects = os.path.join(work, "obj")
+    os.makedirs(objects, exist_ok=True)
+    sources = rtl_files() + cell_models() + [f"tb/{TOP}.sv"]
+    for original in replacements:
+        if original not in sources:
+            raise RuntimeError(f"{original} is not a simulation source")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", TOP, "-j", str(jobs), "--Mdir", objects, "-o", TOP]
+    command += [replacements.get(path, path) for path in sources]
+    built = subprocess.run(command, cwd=REPOSITORY, capture_output=True, text=True, timeout=900)
+    with open(os.path.join(work, "build.log"), "w") as handle:
+        handle.write(built.stdout + built.stderr)
+    if built.returncode != 0:
+        sys.stderr.write(built.stdout[-3000:] + built.stderr[-3000:])
+        raise RuntimeError(f"build failed, see {work}/build.log")
+    return os.path.join(objects, TOP)
+
+
+def run_seeds(binary, work, seeds, jobs, watchdog, timeout):
+    """Run the seeds side by side, at most `jobs` at once; returns {seed: (code, text)}."""
+    waiting = list(seeds)
+    running = {}
+    done = {}
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            seed = waiting.pop(0)
+            folder = os.path.join(work, f"seed{seed}")
+            log = open(os.path.join(folder, "sim.log"), "w")
+            process = subprocess.Popen([binary, f"+seed={seed}", f"+case={folder}", f"+watchdog={watchdog}"],
+                                       cwd=REPOSITORY, stdout=log, stderr=subprocess.STDOUT)
+            running[seed] = (process, log, time.time())
+        for seed, (process, log, started) in list(running.items()):
+            if process.poll() is None and time.time() - started > timeout:
+                process.kill()
+                process.wait()
+            if process.poll() is not None:
+                log.close()
+                with open(log.name) as handle:
+                    done[seed] = (process.returncode, handle.read())
+                del running[seed]
+        time.sleep(0.5)
+    return done
+
+
+# Report of one seed
+def parse(text):
+    report = {"beats": [], "events": [], "products": [], "late": [], "registers": {}, "sources": {},
+              "freeze": {}, "stimulus": None, "start": None, "kernel": None, "end": None}
+    problems = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line:
+            continue
+        if not line.startswith(PREFIXES):
+            if not any(pattern.match(line) for pattern in SIMULATOR_LINES):
+                problems.append(f"line {number} not understood: {line[:120]}")
+            continue
+        if match := OUT.match(line):
+            report["beats"].append((int(match.group(1)), int(match.group(2)), int(match.group(3), 16)))
+        elif match := EVENT.match(line):
+            values = match.groups()
+            report["events"].append({
+                "source": values[1], "start": int(values[2]), "length": int(values[3]),
+                "since_product": int(values[4]), "loaded": int(values[5]), "held": int(values[6]),
+                "latency": [int(value) for value in values[7].split(",")],
+                "active": [int(value) for value in values[8].split(",")]})
+        elif match := PRODUCT.match(line):
+            report["products"].append(int(match.group(1)))
+        elif match := LATE.match(line):
+            report["late"].append(tuple(int(value) for value in match.groups()))
+        elif match := REGISTER.match(line):
+            report["registers"][match.group(1)] = int(match.group(2))
+        elif match := SOURCE.match(line):
+            report["sources"][match.group(1)] = int(match.group(2))
+        elif match := STIMULUS.match(line):
+            report["stimulus"] = tuple(int(value) for value in match.groups())
+        elif match := FREEZE.match(line):
+            source, tile, name, latency, active = match.groups()
+            report["freeze"][(source, int(tile), name)] = (int(latency), int(active))
+        elif match := START.match(line):
+            report["start"] = (int(match.group(1)), int(match.group(2)))
+        elif match := KERNEL.match(line):
+            report["kernel"] = int(match.group(1))
+        elif match := END.match(line):
+            report["end"] = tuple(int(value) for value in match.groups())
+        elif match := RUN_FAIL.match(line):
+            problems.append(f"bench: {match.group(1)}")
+        else:
+            problems.append(f"line {number} not understood: {line[:120]}")
+    return report, problems
+
+
+def compare(beats, expected, columns):
+    """Compare every lane of every beat with the model; returns (potentials compared, problems)."""
+    problems = []
+    compared = 0
+    if len(beats) != len(expected):
+        problems.append(f"{len(beats)} output beats, {len(expected)} expected")
+    for index, (number, last, data) in enumerate(beats[:len(expected)]):
+        expected_last, expected_data = expected[index]
+        brick, beat = divmod(index, gce.OUTPUT_BEATS)
+        if number != index:
+            problems.append(f"output beat numbered {number} at position {index}")
+        if last != expected_last:
+            problems.append(f"brick {brick} beat {beat}: tlast {last}, expected {expected_last}")
+        z, y, half = beat // 16, (beat // 2) % 8, beat % 2
+        for lane in range(4):
+            x = 4 * half + lane
+            seen = (data >> (32 * lane)) & 0xFFFFFFFF
+            wanted = (expected_data >> (32 * lane)) & 0xFFFFFFFF
+            if x < columns:
+                compared += 1
+            if seen != wanted:
+                problems.append(f"brick {brick} point x {x} y {y} z {z}: potential {gce.signed(seen, 32)}, "
+                                f"model {gce.signed(wanted, 32)}")
+    return compared, problems
+
+
+def event_sources(event):
+    if event["source"] == "both":
+        return SOURCES
+    return (event["source"],) if event["source"] in SOURCES else ()
+
+
+def check_seed(seed, code, text, expected, bricks, limit, registers):
+    report, problems = parse(text)
+    if code != 0:
+        problems.append(f"simulation ended with code {code}")
+    if report["end"] is None:
+        return report, 0, problems + ["report has no end line"]
+    end_seed, end_bricks, end_beats, end_events, _, end_registers = report["end"]
+    if end_seed != seed or end_bricks != bricks:
+        problems.append(f"end line names seed {end_seed} with {end_bricks} bricks")
+    if end_events != len(report["events"]):
+        problems.append(f"{len(report['events'])} event lines, end line counts {end_events}")
+    if end_registers != registers:
+        problems.append(f"bench measures {end_registers} registers per tile, {registers} expected")
+    if report["stimulus"] is None or report["start"] is None or report["kernel"] is None:
+        problems.append("report lacks its start, kernel or stimulus line")
+
+    # potentials
+    compared, mismatches = compare(report["beats"], expected, gce.MAC_COLUMNS)
+    problems += mismatches[:20]
+    if len(mismatches) > 20:
+        problems.append(f"{len(mismatches) - 20} more output differences")
+
+    # registers of the engine
+    registers_read = report["registers"]
+    for name in ("BRICKS", "STALL_OUTPUT", "STALL_INPUT", "ERROR"):
+        if name not in registers_read:
+            problems.append(f"register {name} not read")
+    if registers_read.get("BRICKS", bricks) != bricks:
+        problems.append(f"BRICKS reads {registers_read['BRICKS']}, {bricks} bricks sent")
+    if registers_read.get("ERROR", 0) != 0:
+        problems.append(f"ERROR reads {registers_read['ERROR']}")
+    for name in ("STALL_OUTPUT", "STALL_INPUT"):
+        if registers_read.get(name, 1) == 0:
+            problems.append(f"{name} reads 0")
+    for source in SOURCES:
+        if source not in report["sources"]:
+            problems.append(f"no cycle count of source {source}")
+
+    # the bench's view of the sources against the engine's own counters; the output source is idle
+    # outside the bench's count, the input source also counts before it and while the registers are read
+    counted = report["sources"]
+    if "STALL_OUTPUT" in registers_read and "backpressure" in counted:
+        if registers_read["STALL_OUTPUT"] != counted["backpressure"]:
+            problems.append(f"STALL_OUTPUT reads {registers_read['STALL_OUTPUT']}, the bench saw back-pressure "
+                            f"in {counted['backpressure']} cycles")
+    if "STALL_INPUT" in registers_read and "starvation" in counted:
+        if not counted["starvation"] <= registers_read["STALL_INPUT"] <= counted["starvation"] + 200:
+            problems.append(f"STALL_INPUT reads {registers_read['STALL_INPUT']}, the bench saw starvation "
+                            f"in {counted['starvation']} cycles")
+
+    # events over the limit, counted per source with the first one named
+    late_events = {}
+    for event in report["events"]:
+        if event["source"] == "none":
+            problems.append(f"stall register set at edge {event['start']} with neither source asserted")
+        if len(event["latency"]) != TILES or len(event["active"]) != TILES:
+            problems.append(f"event at edge {event['start']} reports {len(event['latency'])} tiles")
+            continue
+        tiles = [tile for tile, latency in enumerate(event["latency"]) if latency > limit]
+        if tiles:
+            late_events.setdefault(event["source"], []).append((event, tiles))
+    for source, found in sorted(late_events.items()):
+        event, tiles = found[0]
+        problems.append(f"{len(found)} {source} stalls froze a tile later than {limit} cycles, first at edge "
+                        f"{event['start']} ({event['length']} edges): tiles {tiles} after "
+                        f"{max(event['latency'])} cycles")
+
+    # worst latency of every register per source, registers over the limit grouped over the tiles
+    for source in SOURCES:
+        for tile in range(TILES):
+            names = [name for (where, number, name) in report["freeze"] if where == source and number == tile]
+            if len(names) != registers:
+                problems.append(f"{source} tile {tile}: {len(names)} registers reported, {registers} expected")
+    late_registers = {}
+    for (source, tile, name), (latency, _) in sorted(report["freeze"].items()):
+        if latency > limit:
+            late_registers.setdefault((source, name), []).append((tile, latency))
+    for (source, name), found in sorted(late_registers.items()):
+        problems.append(f"{source} {name}: freeze latency {max(latency for _, latency in found)}, limit {limit}, "
+                        f"in tiles {' '.join(str(tile) for tile, _ in found)}")
+    return report, compared, problems
+
+
+def product_distance(event, products):
+    """Edges from the stall's start to the next last product of a plane, or None."""
+    later = [edge - event["start"] for edge in products if edge >= event["start"]]
+    return min(later) if later else None
+
+
+def describe(lengths):
+    if not lengths:
+        return "none"
+    ordered = sorted(lengths)
+    short = sum(1 for length in ordered if length < 100)
+    return (f"shortest {ordered[0]}, median {ordered[len(ordered) // 2]}, longest {ordered[-1]}, "
+            f"{short} under 100, {len(ordered) - short} of 100 or more")
+
+
+def summarize(reports, seeds, limit, compared, registers):
+    """Totals over all seeds, as (lines for the report, key-value lines, problems)."""
+    problems = []
+    events = {source: 0 for source in SOURCES}
+    conclusive = {source: 0 for source in SOURCES}
+    both = 0
+    plane_end = 0
+    tile_events = {source: [0] * TILES for source in SOURCES}
+    tile_worst = {source: [0] * TILES for source in SOURCES}
+    to_next_product = {source: None for source in SOURCES}
+    since_last_product = {source: None for source in SOURCES}
+    idle = {source: set() for source in SOURCES}
+    late = 0
+    holds = [0, 0, 0]
+    lengths = {source: [] for source in SOURCES}
+
+    for report in reports.values():
+        late += len(report["late"])
+        if report["stimulus"]:
+            holds = [total + count for total, count in zip(holds, report["stimulus"][1:])]
+        for event in report["events"]:
+            sources = event_sources(event)
+            for source in sources:
+                lengths[source].append(event["length"])
+            if len(sources) == 2:
+                both += 1
+            if event["loaded"] or event["held"]:
+                plane_end += 1
+            ahead = product_distance(event, report["products"])
+            for source in sources:
+                events[source] += 1
+                if event["length"] >= limit and sum(event["active"]) > 0:
+                    conclusive[source] += 1
+                for tile in range(TILES):
+                    if event["active"][tile]:
+                        tile_events[source][tile] += 1
+                    tile_worst[source][tile] = max(tile_worst[source][tile], event["latency"][tile])
+                if ahead is not None and (to_next_product[source] is None or ahead < to_next_product[source]):
+                    to_next_product[source] = ahead
+                since = event["since_product"]
+                if since >= 0 and (since_last_product[source] is None or since < since_last_product[source]):
+                    since_last_product[source] = since
+        for source in SOURCES:
+            for (where, tile, name), (_, count) in report["freeze"].items():
+                if where == source and count == 0:
+                    idle[source].add(f"{tile}:{name}")
+
+    # a register never seen to move after a stall of any source was not measured at all
+    unmeasured = sorted(idle["backpressure"] & idle["starvation"])
+    unmeasured_names = sorted({entry.split(":", 1)[1] for entry in unmeasured})
+    idle_names = {source: sorted({entry.split(":", 1)[1] for entry in idle[source]}) for source in SOURCES}
+
+    for source in SOURCES:
+        if events[source] == 0:
+            problems.append(f"source {source} never raised a stall")
+        elif conclusive[source] == 0:
+            problems.append(f"no {source} stall lasted {limit} edges with a register moving after its start")
+    # Back-pressure can only rise while the drain writes the output FIFO, and
+    # the drain follows the result load, so a stall of either source starts
+    # after a plane's last product. That is measured and reported, not failed.
+    notes = []
+    if plane_end == 0:
+        notes.append("note: no stall started around a plane's last product, so the result registers were not "
+                     "measured by this run (nearest starts after a last product: backpressure "
+                     f"{since_last_product['backpressure']}, starvation {since_last_product['starvation']} edges; "
+                     f"before one: backpressure {to_next_product['backpressure']}, starvation "
+                     f"{to_next_product['starvation']} edges); the forced-stall probe measures them")
+
+    lines = [f"seeds {' '.join(str(seed) for seed in seeds)}, freeze limit {limit} cycles, "
+             f"{registers} registers in each of {TILES} tiles",
+             f"potentials compared {compared}",
+             f"late halves {late}, output holds across plane ends {holds[0]}, holds timed to a plane's drain "
+             f"{holds[1]} (output FIFO waiting at 4 entries in {holds[2]})",
+             f"stall events: backpressure {events['backpressure']}, starvation {events['starvation']} "
+             f"(both at once {both}); lasting {limit} edges or more with registers moving: "
+             f"backpressure {conclusive['backpressure']}, starvation {conclusive['starvation']}",
+             f"events at a plane's last product {plane_end}",
+             *notes,
+             *[f"{source} stall lengths (edges): {describe(lengths[source])}" for source in SOURCES],
+             f"nearest stall start after a last product (edges): backpressure {since_last_product['backpressure']}, "
+             f"starvation {since_last_product['starvation']}",
+             f"nearest stall start before a last product (edges): backpressure {to_next_product['backpressure']}, "
+             f"starvation {to_next_product['starvation']}",
+             "",
+             "source        tile  events  worst latency"]
+    for source in SOURCES:
+        for tile in range(TILES):
+            lines.append(f"{source:12s}  {tile:4d}  {tile_events[source][tile]:6d}  {tile_worst[source][tile]:13d}")
+    lines.append("")
+    for source in SOURCES:
+        lines.append(f"registers never seen to move during a {source} stall: {len(idle[source])} of "
+                     f"{registers * TILES} ({', '.join(idle_names[source]) if idle_names[source] else 'none'})")
+    lines.append(f"registers measured by neither source: {len(unmeasured)} of {registers * TILES}")
+
+    values = [f"seeds {' '.join(str(seed) for seed in seeds)}",
+              f"freeze_limit {limit}",
+              f"potentials_compared {compared}",
+              f"events_backpressure {events['backpressure']}",
+              f"events_starvation {events['starvation']}",
+              f"events_both {both}",
+              f"events_conclusive_backpressure {conclusive['backpressure']}",
+              f"events_conclusive_starvation {conclusive['starvation']}",
+              f"events_plane_last_product {plane_end}",
+              f"nearest_start_after_product_backpressure {since_last_product['backpressure']}",
+              f"nearest_start_after_product_starvation {since_last_product['starvation']}",
+              f"nearest_start_before_product_backpressure {to_next_product['backpressure']}",
+              f"nearest_start_before_product_starvation {to_next_product['starvation']}",
+              f"late_halves {late}",
+              f"plane_end_holds {holds[0]}",
+              f"timed_holds {holds[1]}"]
+    for source in SOURCES:
+        values.append(f"tile_events_{source} {' '.join(str(count) for count in tile_events[source])}")
+        values.append(f"worst_latency_{source} {' '.join(str(value) for value in tile_worst[source])}")
+        values.append(f"worst_latency_{source}_all {max(tile_worst[source])}")
+    worst = max(max(tile_worst[source]) for source in SOURCES)
+    values.append(f"worst_latency_all {worst}")
+    for source in SOURCES:
+        values.append(f"idle_registers_{source} {len(idle[source])}")
+    values.append(f"unmeasured_registers {len(unmeasured)}")
+    values.append(f"unmeasured_register_names {','.join(unmeasured_names) if unmeasured_names else '-'}")
+    return lines, values, problems, worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build/checks/stall_run", help="folder of the summary")
+    parser.add_argument("--work", default="build/stall_run_work", help="simulator build and seed folders")
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4])
+    parser.add_argument("--bricks", type=int, default=16)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--freeze-limit", type=int, default=3)
+    parser.add_argument("--watchdog", type=int, default=400000, help="cycles a seed may take")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds a seed may take")
+    parser.add_argument("--corrupt-potential", action="store_true",
+                        help="flip one bit of one potential in the model's output of the first seed")
+    parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=FILE",
+                        help="simulate FILE in place of the source SOURCE, for example a mutated copy of a tile module")
+    parser.add_argument("--reuse", action="store_true", help="check the logs of the last run again")
+    args = parser.parse_args()
+    replacements = dict(entry.split("=", 1) for entry in args.replace)
+
+    os.chdir(REPOSITORY)
+    started = time.time()
+    problems = []
+    reports = {}
+    compared = 0
+    registers = 5 + 11 + 9 * gce.MAC_COLUMNS
+    if len(set(args.seeds)) < 2:
+        problems.append("fewer than two seeds")
+    if not 2 <= args.bricks <= MAX_BRICKS:
+        problems.append(f"{args.bricks} bricks a seed, the bench takes 2 to {MAX_BRICKS}")
+    try:
+        expected = {}
+        for seed in args.seeds:
+            beats, levels, shifts = make_case(seed, args.bricks, os.path.join(args.work, f"seed{seed}"))
+            expected[seed] = beats
+            print(f"seed {seed}: {args.bricks} bricks, levels {levels}, shifts {shifts}")
+        if args.corrupt_potential:
+            seed = args.seeds[0]
+            last, data = expected[seed][gce.OUTPUT_BEATS + 37]
+            expected[seed][gce.OUTPUT_BEATS + 37] = (last, data ^ (1 << 64))
+            print(f"seed {seed}: model output corrupted at brick 1, point x 6 y 2 z 2")
+
+        if args.reuse:
+            results = {}
+            for seed in args.seeds:
+                with open(os.path.join(args.work, f"seed{seed}", "sim.log")) as handle:
+                    results[seed] = (0, handle.read())
+        else:
+            for original, replacement in replacements.items():
+                print(f"simulating {replacement} in place of {original}")
+            binary = build(args.work, args.jobs, replacements)
+            print(f"built in {time.time() - started:.0f} s")
+            results = run_seeds(binary, args.work, args.seeds, args.jobs, args.watchdog, args.timeout)
+
+        for seed in args.seeds:
+            code, text = results[seed]
+            report, seed_compared, seed_problems = check_seed(seed, code, text, expected[seed], args.bricks,
+                                                              args.freeze_limit, registers)
+            reports[seed] = report
+            compared += seed_compared
+            problems += [f"seed {seed}: {problem}" for problem in seed_problems]
+            cycles = report["end"][4] if report["end"] else -1
+            print(f"seed {seed}: {cycles} cycles, {len(report['events'])} stall events, "
+                  f"{seed_compared} potentials compared")
+    except (OSError, RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
+        problems.append(str(error))
+
+    lines, values, worst = [], [], None
+    if reports:
+        lines, values, summary_problems, worst = summarize(reports, args.seeds, args.freeze_limit, compared,
+                                                           registers)
+        problems += summary_problems
+    print()
+    print("\n".join(lines))
+
+    verdict = "PASS" if not problems else "FAIL"
+    os.makedirs(args.build, exist_ok=True)
+    with open(os.path.join(args.build, "summary.txt"), "w") as handle:
+        handle.write("# written by scripts/stall_run.py\n")
+        handle.write("\n".join(values + [f"problems {len(problems)}", f"result {verdict}"]) + "\n")
+
+    for problem in problems:
+        print(f"FAIL: {problem}")
+    elapsed = time.time() - started
+    if problems:
+        print(f"STALL RUN FAIL ({len(problems)} problems, {elapsed:.0f} s)")
+        return 1
+    print(f"STALL RUN PASS ({len(args.seeds)} seeds, {compared} potentials, worst freeze latency {worst} cycles, "
+          f"{elapsed:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,709 @@
+// Random-stall run of gce_top: potentials out, freeze latency of every tile register per source
+module stall_run_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gce_pkg::*;
+
+  localparam int BEATS_IN = 640;
+  localparam int BEATS_CHARGE = 512;
+  localparam int BEATS_OUT = 128;
+  localparam int BEATS_PLANE = 16;
+  localparam int MAX_BRICKS = 16;
+  localparam int KERNEL_WORDS_USED = 125;
+  localparam int RESET_CYCLES = 8;
+  localparam int POSITIONS = 11;
+  localparam int TILE_REGISTERS = 5 + POSITIONS;
+  localparam int COLUMN_REGISTERS = 9;
+  localparam int RESULT_REGISTER = 8;
+  localparam int REGISTERS = TILE_REGISTERS + COLUMN_REGISTERS * MAC_COLUMNS;
+  localparam int SOURCES = 2;
+  localparam int BACKPRESSURE = 0;
+  localparam int STARVATION = 1;
+  localparam int FIFO_QUIET_FILL = 4;
+  localparam int AIM_TIMEOUT = 3000;
+
+  localparam logic [11:0] ADDR_SHIFT = 12'h008;
+  localparam logic [11:0] ADDR_BRICKS = 12'h00C;
+  localparam logic [11:0] ADDR_STALL_OUTPUT = 12'h010;
+  localparam logic [11:0] ADDR_STALL_INPUT = 12'h014;
+  localparam logic [11:0] ADDR_ERROR = 12'h018;
+  localparam logic [11:0] ADDR_KERNEL = 12'h800;
+
+  localparam realtime CTRL_DELAY = 0.05;
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime MEASURE_DELAY = 0.2;
+
+  // ---------------------------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------------------------
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic [2:0] s_axis_tuser = '0;
+  logic [127:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic m_axis_tlast;
+  logic s_axil_aresetn = 1'b1;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic s_axil_phase;
+  logic axil_phase;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  gce_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .s_axil_aresetn (s_axil_aresetn),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_phase   (s_axil_phase),
+    .axil_phase     (axil_phase),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Clock, watchdog and failures
+  // ---------------------------------------------------------------------------------------------
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  int seed = 1;
+
+  initial begin
+    #0.001;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+  end
+
+  initial begin
+    forever begin
+      #0.445;
+      cycle = cycle + 1;
+      clk = 1'b1;
+      #0.444;
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("RUN FAIL watchdog at cycle %0d, %0d of %0d output beats", cycle, out_beats, bricks * BEATS_OUT);
+      $finish;
+    end
+  end
+
+  task automatic tick(input int count = 1);
+    repeat (count) @(posedge clk);
+    #(CTRL_DELAY);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Case files written by scripts/stall_run.py
+  // ---------------------------------------------------------------------------------------------
+  logic [131:0] case_in [0:MAX_BRICKS*BEATS_IN-1];
+  logic [63:0] case_kernel [0:127];
+  logic [31:0] case_info [0:1];
+  int bricks = 0;
+  bit [3:0] levels_used = '0;
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite master, one transfer at a time on clk_axil edges
+  // ---------------------------------------------------------------------------------------------
+  task automatic axil_edge();
+    int guard = 0;
+    forever begin
+      @(posedge clk);
+      if (axil_phase === 1'b1)
+        break;
+      guard++;
+      if (guard > 64) begin
+        $display("RUN FAIL no clk_axil edge within 64 cycles");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    int guard = 0;
+    axil_edge();
+    #(DRIVE_DELAY);
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    do begin
+      axil_edge();
+      guard++;
+    end while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1) && guard < 100);
+    #(DRIVE_DELAY);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (guard < 100) begin
+      axil_edge();
+      guard++;
+      if (s_axil_bvalid === 1'b1)
+        break;
+    end
+    if (guard >= 100 || s_axil_bresp !== 2'b00) begin
+      $display("RUN FAIL write %h: response %b after %0d clk_axil edges", addr, s_axil_bresp, guard);
+      $finish;
+    end
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data);
+    int guard = 0;
+    axil_edge();
+    #(DRIVE_DELAY);
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    do begin
+      axil_edge();
+      guard++;
+    end while (s_axil_arready !== 1'b1 && guard < 100);
+    #(DRIVE_DELAY);
+    s_axil_arvalid = 1'b0;
+    while (guard < 100) begin
+      axil_edge();
+      guard++;
+      if (s_axil_rvalid === 1'b1)
+        break;
+    end
+    if (guard >= 100 || s_axil_rresp !== 2'b00) begin
+      $display("RUN FAIL read %h: response %b after %0d clk_axil edges", addr, s_axil_rresp, guard);
+      $finish;
+    end
+    data = s_axil_rdata;
+    #(DRIVE_DELAY);
+    s_axil_rready = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Input stream: random gaps, and late halves that pause a brick at one of its beats
+  // ---------------------------------------------------------------------------------------------
+  bit in_enable = 1'b0;
+  int in_next = 0;
+  int in_gap = 0;
+  int late_beat [MAX_BRICKS];
+  int late_cycles [MAX_BRICKS];
+  bit late_drained [MAX_BRICKS];
+  bit late_active = 1'b0;
+  int late_brick = -1;
+  longint late_until = 0;
+  int late_halves = 0;
+
+  function automatic int random_input_gap();
+    int draw;
+    draw = $urandom_range(0, 999);
+    if (draw < 3)
+      return $urandom_range(100, 600);
+    if (draw < 300)
+      return $urandom_range(1, 4);
+    return 0;
+  endfunction
+
+  // a late half waits for its time, and a drained one also for every beat of the brick before it
+  function automatic bit late_done();
+    if (cycle < late_until)
+      return 1'b0;
+    if (late_drained[late_brick] && out_beats < late_brick * BEATS_OUT)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always begin : input_driver
+    bit taken;
+    @(posedge clk);
+    taken = s_axis_tvalid && (s_axis_tready === 1'b1);
+    if (taken) begin
+      in_next++;
+      in_gap = random_input_gap();
+    end
+    #(DRIVE_DELAY);
+    if (!s_axis_tvalid || taken) begin
+      s_axis_tvalid = 1'b0;
+      if (in_enable && in_next < bricks * BEATS_IN) begin
+        if (!late_active && in_next == late_beat[in_next / BEATS_IN]) begin
+          late_active = 1'b1;
+          late_brick = in_next / BEATS_IN;
+          late_until = cycle + late_cycles[late_brick];
+          late_halves++;
+          $display("LATE brick %0d beat %0d cycle %0d wait %0d drained %0d", late_brick, in_next % BEATS_IN, cycle,
+                   late_cycles[late_brick], late_drained[late_brick]);
+        end
+        if (late_active && late_done()) begin
+          late_active = 1'b0;
+          late_beat[late_brick] = -1;
+        end
+        if (in_gap > 0) begin
+          in_gap--;
+        end else if (!late_active) begin
+          {s_axis_tlast, s_axis_tuser, s_axis_tdata} = case_in[in_next];
+          s_axis_tvalid = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Output stream: random ready with short and long holds, holds across plane ends, and timed holds
+  // ---------------------------------------------------------------------------------------------
+  typedef enum int {AIM_OFF, AIM_FILL, AIM_WAIT, AIM_AFTER} aim_t;
+
+  int out_beats = 0;
+  int out_hold = 0;
+  int out_keep = 1;
+  int plane_holds = 0;
+  int fifo_writes = 0;
+  aim_t aim = AIM_OFF;
+  int aim_plane = -1;
+  longint aim_since = 0;
+  int aimed_holds = 0;
+  int aimed_quiet = 0;
+
+  always begin : output_side
+    int fill;
+    @(posedge clk);
+    if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      $display("OUT %0d %0d %h", out_beats, m_axis_tlast, m_axis_tdata);
+      out_beats++;
+      if (out_beats % BEATS_PLANE == BEATS_PLANE - out_keep) begin
+        if (aim == AIM_OFF && $urandom_range(0, 99) < 40) begin
+          out_hold = $urandom_range(100, 1500);
+          plane_holds++;
+        end
+        out_keep = $urandom_range(1, 10);
+      end
+    end
+    // A timed hold keeps the output FIFO at 4 entries, the most that raise no back-pressure, until
+    // the next plane's results arrive, so that back-pressure starts as close to a plane end as it can.
+    if (dut.u_stream_out.beat_valid === 1'b1) begin
+      if (fifo_writes % BEATS_PLANE == 0 && aim == AIM_OFF && out_hold == 0 && $urandom_range(0, 99) < 35) begin
+        aim = AIM_FILL;
+        aim_plane = fifo_writes / BEATS_PLANE;
+        aimed_holds++;
+      end
+      fifo_writes++;
+    end
+
+    // decide ready for the next edge from the state after this one
+    #(DRIVE_DELAY);
+    fill = int'(dut.u_stream_out.fill);
+    case (aim)
+      AIM_FILL: begin
+        // keep the fill at or below the quiet level until the plane has been written
+        if (fifo_writes >= (aim_plane + 1) * BEATS_PLANE) begin
+          aim = AIM_WAIT;
+          aim_since = cycle;
+          if (fill == FIFO_QUIET_FILL)
+            aimed_quiet++;
+          m_axis_tready = 1'b0;
+        end else begin
+          m_axis_tready = fill >= FIFO_QUIET_FILL;
+        end
+      end
+      AIM_WAIT: begin
+        m_axis_tready = 1'b0;
+        if (dut.backpressure === 1'b1 || cycle - aim_since > AIM_TIMEOUT) begin
+          aim = AIM_AFTER;
+          out_hold = $urandom_range(1, 200);
+        end
+      end
+      AIM_AFTER: begin
+        if (out_hold > 0) begin
+          out_hold--;
+          m_axis_tready = 1'b0;
+        end else begin
+          aim = AIM_OFF;
+          m_axis_tready = 1'b1;
+        end
+      end
+      default: begin
+        if (out_hold > 0) begin
+          out_hold--;
+          m_axis_tready = 1'b0;
+        end else begin
+          int draw;
+          draw = $urandom_range(0, 9999);
+          if (draw < 4)
+            out_hold = $urandom_range(300, 2500);
+          else if (draw < 150)
+            out_hold = $urandom_range(4, 60);
+          m_axis_tready = draw >= 2500;
+        end
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register changes per edge, read at the falling edge after it
+  // ---------------------------------------------------------------------------------------------
+  bit changed [TILES][REGISTERS];
+  bit last_now [TILES][MAC_COLUMNS];
+  bit last_before [TILES][MAC_COLUMNS];
+
+  function automatic string register_name(input int register);
+    string names [TILE_REGISTERS];
+    string column_names [COLUMN_REGISTERS];
+    names[0] = "charge_op";
+    names[1] = "tag";
+    names[2] = "charge_word";
+    names[3] = "coef";
+    names[4] = "staging";
+    for (int position = 0; position < POSITIONS; position++)
+      names[5 + position] = $sformatf("position%0d", position);
+    column_names = '{"coef", "tag_coef", "partial_high", "partial_low", "tag_partial", "product", "tag_product",
+                     "acc", "result"};
+    if (register < TILE_REGISTERS)
+      return names[register];
+    return $sformatf("column%0d.%s", (register - TILE_REGISTERS) / COLUMN_REGISTERS,
+                     column_names[(register - TILE_REGISTERS) % COLUMN_REGISTERS]);
+  endfunction
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    logic [63:0] previous [TILE_REGISTERS];
+
+    always @(negedge clk) begin
+      logic [63:0] now [TILE_REGISTERS];
+      now[0] = 64'(dut.g_tile[t].u_tile.charge_op);
+      now[1] = 64'(dut.g_tile[t].u_tile.tag);
+      now[2] = 64'(dut.g_tile[t].u_tile.charge_word);
+      now[3] = 64'(dut.g_tile[t].u_tile.coef);
+      now[4] = 64'(dut.g_tile[t].u_tile.u_charge_shift.staging);
+      now[5] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[0].value);
+      now[6] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[1].value);
+      now[7] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[2].value);
+      now[8] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[3].value);
+      now[9] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[4].value);
+      now[10] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[5].value);
+      now[11] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[6].value);
+      now[12] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[7].value);
+      now[13] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[8].value);
+      now[14] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[9].value);
+      now[15] = 64'(dut.g_tile[t].u_tile.u_charge_shift.g_position[10].value);
+      for (int register = 0; register < TILE_REGISTERS; register++)
+        changed[t][register] = now[register] !== previous[register];
+      previous = now;
+    end
+
+    for (genvar c = 0; c < MAC_COLUMNS; c++) begin : g_column
+      logic [63:0] previous_column [COLUMN_REGISTERS];
+
+      always @(negedge clk) begin
+        logic [63:0] now [COLUMN_REGISTERS];
+        now[0] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.coef);
+        now[1] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.tag_coef);
+        now[2] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.partial_high);
+        now[3] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.partial_low);
+        now[4] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.tag_partial);
+        now[5] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.product);
+        now[6] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.tag_product);
+        now[7] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.acc);
+        now[8] = 64'(dut.g_tile[t].u_tile.g_column[c].u_column.result);
+        for (int register = 0; register < COLUMN_REGISTERS; register++)
+          changed[t][TILE_REGISTERS + COLUMN_REGISTERS * c + register] = now[register] !== previous_column[register];
+        previous_column = now;
+
+        // a last tag at the accumulator output is due in the result register at the next edge
+        last_before[t][c] = last_now[t][c];
+        last_now[t][c] = dut.g_tile[t].u_tile.g_column[c].u_column.tag_product[0] === 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stall events: from the edge that sets the stall register (E0) to the edge that clears it
+  // (E0 + length), a register that changes at edge E0 + j has a freeze latency of at least j + 1
+  // ---------------------------------------------------------------------------------------------
+  bit measuring = 1'b0;
+  bit stall_now = 1'b0;
+  bit stall_previous = 1'b0;
+  bit backpressure_previous = 1'b0;
+  bit missing_previous = 1'b0;
+  longint source_cycles [SOURCES];
+  longint last_product_edge = -1;
+
+  bit in_event = 1'b0;
+  int event_count = 0;
+  longint event_start;
+  bit event_source [SOURCES];
+  int event_latency [TILES][REGISTERS];
+  bit event_active [TILES][REGISTERS];
+  int event_loaded;
+  int event_held;
+
+  int worst [SOURCES][TILES][REGISTERS];
+  int active [SOURCES][TILES][REGISTERS];
+
+  function automatic void start_event(input longint edge_number);
+    in_event = 1'b1;
+    event_start = edge_number;
+    event_source[BACKPRESSURE] = backpressure_previous;
+    event_source[STARVATION] = missing_previous;
+    event_loaded = 0;
+    event_held = 0;
+    for (int t = 0; t < TILES; t++)
+      for (int register = 0; register < REGISTERS; register++) begin
+        event_latency[t][register] = 0;
+        event_active[t][register] = 1'b0;
+      end
+  endfunction
+
+  function automatic void close_event(input longint edge_number);
+    string source;
+    string latencies;
+    string actives;
+    int length;
+    length = int'(edge_number - event_start);
+    if (event_source[BACKPRESSURE] && event_source[STARVATION])
+      source = "both";
+    else if (event_source[BACKPRESSURE])
+      source = "backpressure";
+    else if (event_source[STARVATION])
+      source = "starvation";
+    else
+      source = "none";
+    latencies = "";
+    actives = "";
+    for (int t = 0; t < TILES; t++) begin
+      int tile_worst;
+      int tile_active;
+      tile_worst = 0;
+      tile_active = 0;
+      for (int register = 0; register < REGISTERS; register++) begin
+        if (event_latency[t][register] > tile_worst)
+          tile_worst = event_latency[t][register];
+        if (event_active[t][register])
+          tile_active++;
+        for (int s = 0; s < SOURCES; s++)
+          if (event_source[s]) begin
+            if (event_latency[t][register] > worst[s][t][register])
+              worst[s][t][register] = event_latency[t][register];
+            if (event_active[t][register])
+              active[s][t][register]++;
+          end
+      end
+      if (t > 0) begin
+        latencies = {latencies, ","};
+        actives = {actives, ","};
+      end
+      latencies = {latencies, $sformatf("%0d", tile_worst)};
+      actives = {actives, $sformatf("%0d", tile_active)};
+    end
+    $display("EVENT %0d source %s start %0d length %0d since_product %0d result_loaded %0d result_held %0d %s %s",
+             event_count, source, event_start, length, (last_product_edge < 0) ? -1 : event_start - last_product_edge,
+             event_loaded, event_held, {"latency ", latencies}, {"active ", actives});
+    event_count++;
+    in_event = 1'b0;
+  endfunction
+
+  always begin : measure
+    longint edge_number;
+    @(negedge clk);
+    #(MEASURE_DELAY);
+    edge_number = cycle;
+    stall_now = dut.u_stall_ctrl.stall_reg === 1'b1;
+
+    if (measuring) begin
+      if (backpressure_previous)
+        source_cycles[BACKPRESSURE]++;
+      if (missing_previous)
+        source_cycles[STARVATION]++;
+      if (!in_event && stall_now && !stall_previous)
+        start_event(edge_number);
+      if (in_event) begin
+        int j;
+        j = int'(edge_number - event_start);
+        for (int t = 0; t < TILES; t++) begin
+          for (int register = 0; register < REGISTERS; register++)
+            if (changed[t][register]) begin
+              event_latency[t][register] = j + 1;
+              if (j >= 1)
+                event_active[t][register] = 1'b1;
+            end
+          for (int c = 0; c < MAC_COLUMNS; c++) begin
+            if (changed[t][TILE_REGISTERS + COLUMN_REGISTERS * c + RESULT_REGISTER])
+              event_loaded++;
+            else if (last_before[t][c] && j >= 1)
+              event_held++;
+          end
+        end
+        if (!stall_now)
+          close_event(edge_number);
+      end
+    end
+
+    // plane ends as seen in tile 0 column 0
+    if (last_before[0][0] && changed[0][TILE_REGISTERS + RESULT_REGISTER]) begin
+      last_product_edge = edge_number;
+      if (measuring)
+        $display("PRODUCT %0d", edge_number);
+    end
+
+    stall_previous = stall_now;
+    backpressure_previous = dut.backpressure === 1'b1;
+    missing_previous = dut.missing_brick === 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------------------------
+  initial begin
+    string folder;
+    logic [31:0] value;
+    int writes;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("case=%s", folder)) begin
+      $display("RUN FAIL no +case= folder");
+      $finish;
+    end
+    if ($value$plusargs("watchdog=%d", watchdog_cycles))
+      ;
+
+    case_info[0] = '0;
+    $readmemh({folder, "/info.hex"}, case_info);
+    $readmemh({folder, "/kernel.hex"}, case_kernel);
+    $readmemh({folder, "/in.hex"}, case_in);
+    bricks = int'(case_info[0]);
+    if (bricks < 2 || bricks > MAX_BRICKS) begin
+      $display("RUN FAIL %0d bricks in %s, 2 to %0d expected", bricks, folder, MAX_BRICKS);
+      $finish;
+    end
+    for (int brick = 0; brick < bricks; brick++)
+      levels_used[case_in[brick * BEATS_IN][129:128]] = 1'b1;
+    for (int t = 0; t < TILES; t++)
+      for (int register = 0; register < REGISTERS; register++)
+        for (int s = 0; s < SOURCES; s++) begin
+          worst[s][t][register] = 0;
+          active[s][t][register] = 0;
+        end
+    for (int s = 0; s < SOURCES; s++)
+      source_cycles[s] = 0;
+
+    // late halves: about two bricks in three pause in their charges or their prefill, some until
+    // the brick before has left; the last brick always does, so the engine starves mid-run
+    for (int brick = 0; brick < MAX_BRICKS; brick++) begin
+      late_beat[brick] = -1;
+      late_cycles[brick] = 0;
+      late_drained[brick] = 1'b0;
+    end
+    for (int brick = 1; brick < bricks; brick++)
+      if (brick == bricks - 1 || $urandom_range(0, 2) != 0) begin
+        int beat;
+        if ($urandom_range(0, 1) == 0)
+          beat = $urandom_range(0, BEATS_CHARGE - 1);
+        else
+          beat = $urandom_range(BEATS_CHARGE, BEATS_IN - 1);
+        late_beat[brick] = brick * BEATS_IN + beat;
+        late_cycles[brick] = $urandom_range(500, 6000);
+        late_drained[brick] = (brick == bricks - 1) || ($urandom_range(0, 1) == 0);
+      end
+    $display("RUN START seed %0d bricks %0d levels %b", seed, bricks, levels_used);
+
+    // resets at the minimum length, then the kernel lanes in use and the shifts
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(CTRL_DELAY);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    tick(8);
+    measuring = 1'b1;
+    writes = 0;
+    for (int word = 0; word < KERNEL_WORDS_USED; word++)
+      for (int lane = 0; lane < 4; lane++)
+        if (levels_used[lane]) begin
+          axil_write(ADDR_KERNEL + 12'(16 * word + 4 * lane), {16'h0, case_kernel[word][16*lane +: 16]}, 4'b0011);
+          writes++;
+        end
+    axil_write(ADDR_SHIFT, case_info[1], 4'hF);
+    $display("RUN KERNEL writes %0d shift %h cycle %0d", writes, case_info[1], cycle);
+    in_enable = 1'b1;
+
+    while (out_beats < bricks * BEATS_OUT)
+      tick();
+    tick(50);
+    measuring = 1'b0;
+    if (in_event)
+      close_event(cycle);
+
+    axil_read(ADDR_BRICKS, value);
+    $display("REGISTER BRICKS %0d", value);
+    axil_read(ADDR_STALL_OUTPUT, value);
+    $display("REGISTER STALL_OUTPUT %0d", value);
+    axil_read(ADDR_STALL_INPUT, value);
+    $display("REGISTER STALL_INPUT %0d", value);
+    axil_read(ADDR_ERROR, value);
+    $display("REGISTER ERROR %0d", value);
+    $display("SOURCE backpressure cycles %0d", source_cycles[BACKPRESSURE]);
+    $display("SOURCE starvation cycles %0d", source_cycles[STARVATION]);
+    $display("STIMULUS late_halves %0d plane_holds %0d aimed_holds %0d aimed_quiet %0d", late_halves, plane_holds,
+             aimed_holds, aimed_quiet);
+    for (int s = 0; s < SOURCES; s++) begin
+      string source;
+      if (s == BACKPRESSURE)
+        source = "backpressure";
+      else
+        source = "starvation";
+      for (int t = 0; t < TILES; t++)
+        for (int register = 0; register < REGISTERS; register++)
+          $display("FREEZE source %s tile %0d register %s latency %0d active %0d", source, t, register_name(register),
+                   worst[s][t][register], active[s][t][register]);
+    end
+    $display("RUN END seed %0d bricks %0d beats %0d events %0d cycles %0d registers %0d", seed, bricks, out_beats,
+             event_count, cycle, REGISTERS);
+    $finish;
+  end
+
+endmodule
