@@ -29,7 +29,7 @@ netlists and extracted parasitics, the tiles read flat through
      - 377.1 to 378.7 ps / 226.0 to 227.4 ps, 1.2 ps
      - 714 ps, 100 ps
    * - SLVT share: tile, top, engine
-     - 10.6%, 7.0%, 10.1% of 109,057 cells
+     - 10.6%, 8.8%, 10.1% of 109,057 cells
      - 25%
    * - tile outline and utilization
      - 59.18 x 49.68 um (1.19:1), 61.5%

@@ -10,14 +10,15 @@ took 26 minutes and ended with exit code 0. Both levels give SIGNOFF PASS,
 every own check passes, and every figure equals the one recorded in
 runs/signoff.csv (for example setup +30.5 ps and hold +11.1 ps on the tile,
 setup +34.3 ps and hold +12.4 ps on the top, 0.31% and 2.48% static IR drop).
-The lock check is not applicable in a clone that stands alone; it passed in
-the working runs.
+The clone stood alone, with no locked limits beside it, so the lock check
+compared nothing there and gave N/A. The lock was compared, and passed, in the
+whole runs of the working checkout at the same commit (run 10 repeats it with
+the outline goals).
 
-The verdict lines of the two sign-off runs::
+The verdict lines of the two sign-off runs (the lock lines, N/A, left out)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   macros       the layout holds no macro
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 6 s
@@ -51,7 +52,6 @@ The verdict lines of the two sign-off runs::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS gce_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 18 s

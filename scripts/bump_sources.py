@@ -17,6 +17,11 @@ NETS = ("VDD", "VSS")
 PITCH_UM = 50.0
 PAD_UM = 16.0
 
+# Placement rule for the engine: the grid moved this far from its place
+# centred on the die, which puts a VDD bump at (12, 68.5) um from the origin.
+# Other offsets drop up to 2.81% (runs/09).
+OFFSET_UM = (0.0, 37.5)
+
 ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "SHIELD")
 WIRE_OPTIONS = ("SHAPE", "STYLE", "MASK")
 
@@ -160,36 +165,49 @@ def net_shapes(name, words, layer):
     return shapes
 
 
-def bump_grid(die, units):
+def bump_grid(die, units, offset=(0.0, 0.0)):
+    """Bumps whose centre lies on the die. The grid is centred on the die and
+    then moved by offset (um); a bump's supply follows its place in the
+    chip's grid, so a move by one pitch swaps VDD and VSS."""
     width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
     columns = math.floor((width - PAD_UM) / PITCH_UM) + 1
     rows = math.floor((height - PAD_UM) / PITCH_UM) + 1
     if columns < 1 or rows < 1:
         raise BumpError(f"a {PAD_UM} um pad does not fit on the {width} x {height} um die")
-    # Grid centred on the die
-    x0 = die[0] / units + (width - (columns - 1) * PITCH_UM) / 2
-    y0 = die[1] / units + (height - (rows - 1) * PITCH_UM) / 2
+    x0 = die[0] / units + (width - (columns - 1) * PITCH_UM) / 2 + offset[0]
+    y0 = die[1] / units + (height - (rows - 1) * PITCH_UM) / 2 + offset[1]
+    left, bottom = die[0] / units, die[1] / units
+    first_column = math.ceil((left - x0) / PITCH_UM)
+    first_row = math.ceil((bottom - y0) / PITCH_UM)
     bumps = []
-    for row in range(rows):
-        for column in range(columns):
+    row = first_row
+    while y0 + row * PITCH_UM <= bottom + height:
+        column = first_column
+        while x0 + column * PITCH_UM <= left + width:
             net = NETS[(row + column) % 2]
-            bumps.append((net, row, column, x0 + column * PITCH_UM, y0 + row * PITCH_UM))
+            bumps.append((net, row - first_row, column - first_column,
+                          x0 + column * PITCH_UM, y0 + row * PITCH_UM))
+            column += 1
+        row += 1
+    columns = max(bump[2] for bump in bumps) + 1
+    rows = max(bump[1] for bump in bumps) + 1
     return bumps, columns, rows
 
 
 def points_under_pad(straps, x, y, units):
-    """One point on each strap whose whole width lies under the pad, on the pad's centre line."""
+    """One point on each strap whose whole width lies under the pad: on the
+    pad's centre line, or where the strap ends if it ends under the pad."""
     half = PAD_UM / 2
     points = set()
     for x0, y0, x1, y1 in straps:
         x0, y0, x1, y1 = x0 / units, y0 / units, x1 / units, y1 / units
         if x1 - x0 <= y1 - y0:
-            if x0 >= x - half and x1 <= x + half and y0 <= y <= y1:
-                points.add((round((x0 + x1) / 2, 4), round(y, 4)))
+            if x0 >= x - half and x1 <= x + half and y0 <= y + half and y1 >= y - half:
+                points.add((round((x0 + x1) / 2, 4), round(min(max(y, y0), y1), 4)))
         else:
-            if y0 >= y - half and y1 <= y + half and x0 <= x <= x1:
-                points.add((round(x, 4), round((y0 + y1) / 2, 4)))
+            if y0 >= y - half and y1 <= y + half and x0 <= x + half and x1 >= x - half:
+                points.add((round(min(max(x, x0), x1), 4), round((y0 + y1) / 2, 4)))
     return sorted(points)
 
 
@@ -201,6 +219,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default=DEF_PATH)
     parser.add_argument("--out", default=OUT_PATH)
+    parser.add_argument("--offset", nargs=2, type=float, default=OFFSET_UM, metavar=("X", "Y"),
+                        help="move the bump grid from its place centred on the die (um)")
     arguments = parser.parse_args()
     os.chdir(REPOSITORY)
 
@@ -214,27 +234,41 @@ def main():
         if not straps[net]:
             raise BumpError(f"no {LAYER} straps on {net} in {arguments.def_path}")
 
-    bumps, columns, rows = bump_grid(die, units)
+    bumps, columns, rows = bump_grid(die, units, tuple(arguments.offset))
     sources = {net: [] for net in NETS}
+    unfed = []
     for net, row, column, x, y in bumps:
         points = points_under_pad(straps[net], x, y, units)
         if not points:
-            raise BumpError(f"no {LAYER} strap of {net} under the bump at ({x}, {y}) um")
+            # Only a bump that the die's edge cuts may miss every strap
+            edge = min(x - die[0] / units, die[2] / units - x, y - die[1] / units, die[3] / units - y)
+            if edge >= PAD_UM / 2:
+                raise BumpError(f"no {LAYER} strap of {net} under the bump at ({x}, {y}) um")
+            unfed.append((net, row, column, x, y))
+            continue
         sources[net].append((row, column, x, y, points))
+    for net in NETS:
+        if not sources[net]:
+            raise BumpError(f"no bump feeds {net}")
 
     command = "python3 scripts/bump_sources.py"
     if arguments.def_path != DEF_PATH:
         command += f" --def {arguments.def_path}"
     if arguments.out != OUT_PATH:
         command += f" --out {arguments.out}"
+    if tuple(arguments.offset) != OFFSET_UM:
+        command += f" --offset {number(arguments.offset[0])} {number(arguments.offset[1])}"
     lines = [
         f"# Generated by scripts/bump_sources.py from the routed DEF ({arguments.def_path});"
         f" regenerate with: {command}",
         f"# Bumps at a {PITCH_UM:g} um pitch, {columns} x {rows}, VDD and VSS alternating;"
         f" each is fed at the {LAYER} straps under its {PAD_UM:g} um pad",
+        f"# Grid moved by {number(arguments.offset[0])}, {number(arguments.offset[1])} um from its place centred on the die",
         "",
         "[power]",
     ]
+    for net, row, column, x, y in unfed:
+        lines.append(f"# bump row {row} column {column} at {number(x)}, {number(y)} ({net}) reaches no strap at the die's edge")
     for net in NETS:
         lines.append(f"sources.{net} = [")
         for row, column, x, y, points in sources[net]:
