@@ -209,22 +209,6 @@ $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/$$(CHECK_STAG
     && echo "== $(level) check passed" \
     || { grep FAIL $(BUILD)/$(level)/logs/check_floorplan.log; exit 1; }))
 
-# Hand-off views of both levels: GDS, LEF, Liberty at SS, FF and TT,
-# netlist, parasitics and the constraints of both modes
-HANDOFF := $(BUILD)/handoff
-handoff: gce_tile-gds gce_tile-views gce_top-gds gce_top-views
-	@mkdir -p $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_ss.lib $(BUILD)/$$level/$${level}_ff.lib \
-	    $(BUILD)/$$level/$${level}_tt.lib $(HANDOFF)/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
-	done
-	@cp constraints/boundary.sdc $(HANDOFF)/
-	@echo "== hand-off views in $(HANDOFF)"
-
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
 # sign-off command on each level and the project's own checks. Every step
 # runs; the target fails at the end if any of them failed.
@@ -235,7 +219,7 @@ signoff: gce_tile-gds gce_tile-views gce_top-gds
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 
-.PHONY: FORCE help signoff handoff gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))
+.PHONY: FORCE help signoff gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))
 FORCE:
 
 help:
@@ -247,4 +231,5 @@ print-%:
 	@echo '$($*)'
 
 include scripts/checks.mk
+include scripts/handoff.mk
 include ci.mk

@@ -255,9 +255,43 @@ if {[catch {
     }
   }
 
+  # Stall and broadcast feeds: the stall and hold registers reach every
+  # tile, and each tile's copy of the coefficient and its tags comes from
+  # the sequencer's registers for that tile.
+  set groups {stall {feed_stall feed_hold} broadcast {feed_coef* feed_tag*}}
+  set group_sources {stall {^u_stall_ctrl\.(stall|hold)_reg\$} broadcast {^u_sequencer\.g_coef\[(\d+)\]\.(coef|tag)\[}}
+  set group_of {}
+  dict for {tile feeds} $pins_of {
+    set index [regsub {^g_tile\[(\d+)\].*} $tile {\1}]
+    dict for {group patterns} $groups {
+      set members {}
+      foreach pin $feeds {
+        foreach pattern $patterns {
+          if {[string match $pattern [get_name $pin]]} {
+            lappend members $pin
+          }
+        }
+      }
+      if {[llength $members] == 0} {
+        error "tile $tile has no $group feed pins"
+      }
+      foreach pin $members {
+        dict set group_of [get_full_name $pin] $group
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          set register [get_full_name [get_cells -of_objects $start]]
+          if {![regexp [dict get $group_sources $group] $register -> copy] || ($group eq "broadcast" && $copy ne $index)} {
+            error "$group feed [get_full_name $pin] starts at $register, not at a $group register of the top for this tile"
+          }
+        }
+      }
+    }
+  }
+
   # Worst path through each feed pin of each tile
   puts $report [format "%-18s %-20s %9s  %s" tile pin slack "startpoint -> endpoint"]
   set worst_of {}
+  set group_worst {}
+  set group_pins {}
   set paths 0
   dict for {tile feeds} $pins_of {
     dict set worst_of $tile 1e30
@@ -277,9 +311,17 @@ if {[catch {
         error "slack through [get_full_name $pin] not a number: $slack"
       }
       incr paths
-      puts $report [format "%-18s %-20s %9.1f  %s -> %s" $tile [get_name $pin] $slack \
-        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+      set start [get_full_name [get_property $worst startpoint]]
+      set end [get_full_name [get_property $worst endpoint]]
+      puts $report [format "%-18s %-20s %9.1f  %s -> %s" $tile [get_name $pin] $slack $start $end]
       dict set worst_of $tile [expr {min([dict get $worst_of $tile], $slack)}]
+      if {[dict exists $group_of [get_full_name $pin]]} {
+        set key [list $tile [dict get $group_of [get_full_name $pin]]]
+        dict incr group_pins $key
+        if {![dict exists $group_worst $key] || $slack < [lindex [dict get $group_worst $key] 0]} {
+          dict set group_worst $key [list $slack $start $end]
+        }
+      }
     }
   }
 
@@ -291,6 +333,25 @@ if {[catch {
     set overall [expr {min($overall, $slack)}]
   }
   puts $report [format "overall worst $check slack %.1f ps over %d feed pins" $overall $paths]
+
+  puts $report "worst $check slack per tile from the stall and broadcast registers (ps)"
+  puts $report [format "  %-18s %-10s %5s %9s  %s" tile group pins slack "startpoint -> endpoint"]
+  set stall_broadcast 1e30
+  dict for {tile feeds} $pins_of {
+    set tile_worst {}
+    foreach group [dict keys $groups] {
+      lassign [dict get $group_worst [list $tile $group]] slack start end
+      puts $report [format "  %-18s %-10s %5d %9.1f  %s -> %s" $tile $group \
+        [dict get $group_pins [list $tile $group]] $slack $start $end]
+      if {$tile_worst eq "" || $slack < [lindex $tile_worst 0]} {
+        set tile_worst [list $slack $start $end]
+      }
+    }
+    lassign $tile_worst slack start end
+    puts $report [format "  %-18s %-10s %5s %9.1f  %s -> %s" $tile worst "" $slack $start $end]
+    set stall_broadcast [expr {min($stall_broadcast, $slack)}]
+  }
+  puts $report [format "worst $check slack from the stall and broadcast registers %.1f ps" $stall_broadcast]
   close $report
   set report ""
 
