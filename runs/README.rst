@@ -113,10 +113,10 @@ of the level (macros excluded). The record of each run tells what it showed.
    * - `IR drop against the bump offset <09_ir_bump_offset.rst>`_
      - 1d08b71
      - gce_top
-     - static IR drop at nine bump-grid offsets
+     - static IR drop at nine bump-grid offsets: 2.81% at the worst, 2.27% at the placement rule's
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - n/a (2.81% at the worst offset, 2.27% at the placement rule's)
+     - n/a

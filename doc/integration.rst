@@ -1,0 +1,492 @@
+Bignay-GCE integration
+======================
+
+``gce_top`` is the Bignay-GCE engine as one hard macro, for ASAP7 at 1.125 GHz
+(889 ps). It contains eight hardened MAC tiles (``gce_tile``) in two rows of
+four, 11 SRAM macros in the spine between them (ten ``fakeram_256x64`` and one
+``fakeram7_128x64``), and the top's own logic in the spine and at the west
+end. The chip places 12 copies. Each one takes bricks of charges on a 128-bit
+AXI4-Stream input, returns potentials on a 128-bit AXI4-Stream output, and has
+a 32-bit AXI4-Lite slave on ``clk_axil``, a clock that the engine makes from
+``clk``. What the ports do is given in *Bignay-GCE interface*. Unless a figure
+names another source, it comes from the abstract ``build/gce_top/gce_top.lef``
+or the routed ``build/gce_top/final.def``.
+
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline (LEF ``SIZE``)
+     - 324.000 x 162.000 um (52,488 um2), origin at the south-west corner
+   * - in the kit's placement grid
+     - 6,000 sites of 0.054 um by 600 rows of 0.27 um
+   * - class
+     - ``BLOCK``, no ``SYMMETRY`` statement
+   * - allowed orientation
+     - R0 (N) only
+   * - pins
+     - 375 on the west edge (M4), 183 on the south edge (M5), ``VDD`` and
+       ``VSS`` on M9 over the whole macro
+
+Every copy must be placed R0. The ``clk`` pin is on the south edge, 1.068 um
+from the south-west corner, because that corner is where the chip's clock
+spine ends for each engine, and the engine's own clock trunk starts there and
+runs north, then east along the spine to an H-tree. A mirrored or rotated copy
+moves the clock pin away from the spine's end (MY to the south-east corner, MX
+to the north-west, R180 to the north-east), and each of them also moves a pin
+edge (the 375 interface pins to the east edge, or the 182 test pins to the
+north edge). MY and R180 also shift the supply straps. In R0 the straps
+nearest the west edge are VSS at x = 3.66 um and VDD at 6.26 um, while in MY
+the first is VDD at 4.54 um and the next VSS at 7.14 um, so a bump pattern
+laid out for R0 copies would miss.
+
+Because the outline is a whole number of sites and rows, a copy whose origin
+is on the chip's site and row grid leaves the chip's rows whole on every side.
+
+
+Halo and keep-outs
+------------------
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the
+whole outline (``OBS`` rectangles 0 0 324 162 on each layer). The engine uses
+M1 to M7 for its signals and M8 and M9 for its supply straps, and the M9
+straps are also its supply pins. The chip must therefore route nothing over
+the macro on M1 to M9. Chip signals go around it, never through it, and the
+chip's own M8 and M9 mesh stops at the halo.
+
+We suggest the placement halo below. On the two pin edges, every west pin
+sits on every eighth M4 track (0.384 um) and every south pin on every sixth M5
+track (0.288 um), so each wire can leave the edge straight on its own layer. A
+band of 5.4 um (20 rows, 100 sites) without cells in front of these edges
+gives the chip 112 tracks of the crossing layer (0.048 um pitch on M4 and M5)
+to spread the pin wires toward their logic before the first cells, and keeps
+cells off the end of the clock spine at the ``clk`` pin. The north and east
+edges have no pins. There a halo of 2.16 um (8 rows) matches the margin that
+the engine keeps between its outline and its own rows and straps (its M9
+straps end 2.151 um inside the north and south edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - edge
+     - pins
+     - halo (um)
+     - reason
+   * - west
+     - 375 signal pins on M4
+     - 5.4
+     - room to spread the interface wires
+   * - south
+     - 183 signal pins on M5, ``clk`` included
+     - 5.4
+     - room for the test wires and the clock spine's end
+   * - east
+     - none
+     - 2.16
+     - same as the engine's inner margin
+   * - north
+     - none
+     - 2.16
+     - same as the engine's inner margin
+
+With this halo a copy takes 331.56 x 169.56 um (56,219 um2), and 12 copies
+take 674,632 um2 against 629,856 um2 for the outlines alone. Two copies side
+by side, one's east edge facing the other's west edge, stand at least 7.56 um
+apart.
+
+
+Pins
+----
+
+The table is generated from the abstract by ``scripts/pin_table.py``
+(``python3 scripts/pin_table.py build/gce_top/gce_top.lef -o
+doc/pin_table.rst``). Every pin shape is 0.024 um wide and 0.084 um deep. The
+west edge runs, from south to north, the resets and AXI4-Lite, then the output
+stream, then the input stream. The south edge runs, from west to east,
+``clk``, ``test_mode``, ``scan_en`` and the scan ports, all west of the first
+tile column.
+
+.. include:: pin_table.rst
+   :start-after: .. signal pins
+   :end-before: .. supply pins
+
+Port budgets, drivers and loads are given in *Bignay-GCE interface*, section
+Ports of ``gce_top``. They count from the mean clock arrival at the port
+registers, which is given under Clock below.
+
+
+Clock
+-----
+
+``clk`` is a single M5 pin on the south edge at x = 1.068 um. The engine's
+tree runs from it to every flop of the top and of the eight tiles, and
+``clk_axil`` is a gated branch of the same tree, so there is one clock pin.
+The chip balances neighbouring engines to 595 ps for ``clk`` and 714 ps for
+``clk_axil``. The engine's own insertion, measured flat over every flop of
+the routed top and tiles with extracted parasitics and the pin driven as
+``constraints/boundary.sdc`` sets, stays well inside both limits at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 26 10 10 10
+
+   * - clock
+     - corner
+     - flops
+     - insertion min / mean / max (ps)
+     - skew (ps)
+     - limit (ps)
+     - margin (ps)
+   * - ``clk``
+     - SS
+     - 19,573
+     - 375.1 / 394.1 / 410.0
+     - 33.4
+     - 595
+     - 185.0
+   * - ``clk``
+     - FF
+     - 19,573
+     - 222.7 / 240.1 / 252.8
+     - 28.6
+     - 595
+     - 342.2
+   * - ``clk_axil``
+     - SS
+     - 85
+     - 377.1 / 377.8 / 378.7
+     - 1.2
+     - 714
+     - 335.3
+   * - ``clk_axil``
+     - FF
+     - 85
+     - 226.0 / 226.7 / 227.4
+     - 1.2
+     - 714
+     - 486.6
+
+These figures are the late arrival of the rising edge at each flop, counted
+from the edge at the ``clk`` pin, from ``make own-checks`` on the routed
+layouts (``build/checks/clock_report_ss.txt`` and
+``build/checks/clock_report_ff.txt``, written by ``scripts/clock_report.tcl``,
+with the same figures as the flat checks record in runs/05_own_checks.rst).
+The margin is the limit less the latest flop. The memories' clock pins are
+clocked early on purpose (297.4 to 336.5 ps at SS) and are not counted.
+
+The port budgets count from sign-off's mean clock arrival at the port
+registers, which the last whole sign-off run of the top gives
+(``build/signoff/gce_top/report.json``, figures ``clock_arrival_*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, functional mode
+     - 379.1
+     - 284.7
+     - 232.0
+   * - ``clk_axil``
+     - 355.6
+     - 266.3
+     - 215.9
+   * - ``clk``, shift mode
+     - 378.6
+     - 284.3
+     - 231.7
+
+The Liberty views carry the clock pin as clock-tree-path arcs. At SS the
+maximum rising arc of ``gce_top_ss.lib`` runs from 379.2 ps with a sharp edge
+at the pin to 411.0 ps at an input slew of 319 ps, close to sign-off's mean
+arrival at the port registers rather than to the latest flop. Balance the
+engines against the flat figures above, and note that a slow edge at the pin
+adds to them.
+
+AXI4-Lite clock phase
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk_axil`` is ``clk`` divided by two inside the engine, and the chip's
+control fabric must run its own copy of it that rises on the same ``clk``
+edges. The engine gives the phase on ``axil_phase``, a ``clk`` register that
+is 1 in exactly the ``clk`` cycles that end on a ``clk_axil`` rising edge. Its
+output budget is 400 ps against ``clk``, counted like every port budget from
+the mean arrival at the engine's port registers, so the fabric captures it in
+a ``clk`` flop of its own that is clocked at about that time. A ``clk``
+edge at which that flop captures a 1 is a ``clk_axil`` rising edge, and so is
+every second edge after it, so the fabric loads its divider from that flop.
+For example, with ``clk_axil`` rising at ``clk`` edges 2, 4 and 6,
+``axil_phase`` is 1 after edges 1, 3 and 5, and the fabric's flop holds 1
+after edges 2, 4 and 6.
+
+While ``s_axil_aresetn`` is low the divider is held in reset with its gate
+open, so ``clk_axil`` runs at the ``clk`` rate and ``axil_phase`` stays 1.
+After each release the phase can differ from the one before, so the fabric
+aligns again before its first transfer. ``s_axil_phase`` toggles on every
+``clk_axil`` edge once the AXI4-Lite domain is out of reset. It only lets the
+fabric check the alignment in its own AXI4-Lite domain and cannot be used to
+find the phase. Both phase outputs have no meaning in test mode.
+
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are pins on M9 only. They are the top straps of the
+engine's own mesh, vertical, 1.6 um wide, from y = 2.151 to 159.849 um, with
+each net repeating at 5.4 um and the two nets alternating 2.6 um apart from
+centre to centre. The table is the supply part of the generated pin table.
+
+.. include:: pin_table.rst
+   :start-after: .. supply pins
+
+Below them the mesh has horizontal M8 straps, also 1.6 um wide at a pitch of
+5.4 um for each net, 29 for ``VSS`` (y = 3.66 to 154.86 um) and 29 for ``VDD``
+(y = 6.26 to 157.46 um), read from the routed DEF. The LEF has no M8 pins, so
+M8 lies under the obstruction and the chip does not connect to it. The mesh
+reaches every tile and memory inside the engine through its M7 and M5
+straps (``flow/gce_top_pdn.tcl``).
+
+Bump grid
+~~~~~~~~~
+
+The chip's bumps sit on a 50 um grid with VDD and VSS alternating like a
+checkerboard, and each feeds the M9 straps under its pad. The engine's static
+IR drop depends on where that grid falls on it, so every copy must be placed
+at one offset to the grid:
+
+* a VDD bump centre lies at (12.0, 68.5) um from the engine's south-west
+  corner, with the engine in R0, and so a VSS bump centre at (12.0, 18.5) um;
+* two engines therefore stand a whole number of bump pitches apart in x and
+  in y, with an even sum of the two numbers (for example 400 um in x and
+  200 um in y), so that every copy sees VDD and VSS bumps at the same places.
+
+At that offset the top drops 2.27% on VDD and 2.25% on VSS, against its 2.5%
+share of the 3% limit; the tile adds 0.31% of its own. Other offsets drop up
+to 2.81%, and the drop changes by up to 0.4 points within 6.25 um of the
+chosen point, so the offset is exact and not a range (runs/09_ir_bump_offset.rst).
+These figures assume a 16 um pad, each memory's typical Liberty power plus
+3 mW, and the power of the bench's workload.
+
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and release through
+synchronizers inside the engine, so the chip need not align a reset to
+``clk``. ``clk`` must run while a reset is low, because the synchronizers and
+the AXI4-Lite domain are cleared on clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 20 38
+
+   * - reset
+     - resets
+     - minimum low time
+     - first ready after release
+   * - ``rst_n``
+     - the core, the streams and the register file (not the memories)
+     - 8 ``clk`` cycles
+     - at least 2 ``clk`` cycles
+   * - ``s_axil_aresetn``
+     - the ``clk_axil`` divider and the AXI4-Lite domain
+     - 8 ``clk`` cycles (4 ``clk_axil`` cycles)
+     - at least 2 ``clk`` cycles plus 2 ``clk_axil`` cycles
+
+The two resets may overlap in any way and in either order. The AXI4-Lite
+port raises its ready outputs only when its own domain and the core are both
+out of reset. The bench's core_reset and both_reset runs apply the resets at
+these minimum lengths (*Bignay-GCE specification*, section Verification). A
+power-up goes like this:
+
+#. Start ``clk`` with ``test_mode`` and ``scan_en`` held at 0.
+#. Assert ``rst_n`` and ``s_axil_aresetn`` and hold both low for at least
+   8 ``clk`` cycles.
+#. Release them, in any order. The fabric aligns its ``clk_axil`` to
+   ``axil_phase`` as described above.
+#. Load the kernel and ``SHIFT`` over AXI4-Lite, then send bricks. The kernel
+   memory is not reset and keeps its contents through ``rst_n``, so it must
+   be written after power-up.
+
+The full effect of each reset at the ports is given in *Bignay-GCE
+interface*, section Resets.
+
+
+Scan and test mode
+------------------
+
+``test_mode`` is static and 1 in the scan modes. It bypasses the reset
+synchronizers and makes the ``clk_axil`` gate pass ``clk``, so the whole
+engine shifts on ``clk``. ``scan_en`` is the shift enable of every scan flop
+and the test enable of every clock gate. In functional mode the chip holds
+both at 0. Shift is constrained and signed off at 5.0 ns with 2.0 ns input
+and output budgets. In test mode the resets reach their registers straight
+from the pins, so the tester holds them still while it shifts.
+
+There are 90 chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain
+k of tile t is top chain 9t + k (chains 0 to 71), and chains 72 to 89 are the
+top's own. The lengths come from the scan shift check on the routed netlists
+(``build/checks/scan_shift.txt``, ``make own-checks``), which shifted every
+chain and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - chains
+     - level
+     - count
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 9t + k for k = 0 to 7
+     - tile
+     - 64
+     - 214
+     - same polarity
+   * - 9t + 8 (8, 17, ..., 71)
+     - tile
+     - 8
+     - 213
+     - inverted
+   * - 72 to 88
+     - top
+     - 17
+     - 236
+     - same polarity
+   * - 89
+     - top
+     - 1
+     - 230
+     - same polarity
+
+That is 8 x 9 + 18 = 90 chains and 19,642 flops, with the longest chain at
+236 flops against the limit of 256 (``SCAN_MAX_LENGTH`` in the Makefile). The
+pattern generator must take the last chain of each tile as inverting. The
+top's 14 registers with an asynchronous reset and the two flops of the
+core-ready synchronizer are on no chain, because they have no scan twin.
+
+
+Hand-off files
+--------------
+
+``make handoff`` (rules in ``scripts/handoff.mk``) collects the files below
+in ``build/handoff``. It rebuilds no layout. It takes the routed levels, their
+views and the last whole sign-off run as they stand, fails when a view is
+older than its layout, and writes a README that lists exactly the files of the
+folder. Each step runs even if an earlier one failed, and the target fails at
+the end if any did. Both levels are handed off, and ``gce_top.gds`` already
+holds the tiles' layout. The files for ``gce_top`` are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - file
+     - contents, corner or mode
+     - made by, then copied by
+   * - ``gce_top.gds``
+     - layout, with the tiles' layout and without the memories'
+     - ``make gce_top-gds``, then ``make handoff-views``
+   * - ``gce_top.lef``
+     - abstract (pins and obstructions)
+     - ``make gce_top-views``, then ``make handoff-views``
+   * - ``gce_top_ss.lib``
+     - timing model at SS, 0.63 V, 100 C
+     - ``make gce_top-views``, then ``make handoff-views``
+   * - ``gce_top_ff.lib``
+     - timing model at FF, 0.77 V, 0 C
+     - ``make gce_top-views``, then ``make handoff-views``
+   * - ``gce_top_tt.lib``
+     - timing model at TT, 0.70 V, 25 C
+     - ``make gce_top-views``, then ``make handoff-views``
+   * - ``gce_top.v``
+     - routed netlist without tap and filler cells
+     - ``make gce_top-final``, then ``make handoff-views``
+   * - ``gce_top.spef``
+     - parasitics, one set for every corner (the kit has one set of RC
+       rules)
+     - the sign-off run's extraction, copied by ``make handoff-views``
+   * - ``gce_top_func.sdc``
+     - constraints of functional mode, every value resolved at SS
+     - ``make handoff-sdc``
+   * - ``gce_top_shift.sdc``
+     - constraints of shift mode, every value resolved at SS
+     - ``make handoff-sdc``
+
+The same nine files come for ``gce_tile``. The reports are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - file
+     - contents
+     - target
+   * - ``sdc_check.txt``
+     - worst setup at SS and hold at FF of each level and mode, timed from
+       the hand-off folder alone, against the sign-off figures
+     - ``make check-handoff-sdc``
+   * - ``lef_check.txt``
+     - both abstracts against the routed DEF, with the top's supply pins on
+       M9
+     - ``make check-handoff-lef``
+   * - ``flat_timing_ss.txt``, ``flat_timing_ff.txt`` and their
+       ``_paths`` files
+     - flat setup at SS and hold at FF of the feed paths into the tiles
+     - ``make handoff-flat-timing``
+   * - ``stall_run_summary.txt``
+     - summary of the random-stall run
+     - ``make handoff-stall-run``
+   * - ``summary.txt``
+     - sign-off verdicts and each project check's last line, with the commit
+     - ``make handoff-summary``
+   * - ``README``
+     - the list of files
+     - ``make handoff-readme``
+
+The resolved SDC files are in ps and fF and source nothing. Their port budgets
+count from a register inside the level (``-reference_pin``), picked at SS.
+Per the hand-off README, a timer reproduces the sign-off figures from these
+files, the level's netlist and SPEF and the kit's Liberty, with recovery,
+removal and clock-gating checks on, once the kit's clock-gate cells lose the
+``when`` condition of their CLK to GCLK fall arc (without that change the
+registers behind them go unclocked in shift mode). The memories' Liberty and
+LEF are the kit's and are not in the folder.
+
+
+Estimates and what was not checked
+----------------------------------
+
+The kit's memory models are typical only. Every figure on a path through a
+memory pin is therefore an estimate, and so is the 10% derate (0.90 early,
+1.10 late) that the constraints put on the memories in both modes in place of
+slow and fast views. Sign-off marks these paths as estimates. The memories'
+power in the static IR drop rests on their typical Liberty plus 3 mW each
+(``signoff/gce_top.limits.toml``), so the IR figure is an estimate as well.
+The switching activity for power comes from a simulation without cell
+delays, so glitch power is left out.
+
+The kit has no layout for the memories and no LVS deck. ``gce_top.gds``
+references ``fakeram_256x64`` and ``fakeram7_128x64`` with no layout behind
+them, so the chip must merge its own. LVS in the sign-off runs traced the
+GDS's metal and vias to the cells' pins and extracted no devices. In the
+top's run the memories were taken as their LEF pins and the tiles were traced
+to their pins and not inside (the tile's own run covers its inside), so LVS
+stops at the memory pins.
+
+The report of the top's sign-off run names other limits. Its DRC deck ran on
+113 of the die's 561 windows, and 101,225 markers in 15 rules that stock
+blocks also break were not judged. The kit has no antenna rules, so
+antennas were not checked. Only functional and shift modes are constrained,
+so no separate capture mode was timed.
