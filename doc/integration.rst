@@ -239,6 +239,41 @@ fabric check the alignment in its own AXI4-Lite domain and cannot be used to
 find the phase. Both phase outputs have no meaning in test mode.
 
 
+AXI4-Lite ports in the timing model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because ``clk_axil`` exists only inside the engine, the Liberty views time
+every ``s_axil_*`` port and ``axil_phase`` against the rising edge of ``clk``,
+the only clock pin. The 57 inputs have setup and hold checks against ``clk``,
+the 42 outputs (``s_axil_phase`` included) and ``axil_phase`` have
+clock-to-output arcs from ``clk``, and ``s_axil_aresetn`` has a recovery
+check only. The unread address and data bits have no arcs. The arcs include
+the path from the ``clk`` pin through the divider's clock gate. With a
+multicycle of 2 added, a session on the model agreed with flat timing of the
+top over all 100 ports within 7.6 ps at SS and FF (the hand-off check's
+work, not part of ``make handoff``).
+
+A model cannot say that only every second ``clk`` edge is a ``clk_axil`` edge,
+so a chip-level analysis must add the following:
+
+* the fabric's AXI4-Lite clock as the same divide-by-two of ``clk``, aligned
+  to ``axil_phase`` (the timer cannot check the alignment);
+* ``set_multicycle_path -setup 2`` and ``-hold 1`` (``-end``) on paths into
+  the ``s_axil_*`` inputs, and the same on paths out of the ``s_axil_*``
+  outputs, ``s_axil_phase`` included (``-start`` where the capture clock is
+  the fabric's divided clock), since without them these paths get 889 ps
+  instead of 1,778 ps;
+* ``axil_phase`` stays a single-cycle ``clk`` path with its 400 ps budget;
+* the chip's 5% derate on the model's arcs, which carry none (without it
+  ``axil_phase`` read 31 ps optimistic), and propagated clocks, since with an
+  ideal ``clk`` the timer drops the model's clock-tree insertion;
+* about 10 ps of hold margin on these ports, because the model's hold was up
+  to 7 ps optimistic against flat timing.
+
+The functional model leaves out the false path to ``scan_out`` and the
+multicycle on ``scan_in``, so the scan ports look like single-cycle paths in
+functional mode. There is no model of shift mode.
+
 Supply pins
 -----------
 
