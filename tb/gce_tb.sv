@@ -257,6 +257,7 @@ module gce_tb;
   longint in_pushed = 0;         // index of the next beat queued
   longint in_stop_at = -1;       // the beat with this index is not offered
   longint in_last_take = -1;     // cycle of the last accepted beat
+  longint in_longest_wait [MAX_BRICKS] = '{default: 0};  // longest wait between two beats of a brick
   bit in_restart = 1'b0;
   int in_gap = 0;
 
@@ -272,6 +273,7 @@ module gce_tb;
 
   always begin : input_driver
     bit taken;
+    int brick;
     @(posedge clk);
     taken = s_axis_tvalid && (s_axis_tready === 1'b1);
     if (armed && !rst_n && s_axis_tready !== 1'b0)
@@ -279,6 +281,9 @@ module gce_tb;
     if (taken) begin
       if (in_queue.size() > 0)
         void'(in_queue.pop_front());
+      brick = int'(in_accepted / BEATS_IN);
+      if (in_accepted % BEATS_IN != 0 && brick < MAX_BRICKS && cycle - in_last_take > in_longest_wait[brick])
+        in_longest_wait[brick] = cycle - in_last_take;
       in_accepted++;
       in_last_take = cycle;
       if (in_mode == 2)
@@ -979,6 +984,17 @@ module gce_tb;
     $display("FIGURE brick_cycles %0d", longest);
     if (longest > BRICK_CYCLES_LIMIT)
       fail($sformatf("%0d cycles per brick, over the limit of %0d", longest, BRICK_CYCLES_LIMIT));
+
+    // input rate, brick 0 with the banks idle and brick 1 while brick 0 computes
+    // Compute reads at most three cycles in a row (words 0 to 2 of a row), and a freeze ends on a
+    // read only if it held one, so any five cycles take the two writes of a beat.
+    note($sformatf("longest wait between input beats: %0d cycles in brick 0, %0d in brick 1",
+                   in_longest_wait[0], in_longest_wait[1]));
+    if (in_longest_wait[0] > 2)
+      fail($sformatf("input beats %0d cycles apart while the banks were idle, 2 expected", in_longest_wait[0]));
+    if (in_longest_wait[1] > 5)
+      fail($sformatf("input beats %0d cycles apart while a brick computed, at most 5 expected",
+                     in_longest_wait[1]));
     read_expect(ADDR_BRICKS, case_bricks);
     read_expect(ADDR_ERROR, 0);
     read_value(ADDR_STALL_OUTPUT, value);
