@@ -1,20 +1,24 @@
 # Continuous integration: "make ci", the README's test command
 #
-# Function checks of both levels, the tile's flow through scan stitching after
-# the first global placement with its floorplan and scan check, equivalence of
-# that netlist with the RTL, and the early sign-off run of both levels (the
-# top on its synthesized netlist, which reads the routed tile's views).
+# Function checks of both levels, the random-stall run on the RTL, the tile's
+# flow through scan stitching after the first global placement with its
+# floorplan and scan check, equivalence of that netlist with the RTL, and the
+# early sign-off run of both levels (the top on its synthesized netlist, which
+# reads the routed tile's views).
 
 CI := $(BUILD)/ci
 TILE_CI_STAGE := scan_stitch
 
-.PHONY: ci ci-function ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-stall-run ci-flow ci-equiv ci-early
 
-ci: ci-function ci-flow ci-equiv ci-early
+ci: ci-function ci-stall-run ci-flow ci-equiv ci-early
 
 ci-function:
 	signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/gce_tile_function
 	signoff run signoff/gce_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/gce_top_function
+
+ci-stall-run:
+	$(MAKE) check-stall-run
 
 ci-flow:
 	$(MAKE) gce_tile-$(TILE_CI_STAGE)
