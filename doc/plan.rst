@@ -612,6 +612,15 @@ pitch, each modelled as the points on the M9 straps under its pad, not as
 every strap. We take a 16 um pad, as is usual for flip-chip bumps, and
 alternate VDD and VSS bumps in a checkerboard.
 
+Where the bump grid falls on the engine matters. Most of the drop is lateral
+in the M8 and M9 mesh between bumps, and the mesh is already near the kit's
+densest (at most 2.0 um straps with 1.0 um of space), so no grid within M8
+and M9 keeps every offset under 2.5%: the worst one we found drops 2.81%.
+The engine is therefore placed at one offset, with a VDD bump centre at
+(12.0, 68.5) um from its south-west corner, where the top drops 2.27%. The
+integration notes state this rule, and runs/09_ir_bump_offset.rst has the
+figures.
+
 
 Scan
 ----
@@ -688,7 +697,9 @@ are:
    * - run
      - what it shows
    * - workload
-     - at least three bricks without stalls, prints ``FIGURE brick_cycles N``
+     - at least three bricks without stalls, prints ``FIGURE brick_cycles N``,
+       and checks the input rate: beats at most 2 cycles apart while the
+       banks are idle and at most 5 while a brick computes
    * - stalls, seeds 1 and 2
      - random back-pressure and input gaps, bit-exact. Seed 2 includes late
        prefill and an output hold of about 2,000 cycles during a drain
@@ -718,6 +729,165 @@ output is unknown after reset. The tile is tested where it stands, in the
 top's bench. At commit 1d08b71 all ten runs pass, the workload run prints
 ``FIGURE brick_cycles 5832``, and the stall probe measures a freeze latency of
 3 cycles and an operand latency of 5 cycles for word 0 and 4 for the others.
+
+The input rate bound follows from the read schedule. Compute reads the banks
+in at most three cycles in a row (words 0 to 2 of a row), and a freeze ends on
+a read cycle only if it held a read, so any five cycles hold the two write
+cycles of a beat.
+
+
+Mutant check
+~~~~~~~~~~~~
+
+The sign-off's mutant check runs the bench on mutants drawn with its default
+seed. At the tile level they sit in tile 0 (``dut.g_tile[0].u_tile``), so the
+bench sees them only through the top's ports.
+
+The workload run checks the input rate because of ``read_request`` stuck at 1
+(rtl/gce_sequencer.sv:206, mutant 30 of the top's draw). That mutant makes the
+first cycle after an idle freeze a bank read although the freeze held no read.
+At the start of brick 0 the banks are then read in four cycles in a row, and
+brick 1's beats wait 6 cycles. The run fails on it and passes on the design,
+whose longest wait is 5 cycles. With this check the top's draw catches 28 of
+30 mutants (93%) and all 20 control mutants, and the tile's draw catches 27 of
+30 (90%) and 16 of 20 control mutants (80%). These figures come from the
+mutant check run on its own at both levels (``signoff run CONFIG --only
+design,bench,coverage,mutants``).
+
+The other survivors change nothing that reaches the top's ports. The table
+names them by level and by their number in that level's ``mutants.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - mutant
+     - place and change
+     - why no run can see it, and how we checked it
+   * - tile 5
+     - rtl/gce_mac_column.sv:74, ``tag_partial`` of column 2 is not reset
+     - ``tag_coef`` clears at the first reset edge and ``tag_partial`` takes
+       it at the second, while ``tag_product`` is still held clear. Proof P1
+       shows the tags, accumulators, result registers and outputs equal from
+       the second reset edge with resets of two edges or more, and fails with
+       one-edge resets
+   * - tile 22
+     - rtl/gce_mac_column.sv:74, ``tag_product`` of column 2 is not reset
+     - A tag in flight stays in ``tag_product`` at the first reset edge and
+       can load ``acc`` and ``result`` at the second. The tags agree from the
+       second edge (proof P2), and ``acc`` and ``result`` are reloaded by the
+       next plane's first and last products before the drain reads them
+       (proof P3, bounded to 120 cycles for this mutant)
+   * - tile 107
+     - rtl/gce_mac_column.sv:47, ``run`` of column 7, the reset no longer
+       forces the pipeline gate on
+     - The stall copies clear at the first reset edge, so the gate opens from
+       the second. The tags agree from the second edge (proof P2, which fails
+       with one-edge resets). The column's pipeline, ``acc`` and ``result``
+       can hold other data after the reset, which the next plane reloads as
+       for tile 22
+   * - tile 105
+     - rtl/gce_tile.sv:61, ``rst_n_q`` stuck at 1, the tile never resets
+     - The top clears the stall, hold, tag and op feeds while it holds the
+       tile's ``rst_n`` low, so the tags, op, stall and hold registers reach
+       their reset values by the eighth reset edge (proof P2 with cleared
+       feeds, which fails without them). The data registers can keep other
+       contents, which the tile ports allow (*Bignay-GCE interface*, Tile
+       ports), and the top reloads them before use
+   * - tile 7
+     - rtl/gce_mac_column.sv:73, ``tag_coef[2]`` (valid) of column 5 stuck
+       at 1
+     - ``acc`` also loads in empty slots. The top sends empty slots only
+       outside planes, between bricks and after a reset, and the next plane's
+       first product reloads ``acc``. Proof P3 with tags in planes, which
+       fails with free tags
+   * - tile 96
+     - rtl/gce_charge_shift.sv:44, ``staging_stall`` stuck at 0, the staging
+       register loads while frozen
+     - During a freeze the staging register takes the frozen word that it
+       takes at the end of the freeze anyway, and no position loads in
+       between. After a reset the top stages every row in the edge before its
+       head. Proof P4 with op 2 only right after op 1, which fails with free
+       ops
+   * - tile 99
+     - rtl/gce_mac_column.sv:49, ``stall`` of column 3 stuck at 0 in
+       ``finish``
+     - A freeze that holds a last product lets ``result`` take, at the frozen
+       edges, the value it takes at the end of the freeze anyway, so it
+       differs only during the freeze and in the cycle after (proof P5). The
+       drain reads a plane in 64 unheld cycles, a plane takes 729 unstalled
+       cycles and every held cycle is also stalled, so the drain has left the
+       column long before (at least 718 cycles in every run). No run freezes
+       a last product in column 3
+   * - top 22
+     - rtl/gce_regfile.sv:196, the saturation compare of
+       ``stall_input_count`` stuck at 1
+     - The counter wraps instead of saturating after 2^32 - 1 cycles of the
+       missing-brick source, which is 3.8 s at 889 ps. Verilator simulates
+       the top at about 30 us per second (workload run log), so one run would
+       take about 35 hours
+   * - top 25
+     - rtl/gce_mac_column.sv:74, reset value of ``tag_coef[1]`` (first) of
+       column 5 in tile 0 inverted
+     - A first tag without valid or last loads neither ``acc`` nor
+       ``result``. Proof P6 shows the tile's outputs, accumulators and result
+       registers equal with no condition on its inputs
+
+A proof runs the unmutated and the mutated tile side by side on the same
+inputs, from a start of zeros like the sign-off's own proofs, with the clock
+gates written as enables (``scan_en`` at 0), and ABC's ``dprove`` shows that
+the compared registers never differ. P3 feeds the product registers of both
+tiles with one free value, which is sound because its mutants change neither
+the multipliers nor their gates. The inputs are free except for what the top
+guarantees. Every proof sets the hold feed only with the stall feed, and each
+adds the guarantees that the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - proof
+     - compared, and the top's guarantee it rests on
+     - mutants
+   * - P1
+     - tags, accumulators, result registers and outputs, with the tile's
+       ``rst_n`` low for at least 2 edges
+     - tile 5
+   * - P2
+     - tags, op, stall, hold and select registers, with ``rst_n`` low for at
+       least 2 edges (tile 22, tile 107), or for 8 edges with the feeds at 0
+       (tile 105)
+     - tile 22, 107, 105
+   * - P3
+     - result registers after a last product, accumulators inside a plane,
+       with tags in planes. Tile 22 only to 120 cycles, because the
+       unbounded proof did not finish in 25 minutes
+     - tile 7 and 22
+   * - P4
+     - charge positions, with op 2 only right after op 1
+     - tile 96
+   * - P5
+     - result registers after a last product, in every unfrozen cycle that
+       follows an unfrozen one
+     - tile 99
+   * - P6
+     - all outputs, accumulators and result registers, no guarantee
+     - top 25
+
+We confirmed the guarantees at tile 0 in all ten runs with probes outside the
+bench, which may not reach inside the design. The tile's ``rst_n`` was low for
+at least 8 edges in each of 66 resets (8 in test mode, 10 otherwise).
+``feed_stall``, ``feed_hold``, ``feed_tag`` and ``feed_charge_op`` were 0
+while it was low and in the cycle after, ``feed_hold`` was never set without
+``feed_stall``, and ``feed_tag`` and ``feed_charge_op`` changed only at edges
+that loaded the tile's operand registers. All 269 planes carried valid in
+every slot from first to last, and all 21,636 heads came right after a stage.
+Over 2,136 drain reads of tile 0 the smallest gap to the next last product in
+the same column was 718 cycles. The runs also reach the moment at which each
+tile survivor differs inside the tile, except tile 99's frozen last product.
+Resets with tags in flight occur in core_reset and both_reset, empty slots in
+every run and frozen stage ops in four runs. The proofs and probes are not
+part of the sign-off run.
 
 
 Changes after the design review
