@@ -824,14 +824,14 @@ names them by level and by their number in that level's ``mutants.csv``.
        ``stall_input_count`` stuck at 1
      - The counter wraps instead of saturating after 2^32 - 1 cycles of the
        missing-brick source, which is 3.8 s at 889 ps. Verilator simulates
-       the top at about 30 us per second (workload run log), so one run would
-       take about 35 hours
+       the top at 27 to 38 us per second (bench run logs), so one run would
+       take more than a day
    * - top 25
      - rtl/gce_mac_column.sv:74, reset value of ``tag_coef[1]`` (first) of
        column 5 in tile 0 inverted
      - A first tag without valid or last loads neither ``acc`` nor
        ``result``. Proof P6 shows the tile's outputs, accumulators and result
-       registers equal with no condition on its inputs
+       registers equal with no further condition on its inputs
 
 A proof runs the unmutated and the mutated tile side by side on the same
 inputs, from a start of zeros like the sign-off's own proofs, with the clock
@@ -855,23 +855,27 @@ adds the guarantees that the table gives.
      - tile 5
    * - P2
      - tags, op, stall, hold and select registers, with ``rst_n`` low for at
-       least 2 edges (tile 22, tile 107), or for 8 edges with the feeds at 0
+       least 2 edges (tile 22, tile 107), or for 8 edges with the stall,
+       hold, tag and op feeds at 0 during the reset and in the cycle after
        (tile 105)
      - tile 22, 107, 105
    * - P3
      - result registers after a last product, accumulators inside a plane,
-       with tags in planes. Tile 22 only to 120 cycles, because the
-       unbounded proof did not finish in 25 minutes
+       with ``rst_n`` low for 8 edges, the same feeds at 0 and tags in
+       planes. Tile 22 only to 120 cycles, because the unbounded proof did
+       not finish in 25 minutes
      - tile 7 and 22
    * - P4
-     - charge positions, with op 2 only right after op 1
+     - charge positions, with ``rst_n`` low for 8 edges, the same feeds at 0
+       and op 2 only right after op 1
      - tile 96
    * - P5
      - result registers after a last product, in every unfrozen cycle that
-       follows an unfrozen one
+       follows an unfrozen one, with ``rst_n`` low for at least 2 edges
      - tile 99
    * - P6
-     - all outputs, accumulators and result registers, no guarantee
+     - all outputs, accumulators and result registers, with no further
+       guarantee
      - top 25
 
 We confirmed the guarantees at tile 0 in all ten runs with probes outside the
@@ -887,7 +891,10 @@ the same column was 718 cycles. The runs also reach the moment at which each
 tile survivor differs inside the tile, except tile 99's frozen last product.
 Resets with tags in flight occur in core_reset and both_reset, empty slots in
 every run and frozen stage ops in four runs. The proofs and probes are not
-part of the sign-off run.
+part of the sign-off run. The proofs are in tests/mutant_proofs and run with
+``make mutant-proofs`` (about 15 minutes), which checks each against its
+expected outcome, the failing variants included. The probes were a working
+copy of the bench and are not kept.
 
 
 Changes after the design review

@@ -141,6 +141,13 @@ check-stall-run:
 	  --jobs $(CHECK_THREADS) > $(CHECKS)/stall_run.txt 2>&1 || echo "FAIL stall run ended with $$?" >> $(CHECKS)/stall_run.txt
 	$(call report_passes,$(CHECKS)/stall_run.txt)
 
+# Side-by-side proofs of the tile's mutant survivors; not part of own-checks (about 15 minutes)
+mutant-proofs:
+	@mkdir -p $(CHECKS)
+	@timeout 3600 $(PYTHON) scripts/mutant_proofs.py --work $(BUILD)/mutant_proofs --jobs $(CHECK_THREADS) \
+	  > $(CHECKS)/mutant_proofs.txt 2>&1 || echo "FAIL mutant proofs ended with $$?" >> $(CHECKS)/mutant_proofs.txt
+	$(call report_passes,$(CHECKS)/mutant_proofs.txt)
+
 check-reset-x:
 	@mkdir -p $(CHECKS)
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x --threads $(CHECK_THREADS) \
@@ -159,6 +166,6 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-.PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks mutant-proofs $(addprefix check-,$(OWN_CHECKS))
 
 endif
