@@ -120,3 +120,23 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - n/a
+   * - `release 1.0 from a clean checkout <10_release.rst>`_
+     - e4a5294
+     - both
+     - GDS, make signoff, release runs, hand-off
+     - +30.5 tile, +34.3 top
+     - 0
+     - +11.1 tile, +12.4 top (FF)
+     - none short of tracks
+     - 0
+     - 1,652 tile, 3,763 top
+   * - `mutant survivors <11_mutant_survivors.rst>`_
+     - 4de1911
+     - both
+     - function checks, mutant proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

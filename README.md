@@ -10,36 +10,45 @@ potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 
 ![Routed top level: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
 
-Both levels pass the whole sign-off run, `signoff run` on `gce_tile` and on
-`gce_top` in both modes (functional and scan shift), with **SIGNOFF PASS**,
-and the project's own checks pass (`make own-checks`), on the routed layouts
-of commit 1d08b71. `make signoff` from a clean checkout repeated this in 26
-minutes with the same figures (runs/08_make_signoff.rst). The RTL is frozen
-at 1d08b71. See Closed and open for what this does and does not cover.
+## Release 1.0
+
+Release 1.0 is commit e4a5294; later commits change documents, records and
+checks only. From a clean checkout beside the locked limits, `make signoff`
+rebuilt both levels from the RTL to GDS and gave **SIGNOFF PASS** at both
+levels in both modes (functional and scan shift), with the project's own
+checks passing. `signoff run --release` then gave **SIGNOFF PASS** on
+`gce_tile` and on `gce_top`, and `make handoff` built and checked the
+hand-off folder, 55 minutes in all (runs/10_release.rst). The outline goals
+are met (2,940 of 3,100 um2 for the tile, 52,488 of 54,500 um2 for the top).
+The RTL is frozen at 1d08b71. See Closed and open for what this covers.
 
 ## Targets
 
-Figures are from the runs named; run records are in [runs/](runs/README.rst).
+Figures are from the release run (commit e4a5294, runs/10_release.rst) unless
+the row names another run. Figures marked *estimate* rest on the memories'
+typical-only timing model or their typical power.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| brick throughput | at most 6,088 cycles | 5,832 cycles | bench workload, in the sign-off runs |
-| setup at SS with OCV, tile / top | 0 | +30.5 ps / +34.3 ps | tile and top sign-off records |
-| hold, worst corner (FF), tile / top | 0 | +11.1 ps / +12.4 ps | tile and top sign-off records |
-| flat setup (SS) / hold (FF) of the stall and broadcast paths into the tiles | 0 | +198.0 ps / +40.2 ps | flat checks record |
-| clock insertion, `clk`, flat, every flop | at most 595 ps | 410.0 ps (SS) | flat checks record |
-| clock insertion, `clk_axil` | at most 714 ps | 378.7 ps (SS) | flat checks record |
-| skew over every flop of the engine | at most 100 ps | 33.4 ps (SS) | flat checks record |
-| SLVT share | at most 25% | 10.1% of 109,057 cells | flat checks record |
-| freeze latency | at most 3 cycles | 3 cycles | flat checks record (stall probe) |
-| operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | flat checks record (stall probe) |
-| static IR drop, tile / top | 0.5% / 2.5% | 0.31% / 2.48% (VDD, bumps as sources) | tile and top sign-off records |
-| tile outline and utilization | about 1.2:1 at 58% | 59.18 x 49.68 um, 61.5% | flat checks record |
-| top outline | about 2:1 | 324.0 x 162.0 um | flat checks record |
-| channels between tiles | at most 10 um | 5.4 um | flat checks record |
-| DRC, router violations | none | 0, 0 | tile and top sign-off records |
-| tile cells | about 22,000 | 9,021 synthesized, 10,138 placed | first synthesis, tile sign-off |
-| engine cells | about 192,000 | 109,057 placed | flat checks record |
+| brick throughput | at most 6,088 cycles | 5,832 cycles | bench workload, both levels |
+| setup at SS with OCV, tile / top | 0 | +30.5 ps / +34.3 ps | release run |
+| hold, worst corner (FF), tile / top | 0 | +11.1 ps / +12.4 ps | release run |
+| setup at SS / hold at FF on paths through a memory pin | 0 | +104.8 ps / +22.2 ps (*estimate*) | release run, top's timing tables |
+| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +198.0 ps / +40.2 ps | release run, own checks |
+| flat setup / hold from the stall and broadcast registers, worst tile | 0 | +198.0 ps (tile 7) / +45.8 ps (tile 3) | release run, own checks |
+| clock insertion, `clk`, flat, every flop | at most 595 ps | 410.0 ps (SS), 252.8 ps (FF) | release run, own checks |
+| clock insertion, `clk_axil` | at most 714 ps | 378.7 ps (SS), 227.4 ps (FF) | release run, own checks |
+| skew over every flop of the engine | at most 100 ps | 33.4 ps (SS) | release run, own checks |
+| SLVT share | at most 25% | 10.1% of 109,057 cells | release run, own checks |
+| freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | release run, own checks |
+| operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | release run, own checks |
+| static IR drop, tile / top | 0.5% / 2.5% | 0.31% / 2.27% VDD, 2.25% VSS (*estimate*) | release run, bumps at the placement rule's offset |
+| tile die area | at most 3,100 um2 | 2,940 um2 (59.18 x 49.68 um, 61.5% utilization) | release run |
+| top die area | at most 54,500 um2 | 52,488 um2 (324.0 x 162.0 um) | release run |
+| channels between tiles | at most 10 um | 5.4 um | release run, own checks |
+| DRC, router violations | none | 0, 0 | release run |
+| tile cells | about 22,000 | 9,021 synthesized, 10,138 placed | release run |
+| engine cells | about 192,000 | 109,057 placed | release run, own checks |
 
 The engine is well below its planned size. The plan's 22,000 cells a tile was
 an estimate made before any netlist, and nothing was added to reach it (first
@@ -48,29 +57,47 @@ synthesis record).
 ## Closed and open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
-the review table (doc/design_review.rst), the bit-exact model and its cases,
-the RTL (frozen at 1d08b71), the bench with ten runs, coverage (100% of lines
-and branches) and mutants at both levels, the layout of both levels to GDS
-with the hand-off views (`make handoff`), the whole sign-off run of both
-levels, and the project's own checks.
+the review table (doc/design_review.rst), the integration notes
+(doc/integration.rst), the bit-exact model and its cases, the RTL (frozen at
+1d08b71), the bench with ten runs, coverage (100% of lines and branches) and
+mutants at both levels, the random-stall run, the layout of both levels to
+GDS, the whole sign-off run of both levels with the outline goals, the
+project's own checks, and the hand-off (`make handoff`).
 
 Open and weak points, each measured or read, none failing a limit:
 
-- The top's static IR drop leaves 0.13 mV to its 2.5% share. The bumps are
-  modelled at the specification's 50 um pitch with a 16 um pad, a pad size
-  that the specification does not give; another bump offset was not tried.
-  The M8 and M9 straps are dense over the whole die, not only over the spine.
-- Hold margins at FF are about 11 to 12 ps at both levels; the memories are
+- The top's static IR drop is within its 2.5% share only with the bump grid
+  at one offset, which the integration notes make a placement rule (a VDD
+  bump at 12.0, 68.5 um from the engine's south-west corner). Other offsets
+  drop up to 2.81% (runs/09_ir_bump_offset.rst). The 16 um pad is assumed,
+  since the specification gives no pad size.
+- Hold margins at FF are about 11 to 12 ps at both levels. The memories are
   clocked 40 to 110 ps ahead of their registers rather than the planned 60 ps.
+- No stall from the design's own sources starts at a plane's last product
+  (back-pressure rises only while the drain writes the output FIFO, at least
+  14 cycles later), so the random-stall run does not measure the result
+  registers; the forced-stall probe does.
+- Mutant survivors (tile: 3 of 30 and 4 of 20 control, top: 2 of 30) are each
+  named in the specification's verification section with the reason no run
+  can see them. Top 22 wraps only after 2^32 cycles. The others act only
+  under tile inputs that the top never gives (a reset under 8 edges, empty
+  slots inside a plane, another op order) or leave every register that is
+  read unchanged; `make mutant-proofs` proves each against the unmutated tile
+  (runs/11_mutant_survivors.rst), tile 22's result registers to 120 cycles
+  only.
 - The 14 registers with an asynchronous reset and the two flops of the
   core-ready synchronizer are left out of the scan chains (no scan mux).
-- The kit has no GDS for its two memories and no LVS deck; sign-off traces
-  the metal to the cells' pins and treats the memories as black boxes.
-- The mutant bars pass at both levels (90% of the 30 drawn, and 80% of the
-  tile's and 100% of the top's 20 control mutants). By our reading the
-  survivors change nothing that the bench can see at the ports, such as a counter's
-  saturation after 2^32 cycles or a gate that reloads the same value while
-  frozen.
+- The kit has no GDS for its two memories and no LVS deck. The top's GDS
+  references the memories with no layout behind them, and sign-off traces the
+  metal to the cells' and memories' pins.
+- The tile's Liberty views, which the top is signed off with, are written
+  from the flow's own extraction, while the tile's own sign-off and the
+  hand-off SPEF use the sign-off extraction, which counts via resistance.
+  Timed from the hand-off files, the tile's setup read 23.1 ps with the
+  flow's parasitics and 30.5 ps with the sign-off's.
+- The hand-off SDC files carry port budgets from reference registers picked
+  at SS, so fast-corner setup, which no limit bounds, reads up to 6.8 ps off
+  the sign-off figure; the eight compared figures agree within 0.24 ps.
 
 Nothing stands in signoff/pending or tb/pending.
 
@@ -78,16 +105,24 @@ Nothing stands in signoff/pending or tb/pending.
 
     make help               the flow's targets
     make gce_tile-gds       one level through a stage
-    make handoff            both levels' GDS, LEF, Liberty (SS, FF, TT), netlist, SPEF and SDC
-    make signoff            every level from a clean checkout to GDS, both sign-off runs, own checks
+    make signoff            every level to GDS, both sign-off runs, own checks
     make own-checks         the project's own checks on the routed levels
+    make handoff            the hand-off folder build/handoff with its README and reports
     make ci                 the test command that CI runs
 
+The hand-off is built from a checkout with `make signoff` and then
+`make handoff`. The folder holds each level's GDS, LEF, Liberty at SS, FF and
+TT, netlist, the sign-off run's SPEF, and SDC for each mode with every value
+resolved, and the reports: the clean-session timing of those files against
+the sign-off figures, the abstracts checked against the layouts, the flat
+timing into each tile, the random-stall summary, and the verdicts with the
+commit. doc/integration.rst tells the chip team how to place the engine.
+
 The test command, `make ci`, runs `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the tile's flow through
-scan stitching after global placement with its floorplan and scan check, the
-equivalence check of that netlist with the RTL, and `signoff run --early` on
-both levels. It takes about 8 minutes.
+lock,design,bench,coverage,mutants` on both levels, the random-stall run, the
+tile's flow through scan stitching after global placement with its floorplan
+and scan check, the equivalence check of that netlist with the RTL, and
+`signoff run --early` on both levels. It takes about 8 minutes.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
@@ -105,8 +140,8 @@ installed (`$FLOW_HOME/platforms/asap7`); nothing of the kit is copied here.
 | tests/cases/ | cases written by model/make_cases.py |
 | constraints/ | SDC by level and mode |
 | flow/ | one script per layout stage |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, the hand-off rules and generators |
 | signoff/ | sign-off configurations, limits and the bump sources |
 | tools/ | the tool layer: make include, synthesis and equivalence scripts, tool notes |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and the recorded sign-off figures |
