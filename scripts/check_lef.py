@@ -5,88 +5,24 @@ import argparse
 import re
 import sys
 
+from lef_reader import LefError, read_lef
+
 
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name)
     return int(match.group(1)) if match else None
 
 
-def read_lef(path, macro):
-    tokens = re.findall(r"[^\s;]+|;", re.sub(r"#[^\n]*", "", open(path).read()))
-    position = 0
-
-    def statement():
-        nonlocal position
-        words = []
-        while tokens[position] != ";":
-            words.append(tokens[position])
-            position += 1
-        position += 1
-        return words
-
-    found = None
-    while position < len(tokens):
-        if tokens[position] == "MACRO" and tokens[position + 1] == macro:
-            position += 2
-            found = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": []}
-            break
-        position += 1
-    if found is None:
+def read_abstract(path, macro):
+    """The macro's size, origin, pins by name and rectangular obstructions; a
+    polygon obstruction is left out of the coverage rather than counted as its
+    bounding box."""
+    macros = read_lef(path)
+    if macro not in macros:
         raise ValueError(f"no MACRO {macro} in {path}")
-
-    while True:
-        word = tokens[position]
-        if word == "END" and tokens[position + 1] == macro:
-            return found
-        if word == "SIZE":
-            words = statement()
-            found["size"] = (float(words[1]), float(words[3]))
-        elif word == "ORIGIN":
-            words = statement()
-            found["origin"] = (float(words[1]), float(words[2]))
-        elif word == "PIN":
-            name = tokens[position + 1]
-            position += 2
-            pin = {"direction": None, "use": "SIGNAL", "shapes": []}
-            layer = None
-            while not (tokens[position] == "END" and tokens[position + 1] == name):
-                word = tokens[position]
-                if word in ("PORT", "END"):
-                    position += 1
-                elif word == "LAYER":
-                    layer = statement()[1]
-                elif word == "RECT":
-                    words = statement()
-                    if words[1] == "MASK":
-                        words = words[2:]
-                    else:
-                        words = words[1:]
-                    pin["shapes"].append((layer, tuple(float(value) for value in words[:4])))
-                elif word == "DIRECTION":
-                    pin["direction"] = statement()[1]
-                elif word == "USE":
-                    pin["use"] = statement()[1]
-                else:
-                    statement()
-            position += 2
-            found["pins"][name] = pin
-        elif word == "OBS":
-            position += 1
-            layer = None
-            while tokens[position] != "END":
-                word = tokens[position]
-                if word == "LAYER":
-                    layer = statement()[1]
-                elif word == "RECT":
-                    words = statement()[1:]
-                    if words[0] == "MASK":
-                        words = words[2:]
-                    found["obstructions"].append((layer, tuple(float(value) for value in words[:4])))
-                else:
-                    statement()
-            position += 1
-        else:
-            statement()
+    found = macros[macro]
+    return {"size": found["size"], "origin": found["origin"], "obstructions": found["obstructions"],
+            "pins": {pin["name"]: pin for pin in found["pins"]}}
 
 
 ORIENTATIONS = {
@@ -196,7 +132,7 @@ def check(lef_path, def_path, macro, max_layer, supply_layers):
     failures = []
     lines = []
     design = read_def(def_path)
-    abstract = read_lef(lef_path, macro)
+    abstract = read_abstract(lef_path, macro)
     units = design["units"]
 
     def to_dbu(box):
@@ -294,7 +230,7 @@ def main():
     print(f"{args.macro}: {args.lef} against {args.def_file}")
     try:
         lines, failures, signals, layers = check(args.lef, args.def_file, args.macro, args.max_layer, args.supply_layer)
-    except (OSError, ValueError, IndexError, KeyError) as error:
+    except (OSError, ValueError, IndexError, KeyError, LefError) as error:
         print(f"LEF CHECK FAIL ({args.macro}: {error})")
         return 1
     for line in lines:
