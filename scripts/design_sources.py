@@ -1,4 +1,5 @@
-"""The RTL with the package first, the memory models, and the kit's cell models that the RTL instantiates."""
+"""The RTL with the package first, the memory models, the kit's cell models that the RTL instantiates,
+and the simulator build command that the own checks share."""
 
 import glob
 import os
@@ -22,3 +23,9 @@ def cell_models():
         if not os.path.isfile(path):
             raise RuntimeError(f"kit cell model not found: {path}")
     return paths
+
+
+def simulator_command(top, objects, jobs, sources, options=()):
+    """Build command of a simulation binary named after its top module."""
+    return (["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", *options,
+             "--top-module", top, "-j", str(jobs), "--Mdir", objects, "-o", top] + list(sources))

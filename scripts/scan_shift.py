@@ -9,6 +9,8 @@ import re
 import subprocess
 import sys
 
+from design_sources import simulator_command
+
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 CHAIN = re.compile(r"^chain (\d+) scan_in\[(\d+)\] -> scan_out\[(\d+)\] flops (\d+)$")
@@ -125,9 +127,8 @@ def simulation_copy(path, folder):
 def simulate(build, models, netlists, cycles, seed, jobs):
     memories = sorted(os.path.join("rtl", "models", name) for name in os.listdir(os.path.join("rtl", "models")))
     sources = [os.path.join("rtl", "gce_pkg.sv")] + models + memories + netlists + [os.path.join("tb", "scan_shift_tb.sv")]
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",
-               "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
-               "-j", str(jobs), "--Mdir", os.path.join(build, "obj"), "-o", "scan_shift_tb"] + sources
+    command = simulator_command("scan_shift_tb", os.path.join(build, "obj"), jobs, sources,
+                                ["-O1", "--x-initial", "unique", "--x-assign", "unique"])
     built = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     with open(os.path.join(build, "build.log"), "w") as handle:
         handle.write(built.stdout + built.stderr)

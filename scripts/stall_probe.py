@@ -7,7 +7,7 @@ import re
 import subprocess
 import sys
 
-from design_sources import cell_models, rtl_files
+from design_sources import cell_models, rtl_files, simulator_command
 
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -25,9 +25,7 @@ def source_files():
 
 def build_and_run(build, jobs, seed):
     os.makedirs(build, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "stall_probe_tb", "-j", str(jobs), "--Mdir", build, "-o", "stall_probe_tb"]
-    command += source_files()
+    command = simulator_command("stall_probe_tb", build, jobs, source_files())
     built = subprocess.run(command, cwd=REPOSITORY, capture_output=True, text=True, timeout=900)
     if built.returncode != 0:
         sys.stderr.write(built.stdout[-4000:] + built.stderr[-4000:])

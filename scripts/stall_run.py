@@ -9,7 +9,7 @@ import subprocess
 import sys
 import time
 
-from design_sources import cell_models, rtl_files
+from design_sources import cell_models, rtl_files, simulator_command
 
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.dont_write_bytecode = True
@@ -86,9 +86,7 @@ def build(work, jobs, replacements):
     for original in replacements:
         if original not in sources:
             raise RuntimeError(f"{original} is not a simulation source")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", TOP, "-j", str(jobs), "--Mdir", objects, "-o", TOP]
-    command += [replacements.get(path, path) for path in sources]
+    command = simulator_command(TOP, objects, jobs, [replacements.get(path, path) for path in sources])
     built = subprocess.run(command, cwd=REPOSITORY, capture_output=True, text=True, timeout=900)
     with open(os.path.join(work, "build.log"), "w") as handle:
         handle.write(built.stdout + built.stderr)
