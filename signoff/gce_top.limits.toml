@@ -80,3 +80,8 @@ max = 6088
 [[goal]]
 figure = "die_area_um2"
 max = 54500
+
+# Power recovery after release 1.0 (133.6 mW): about 12% less at the same clock
+[[goal]]
+figure = "power_mw"
+max = 118
