@@ -6,7 +6,8 @@ work and the second on the specification. The reviewers had no part in the
 design. They worked concrete cases through it step by step and reported only
 faults they could show. Every row below is one such fault with its failing
 case, and the design documents carry the fix. Rows 1 to 10 come from the first
-round and rows 11 to 15 from the second.
+round and rows 11 to 15 from the second. Row 16 is the power breakdown of
+release 1.0, which led to the memories' clock gates.
 
 Bench runs are the named runs of the top-level testbench (*Bignay-GCE
 specification*, section Verification). All ten pass in the whole sign-off
@@ -199,6 +200,18 @@ bumps).
      - bench runs core_reset and both_reset, which check that
        ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge
        after ``rst_n`` falls (pass)
+   * - 16
+     - Release 1.0 drew 133.6 mW on the workload run, over the 118 mW goal.
+       Each memory's clock pin took 1.345 pJ at both edges of every cycle,
+       accessed or not, which is 23 mW of edges without an access
+       (runs/12).
+     - serious
+     - Each memory wrapper gates its macro's clock with the macro's own
+       ``ce`` (specification, section Power), test enable on ``scan_en``.
+     - the random-stall run, which asserts at every memory that the macro's
+       clock rises exactly at the edges with ``ce`` and checks the
+       potentials bit for bit, the bench runs, and the sign-off's power
+       check (runs/13)
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

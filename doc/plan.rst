@@ -130,7 +130,8 @@ results are in the result registers.
 We do not rely on the kit's fakeram models to hold their output. Each memory
 wrapper keeps a read that a freeze leaves unconsumed in a hold register of its
 own and shows it until the consumer loads it, and reads are not issued in
-frozen cycles. The fakeram Liberty is typical only, so every figure that rests
+frozen cycles. Each macro's clock runs only in cycles with an access (section
+Power). The fakeram Liberty is typical only, so every figure that rests
 on it is an estimate, and sign-off derates it by 10%.
 
 
@@ -297,6 +298,47 @@ plain flops with an asynchronous clear. They have no scan mux yet, so they
 stay out of the scan chains (section Scan). What each reset does at the
 ports, and its minimum length, is in *Bignay-GCE interface*, section Resets.
 
+
+Power
+-----
+
+The engine's power is judged on the testbench's workload run at the typical
+corner, four bricks in 29,322 ns, with each memory counted at its Liberty
+power plus 3 mW and each tile at its own sign-off figure. The goal for the top
+is 118 mW. Release 1.0 drew 133.6 mW, and runs/12 splits it by group: the
+tiles 50.8 mW, the 11 memories 68.6 mW and the top's own logic 14.2 mW.
+
+Almost all of a memory's Liberty power is its clock pin's internal energy,
+1.345 pJ at each edge, which the Liberty table charges whether the macro is
+enabled or not. A charge bank is accessed in 4 of the 9 cycles of a sweep
+plus 128 stream writes a brick, a potential memory in about 3% of the cycles
+and the kernel memory in every compute cycle, so most of those edges do
+nothing. Each memory wrapper therefore puts a clock gate of its own
+(``u_clock_gate``, the kit's ICG cell behind ``gce_clock_gate``) in front of
+the macro's clock pin, enabled by the macro's own ``ce``. The macro sees an
+edge only in a cycle with a read or a write. The wrapper's hold register stays
+on the free-running clock.
+
+The gates need no new timing or state of their own, for these reasons:
+
+* ``ce`` is already the macro's enable, timed to the macro pin in the same
+  cycle. The gate's latch takes it while the clock is low, so the edge that
+  the macro sees is exactly the edge at which it would have acted on ``ce``.
+* A freeze issues no reads, so a frozen read's word is not clocked away. The
+  hold register keeps it, as before, and a stream write in a frozen cycle
+  still has ``ce`` and its edge. The design never relied on the macro keeping
+  its output while ``ce`` is low, and it still does not.
+* Every source of ``ce`` is a register with a synchronous reset
+  (``bank_read``, the charge writer's pending write, the potential unit's
+  first stage and the kernel port's state), so during a core reset and in the
+  cycle after it no memory sees an edge. The AXI4-Lite reset alone does not
+  touch them.
+* In shift mode ``scan_en`` drives the gates' test enable, so the macros see
+  every edge as before. Their contents are not part of scan test.
+
+In the layout each memory's gate sits beside the macro's clock pin, is sized
+to ``ICGx4`` (the smallest size gives the pin a 390 ps edge at SS) and is
+hung on the register tree with the macro, as section Clock tree describes.
 
 Floorplan
 ---------
@@ -561,10 +603,14 @@ The top's own leaf groups are built to land with the tiles' flops. For that
 we use the tile's internal insertion as measured on its routed database with
 parasitics at the slow and fast corners. The tile's timing views are written
 from an SDC without ``set_driving_cell``, and flat timing confirms the
-result. SRAM clock pins are taken off the tree before clock tree synthesis and
-hung on the register tree after it, about 60 ps ahead of the registers that
-drive them. The macros' 50 ps hold (55 ps with the 10% derate) then needs few
-buffers, and the read path gains the same 60 ps.
+result. SRAM clock gates are taken off the tree before clock tree synthesis
+and hung on the register tree after it, each through a buffer of its own, so
+that the macro's clock pin comes about 60 ps ahead of the registers that
+drive it. The macros' 50 ps hold (55 ps with the 10% derate) then needs few
+buffers, and the read path gains the same 60 ps. A memory that still comes
+early by a delay step gets delay buffers in front of its buffer, so every
+macro clock pin also lies within the engine's 100 ps skew window, which is
+measured over every flop and memory.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +675,9 @@ Every flop is on a scan chain except the few named below, and no chain has
 more than 256 flops. Flops are swapped
 for ASAP7 scan flops by an odb script after the floorplan and stitched by
 location after the first global placement. Clock gates are
-``ICGx1_ASAP7_75t_R`` cells with their test enable on ``scan_en``.
+``ICGx1_ASAP7_75t_R`` cells in the RTL with their test enable on ``scan_en``,
+the memories' gates included, so every gate passes the clock in shift. The
+layout sizes them as their loads need.
 
 Each level's chain count is its flop count divided by 240 and rounded up.
 Dividing by 240 rather than 256 leaves 16 flops per chain for what the layout
@@ -672,6 +720,8 @@ Targets
      - 595 ps for ``clk``, 714 ps for ``clk_axil``, skew 100 ps
    * - static IR drop
      - 0.5% in the tile and 2.5% in the top, of 0.7 V
+   * - power
+     - at most 118 mW at the top on the workload run, typical corner
    * - SLVT cells
      - at most 25%, aiming at 15%
    * - tile utilization and shape

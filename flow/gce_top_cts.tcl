@@ -102,12 +102,25 @@ proc free_x {x y} {
 }
 
 # Memory clock pins come off the tree before it is built; they are hung on
-# the register tree afterwards
+# the register tree afterwards. Each macro's clock comes through its own
+# clock gate, so the gate's clock input is what we hang, and the macro pin is
+# where the arrival is measured. The gate comes from the RTL at its smallest
+# size, which gives the macro's clock pin a 390 ps edge at SS, so it is sized
+# up here; repair leaves clock nets alone.
 set memory_clocks {}
+set memory_hangs {}
+set memory_gate ICGx4_ASAP7_75t_L
 foreach memory $memories {
   set iterm [$memory findITerm clk]
+  set gate [[[$iterm getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "memory [$memory getName] has no clock gate of its own"
+  }
+  $gate swapMaster [$db findMaster $memory_gate]
+  set hang [$gate findITerm CLK]
   lappend memory_clocks $iterm
-  $iterm disconnect
+  dict set memory_hangs $iterm $hang
+  $hang disconnect
 }
 
 # Trunk
@@ -310,6 +323,41 @@ dict for {gate group} $gates {
 }
 set tile_clocks [lmap tile $tiles { $tile findITerm clk }]
 
+# Memory clocks
+# Each memory hangs on the nearest column tap (or the west group's input, at
+# the west end) through a buffer of its own beside its clock gate. The taps
+# are placed by hand and take no balance delay, and they come early enough
+# that delay buffers can then bring every macro to 45 ps before the
+# registers. So the macros' hold at their inputs (50 ps, 55 with the typical
+# view's derate) needs few buffers and the read path gains the same time. The
+# lead is 45 ps rather than 60, because the skew window of 100 ps counts the
+# memories too and the west interface group lands some 25 ps after the tiles'
+# flops. The memories hang before the balance, so that it sees their load on
+# the taps.
+set memory_lead 45.0
+set memory_buffer BUFx6f_ASAP7_75t_L
+set memory_buffers {}
+set hang_nets [concat [lmap column {0 1 2 3} { set tap_net($column) }] [list $group_input(west)]]
+foreach iterm $memory_clocks {
+  set hang [dict get $memory_hangs $iterm]
+  lassign [pin_xy $hang] x y
+  set best ""
+  set best_distance 1e9
+  foreach net $hang_nets {
+    lassign [pin_xy [$net getFirstOutput]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set name clock_memory_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+  set net [add_clock_buffer $name $memory_buffer $x [expr {$y + 1.0}] $best]
+  $hang connect $net
+  dict set memory_buffers $iterm [[$net getFirstOutput] getInst]
+}
+
+# Balance rounds, with the memory buffers in place
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set target [expr {[mean_arrival $tile_clocks ss] + $tile_insertion}]
@@ -330,68 +378,33 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Memory clocks
-# Each memory hangs on the tree net whose arrival comes closest to 60 ps
-# before the registers, through a buffer of its own beside the pin, so the
-# macros' hold at their inputs (50 ps, 55 with the typical view's derate)
-# needs few buffers and the read path gains the same time.
-estimate_parasitics -placement
-set target [expr {[mean_arrival $tile_clocks ss] + $tile_insertion - 60}]
-set memory_buffer BUFx6f_ASAP7_75t_L
-set memory_buffers {}
-# Nets of the register tree below a net, through buffers, not through gates
-proc tree_nets {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set output [$inst findITerm Y]
-    if {[$iterm isInputSignal] && $output ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend found [$output getNet] {*}[tree_nets [$output getNet]]
-    }
-  }
-  return $found
-}
-set clock_nets [tree_nets $clock_net]
-foreach iterm $memory_clocks {
-  lassign [pin_xy $iterm] x y
-  set best ""
-  set best_cost 1e9
-  foreach net $clock_nets {
-    set driver [$net getFirstOutput]
-    lassign [pin_xy $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance > 40} {
-      continue
-    }
-    set cost [expr {abs([clock_arrival $driver ss] + 20 - $target) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  set name clock_memory_[regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
-  set net [add_clock_buffer $name $memory_buffer $x [expr {$y + 1.0}] $best]
-  $iterm connect $net
-  dict set memory_buffers $iterm [[$net getFirstOutput] getInst]
-}
-
-# A memory clock that still comes late moves up the tree, a level at a time
+# After the balance the memories are settled again, since a group's delay
+# buffers also delay a memory that hangs below them. A memory that comes late
+# moves up the tree a level, and one that comes early by a delay step or more
+# gets delay buffers ahead of its own buffer, so that every memory lands
+# within the engine's skew window as well.
 for {set round 0} {$round < 4} {incr round} {
+  detailed_placement
   estimate_parasitics -placement
-  set moved 0
+  set target [expr {[mean_arrival $tile_clocks ss] + $tile_insertion - $memory_lead}]
+  set changed 0
   dict for {iterm buffer} $memory_buffers {
-    if {[clock_arrival $iterm ss] < $target + 12} {
-      continue
-    }
+    set early [expr {$target - [clock_arrival $iterm ss]}]
     set input [$buffer findITerm A]
-    set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-    if {$upper eq "NULL" || [$upper getNet] eq $clock_net} {
-      continue
+    set count [expr {int($early / $delay_step + 0.25)}]
+    puts [format "Memory clock %s: %.1f ps before its target of %.1f ps" [[$iterm getInst] getName] $early $target]
+    if {$early < -12} {
+      set upper [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+      if {$upper ne "NULL" && [$upper getNet] ne $clock_net} {
+        move_pin $input [$upper getNet]
+        incr changed
+      }
+    } elseif {$count > 0} {
+      insert_delay $input $count clock_delay_${round}_[$buffer getName]
+      incr changed
     }
-    move_pin $input [$upper getNet]
-    incr moved
   }
-  if {!$moved} {
+  if {!$changed} {
     break
   }
 }

@@ -7,6 +7,7 @@ module gce_charge_bank
   import gce_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
 
   input  logic                        bank_read,
   input  logic                        read_half,
@@ -33,13 +34,14 @@ module gce_charge_bank
     assign address = bank_read ? {read_half, read_upper[b], read_z, read_word} : charge_wr_addr;
 
     sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (enable),
-      .we    (write),
-      .addr  (address),
-      .wdata (charge_wr_data),
-      .hold  (freeze),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .ce          (enable),
+      .we          (write),
+      .addr        (address),
+      .wdata       (charge_wr_data),
+      .hold        (freeze),
+      .test_enable (scan_en),
+      .rdata       (bank_rdata[b])
     );
   end
 

@@ -13,6 +13,7 @@ module gce_potential
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     hold_reg,
   input  logic [4*SHIFT_W-1:0]     shift,
@@ -148,13 +149,14 @@ module gce_potential
     assign memory_addr = write_here ? pot_wr_addr : read_addr;
 
     sram_256x64 u_memory (
-      .clk   (clk),
-      .ce    (memory_ce),
-      .we    (write_here),
-      .addr  (memory_addr),
-      .wdata (pot_wr_data),
-      .hold  (hold_stage2),
-      .rdata (memory_rdata[h])
+      .clk         (clk),
+      .ce          (memory_ce),
+      .we          (write_here),
+      .addr        (memory_addr),
+      .wdata       (pot_wr_data),
+      .hold        (hold_stage2),
+      .test_enable (scan_en),
+      .rdata       (memory_rdata[h])
     );
   end
 

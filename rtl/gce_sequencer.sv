@@ -319,13 +319,14 @@ module gce_sequencer
   assign memory_hold = freeze && !access_active;
 
   sram_128x64 u_kernel (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (memory_write),
-    .addr  (memory_addr),
-    .wdata (access_word),
-    .hold  (memory_hold),
-    .rdata (memory_rdata)
+    .clk         (clk),
+    .ce          (memory_enable),
+    .we          (memory_write),
+    .addr        (memory_addr),
+    .wdata       (access_word),
+    .hold        (memory_hold),
+    .test_enable (scan_en),
+    .rdata       (memory_rdata)
   );
 
   // Kernel access port

@@ -252,6 +252,7 @@ module gce_top
 
   gce_charge_bank u_charge_bank (
     .clk             (clk),
+    .scan_en         (scan_en),
     .bank_read       (bank_read),
     .read_half       (read_half),
     .read_upper      (read_upper),
@@ -339,6 +340,7 @@ module gce_top
   gce_potential u_potential (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .hold_reg     (hold_reg),
     .shift        (shift),
     .result_valid (result_valid),
