@@ -780,6 +780,16 @@ top's bench. At commit 1d08b71 all ten runs pass, the workload run prints
 ``FIGURE brick_cycles 5832``, and the stall probe measures a freeze latency of
 3 cycles and an operand latency of 5 cycles for word 0 and 4 for the others.
 
+The random-stall run (``make check-stall-run``) drives random stalls from both
+sources over 16 bricks in each of four seeds and compares every potential. It
+also follows the clock gates that only save power, which the bench cannot see
+at the ports: at every edge each memory's clock must rise exactly when its
+``ce`` was high, and each bank read register's clock exactly when an unfrozen
+charge op arrived. Over the four seeds a charge bank's gate is open at 24.3%
+of the edges, a potential memory's at 3.3 to 3.7% and the kernel memory's at
+52.3%. A copy of the memory wrapper with the gate's enable tied high, and one
+of the bank read registers with mutant 109's change, each fail the run.
+
 The input rate bound follows from the read schedule. Compute reads the banks
 in at most three cycles in a row (words 0 to 2 of a row), and a freeze ends on
 a read cycle only if it held a read, so any five cycles hold the two write
@@ -928,23 +938,29 @@ adds the guarantees that the table gives.
        guarantee
      - top 25
 
-We confirmed the guarantees at tile 0 in all ten runs with probes outside the
-bench, which may not reach inside the design. The tile's ``rst_n`` was low for
-at least 8 edges in each of 66 resets (8 in test mode, 10 otherwise).
-``feed_stall``, ``feed_hold``, ``feed_tag`` and ``feed_charge_op`` were 0
-while it was low and in the cycle after, ``feed_hold`` was never set without
-``feed_stall``, and ``feed_tag`` and ``feed_charge_op`` changed only at edges
-that loaded the tile's operand registers. All 269 planes carried valid in
-every slot from first to last, and all 21,636 heads came right after a stage.
-Over 2,136 drain reads of tile 0 the smallest gap to the next last product in
-the same column was 718 cycles. The runs also reach the moment at which each
-tile survivor differs inside the tile, except tile 99's frozen last product.
-Resets with tags in flight occur in core_reset and both_reset, empty slots in
-every run and frozen stage ops in four runs. The proofs and probes are not
-part of the sign-off run. The proofs are in tests/mutant_proofs and run with
-``make mutant-proofs`` (about 15 minutes), which checks each against its
-expected outcome, the failing variants included. The probes were a working
-copy of the bench and are not kept.
+The random-stall run (``make check-stall-run``, scripts/stall_run.py) asserts
+these guarantees at the pins of all eight tiles. Each of its four seeds adds a
+core reset of the minimum length in mid-traffic, all four with tags in flight
+and three with the tiles frozen. At every tile the run checks 8 resets with
+``rst_n`` low for 10 edges each, and 88 edges at which ``feed_stall``,
+``feed_hold``, ``feed_tag`` and ``feed_charge_op`` are 0. It also checks
+266,541 held edges that all carry a stall, and 360,581 edges that load no
+operand register and leave the tag and op unchanged. All 532 planes per tile
+carry valid without first from first to last with only empty slots between
+them, and all 43,155 heads come right after a stage. No drain read meets a
+last product at the accumulator, and the smallest gap from a drain read to the
+next last product of its column is 718 cycles at tile 0, falling by 8 per tile
+to 662 at tile 7, against an asserted floor of 64. A guarantee that no event
+exercises fails the run. ``--break-guarantee hold`` forces the hold register
+high for one edge without the stall, and the run then fails with the
+assertion's message at every tile (the options ``reset``, ``tag``, ``op``,
+``freeze`` and ``drain`` break the others). The run keeps ``test_mode`` at 0,
+so resets in test mode (8 edges) are not asserted, and the claim that the
+bench reaches the moment at which each survivor differs rests on the probes
+of release 1.0, which were a working copy of the bench and are not kept. No
+run freezes tile 99's last product. The proofs are in tests/mutant_proofs and
+run with ``make mutant-proofs`` (about 15 minutes), which checks each against
+its expected outcome, the failing variants included.
 
 
 Changes after the design review

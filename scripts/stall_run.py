@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Run tb/stall_run_tb.sv over several seeds against the reference model and the freeze latency limit."""
+"""Run tb/stall_run_tb.sv over several seeds against the reference model, the freeze latency limit and the
+top's guarantees at the tile pins."""
 
 import argparse
 import os
@@ -21,6 +22,11 @@ TOP = "stall_run_tb"
 SOURCES = ("backpressure", "starvation")
 TILES = 8
 MAX_BRICKS = 16
+RESET_EDGES_MIN = 8
+DRAIN_GAP_MIN = 64
+BREAKS = ("hold", "reset", "tag", "op", "freeze", "drain")
+GUARANTEE_FIELDS = ("resets", "shortest", "quiet", "held", "frozen", "planes", "cut", "slots", "empty", "heads",
+                    "stages", "reads", "gaps", "smallest_gap", "failures")
 
 OUT = re.compile(r"^OUT (\d+) ([01]) ([0-9a-f]{32})$")
 EVENT = re.compile(r"^EVENT (\d+) source (backpressure|starvation|both|none) start (\d+) length (\d+) "
@@ -35,7 +41,17 @@ START = re.compile(r"^RUN START seed (\d+) bricks (\d+) levels ([01]{4})$")
 KERNEL = re.compile(r"^RUN KERNEL writes (\d+) shift ([0-9a-f]{8}) cycle (\d+)$")
 END = re.compile(r"^RUN END seed (\d+) bricks (\d+) beats (\d+) events (\d+) cycles (\d+) registers (\d+)$")
 RUN_FAIL = re.compile(r"^RUN FAIL (.*)$")
-PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "STIMULUS", "FREEZE", "RUN")
+GUARANTEE = re.compile(r"^GUARANTEE tile (\d+) " + " ".join(rf"{name} (-?\d+)" for name in GUARANTEE_FIELDS) + "$")
+GUARANTEE_FAIL = re.compile(r"^GUARANTEE FAIL tile (\d+) edge (\d+) (.*)$")
+CORE_RESET = re.compile(r"^RESET core cycle (\d+) out_beats (\d+) resume (\d+) tags_in_flight ([01]) frozen ([01])$")
+BREAK = re.compile(r"^BREAK (\w+) tile ([\d-]+) edge (\d+)$")
+GATE = re.compile(r"^GATE (\d+) on (\d+) off (\d+) failures (\d+)$")
+GATE_FAIL = re.compile(r"^GATE FAIL (\d+) edge (\d+) enable ([01]) rises (-?\d+)$")
+# Clock gates that the bench follows: the memories' and the bank read registers' of each tile
+GATE_NAMES = ([f"charge bank {bank}" for bank in range(8)] + ["potential memory 0", "potential memory 1",
+              "kernel memory"] + [f"bank read register of tile {tile}" for tile in range(8)])
+PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "STIMULUS", "FREEZE", "RUN", "GUARANTEE",
+            "RESET", "BREAK", "GATE")
 
 # what the simulator itself prints at $finish
 SIMULATOR_LINES = (re.compile(r"^- \S+:\d+: Verilog \$finish$"),
@@ -96,7 +112,7 @@ def build(work, jobs, replacements):
     return os.path.join(objects, TOP)
 
 
-def run_seeds(binary, work, seeds, jobs, watchdog, timeout):
+def run_seeds(binary, work, seeds, jobs, watchdog, timeout, extra):
     """Run the seeds side by side, at most `jobs` at once; returns {seed: (code, text)}."""
     waiting = list(seeds)
     running = {}
@@ -106,7 +122,8 @@ def run_seeds(binary, work, seeds, jobs, watchdog, timeout):
             seed = waiting.pop(0)
             folder = os.path.join(work, f"seed{seed}")
             log = open(os.path.join(folder, "sim.log"), "w")
-            process = subprocess.Popen([binary, f"+seed={seed}", f"+case={folder}", f"+watchdog={watchdog}"],
+            process = subprocess.Popen([binary, f"+seed={seed}", f"+case={folder}", f"+watchdog={watchdog}",
+                                        *extra.get(seed, [])],
                                        cwd=REPOSITORY, stdout=log, stderr=subprocess.STDOUT)
             running[seed] = (process, log, time.time())
         for seed, (process, log, started) in list(running.items()):
@@ -125,7 +142,8 @@ def run_seeds(binary, work, seeds, jobs, watchdog, timeout):
 # Report of one seed
 def parse(text):
     report = {"beats": [], "events": [], "products": [], "late": [], "registers": {}, "sources": {},
-              "freeze": {}, "stimulus": None, "start": None, "kernel": None, "end": None}
+              "freeze": {}, "stimulus": None, "start": None, "kernel": None, "end": None, "guarantees": {},
+              "guarantee_fails": [], "resets": [], "breaks": [], "gates": {}, "gate_fails": []}
     problems = []
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
@@ -165,6 +183,27 @@ def parse(text):
             report["end"] = tuple(int(value) for value in match.groups())
         elif match := RUN_FAIL.match(line):
             problems.append(f"bench: {match.group(1)}")
+        elif match := GUARANTEE_FAIL.match(line):
+            report["guarantee_fails"].append(f"tile {match.group(1)} edge {match.group(2)}: {match.group(3)}")
+        elif match := GUARANTEE.match(line):
+            values = [int(value) for value in match.groups()]
+            report["guarantees"][values[0]] = dict(zip(GUARANTEE_FIELDS, values[1:]))
+        elif match := CORE_RESET.match(line):
+            reset_cycle, beats_seen, resume, tags, frozen = (int(value) for value in match.groups())
+            # bricks not fully out at a core reset are sent again, so their beats so far are dropped
+            if beats_seen != len(report["beats"]):
+                problems.append(f"core reset at cycle {reset_cycle} after {beats_seen} output beats, "
+                                f"{len(report['beats'])} reported")
+            report["beats"] = report["beats"][:resume * gce.OUTPUT_BEATS]
+            report["resets"].append({"cycle": reset_cycle, "resume": resume, "tags": tags, "frozen": frozen})
+        elif match := GATE_FAIL.match(line):
+            gate, edge, enable, rises = (int(value) for value in match.groups())
+            report["gate_fails"].append(f"{GATE_NAMES[gate]}: edge {edge} with enable {enable} gave {rises} rises")
+        elif match := GATE.match(line):
+            gate, on, off, failures = (int(value) for value in match.groups())
+            report["gates"][gate] = (on, off, failures)
+        elif match := BREAK.match(line):
+            report["breaks"].append((match.group(1), match.group(2), int(match.group(3))))
         else:
             problems.append(f"line {number} not understood: {line[:120]}")
     return report, problems
@@ -202,7 +241,55 @@ def event_sources(event):
     return (event["source"],) if event["source"] in SOURCES else ()
 
 
-def check_seed(seed, code, text, expected, bricks, limit, registers):
+def check_guarantees(report, core_resets):
+    """Problems of the guarantee assertions of one seed."""
+    problems = [f"guarantee {failure}" for failure in report["guarantee_fails"][:20]]
+    if len(report["guarantee_fails"]) > 20:
+        problems.append(f"{len(report['guarantee_fails']) - 20} more guarantee failures")
+    if len(report["resets"]) != core_resets:
+        problems.append(f"{len(report['resets'])} core resets in mid-traffic, {core_resets} requested")
+    for tile in range(TILES):
+        counts = report["guarantees"].get(tile)
+        if counts is None:
+            problems.append(f"tile {tile}: no guarantee counts reported")
+            continue
+        if counts["failures"]:
+            problems.append(f"tile {tile}: {counts['failures']} guarantee assertions failed")
+        if counts["resets"] < 1 + core_resets:
+            problems.append(f"tile {tile}: {counts['resets']} resets checked, {1 + core_resets} expected")
+    return problems
+
+
+def check_gates(report):
+    """Problems of the clock-gate assertions of one seed."""
+    problems = [f"gate {failure}" for failure in report["gate_fails"][:20]]
+    for gate, name in enumerate(GATE_NAMES):
+        if gate not in report["gates"]:
+            problems.append(f"{name}: no gate counts reported")
+        elif report["gates"][gate][2]:
+            problems.append(f"{name}: {report['gates'][gate][2]} edges with the wrong number of gated clock rises")
+    return problems
+
+
+def summarize_gates(reports):
+    """Clock-gate counts over the seeds, as (lines, key-value lines, problems)."""
+    problems = []
+    lines = ["clock gates, each gated clock rising at exactly the edges with its enable, over all seeds:"]
+    values = []
+    for gate, name in enumerate(GATE_NAMES):
+        on = sum(report["gates"].get(gate, (0, 0, 0))[0] for report in reports.values())
+        off = sum(report["gates"].get(gate, (0, 0, 0))[1] for report in reports.values())
+        failures = sum(report["gates"].get(gate, (0, 0, 0))[2] for report in reports.values())
+        # a gate that was never both open and closed was not checked
+        if on == 0 or off == 0:
+            problems.append(f"{name}: {on} enabled and {off} disabled edges, both needed")
+        lines.append(f"  {name}: {on} edges enabled, {off} disabled ({100.0 * on / max(on + off, 1):.1f}% open), "
+                     f"{failures} failures")
+        values.append(f"gate_{gate} {on} {off} {failures}")
+    return lines, values, problems
+
+
+def check_seed(seed, code, text, expected, bricks, limit, registers, core_resets):
     report, problems = parse(text)
     if code != 0:
         problems.append(f"simulation ended with code {code}")
@@ -229,8 +316,10 @@ def check_seed(seed, code, text, expected, bricks, limit, registers):
     for name in ("BRICKS", "STALL_OUTPUT", "STALL_INPUT", "ERROR"):
         if name not in registers_read:
             problems.append(f"register {name} not read")
-    if registers_read.get("BRICKS", bricks) != bricks:
-        problems.append(f"BRICKS reads {registers_read['BRICKS']}, {bricks} bricks sent")
+    # the brick count restarts at a core reset
+    counted_bricks = bricks - (report["resets"][-1]["resume"] if report["resets"] else 0)
+    if registers_read.get("BRICKS", counted_bricks) != counted_bricks:
+        problems.append(f"BRICKS reads {registers_read['BRICKS']}, {counted_bricks} bricks sent since the last reset")
     if registers_read.get("ERROR", 0) != 0:
         problems.append(f"ERROR reads {registers_read['ERROR']}")
     for name in ("STALL_OUTPUT", "STALL_INPUT"):
@@ -282,6 +371,9 @@ def check_seed(seed, code, text, expected, bricks, limit, registers):
     for (source, name), found in sorted(late_registers.items()):
         problems.append(f"{source} {name}: freeze latency {max(latency for _, latency in found)}, limit {limit}, "
                         f"in tiles {' '.join(str(tile) for tile, _ in found)}")
+
+    problems += check_guarantees(report, core_resets)
+    problems += check_gates(report)
     return report, compared, problems
 
 
@@ -423,6 +515,72 @@ def summarize(reports, seeds, limit, compared, registers):
     return lines, values, problems, worst
 
 
+def spread(values):
+    low, high = min(values), max(values)
+    return str(low) if low == high else f"{low} to {high}"
+
+
+def summarize_guarantees(reports):
+    """Guarantee counts of every tile summed over the seeds, as (lines, key-value lines, problems)."""
+    problems = []
+    totals = {tile: {name: 0 for name in GUARANTEE_FIELDS} for tile in range(TILES)}
+    for tile in range(TILES):
+        shortest = [report["guarantees"][tile]["shortest"] for report in reports.values()
+                    if tile in report["guarantees"] and report["guarantees"][tile]["shortest"] > 0]
+        gaps = [report["guarantees"][tile]["smallest_gap"] for report in reports.values()
+                if tile in report["guarantees"] and report["guarantees"][tile]["smallest_gap"] >= 0]
+        for report in reports.values():
+            for name, value in report["guarantees"].get(tile, {}).items():
+                totals[tile][name] += value
+        totals[tile]["shortest"] = min(shortest) if shortest else 0
+        totals[tile]["smallest_gap"] = min(gaps) if gaps else -1
+
+    # a guarantee that no event exercised was not checked
+    checked = {"resets": "resets", "quiet": "edges with cleared feeds", "held": "held edges",
+               "frozen": "frozen edges", "planes": "planes", "slots": "plane slots", "heads": "heads",
+               "stages": "stages", "reads": "drain reads", "gaps": "drain gaps"}
+    for tile in range(TILES):
+        for name, words in checked.items():
+            if totals[tile][name] == 0:
+                problems.append(f"tile {tile}: no {words} checked")
+
+    def column(name):
+        return [totals[tile][name] for tile in range(TILES)]
+
+    mid_resets = sum(len(report["resets"]) for report in reports.values())
+    in_flight = sum(reset["tags"] for report in reports.values() for reset in report["resets"])
+    frozen = sum(reset["frozen"] for report in reports.values() for reset in report["resets"])
+    gaps = column("smallest_gap")
+    lines = [f"guarantees at the pins of all {TILES} tiles, counts per tile over all seeds:",
+             f"  reset length: {spread(column('resets'))} resets ({len(reports)} initial, {mid_resets} in mid-traffic, "
+             f"{in_flight} with tags in flight, {frozen} with frozen tiles), shortest {spread(column('shortest'))} "
+             f"edges, at least {RESET_EDGES_MIN} required",
+             f"  feeds cleared while rst_n is low and in the cycle after: {spread(column('quiet'))} edges",
+             f"  hold only with stall: {spread(column('held'))} held edges",
+             f"  tag and op kept over edges that load no operand register: {spread(column('frozen'))} frozen edges",
+             f"  valid in every slot of a plane: {spread(column('planes'))} planes, {spread(column('slots'))} slots, "
+             f"{spread(column('cut'))} planes cut by a reset, {spread(column('empty'))} empty slots outside planes",
+             f"  head right after a stage: {spread(column('heads'))} heads, {spread(column('stages'))} stages "
+             f"each followed by a head",
+             f"  drain reads outside the column's last-product window: {spread(column('reads'))} reads, "
+             f"{spread(column('gaps'))} followed by a last product",
+             f"  smallest gap from a drain read to the column's next last product, tiles 0 to {TILES - 1}: "
+             f"{' '.join(str(gap) for gap in gaps)} cycles, at least {DRAIN_GAP_MIN} required",
+             f"  failed guarantee assertions: {sum(column('failures'))}"]
+    values = [f"core_resets {mid_resets}",
+              f"guarantee_resets {' '.join(str(value) for value in column('resets'))}",
+              f"guarantee_shortest_reset {min(column('shortest'))}",
+              f"guarantee_quiet_edges {min(column('quiet'))}",
+              f"guarantee_held_edges {min(column('held'))}",
+              f"guarantee_frozen_edges {min(column('frozen'))}",
+              f"guarantee_planes {min(column('planes'))}",
+              f"guarantee_heads {min(column('heads'))}",
+              f"guarantee_drain_reads {min(column('reads'))}",
+              f"guarantee_drain_gaps {' '.join(str(gap) for gap in gaps)}",
+              f"guarantee_failures {sum(column('failures'))}"]
+    return lines, values, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/checks/stall_run", help="folder of the summary")
@@ -438,6 +596,10 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=FILE",
                         help="simulate FILE in place of the source SOURCE, for example a mutated copy of a tile module")
     parser.add_argument("--reuse", action="store_true", help="check the logs of the last run again")
+    parser.add_argument("--no-core-reset", action="store_true",
+                        help="leave out the core reset that every seed gets in mid-traffic")
+    parser.add_argument("--break-guarantee", choices=BREAKS,
+                        help="force one violation of this guarantee in the first seed")
     args = parser.parse_args()
     replacements = dict(entry.split("=", 1) for entry in args.replace)
 
@@ -462,6 +624,10 @@ def main():
             last, data = expected[seed][gce.OUTPUT_BEATS + 37]
             expected[seed][gce.OUTPUT_BEATS + 37] = (last, data ^ (1 << 64))
             print(f"seed {seed}: model output corrupted at brick 1, point x 6 y 2 z 2")
+        core_resets = 0 if args.no_core_reset else 1
+        extra = {seed: [] if args.no_core_reset else ["+core_reset"] for seed in args.seeds}
+        if args.break_guarantee:
+            extra[args.seeds[0]].append(f"+break={args.break_guarantee}")
 
         if args.reuse:
             results = {}
@@ -473,18 +639,25 @@ def main():
                 print(f"simulating {replacement} in place of {original}")
             binary = build(args.work, args.jobs, replacements)
             print(f"built in {time.time() - started:.0f} s")
-            results = run_seeds(binary, args.work, args.seeds, args.jobs, args.watchdog, args.timeout)
+            results = run_seeds(binary, args.work, args.seeds, args.jobs, args.watchdog, args.timeout, extra)
 
         for seed in args.seeds:
             code, text = results[seed]
             report, seed_compared, seed_problems = check_seed(seed, code, text, expected[seed], args.bricks,
-                                                              args.freeze_limit, registers)
+                                                              args.freeze_limit, registers, core_resets)
             reports[seed] = report
             compared += seed_compared
             problems += [f"seed {seed}: {problem}" for problem in seed_problems]
             cycles = report["end"][4] if report["end"] else -1
             print(f"seed {seed}: {cycles} cycles, {len(report['events'])} stall events, "
                   f"{seed_compared} potentials compared")
+            for reset in report["resets"]:
+                print(f"seed {seed}: core reset at cycle {reset['cycle']}, bricks from {reset['resume']} sent again, "
+                      f"tags in flight {reset['tags']}, tiles frozen {reset['frozen']}")
+            for name, tile, edge in report["breaks"]:
+                print(f"seed {seed}: guarantee {name} broken at tiles {tile}, edge {edge}")
+            if args.break_guarantee and seed == args.seeds[0] and not report["breaks"]:
+                problems.append(f"seed {seed}: the {args.break_guarantee} violation was never forced")
     except (OSError, RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
         problems.append(str(error))
 
@@ -492,7 +665,11 @@ def main():
     if reports:
         lines, values, summary_problems, worst = summarize(reports, args.seeds, args.freeze_limit, compared,
                                                            registers)
-        problems += summary_problems
+        guarantee_lines, guarantee_values, guarantee_problems = summarize_guarantees(reports)
+        gate_lines, gate_values, gate_problems = summarize_gates(reports)
+        lines += [""] + guarantee_lines + [""] + gate_lines
+        values += guarantee_values + gate_values
+        problems += summary_problems + guarantee_problems + gate_problems
     print()
     print("\n".join(lines))
 

@@ -1,4 +1,4 @@
-// Random-stall run of gce_top: potentials out, freeze latency of every tile register per source
+// Random-stall run of gce_top: potentials, freeze latency of every tile register, the top's guarantees at the tiles
 module stall_run_tb;
 
   timeunit 1ns;
@@ -597,6 +597,399 @@ module stall_run_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Top's guarantees at the pins of every tile, read at the falling edge before the rising edge
+  // that takes them, which is edge cycle + 1
+  // ---------------------------------------------------------------------------------------------
+  localparam int RESET_EDGES_MIN = 8;
+  localparam int FAILS_SHOWN = 5;
+  localparam logic [1:0] OP_STAGE = 2'd1;
+  localparam logic [1:0] OP_HEAD = 2'd2;
+
+  // A drain read must stay out of the cycles in which its column's next last product waits at the
+  // accumulator, and out of the cycle after, which is checked directly because a freeze can hold
+  // the product there for any number of cycles. The drain reads a plane by 67 unheld cycles after
+  // its last product, the next one comes 729 unstalled cycles later and every held cycle is also
+  // stalled, so the gap should never fall below 662 cycles. The floor asserted is a plane's 64
+  // drain cycles, which leaves room for a change of schedule.
+  localparam int DRAIN_GAP_MIN = 64;
+
+  int resets_checked [TILES] = '{default: 0};
+  int shortest_reset [TILES] = '{default: 0};
+  int quiet_checked [TILES] = '{default: 0};
+  int held_checked [TILES] = '{default: 0};
+  int frozen_checked [TILES] = '{default: 0};
+  int planes_checked [TILES] = '{default: 0};
+  int planes_cut [TILES] = '{default: 0};
+  int slots_checked [TILES] = '{default: 0};
+  int empty_slots [TILES] = '{default: 0};
+  int heads_checked [TILES] = '{default: 0};
+  int stages_checked [TILES] = '{default: 0};
+  int reads_checked [TILES] = '{default: 0};
+  int gaps_checked [TILES] = '{default: 0};
+  longint smallest_gap [TILES] = '{default: -1};
+  int guarantee_failures [TILES] = '{default: 0};
+
+  function automatic void guarantee_fail(input int tile, input longint edge_number, input string text);
+    guarantee_failures[tile]++;
+    if (guarantee_failures[tile] <= FAILS_SHOWN)
+      $display("GUARANTEE FAIL tile %0d edge %0d %s", tile, edge_number, text);
+  endfunction
+
+  for (genvar t = 0; t < TILES; t++) begin : g_guarantee
+    logic [MAC_COLUMNS-1:0] finish;
+    logic [MAC_COLUMNS-1:0] last_waiting;
+
+    for (genvar c = 0; c < MAC_COLUMNS; c++) begin : g_column
+      assign finish[c] = dut.g_tile[t].u_tile.g_column[c].u_column.finish;
+      assign last_waiting[c] = dut.g_tile[t].u_tile.g_column[c].u_column.tag_product[0];
+    end
+
+    int low_edges = 0;
+    bit sampled = 1'b0;
+    bit pin_before = 1'b1;
+    bit load_before = 1'b0;
+    logic [2:0] tag_before = '0;
+    logic [1:0] op_before = '0;
+    bit plane_open = 1'b0;
+    logic [1:0] op_loaded = '0;
+    logic [MAC_COLUMNS-1:0] waiting_before = '0;
+    longint read_edge [MAC_COLUMNS] = '{default: -1};
+
+    always @(negedge clk) begin
+      longint edge_number;
+      bit pin;
+      bit stall;
+      bit hold;
+      bit load;
+      logic [2:0] tag;
+      logic [1:0] op;
+      edge_number = cycle + 1;
+      pin = dut.g_tile[t].u_tile.rst_n === 1'b1;
+      stall = dut.g_tile[t].u_tile.feed_stall !== 1'b0;
+      hold = dut.g_tile[t].u_tile.feed_hold !== 1'b0;
+      tag = dut.g_tile[t].u_tile.feed_tag;
+      op = dut.g_tile[t].u_tile.feed_charge_op;
+      load = dut.g_tile[t].u_tile.front_enable === 1'b1;
+
+      // reset length, checked at the first edge that takes rst_n high
+      if (!pin) begin
+        low_edges++;
+      end else if (low_edges > 0) begin
+        assert (low_edges >= RESET_EDGES_MIN)
+          resets_checked[t]++;
+        else
+          guarantee_fail(t, edge_number, $sformatf("reset: rst_n low for %0d edges, at least %0d required", low_edges,
+                                                   RESET_EDGES_MIN));
+        if (shortest_reset[t] == 0 || low_edges < shortest_reset[t])
+          shortest_reset[t] = low_edges;
+        low_edges = 0;
+      end
+
+      // feeds cleared while rst_n is low and in the cycle after
+      if (!pin || !pin_before) begin
+        assert (!stall && !hold && tag === 3'b000 && op === 2'b00)
+          quiet_checked[t]++;
+        else
+          guarantee_fail(t, edge_number,
+                         $sformatf("quiet: stall %b hold %b tag %b op %0d with rst_n %b, %b the edge before", stall,
+                                   hold, tag, op, pin, pin_before));
+      end
+
+      // hold only with stall
+      if (hold) begin
+        assert (stall)
+          held_checked[t]++;
+        else
+          guarantee_fail(t, edge_number, "hold: feed_hold set without feed_stall");
+      end
+
+      // tag and op kept over every edge that loads no operand register, except where a reset starts or ends
+      if (sampled && pin_before && pin && !load_before) begin
+        assert (tag === tag_before && op === op_before)
+          frozen_checked[t]++;
+        else
+          guarantee_fail(t, edge_number - 1,
+                         $sformatf("freeze: tag %b to %b, op %0d to %0d at an edge that loads no operand register",
+                                   tag_before, tag, op_before, op));
+      end
+
+      // planes and heads, over the values that the operand registers load
+      if (!pin) begin
+        if (plane_open)
+          planes_cut[t]++;
+        plane_open = 1'b0;
+        op_loaded = '0;
+      end else if (load) begin
+        if (plane_open) begin
+          assert (tag[2] === 1'b1 && tag[1] === 1'b0)
+            slots_checked[t]++;
+          else
+            guarantee_fail(t, edge_number,
+                           $sformatf("plane: tag %b inside a plane, valid without first required", tag));
+          if (tag[0]) begin
+            planes_checked[t]++;
+            plane_open = 1'b0;
+          end
+        end else begin
+          assert (tag === 3'b000 || tag[2:1] === 2'b11) begin
+            if (tag[2])
+              slots_checked[t]++;
+            else
+              empty_slots[t]++;
+          end else
+            guarantee_fail(t, edge_number,
+                           $sformatf("plane: tag %b outside a plane, empty or first required", tag));
+          if (tag[2] && tag[1]) begin
+            if (tag[0])
+              planes_checked[t]++;
+            else
+              plane_open = 1'b1;
+          end
+        end
+
+        if (op === OP_HEAD) begin
+          assert (op_loaded === OP_STAGE)
+            heads_checked[t]++;
+          else
+            guarantee_fail(t, edge_number, $sformatf("head: op 2 after op %0d, op 1 required", op_loaded));
+        end
+        if (op_loaded === OP_STAGE) begin
+          assert (op === OP_HEAD)
+            stages_checked[t]++;
+          else
+            guarantee_fail(t, edge_number, $sformatf("head: op %0d after op 1, op 2 required", op));
+        end
+        op_loaded = op;
+      end
+
+      // drain reads against the next last product of the same column
+      for (int c = 0; c < MAC_COLUMNS; c++) begin
+        if (!pin)
+          read_edge[c] = -1;
+        if (dut.g_tile[t].u_tile.readout_enable === 1'b1 && dut.g_tile[t].u_tile.res_sel === 3'(c) &&
+            dut.u_drain.read_captured[t] === 1'b1) begin
+          assert (!last_waiting[c] && !waiting_before[c])
+            reads_checked[t]++;
+          else
+            guarantee_fail(t, edge_number,
+                           $sformatf("drain: column %0d read while its last product is at the accumulator", c));
+          read_edge[c] = edge_number;
+        end
+        if (finish[c] && read_edge[c] >= 0) begin
+          longint gap;
+          gap = edge_number - read_edge[c];
+          assert (gap >= DRAIN_GAP_MIN)
+            gaps_checked[t]++;
+          else
+            guarantee_fail(t, edge_number,
+                           $sformatf("drain: column %0d read %0d cycles before its next last product, %0d required", c,
+                                     gap, DRAIN_GAP_MIN));
+          if (smallest_gap[t] < 0 || gap < smallest_gap[t])
+            smallest_gap[t] = gap;
+          read_edge[c] = -1;
+        end
+      end
+
+      sampled = 1'b1;
+      pin_before = pin;
+      load_before = load;
+      tag_before = tag;
+      op_before = op;
+      waiting_before = last_waiting;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Core reset in mid-traffic: every brick not fully out is lost and is sent again from its first
+  // beat, so the output count goes back to the start of that brick
+  // ---------------------------------------------------------------------------------------------
+  int core_reset_beat = -1;
+
+  task automatic core_reset();
+    int resume;
+    bit tags_in_flight;
+    bit frozen;
+    @(negedge clk);
+    #(MEASURE_DELAY + CTRL_DELAY);
+    measuring = 1'b0;
+    if (in_event)
+      close_event(cycle);
+    tags_in_flight = dut.g_tile[0].u_tile.tag != '0 || dut.g_tile[0].u_tile.g_column[0].u_column.tag_coef != '0 ||
+                     dut.g_tile[0].u_tile.g_column[0].u_column.tag_partial != '0 ||
+                     dut.g_tile[0].u_tile.g_column[0].u_column.tag_product != '0;
+    frozen = dut.g_tile[0].u_tile.front_enable === 1'b0;
+    in_enable = 1'b0;
+    s_axis_tvalid = 1'b0;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(CTRL_DELAY);
+
+    // the output side counts its beats at the rising edge, so nothing moves here
+    resume = out_beats / BEATS_OUT;
+    $display("RESET core cycle %0d out_beats %0d resume %0d tags_in_flight %0d frozen %0d", cycle, out_beats, resume,
+             tags_in_flight, frozen);
+    out_beats = resume * BEATS_OUT;
+    fifo_writes = out_beats;
+    aim = AIM_OFF;
+    out_hold = 0;
+    in_next = resume * BEATS_IN;
+    in_gap = 0;
+    late_active = 1'b0;
+    for (int s = 0; s < SOURCES; s++)
+      source_cycles[s] = 0;
+    rst_n = 1'b1;
+    tick(8);
+    measuring = 1'b1;
+    axil_write(ADDR_SHIFT, case_info[1], 4'hF);
+    in_enable = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // One forced violation of a guarantee (+break=hold, reset, tag, op, freeze or drain) for the
+  // check's own failing run. We force the top's register that drives the pins, so the tiles take
+  // the bad value as well as the checks.
+  // ---------------------------------------------------------------------------------------------
+  task automatic after_check();
+    @(negedge clk);
+    #(MEASURE_DELAY + CTRL_DELAY);
+  endtask
+
+  initial begin : break_guarantee
+    string name;
+    bit frozen_before;
+    logic [2:0] tag_kept;
+    if ($value$plusargs("break=%s", name)) begin
+      while (!measuring || out_beats < BEATS_OUT / 2)
+        tick();
+
+      // A register released between the falling-edge check and the rising edge keeps the forced
+      // value through that edge and loads normally from then on, so each force lasts whole edges.
+      case (name)
+        "hold": begin
+          while (dut.u_drain.reading !== 1'b0 || dut.stall_reg !== 1'b0 || dut.backpressure !== 1'b0)
+            tick();
+          force dut.u_stall_ctrl.hold_reg = 1'b1;
+          $display("BREAK hold tile 0-7 edge %0d", cycle + 1);
+          after_check();
+          release dut.u_stall_ctrl.hold_reg;
+        end
+        "reset": begin
+          force dut.tile_rst_n[5] = 1'b0;
+          $display("BREAK reset tile 5 edge %0d", cycle + 1);
+          tick(2);
+          after_check();
+          release dut.tile_rst_n[5];
+        end
+        "tag": begin
+          while (dut.u_sequencer.g_coef[7].tag !== 3'b100 || dut.g_tile[7].u_tile.front_enable !== 1'b1 ||
+                 dut.u_sequencer.enable !== 1'b1)
+            tick();
+          force dut.u_sequencer.g_coef[7].tag = 3'b000;
+          $display("BREAK tag tile 7 edge %0d", cycle + 1);
+          after_check();
+          release dut.u_sequencer.g_coef[7].tag;
+        end
+        "op": begin
+          while (dut.u_bank_read.feed_charge_op[2] !== 2'd0 || dut.g_tile[2].u_tile.front_enable !== 1'b1 ||
+                 dut.u_bank_read.freeze !== 1'b0 || g_guarantee[2].op_loaded === OP_STAGE)
+            tick();
+          force dut.u_bank_read.feed_charge_op[2] = OP_HEAD;
+          $display("BREAK op tile 2 edge %0d", cycle + 1);
+          after_check();
+          release dut.u_bank_read.feed_charge_op[2];
+        end
+        "freeze": begin
+          // the freeze must outlast the forced change and its undoing
+          frozen_before = 1'b0;
+          while (!frozen_before || dut.g_tile[4].u_tile.front_enable !== 1'b0 || dut.stall_reg !== 1'b1) begin
+            frozen_before = dut.g_tile[4].u_tile.front_enable === 1'b0;
+            tick();
+          end
+          tag_kept = dut.u_sequencer.g_coef[4].tag;
+          force dut.u_sequencer.g_coef[4].tag = ~tag_kept;
+          $display("BREAK freeze tile 4 edge %0d", cycle + 1);
+          tick();
+          force dut.u_sequencer.g_coef[4].tag = tag_kept;
+          after_check();
+          release dut.u_sequencer.g_coef[4].tag;
+        end
+        "drain": begin
+          while (g_guarantee[0].last_waiting[0] !== 1'b1 || dut.g_tile[0].u_tile.res_sel !== 3'd0 ||
+                 dut.g_tile[0].u_tile.readout_enable !== 1'b1)
+            tick();
+          force dut.u_drain.read_captured[0] = 1'b1;
+          $display("BREAK drain tile 0 edge %0d", cycle + 1);
+          after_check();
+          release dut.u_drain.read_captured[0];
+        end
+        default: begin
+          $display("RUN FAIL unknown +break=%s", name);
+          $finish;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Clock gates that save power: each gated clock must rise at exactly the edges whose enable was
+  // high, read at the falling edge before. Gates 0 to 10 are the memories' (enable ce), gates 11
+  // to 18 the bank read registers' of tiles 0 to 7 (enable an unfrozen charge op).
+  // ---------------------------------------------------------------------------------------------
+  localparam int MEMORIES = 11;
+  localparam int GATES = MEMORIES + TILES;
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gated_clock;
+  int gate_rises [GATES] = '{default: 0};
+  int gate_rises_seen [GATES] = '{default: 0};
+  int gate_edges_on [GATES] = '{default: 0};
+  int gate_edges_off [GATES] = '{default: 0};
+  int gate_failures [GATES] = '{default: 0};
+  logic [GATES-1:0] enable_before = '0;
+  bit gates_sampled = 1'b0;
+
+  for (genvar b = 0; b < TILES; b++) begin : g_bank_gate
+    assign gate_enable[b] = dut.u_charge_bank.g_bank[b].u_sram.ce;
+    assign gated_clock[b] = dut.u_charge_bank.g_bank[b].u_sram.u_macro.clk;
+  end
+  for (genvar h = 0; h < 2; h++) begin : g_potential_gate
+    assign gate_enable[TILES + h] = dut.u_potential.g_memory[h].u_memory.ce;
+    assign gated_clock[TILES + h] = dut.u_potential.g_memory[h].u_memory.u_macro.clk;
+  end
+  assign gate_enable[MEMORIES - 1] = dut.u_sequencer.u_kernel.ce;
+  assign gated_clock[MEMORIES - 1] = dut.u_sequencer.u_kernel.u_macro.clk;
+  for (genvar t = 0; t < TILES; t++) begin : g_feed_gate
+    assign gate_enable[MEMORIES + t] = dut.u_bank_read.freeze === 1'b0 && dut.u_bank_read.output_op !== 2'd0;
+    assign gated_clock[MEMORIES + t] = dut.u_bank_read.g_tile[t].charge_clk;
+  end
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_count
+    always @(posedge gated_clock[g])
+      gate_rises[g]++;
+  end
+
+  always @(negedge clk) begin
+    for (int g = 0; g < GATES; g++) begin
+      if (gates_sampled) begin
+        assert (gate_rises[g] - gate_rises_seen[g] == int'(enable_before[g])) begin
+          if (enable_before[g])
+            gate_edges_on[g]++;
+          else
+            gate_edges_off[g]++;
+        end else begin
+          gate_failures[g]++;
+          if (gate_failures[g] <= FAILS_SHOWN)
+            $display("GATE FAIL %0d edge %0d enable %b rises %0d", g, cycle, enable_before[g],
+                     gate_rises[g] - gate_rises_seen[g]);
+        end
+      end
+      gate_rises_seen[g] = gate_rises[g];
+      enable_before[g] = gate_enable[g] === 1'b1;
+    end
+    gates_sampled = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------------------------
   initial begin
@@ -651,6 +1044,8 @@ module stall_run_tb;
         late_cycles[brick] = $urandom_range(500, 6000);
         late_drained[brick] = (brick == bricks - 1) || ($urandom_range(0, 1) == 0);
       end
+    if ($test$plusargs("core_reset"))
+      core_reset_beat = $urandom_range(BEATS_OUT / 2, (bricks - 1) * BEATS_OUT);
     $display("RUN START seed %0d bricks %0d levels %b", seed, bricks, levels_used);
 
     // resets at the minimum length, then the kernel lanes in use and the shifts
@@ -671,8 +1066,20 @@ module stall_run_tb;
     $display("RUN KERNEL writes %0d shift %h cycle %0d", writes, case_info[1], cycle);
     in_enable = 1'b1;
 
-    while (out_beats < bricks * BEATS_OUT)
+    while (out_beats < bricks * BEATS_OUT) begin
       tick();
+      if (core_reset_beat >= 0 && out_beats >= core_reset_beat) begin
+        core_reset_beat = -1;
+        tick($urandom_range(0, 728));
+        // about half the resets wait for a stall, so that they meet frozen tiles
+        if ($urandom_range(0, 1) == 1) begin
+          for (int wait_cycles = 0; wait_cycles < AIM_TIMEOUT && dut.stall_reg !== 1'b1; wait_cycles++)
+            tick();
+          tick($urandom_range(3, 6));
+        end
+        core_reset();
+      end
+    end
     tick(50);
     measuring = 1'b0;
     if (in_event)
@@ -701,6 +1108,16 @@ module stall_run_tb;
           $display("FREEZE source %s tile %0d register %s latency %0d active %0d", source, t, register_name(register),
                    worst[s][t][register], active[s][t][register]);
     end
+    for (int t = 0; t < TILES; t++) begin
+      $write("GUARANTEE tile %0d resets %0d shortest %0d quiet %0d held %0d frozen %0d planes %0d cut %0d ", t,
+             resets_checked[t], shortest_reset[t], quiet_checked[t], held_checked[t], frozen_checked[t],
+             planes_checked[t], planes_cut[t]);
+      $display("slots %0d empty %0d heads %0d stages %0d reads %0d gaps %0d smallest_gap %0d failures %0d",
+               slots_checked[t], empty_slots[t], heads_checked[t], stages_checked[t], reads_checked[t],
+               gaps_checked[t], smallest_gap[t], guarantee_failures[t]);
+    end
+    for (int g = 0; g < GATES; g++)
+      $display("GATE %0d on %0d off %0d failures %0d", g, gate_edges_on[g], gate_edges_off[g], gate_failures[g]);
     $display("RUN END seed %0d bricks %0d beats %0d events %0d cycles %0d registers %0d", seed, bricks, out_beats,
              event_count, cycle, REGISTERS);
     $finish;
