@@ -310,31 +310,47 @@ tiles 50.8 mW, the 11 memories 68.6 mW and the top's own logic 14.2 mW.
 
 Almost all of a memory's Liberty power is its clock pin's internal energy,
 1.345 pJ at each edge, which the Liberty table charges whether the macro is
-enabled or not. A charge bank is accessed in 4 of the 9 cycles of a sweep
-plus 128 stream writes a brick, a potential memory in about 3% of the cycles
-and the kernel memory in every compute cycle, so most of those edges do
-nothing. Each memory wrapper therefore puts a clock gate of its own
-(``u_clock_gate``, the kit's ICG cell behind ``gce_clock_gate``) in front of
-the macro's clock pin, enabled by the macro's own ``ce``. The macro sees an
-edge only in a cycle with a read or a write. The wrapper's hold register stays
-on the free-running clock.
+enabled or not. On the workload run (32,984 cycles) a charge bank is accessed
+in 10,880 cycles (4 of the 9 cycles of a sweep, plus 128 stream writes a
+brick), a potential memory in 1,536 (one read per result and one write per
+prefill word of its two bricks) and the kernel memory in 24,328 (every compute
+cycle, plus the kernel load over AXI4-Lite). So 67%, 95% and 26% of their
+edges do nothing, which is about 23 mW. Each memory wrapper therefore puts a
+clock gate of its own (``u_clock_gate``, the kit's ICG cell behind
+``gce_clock_gate``) in front of the macro's clock pin, enabled by the macro's
+own ``ce``. The macro sees an edge only in a cycle with a read or a write. The
+wrapper's hold register stays on the free-running clock.
 
-The gates need no new timing or state of their own, for these reasons:
+The gates change no function, for these reasons:
 
-* ``ce`` is already the macro's enable, timed to the macro pin in the same
-  cycle. The gate's latch takes it while the clock is low, so the edge that
-  the macro sees is exactly the edge at which it would have acted on ``ce``.
+* ``ce`` is already the macro's enable. The gate's latch takes it while the
+  clock is low, so the edge that the macro sees is exactly the edge at which
+  it would have acted on ``ce``. The gate adds a clock-gating setup check on
+  ``ce`` (43 ps at SS), against a gate clock that comes about 50 ps ahead of
+  the macro pin, so ``ce`` must settle about 40 ps earlier than the macro pin
+  alone asked.
 * A freeze issues no reads, so a frozen read's word is not clocked away. The
   hold register keeps it, as before, and a stream write in a frozen cycle
   still has ``ce`` and its edge. The design never relied on the macro keeping
   its output while ``ce`` is low, and it still does not.
-* Every source of ``ce`` is a register with a synchronous reset
-  (``bank_read``, the charge writer's pending write, the potential unit's
-  first stage and the kernel port's state), so during a core reset and in the
-  cycle after it no memory sees an edge. The AXI4-Lite reset alone does not
-  touch them.
+* The valid bits behind ``ce`` (``bank_read``, the charge writer's
+  ``pending_valid``, the potential unit's ``s1_valid`` and the kernel port's
+  ``kernel_valid`` and access state) reset synchronously, and they mask the
+  registers without a reset that select the memory (``pending_prefill``,
+  ``pending_bank``, ``pending_half`` and ``s1_half``). An access in flight
+  still takes its edge at the first reset edge, as it did before the gates,
+  but from the next edge on no memory sees an edge until the core runs again.
+  The AXI4-Lite reset alone does not touch them.
 * In shift mode ``scan_en`` drives the gates' test enable, so the macros see
   every edge as before. Their contents are not part of scan test.
+
+The gates cost the bench some of its reach. The memory models invert their
+output at every edge with ``ce`` low, so that a consumer that relies on a kept
+output fails. Behind a gate the model sees no such edge. A wrapper without its
+hold register still fails the bench at a charge bank, whose output changes
+with the stream writes of frozen cycles, but no longer at the kernel or a
+potential memory. The random-stall run checks the gates themselves (section
+Verification).
 
 In the layout each memory's gate sits beside the macro's clock pin, is sized
 to ``ICGx4`` (the smallest size gives the pin a 390 ps edge at SS) and is

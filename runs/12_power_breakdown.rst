@@ -65,13 +65,15 @@ Top
 Each memory's Liberty figure is almost all internal power (3.03 mW of about
 3.22 mW), and 3.03 mW is exactly the clock pin's 1.345 pJ at both edges of
 every 889 ps cycle. The Liberty table has no ``when`` condition, so the macro
-takes that energy whether it is enabled or not. By the read schedule a charge
-bank is accessed in 4 of 9 compute cycles plus 128 stream writes a brick, a
-potential memory in about 512 of the 33,000 cycles of the run, and the kernel
-memory in every compute cycle. About 23 mW of the 35.6 mW of Liberty power is
-therefore drawn by memories in cycles in which they do nothing, by that
-schedule (8 x 3.03 x 0.67 + 2 x 3.03 x 0.97 + 3.03 x 0.29 mW). The 3.0 mW
-that the limits add to each memory is fixed and is not ours to lower.
+takes that energy whether it is enabled or not. By the read schedule, in the
+32,984 cycles of the run a charge bank is accessed in 10,880 (4 of 9 compute
+cycles plus 128 stream writes a brick), a potential memory in 1,536 (one read
+per result and one write per prefill word of its two bricks), and the kernel
+memory in 24,328 (every compute cycle plus the kernel load over AXI4-Lite).
+About 23 mW of the 35.6 mW of Liberty power is therefore drawn by memories in
+cycles in which they do nothing (8 x 3.03 x 0.67 + 2 x 3.03 x 0.95 +
+3.03 x 0.26 = 22.8 mW). The 3.0 mW that the limits add to each memory is
+fixed and is not ours to lower.
 
 Tile
 ----
