@@ -5,6 +5,10 @@ create_clock -name clk -period 889 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path edge
+# The tree builder's BUFx4f to BUFx12f stages give at most 44 ps at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Mode
 # Functional mode holds test_mode low: no test bypass is active.
 set_case_analysis 0 [get_ports test_mode]

@@ -12,6 +12,11 @@ create_generated_clock -name clk_axil -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path edge
+# The tree is built to at most 89 ps at SS, at the memory clock gates' outputs
+# into the macros' 25 fF clock pins, and to 79 ps elsewhere.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Mode
 # Functional mode holds test_mode low: the reset synchronizers are in the
 # path and the divider gate follows its enable.

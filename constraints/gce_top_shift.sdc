@@ -5,6 +5,11 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path edge
+# The tree is built to at most 89 ps at SS, at the memory clock gates' outputs
+# into the macros' 25 fF clock pins, and to 79 ps elsewhere.
+set_max_transition -clock_path 100 [all_clocks]
+
 # Mode
 # Scan modes hold test_mode high: the synchronizers are bypassed and the
 # divider gate passes clk.

@@ -647,12 +647,23 @@ measured over every flop and memory.
    * - ``clk_axil`` to any flop (lands with the ``clk`` flops)
      - about 450 ps
      - 714 ps, about 260 ps margin
-   * - skew over every flop of the engine, measured flat
+   * - skew over every flop and memory clock pin of the engine, measured
+       flat
      -
      - 100 ps
 
 The design review worked out 476 to 528 ps for the ``clk`` insertion at the
 slow corner with OCV, which still leaves 67 ps.
+
+The constraints limit the edge on every clock path to what the trees are
+built to. In the tile the tree builder's BUFx4f to BUFx12f stages give at most
+44 ps at SS, and the limit is 60 ps. In the top the memory clock gates drive
+the macros' 25 fF clock pins with up to 89 ps at SS, the rest of the tree
+stays under 80 ps, and the limit is 100 ps. The timing tools apply a
+clock-path limit only to ideal clocks, so the sign-off's electrical check
+holds clock pins to the cells' 320 ps. The own clock-slew check reads the
+limit from the constraints and judges every pin of the built trees, flat, at
+SS and FF in both modes.
 
 
 Power grid
