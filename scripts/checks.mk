@@ -148,6 +148,14 @@ mutant-proofs:
 	  > $(CHECKS)/mutant_proofs.txt 2>&1 || echo "FAIL mutant proofs ended with $$?" >> $(CHECKS)/mutant_proofs.txt
 	$(call report_passes,$(CHECKS)/mutant_proofs.txt)
 
+# Static IR drop of the top by the sign-off's ir check at nine offsets of the
+# chip's bump grid; not part of own-checks (about 20 minutes)
+ir-offsets:
+	@mkdir -p $(CHECKS)
+	@timeout 7200 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets --jobs 2 \
+	  > $(CHECKS)/ir_offsets.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets.txt
+	$(call report_passes,$(CHECKS)/ir_offsets.txt)
+
 check-reset-x:
 	@mkdir -p $(CHECKS)
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x --threads $(CHECK_THREADS) \
@@ -166,6 +174,6 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-.PHONY: own-checks mutant-proofs $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks mutant-proofs ir-offsets $(addprefix check-,$(OWN_CHECKS))
 
 endif

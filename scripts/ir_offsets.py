@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Static IR drop of the top at several offsets of the chip's bump grid, by the sign-off's ir check."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+CONFIG = "signoff/gce_top.toml"
+BUMPS = "signoff/gce_top_bumps.toml"
+
+# One period of the VDD and VSS checkerboard at 25 um steps, and the placement rule
+OFFSETS = [(0, 0), (25, 0), (50, 0), (75, 0), (0, 25), (25, 25), (50, 25), (75, 25), (0, 37.5)]
+
+
+def label(value):
+    return f"{value:g}"
+
+
+def run_offset(work, offset, timeout):
+    name = f"{label(offset[0])}_{label(offset[1])}"
+    bumps = os.path.join(work, f"bumps_{name}.toml")
+    config = os.path.join(work, f"gce_top_{name}.toml")
+    out = os.path.join(work, f"run_{name}")
+    subprocess.run([sys.executable, "scripts/bump_sources.py", "--out", bumps,
+                    "--offset", str(offset[0]), str(offset[1])], check=True)
+
+    # The sign-off configuration with this offset's feed points in place of the rule's
+    text = open(CONFIG).read()
+    if text.count(f'"{BUMPS}"') != 1:
+        raise RuntimeError(f"{CONFIG} does not include {BUMPS} once")
+    with open(config, "w") as handle:
+        handle.write(text.replace(f'"{BUMPS}"', f'"{bumps}"'))
+
+    with open(out + ".log", "w") as log:
+        result = subprocess.run(["signoff", "run", config, "--only", "ir", "--out", out],
+                                stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    report = os.path.join(out, "report.json")
+    if not os.path.exists(report):
+        return offset, None, f"no report (exit {result.returncode}, see {out}.log)"
+    check = json.load(open(report))["checks"].get("ir")
+    if not check or not check.get("items"):
+        return offset, None, f"no ir items in {report}"
+    drops = {}
+    for item in check["items"]:
+        match = re.match(r"drop/(\w+)$", item["name"])
+        value = re.match(r"([0-9.]+) %.*?mV at (\S+)", item["text"])
+        if not match or not value:
+            return offset, None, f"unread ir item {item}"
+        drops[match.group(1)] = (float(value.group(1)), value.group(2), item["status"])
+    return offset, drops, None
+
+
+def tile_run_matches():
+    """The top counts each tile at its own run's power only when that run judged the tile's GDS."""
+    report = "build/signoff/gce_tile/report.json"
+    gds = "build/gce_tile/final.gds"
+    if not os.path.exists(report) or not os.path.exists(gds):
+        return f"missing {report} or {gds}"
+    inputs = json.load(open(report)).get("inputs", {})
+    with open(gds, "rb") as handle:
+        digest = hashlib.sha256(handle.read()).hexdigest()
+    if inputs.get(gds) != digest:
+        return f"the tile's own run did not judge {gds}, so the top's power would leave the tiles out"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--limit", type=float, default=2.5, help="the top's share of the drop (%%)")
+    parser.add_argument("--timeout", type=int, default=3600)
+    arguments = parser.parse_args()
+    os.chdir(REPOSITORY)
+    os.makedirs(arguments.work, exist_ok=True)
+    problem = tile_run_matches()
+    if problem:
+        print(f"IR OFFSETS FAIL ({problem})")
+        sys.exit(1)
+
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        results = list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout), OFFSETS))
+
+    failed = 0
+    print(f"{'offset x, y (um)':18s} {'VDD':>8s} {'VSS':>8s}  worst place")
+    for offset, drops, error in results:
+        place = f"{label(offset[0])}, {label(offset[1])}"
+        if error:
+            print(f"{place:18s} FAIL {error}")
+            failed += 1
+            continue
+        if set(drops) != {"VDD", "VSS"}:
+            print(f"{place:18s} FAIL nets {sorted(drops)}")
+            failed += 1
+            continue
+        worst = max(drops, key=lambda net: drops[net][0])
+        verdict = "pass" if max(drop[0] for drop in drops.values()) <= arguments.limit else "over"
+        print(f"{place:18s} {drops['VDD'][0]:7.2f}% {drops['VSS'][0]:7.2f}%  {drops[worst][1]} ({worst}), {verdict}")
+    if failed:
+        print(f"IR OFFSETS FAIL ({failed} of {len(OFFSETS)} offsets gave no figure)")
+        sys.exit(1)
+    over = [offset for offset, drops, error in results if max(drop[0] for drop in drops.values()) > arguments.limit]
+    if over:
+        print(f"IR OFFSETS FAIL ({len(over)} of {len(OFFSETS)} offsets over {arguments.limit}%)")
+        sys.exit(1)
+    print(f"IR OFFSETS PASS (all {len(OFFSETS)} offsets within {arguments.limit}%)")
+
+
+if __name__ == "__main__":
+    main()
