@@ -836,10 +836,11 @@ first cycle after an idle freeze a bank read although the freeze held no read.
 At the start of brick 0 the banks are then read in four cycles in a row, and
 brick 1's beats wait 6 cycles. The run fails on it and passes on the design,
 whose longest wait is 5 cycles. With this check the top's draw catches 28 of
-30 mutants (93%) and all 20 control mutants, and the tile's draw catches 27 of
-30 (90%) and 16 of 20 control mutants (80%). These figures come from the
-mutant check run on its own at both levels (``signoff run CONFIG --only
-design,bench,coverage,mutants``).
+30 mutants (93%) and 19 of 20 control mutants (95%), and the tile's draw
+catches 27 of 30 (90%) and 16 of 20 control mutants (80%). The memory clock
+gates moved the top's control draw, which now holds mutant 109 in the bank
+read registers' clock gate. The random-stall run catches it, but the sign-off
+counts the bench alone.
 
 The other survivors change nothing that reaches the top's ports. The table
 names them by level and by their number in that level's ``mutants.csv``.
@@ -919,6 +920,17 @@ names them by level and by their number in that level's ``mutants.csv``.
      - A first tag without valid or last loads neither ``acc`` nor
        ``result``. Proof P6 shows the tile's outputs, accumulators and result
        registers equal with no further condition on its inputs
+   * - top 109
+     - rtl/gce_bank_read.sv:46, ``output_op != 2'd0`` stuck at 1 in the
+       enable of tile 5's bank read register gate
+     - The register then also loads in empty slots. The tile's input
+       register already takes a word in every unfrozen cycle, and the charge
+       shift register uses a word only at the op that came with it, so the
+       extra loads change no output in the bench runs or in the random-stall
+       run. The sign-off's own proof did not decide within its minute. The random-stall
+       run asserts that each bank read register's clock rises only with an
+       unfrozen charge op, and fails on this change at every tile (section
+       Verification)
 
 A proof runs the unmutated and the mutated tile side by side on the same
 inputs, from a start of zeros like the sign-off's own proofs, with the clock

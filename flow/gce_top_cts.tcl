@@ -324,8 +324,8 @@ dict for {gate group} $gates {
 set tile_clocks [lmap tile $tiles { $tile findITerm clk }]
 
 # Memory clocks
-# Each memory hangs on the nearest column tap (or the west group's input, at
-# the west end) through a buffer of its own beside its clock gate. The taps
+# Each memory hangs on the nearest column tap (or, at the west end, a buffer on
+# the west group's input) through a buffer of its own beside its clock gate. The taps
 # are placed by hand and take no balance delay, and they come early enough
 # that delay buffers can then bring every macro to 45 ps before the
 # registers. So the macros' hold at their inputs (50 ps, 55 with the typical
@@ -337,7 +337,13 @@ set tile_clocks [lmap tile $tiles { $tile findITerm clk }]
 set memory_lead 45.0
 set memory_buffer BUFx6f_ASAP7_75t_L
 set memory_buffers {}
-set hang_nets [concat [lmap column {0 1 2 3} { set tap_net($column) }] [list $group_input(west)]]
+# The two potential memories sit some 30 um from the west group's input. A
+# buffer of their own beside that group's input driver keeps the group's input
+# net short, so the group does not come late, and drives their wire hard
+# enough that the edge at their buffers stays under 60 ps.
+lassign [pin_xy [$group_input(west) getFirstOutput]] west_x west_y
+set memory_west_net [add_clock_buffer clock_memory_west $trunk_buffer [expr {$west_x + 1.0}] $west_y $group_input(west)]
+set hang_nets [concat [lmap column {0 1 2 3} { set tap_net($column) }] [list $memory_west_net]]
 foreach iterm $memory_clocks {
   set hang [dict get $memory_hangs $iterm]
   lassign [pin_xy $hang] x y
