@@ -175,8 +175,11 @@ foreach tile $tiles {
 # Leaf groups
 # Registers east of the interface area join the column whose tap is nearest;
 # each group gets a root buffer beside its tap. The interface area at the
-# west end is fed from the H-tree's west half, one stage from the taps, so
-# that its deeper tree lands with the rest.
+# west end is fed from the H-tree's root, a stage ahead of the taps: its tree
+# of some 2,500 registers is about 25 ps deeper than a column group's, and fed
+# from the west half it landed that much after the tiles' flops, which cost
+# setup and hold on the stream inputs. From the root it comes early, and the
+# balance delays it to the target like the other groups.
 set group_of_sink {}
 set groups {west 0 1 2 3}
 set sinks [dict create]
@@ -214,7 +217,7 @@ foreach iterm $west_sinks {
 set west_root_x [expr {$sum_x / [llength $west_sinks]}]
 set west_root_y [expr {$sum_y / [llength $west_sinks]}]
 set west_root_x [free_x $west_root_x $west_root_y]
-set net [add_clock_buffer clock_west_0 $trunk_buffer [expr {$tiles_left - 3}] $band_y $half_net(0)]
+set net [add_clock_buffer clock_west_0 $trunk_buffer [expr {$tiles_left - 3}] $band_y $root_net]
 set group_input(west) $net
 set leaf_net(west) [add_clock_buffer clock_leaf_west $leaf_buffer $west_root_x $west_root_y $net]
 
