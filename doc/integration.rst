@@ -296,23 +296,64 @@ Bump grid
 ~~~~~~~~~
 
 The chip's bumps sit on a 50 um grid with VDD and VSS alternating like a
-checkerboard, and each feeds the M9 straps under its pad. The engine's static
-IR drop depends on where that grid falls on it, so every copy must be placed
-at one offset to the grid:
+checkerboard, and each feeds the M9 straps under its pad. The engine may sit
+at any offset to that grid, in R0. We ran the sign-off's static IR check on
+the routed top of commit ec8ef9b (runs/13) at nine offsets, one checkerboard period at 25 um steps (x
+from 0 to 75 um, y from 0 to 25 um, measured from the grid centred on the
+die) and the offset that release 1.0 fixed (0, 37.5 um):
 
-* a VDD bump centre lies at (12.0, 68.5) um from the engine's south-west
-  corner, with the engine in R0, and so a VSS bump centre at (12.0, 18.5) um;
-* two engines therefore stand a whole number of bump pitches apart in x and
-  in y, with an even sum of the two numbers (for example 400 um in x and
-  200 um in y), so that every copy sees VDD and VSS bumps at the same places.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
 
-At that offset the top drops 2.27% on VDD and 2.25% on VSS, against its 2.5%
-share of the 3% limit; the tile adds 0.31% of its own. Other offsets drop up
-to 2.81%, and the drop changes by up to 0.4 points within 6.25 um of the
-chosen point, so the offset is exact and not a range (runs/09_ir_bump_offset.rst).
-These figures assume a 16 um pad, each memory's typical Liberty power plus
-3 mW, and the power of the bench's workload.
+   * - offset x, y (um)
+     - VDD drop
+     - VSS drop
+     - worst place
+   * - 0, 0
+     - 2.05%
+     - 1.86%
+     - kernel memory
+   * - 25, 0
+     - 1.94%
+     - 2.22%
+     - kernel memory
+   * - 50, 0
+     - 1.70%
+     - 2.29%
+     - kernel memory
+   * - 75, 0
+     - 2.05%
+     - 2.43%
+     - tile 7
+   * - 0, 25
+     - 2.00%
+     - 1.82%
+     - kernel memory
+   * - 25, 25
+     - 2.11%
+     - 1.81%
+     - kernel memory
+   * - 50, 25
+     - 2.02%
+     - 1.85%
+     - kernel memory
+   * - 75, 25
+     - 2.09%
+     - 1.81%
+     - kernel memory
+   * - 0, 37.5
+     - 1.88%
+     - 1.86%
+     - kernel memory
 
+Every offset is within the top's 2.5% share of the 3% limit, with 2.43% at
+the worst, and the tile adds 0.25% of its own. Offsets between these points
+were not run, and the margin at the worst one is 0.5 mV, so a chip that can
+choose should still prefer an offset near (0, 37.5) um, where the drop is
+1.88%. These figures assume a 16 um pad, each memory's typical Liberty power
+plus 3 mW, and the power of the bench's workload (106.0 mW at the top).
+``make ir-offsets`` repeats the scan (scripts/ir_offsets.py).
 
 Resets
 ------

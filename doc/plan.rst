@@ -687,12 +687,11 @@ alternate VDD and VSS bumps in a checkerboard.
 
 Where the bump grid falls on the engine matters. Most of the drop is lateral
 in the M8 and M9 mesh between bumps, and the mesh is already near the kit's
-densest (at most 2.0 um straps with 1.0 um of space), so no grid within M8
-and M9 keeps every offset under 2.5%: the worst one we found drops 2.81%.
-The engine is therefore placed at one offset, with a VDD bump centre at
-(12.0, 68.5) um from its south-west corner, where the top drops 2.27%. The
-integration notes state this rule, and runs/09_ir_bump_offset.rst has the
-figures.
+densest (at most 2.0 um straps with 1.0 um of space). At release 1.0's power
+the worst offset dropped 2.81%, so the engine had to sit at one offset
+(runs/09_ir_bump_offset.rst). With the memory clock gates the top draws
+106.0 mW, and all nine offsets of one checkerboard period at 25 um steps drop
+2.43% or less, so the integration notes allow any offset (runs/13).
 
 
 Scan

@@ -1,17 +1,17 @@
 name,figure,value
 gce_tile,bench_brick_cycles,5832
-gce_tile,cell_area_um2,1651.56
+gce_tile,cell_area_um2,1641.72
 gce_tile,core_area_um2,2709.78
 gce_tile,die_area_um2,2940.26
 gce_tile,excepted_endpoints,9
 gce_tile,exceptions,5
-gce_tile,hold_slack_ns,0.011066
+gce_tile,hold_slack_ns,0.011389
 gce_tile,period_ns,0.889
-gce_tile,power_mw,6.35235
-gce_tile,setup_slack_ns,0.030453
+gce_tile,power_mw,6.26673
+gce_tile,setup_slack_ns,0.027955
 gce_tile,synth_cells,9021
 gce_tile,timed_endpoints,7873
-gce_tile,wire_length_um,44416.6
+gce_tile,wire_length_um,43976.2
 gce_top,bench_brick_cycles,5832
 gce_top,cell_area_um2,3800.9
 gce_top,core_area_um2,50407.1

@@ -17,9 +17,9 @@ NETS = ("VDD", "VSS")
 PITCH_UM = 50.0
 PAD_UM = 16.0
 
-# Placement rule for the engine: the grid moved this far from its place
-# centred on the die, which puts a VDD bump at (12, 68.5) um from the origin.
-# Other offsets drop up to 2.81% (runs/09).
+# Feed points for sign-off: the grid moved this far from its place centred on
+# the die, which puts a VDD bump at (12, 68.5) um from the origin. Every offset
+# of one period at 25 um steps is within the top's share (runs/13).
 OFFSET_UM = (0.0, 37.5)
 
 ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "SHIELD")
