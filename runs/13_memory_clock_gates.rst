@@ -105,7 +105,11 @@ and measures each against the registers that drive it:
 
 The memories come less far ahead of their own drivers than of the tiles'
 flops (45 ps), because the spine registers that drive them now land a little
-before the tiles. Release 1.0 had them 40 to 110 ps ahead. Flat timing into
+before the tiles. Release 1.0 had them 40 to 110 ps ahead. In the top run's timing tables the
+memory gates' enables meet setup at SS by 159.5 ps at the worst (the kernel
+memory's, from the stall register) and hold at FF by 117.5 ps, and the paths
+through a memory pin meet setup at SS by 94.8 ps and hold at FF by 22.4 ps
+(estimates, as the memories have a typical view only). Flat timing into
 the tiles gives +235.0 ps setup at SS and +34.3 ps hold at FF at the worst
 feed pin, both from the stall and broadcast registers. The clock-slew check
 judges every clock pin against the new limits: at most 42 ps in the tile

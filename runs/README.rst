@@ -140,3 +140,23 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - n/a
+   * - `power of release 1.0 by group <12_power_breakdown.rst>`_
+     - e4a5294
+     - both
+     - power by group: 133.6 mW at the top, 23 mW of it memory clock edges without an access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `memory clock gates <13_memory_clock_gates.rst>`_
+     - ec8ef9b
+     - both
+     - GDS, sign-off, own checks, IR at nine offsets: 106.0 mW at the top
+     - +28.0 tile, +63.0 top
+     - 0
+     - +11.4 tile, +12.4 top (FF)
+     - none short of tracks
+     - 0
+     - 1,642 tile, 3,801 top
