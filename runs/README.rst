@@ -160,3 +160,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - none short of tracks
      - 0
      - 1,642 tile, 3,801 top
+   * - `release 1.1 from a clean checkout <14_release.rst>`_
+     - 5fc00fa
+     - both
+     - GDS, make signoff, release runs, hand-off (its SDC check fails by 1.5 ps)
+     - +28.0 tile, +63.0 top
+     - 0
+     - +11.4 tile, +12.4 top (FF)
+     - none short of tracks
+     - 0
+     - 1,642 tile, 3,801 top

@@ -10,45 +10,86 @@ potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 
 ![Routed top level: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e4a5294; later commits change documents, records and
-checks only. From a clean checkout beside the locked limits, `make signoff`
-rebuilt both levels from the RTL to GDS and gave **SIGNOFF PASS** at both
-levels in both modes (functional and scan shift), with the project's own
-checks passing. `signoff run --release` then gave **SIGNOFF PASS** on
-`gce_tile` and on `gce_top`, and `make handoff` built and checked the
-hand-off folder, 55 minutes in all (runs/10_release.rst). The outline goals
-are met (2,940 of 3,100 um2 for the tile, 52,488 of 54,500 um2 for the top).
-The RTL is frozen at 1d08b71. See Closed and open for what this covers.
+Release 1.1 is commit 5fc00fa. It does the same work at the same clock in the
+same outlines for a fifth less energy: the top draws 106.0 mW on the
+workload run against 133.6 mW in release 1.0 (777 nJ a brick against 979),
+under the new goal of 118 mW. From a clean checkout beside the locked limits,
+`make signoff` rebuilt both levels from the RTL to GDS and gave
+**SIGNOFF PASS** at both levels with the project's own checks passing,
+`signoff run --release` gave **SIGNOFF PASS** on `gce_tile` and on
+`gce_top`, and `make handoff` rebuilt the hand-off views, 47.7 minutes in
+all (runs/14_release.rst). The hand-off's own SDC check failed: a clean
+session on the hand-off files reads the top's setup at SS 1.2 ps (func) and
+1.5 ps (shift) off the sign-off figure, over its 1 ps tolerance (listed
+under Closed and open).
+
+What changed from release 1.0:
+
+- Each memory's clock runs only in cycles with its chip enable, through a
+  clock gate in its wrapper (specification, section Power). The fakeram
+  Liberty charges its clock pin at every edge, enabled or not.
+- The clock tree hangs each gate on a column tap and settles every macro
+  45 ps ahead of the tiles' flops, and feeds the west interface group from
+  the H-tree's root; the skew window of 100 ps now spans every flop and
+  memory.
+- The constraints limit clock-path edges to what the trees are built to
+  (60 ps in the tile, 100 ps in the top), and the own clock-slew check judges
+  them.
+- The random-stall run asserts the top's guarantees behind the mutant proofs
+  at every tile, with a core reset in mid-traffic, and checks every
+  power-saving clock gate edge by edge.
+- The static IR drop holds at every offset of the chip's bump grid that was
+  run, so the placement rule is gone (doc/integration.rst).
+
+| group (runs/12 and runs/13) | release 1.0 | release 1.1 |
+|---|---|---|
+| 8 charge banks, Liberty plus 3 mW each | 49.94 mW | 33.18 mW |
+| 2 potential memories | 12.41 mW | 6.54 mW |
+| kernel memory | 6.20 mW | 5.39 mW |
+| 8 tiles | 50.82 mW | 50.13 mW |
+| bank read registers, rotator and feeds | 4.77 mW | 1.94 mW |
+| clock tree | 2.99 mW | 2.92 mW |
+| rest of the top | 6.44 mW | 5.90 mW |
+| total | 133.57 mW | 106.00 mW |
+| static IR drop of the top, worst offset of the bump grid | 2.81% | 2.43% |
+
+Release 1.0 is commit e4a5294; its layout is still built by `make signoff`
+from that commit, and its sign-off was against the limits of its day
+(runs/10_release.rst).
 
 ## Targets
 
-Figures are from the release run (commit e4a5294, runs/10_release.rst) unless
-the row names another run. Figures marked *estimate* rest on the memories'
-typical-only timing model or their typical power.
+Figures are from the release 1.1 run (commit 5fc00fa, runs/14_release.rst)
+unless the row names another run. Figures marked *estimate* rest on the
+memories' typical-only timing model or their typical power.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | brick throughput | at most 6,088 cycles | 5,832 cycles | bench workload, both levels |
-| setup at SS with OCV, tile / top | 0 | +30.5 ps / +34.3 ps | release run |
-| hold, worst corner (FF), tile / top | 0 | +11.1 ps / +12.4 ps | release run |
-| setup at SS / hold at FF on paths through a memory pin | 0 | +104.8 ps / +22.2 ps (*estimate*) | release run, top's timing tables |
-| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +198.0 ps / +40.2 ps | release run, own checks |
-| flat setup / hold from the stall and broadcast registers, worst tile | 0 | +198.0 ps (tile 7) / +45.8 ps (tile 3) | release run, own checks |
-| clock insertion, `clk`, flat, every flop | at most 595 ps | 410.0 ps (SS), 252.8 ps (FF) | release run, own checks |
-| clock insertion, `clk_axil` | at most 714 ps | 378.7 ps (SS), 227.4 ps (FF) | release run, own checks |
-| skew over every flop of the engine | at most 100 ps | 33.4 ps (SS) | release run, own checks |
-| SLVT share | at most 25% | 10.1% of 109,057 cells | release run, own checks |
+| power of the top on the workload run (typical) | at most 118 mW | 106.0 mW, 777 nJ a brick (*estimate*) | release run |
+| setup at SS with OCV, tile / top | 0 | +28.0 ps / +63.0 ps | release run |
+| hold, worst corner (FF), tile / top | 0 | +11.4 ps / +12.4 ps | release run |
+| setup at SS / hold at FF on paths through a memory pin | 0 | +94.8 ps / +22.4 ps (*estimate*) | release run, top's timing tables |
+| setup at SS / hold at FF at the memory clock gates' enables | 0 | +159.5 ps / +117.5 ps | release run, top's timing tables |
+| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +235.0 ps / +34.3 ps | release run, own checks |
+| flat setup / hold from the stall and broadcast registers, worst tile | 0 | +235.0 ps (tile 7) / +34.3 ps (tile 3) | release run, own checks |
+| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 435.8 ps (SS), 271.5 ps (FF) | release run, own checks |
+| clock insertion, `clk_axil` | at most 714 ps | 389.9 ps (SS), 239.5 ps (FF) | release run, own checks |
+| skew over every flop and memory of the engine | at most 100 ps | 85.0 ps (SS), 49.1 ps over the flops alone | release run, own checks |
+| clock-path edge, tile / top | 60 ps / 100 ps | 42.2 ps / 87.0 ps (SS) | release run, own checks |
+| SLVT share | at most 25% | 11.4% of 108,451 cells | release run, own checks |
 | freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | release run, own checks |
 | operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | release run, own checks |
-| static IR drop, tile / top | 0.5% / 2.5% | 0.31% / 2.27% VDD, 2.25% VSS (*estimate*) | release run, bumps at the placement rule's offset |
-| tile die area | at most 3,100 um2 | 2,940 um2 (59.18 x 49.68 um, 61.5% utilization) | release run |
+| static IR drop, tile / top | 0.5% / 2.5% | 0.25% / 1.88% VDD, 1.86% VSS (*estimate*) | release run, bumps at (0, 37.5) um |
+| static IR drop of the top at nine bump-grid offsets | 2.5% | 2.43% at the worst (*estimate*) | make ir-offsets, commit ec8ef9b (runs/13) |
+| tile die area | at most 3,100 um2 | 2,940 um2 (59.18 x 49.68 um) | release run |
 | top die area | at most 54,500 um2 | 52,488 um2 (324.0 x 162.0 um) | release run |
 | channels between tiles | at most 10 um | 5.4 um | release run, own checks |
 | DRC, router violations | none | 0, 0 | release run |
-| tile cells | about 22,000 | 9,021 synthesized, 10,138 placed | release run |
-| engine cells | about 192,000 | 109,057 placed | release run, own checks |
+| tile cells | about 22,000 | 9,021 synthesized, 10,095 placed | release run |
+| engine cells | about 192,000 | 108,451 placed | release run, own checks |
 
 The engine is well below its planned size. The plan's 22,000 cells a tile was
 an estimate made before any netlist, and nothing was added to reach it (first
@@ -59,32 +100,42 @@ synthesis record).
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 the review table (doc/design_review.rst), the integration notes
 (doc/integration.rst), the bit-exact model and its cases, the RTL (frozen at
-1d08b71), the bench with ten runs, coverage (100% of lines and branches) and
-mutants at both levels, the random-stall run, the layout of both levels to
-GDS, the whole sign-off run of both levels with the outline goals, the
-project's own checks, and the hand-off (`make handoff`).
+1d08b71 but for the memory clock gates of 2ad24fb), the bench with ten runs,
+coverage (100% of lines and branches) and mutants at both levels, the
+random-stall run with the guarantee and clock-gate assertions, the layout of
+both levels to GDS, the whole sign-off run of both levels with the outline
+and power goals, and the project's own checks.
 
 Open and weak points, each measured or read, none failing a limit:
 
-- The top's static IR drop is within its 2.5% share only with the bump grid
-  at one offset, which the integration notes make a placement rule (a VDD
-  bump at 12.0, 68.5 um from the engine's south-west corner). Other offsets
-  drop up to 2.81% (runs/09_ir_bump_offset.rst). The 16 um pad is assumed,
-  since the specification gives no pad size.
-- Hold margins at FF are about 11 to 12 ps at both levels. The memories are
-  clocked 40 to 110 ps ahead of their registers rather than the planned 60 ps.
+- The top's static IR drop is within its 2.5% share at all nine offsets of
+  the bump grid that were run (25 um steps over one checkerboard period, and
+  the offset that release 1.0 fixed), with 0.5 mV of margin at the worst.
+  Offsets between those points were not run. The 16 um pad is assumed, since
+  the specification gives no pad size.
+- Part of the saving in the bank read registers and rotator (2.8 mW) comes
+  from the memory model, which inverts its output at edges without an access
+  on purpose; behind a gate it sees no such edge. The real macro's output
+  between accesses is not described by the kit (runs/13).
+- With the gates, the memory models no longer test the kernel and potential
+  memories' hold registers: a wrapper without one still passes the bench.
+- Hold margins at FF are about 11 to 12 ps at both levels.
 - No stall from the design's own sources starts at a plane's last product
   (back-pressure rises only while the drain writes the output FIFO, at least
   14 cycles later), so the random-stall run does not measure the result
   registers; the forced-stall probe does.
-- Mutant survivors (tile: 3 of 30 and 4 of 20 control, top: 2 of 30) are each
-  named in the specification's verification section with the reason no run
-  can see them. Top 22 wraps only after 2^32 cycles. The others act only
-  under tile inputs that the top never gives (a reset under 8 edges, empty
-  slots inside a plane, another op order) or leave every register that is
-  read unchanged; `make mutant-proofs` proves each against the unmutated tile
-  (runs/11_mutant_survivors.rst), tile 22's result registers to 120 cycles
-  only.
+- Mutant survivors (tile: 3 of 30 and 4 of 20 control, top: 2 of 30 and 1 of
+  20 control) are each named in the specification's verification section.
+  Top 22 wraps only after 2^32 cycles. Top 109, new with the gates, changes
+  only when a bank read register loads, which the random-stall run asserts
+  and the bench cannot see. The others act only under tile inputs that the
+  top never gives, which the random-stall run now asserts at every tile, or
+  leave every register that is read unchanged; `make mutant-proofs` proves
+  each against the unmutated tile (runs/11_mutant_survivors.rst), tile 22's
+  result registers to 120 cycles only.
+- The sign-off's electrical check holds clock pins to the cells' 320 ps,
+  because the timing tools apply a clock-path limit only to ideal clocks; the
+  own clock-slew check judges the constraints' limits.
 - The 14 registers with an asynchronous reset and the two flops of the
   core-ready synchronizer are left out of the scan chains (no scan mux).
 - The kit has no GDS for its two memories and no LVS deck. The top's GDS
@@ -93,11 +144,14 @@ Open and weak points, each measured or read, none failing a limit:
 - The tile's Liberty views, which the top is signed off with, are written
   from the flow's own extraction, while the tile's own sign-off and the
   hand-off SPEF use the sign-off extraction, which counts via resistance.
-  Timed from the hand-off files, the tile's setup read 23.1 ps with the
-  flow's parasitics and 30.5 ps with the sign-off's.
 - The hand-off SDC files carry port budgets from reference registers picked
-  at SS, so fast-corner setup, which no limit bounds, reads up to 6.8 ps off
-  the sign-off figure; the eight compared figures agree within 0.24 ps.
+  at SS, so fast-corner setup, which no limit bounds, can read a few ps off
+  the sign-off figure.
+
+- `make handoff` ends HANDOFF FAIL on its SDC check (top setup at SS 1.2 and
+  1.5 ps off sign-off against a 1 ps tolerance; in release 1.0 within
+  0.24 ps). The likely cause is the stream-input budget, which the resolved
+  SDC writes from a reference register picked at SS; not yet diagnosed.
 
 Nothing stands in signoff/pending or tb/pending.
 
