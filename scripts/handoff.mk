@@ -72,16 +72,21 @@ handoff-views: $(addprefix handoff-views-,$(LEVELS))
 	    $(BUILD)/$$level/$${level}_tt.lib $(HANDOFF)/; \
 	done
 
-# Constraints with every value resolved, one file a mode, written at SS
+# Constraints with every value resolved, one file a mode, written at SS.
+# The session is OpenROAD's own, reading the routed DEF, as the sign-off run
+# reads it (scripts/resolve_sdc.tcl says why).
 # $(1) level, $(2) mode
 define resolved_sdc_rule
-$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF)/$(1).spef scripts/resolve_sdc.tcl $(call sdc_files,$(1))
+$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF)/$(1).spef $(BUILD)/$(1)/final.def scripts/resolve_sdc.tcl scripts/clock_gate_libs.tcl $(call sdc_files,$(1))
 	@echo "== $(1) resolved constraints $(2)"
 	@mkdir -p $(HANDOFF_WORK)/logs
-	@test -s $(BUILD)/$(1)/final.odb || { echo "FAIL hand-off: $(BUILD)/$(1)/final.odb is missing"; exit 1; }
-	@env DESIGN_NAME=$(1) LIB_FILES='$(SS_LIBS) $($(1)_MACRO_LIBS)' FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+	@test -s $(BUILD)/$(1)/final.def || { echo "FAIL hand-off: $(BUILD)/$(1)/final.def is missing"; exit 1; }
+	@env DESIGN_NAME=$(1) LIB_FILES='$(SS_LIBS) $($(1)_MACRO_LIBS)' \
+	  LEF_FILES='$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)' SDC_DEF=$(BUILD)/$(1)/final.def \
 	  SDC_FILE=constraints/$(1)_$(2).sdc SDC_SPEF=$(HANDOFF)/$(1).spef SDC_OUT=$$@ THREADS=$(HANDOFF_THREADS) \
-	  $$(call pnr_command,scripts/resolve_sdc.tcl,$(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log) \
+	  SDC_WORK=$(HANDOFF_WORK)/resolve_libs_$(1)_$(2) \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_splash -threads $(HANDOFF_THREADS) \
+	  -log $(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log scripts/resolve_sdc.tcl > /dev/null \
 	  || { tail -5 $(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call resolved_sdc_rule,$(level),$(mode)))))

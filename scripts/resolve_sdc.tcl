@@ -1,13 +1,28 @@
 # Constraints of one mode with every value resolved, written from a routed level for the hand-off
 
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean arrival at the port registers (at_mean_arrival). Several registers
+# lie within a fraction of a picosecond of that mean, and their late arrivals
+# differ by up to a picosecond or two, so the pick must be made exactly as the
+# sign-off run makes it: by OpenROAD's timer from the routed DEF, with the
+# sign-off parasitics read before the constraints, and with the clock-gate
+# libraries that drop the gate's conditional arc. Picked from the flow's
+# database with the kit's own libraries, the top's stream ports counted from
+# another register, 1.2 ps later in functional mode and 1.5 ps earlier in
+# shift mode than in sign-off (runs/14).
+
+source [file join [file dirname [file normalize [info script]]] clock_gate_libs.tcl]
+
 set_thread_count $::env(THREADS)
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty [clock_gate_copy $lib $::env(SDC_WORK)]
 }
-read_db $::env(FLOW_INPUT)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(SDC_DEF)
 
-# The port budgets count from the register nearest the mean clock arrival, so
-# the sign-off parasitics go in before the constraints pick that register.
+# The sign-off parasitics go in before the constraints pick that register.
 # Read later, the register is picked from unannotated wires.
 read_spef $::env(SDC_SPEF)
 set ::clock_tree_built 1
@@ -35,7 +50,7 @@ foreach command {source at_mean_arrival mean_clock_arrival} {
 }
 
 set file [open $::env(SDC_OUT) w]
-puts $file "# $::env(DESIGN_NAME), resolved from $::env(SDC_FILE) on $::env(FLOW_INPUT) and $::env(SDC_SPEF) (SS) by scripts/resolve_sdc.tcl"
+puts $file "# $::env(DESIGN_NAME), resolved from $::env(SDC_FILE) on $::env(SDC_DEF) and $::env(SDC_SPEF) (SS) by scripts/resolve_sdc.tcl"
 puts $file "set_units -time ps -capacitance fF"
 puts -nonewline $file $body
 close $file
