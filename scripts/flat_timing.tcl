@@ -1,4 +1,5 @@
-# Flat timing of the stall and broadcast paths from the top into every tile, one corner a session
+# Flat timing of the stall and broadcast paths from the top into every tile,
+# and of the whole design, one corner a session
 
 # scripts/checks.mk sets the CHECK_* variables. We run this in OpenSTA: OpenROAD
 # takes the same commands (after the LEF files), but its hierarchical link
@@ -352,6 +353,71 @@ if {[catch {
     set stall_broadcast [expr {min($stall_broadcast, $slack)}]
   }
   puts $report [format "worst $check slack from the stall and broadcast registers %.1f ps" $stall_broadcast]
+
+  # Whole design: the worst path to every endpoint, flat, by where it starts
+  # and ends. Each tile is also signed off alone and the top with the tiles'
+  # timing views; flat, a tile's own paths see the whole tree and the top's
+  # wires at once.
+  set period [get_property [get_clocks clk] period]
+  set whole {}
+  set whole_count {}
+  set endpoints 0
+  set scan_ends 0
+  set scan_worst {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      error "whole design: slack not a number: $slack"
+    }
+    incr endpoints
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set from [expr {[regexp {^(g_tile\[[0-9]+\]\.u_tile)/} $start -> tile_from] ? $tile_from : "top"}]
+    set to [expr {[regexp {^(g_tile\[[0-9]+\]\.u_tile)/} $end -> tile_to] ? $tile_to : "top"}]
+    # The top's constraints give the scan_in ports' paths into the tiles a
+    # second cycle in functional mode, on the tiles' pins, which the flat
+    # netlist does not have: those setup paths are counted apart, with the
+    # second cycle added.
+    if {$check eq "setup" && [string match scan_in* $start] && $to ne "top"} {
+      incr scan_ends
+      if {$scan_worst eq "" || $slack < [lindex $scan_worst 0]} {
+        set scan_worst [list $slack $start $end]
+      }
+      continue
+    }
+    if {$from eq $to} {
+      set kind [expr {$from eq "top" ? "inside the top" : "inside a tile"}]
+    } elseif {$from eq "top"} {
+      set kind "top into a tile"
+    } elseif {$to eq "top"} {
+      set kind "tile into the top"
+    } else {
+      set kind "tile into another tile"
+    }
+    dict incr whole_count $kind
+    if {![dict exists $whole $kind] || $slack < [lindex [dict get $whole $kind] 0]} {
+      dict set whole $kind [list $slack $start $end]
+    }
+  }
+  if {$endpoints == 0 || ![dict exists $whole "inside a tile"] || ![dict exists $whole "inside the top"]} {
+    error "whole design: no timed paths inside the tiles or inside the top ($endpoints endpoints)"
+  }
+  puts $report "worst $check slack over the whole design, flat ($endpoints endpoints), by where the worst path to each endpoint starts and ends"
+  puts $report [format "  %-24s %9s %9s  %s" kind endpoints slack "startpoint -> endpoint"]
+  set whole_worst 1e30
+  dict for {kind worst} $whole {
+    lassign $worst slack start end
+    puts $report [format "  %-24s %9d %9.1f  %s -> %s" $kind [dict get $whole_count $kind] $slack $start $end]
+    set whole_worst [expr {min($whole_worst, $slack)}]
+  }
+  if {$scan_ends} {
+    lassign $scan_worst slack start end
+    set slack [expr {$slack + $period}]
+    puts $report [format "  %-24s %9d %9.1f  %s -> %s (two cycles, as the constraints give)" \
+      "scan_in into a tile" $scan_ends $slack $start $end]
+    set whole_worst [expr {min($whole_worst, $slack)}]
+  }
+  puts $report [format "whole design worst $check slack %.1f ps" $whole_worst]
   close $report
   set report ""
 
@@ -367,6 +433,9 @@ if {[catch {
   puts $report "runtime [expr {[clock seconds] - $started}] s"
   if {$overall < 0} {
     error [format "$check slack %.1f ps on a path into a tile" $overall]
+  }
+  if {$whole_worst < 0} {
+    error [format "$check slack %.1f ps over the whole design" $whole_worst]
   }
   puts $report "FLAT TIMING PASS ($corner $check)"
   close $report
