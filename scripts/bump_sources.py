@@ -18,8 +18,10 @@ PITCH_UM = 50.0
 PAD_UM = 16.0
 
 # Feed points for sign-off: the grid moved this far from its place centred on
-# the die, which puts a VDD bump at (12, 68.5) um from the origin. Every offset
-# of one period at 25 um steps is within the top's share (runs/13).
+# the die, which puts a VDD bump at (12, 68.5) um from the origin. This is the
+# placement rule of the integration notes: every offset of one period at
+# 25 um steps is within the top's share (runs/13), but at 12.5 um steps four
+# of 32 are not (runs/15).
 OFFSET_UM = (0.0, 37.5)
 
 ROUTE_STARTS = ("ROUTED", "FIXED", "COVER", "SHIELD")

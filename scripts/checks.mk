@@ -156,6 +156,15 @@ ir-offsets:
 	  > $(CHECKS)/ir_offsets.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets.txt
 	$(call report_passes,$(CHECKS)/ir_offsets.txt)
 
+# The same at 12.5 um steps: 32 offsets, the rule's among them (about an hour
+# with four runs side by side)
+IR_FINE_JOBS ?= 4
+ir-offsets-fine:
+	@mkdir -p $(CHECKS)
+	@timeout 10800 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 \
+	  > $(CHECKS)/ir_offsets_fine.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets_fine.txt
+	$(call report_passes,$(CHECKS)/ir_offsets_fine.txt)
+
 check-reset-x:
 	@mkdir -p $(CHECKS)
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x --threads $(CHECK_THREADS) \
@@ -174,6 +183,6 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-.PHONY: own-checks mutant-proofs ir-offsets $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks mutant-proofs ir-offsets ir-offsets-fine $(addprefix check-,$(OWN_CHECKS))
 
 endif

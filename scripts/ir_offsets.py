@@ -14,8 +14,23 @@ REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__fil
 CONFIG = "signoff/gce_top.toml"
 BUMPS = "signoff/gce_top_bumps.toml"
 
-# One period of the VDD and VSS checkerboard at 25 um steps, and the placement rule
-OFFSETS = [(0, 0), (25, 0), (50, 0), (75, 0), (0, 25), (25, 25), (50, 25), (75, 25), (0, 37.5)]
+# One period of the VDD and VSS checkerboard: the grid repeats itself, supplies
+# included, after 100 um in x and after (50, 50) um, so x from 0 to 100 um and
+# y from 0 to 50 um hold every placement once. The offset of release 1.0's
+# placement rule is run as well.
+PERIOD_UM = (100.0, 50.0)
+RULE_OFFSET = (0, 37.5)
+
+
+def offsets(step):
+    """Every offset of one period at this step (um), and the rule's."""
+    counts = [PERIOD_UM[axis] / step for axis in (0, 1)]
+    if any(abs(count - round(count)) > 1e-9 for count in counts):
+        raise ValueError(f"a step of {step} um does not divide the period {PERIOD_UM}")
+    grid = [(x * step, y * step) for y in range(round(counts[1])) for x in range(round(counts[0]))]
+    if RULE_OFFSET not in grid:
+        grid.append(RULE_OFFSET)
+    return grid
 
 
 def label(value):
@@ -76,7 +91,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=float, default=2.5, help="the top's share of the drop (%%)")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--step", type=float, default=25.0, help="offset step in x and y (um)")
     arguments = parser.parse_args()
+    points = offsets(arguments.step)
     os.chdir(REPOSITORY)
     os.makedirs(arguments.work, exist_ok=True)
     problem = tile_run_matches()
@@ -85,7 +102,7 @@ def main():
         sys.exit(1)
 
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        results = list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout), OFFSETS))
+        results = list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout), points))
 
     failed = 0
     print(f"{'offset x, y (um)':18s} {'VDD':>8s} {'VSS':>8s}  worst place")
@@ -103,13 +120,13 @@ def main():
         verdict = "pass" if max(drop[0] for drop in drops.values()) <= arguments.limit else "over"
         print(f"{place:18s} {drops['VDD'][0]:7.2f}% {drops['VSS'][0]:7.2f}%  {drops[worst][1]} ({worst}), {verdict}")
     if failed:
-        print(f"IR OFFSETS FAIL ({failed} of {len(OFFSETS)} offsets gave no figure)")
+        print(f"IR OFFSETS FAIL ({failed} of {len(points)} offsets gave no figure)")
         sys.exit(1)
     over = [offset for offset, drops, error in results if max(drop[0] for drop in drops.values()) > arguments.limit]
     if over:
-        print(f"IR OFFSETS FAIL ({len(over)} of {len(OFFSETS)} offsets over {arguments.limit}%)")
+        print(f"IR OFFSETS FAIL ({len(over)} of {len(points)} offsets over {arguments.limit}%)")
         sys.exit(1)
-    print(f"IR OFFSETS PASS (all {len(OFFSETS)} offsets within {arguments.limit}%)")
+    print(f"IR OFFSETS PASS (all {len(points)} offsets within {arguments.limit}%)")
 
 
 if __name__ == "__main__":
