@@ -212,6 +212,37 @@ bumps).
        clock rises exactly at the edges with ``ce`` and checks the
        potentials bit for bit, the bench runs, and the sign-off's power
        check (runs/13)
+   * - 17
+     - The integration notes let the chip place the engine at any offset to
+       the bump grid, on a scan at 25 um steps whose worst point had 0.5 mV
+       of margin. Points between the steps were not run.
+     - serious
+     - The engine keeps release 1.0's offset (1.88%), and the notes give the
+       scan and the points around the offset that hold.
+     - run: ``make ir-offsets-fine``, the sign-off's IR check at 32 offsets
+       of one period at 12.5 um steps (runs/15): four over the 2.5% share
+       (up to 2.69%), the rule's offset 1.88%
+   * - 18
+     - The hand-off's resolved constraints picked each port budget's
+       reference register in another timer session than sign-off's, and the
+       two picked different registers whose late arrivals differ by 1.2 ps:
+       the hand-off's SDC check failed by 1.2 and 1.5 ps in the release run
+       of commit 5fc00fa.
+     - minor
+     - The constraints are resolved by OpenROAD's timer from the routed DEF
+       with the clock-gate Liberty copies, as sign-off reads the layout.
+     - run: ``make check-handoff-sdc`` (runs/15, runs/16): all eight figures
+       equal to sign-off's
+   * - 19
+     - Paths inside a tile were timed only with the tile alone, and the
+       top's only through the tiles' timing views; flat timing covered the
+       feed paths into the tiles.
+     - minor
+     - Flat timing takes the worst path to every endpoint of the engine as
+       well.
+     - run: ``make check-flat-timing`` (runs/15): setup +22.8 ps inside a
+       tile at SS (+28.0 ps alone), hold +11.6 ps at FF; fails at -16.2 ps
+       with the clock at 850 ps
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

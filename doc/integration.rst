@@ -128,63 +128,73 @@ Clock
 ``clk`` is a single M5 pin on the south edge at x = 1.068 um. The engine's
 tree runs from it to every flop of the top and of the eight tiles, and
 ``clk_axil`` is a gated branch of the same tree, so there is one clock pin.
+
 The chip balances neighbouring engines to 595 ps for ``clk`` and 714 ps for
-``clk_axil``. The engine's own insertion, measured flat over every flop of
-the routed top and tiles with extracted parasitics and the pin driven as
+``clk_axil``, the engine's insertion limits; its skew limit is 100 ps. The
+engine's own insertion,
+measured flat over every flop and memory clock pin of the routed top and
+tiles with extracted parasitics and the pin driven as
 ``constraints/boundary.sdc`` sets, stays well inside both limits at both
 corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 10 26 10 10 10
+   :widths: 11 7 14 20 10 12 8 9
 
    * - clock
      - corner
-     - flops
-     - insertion min / mean / max (ps)
+     - flops + memories
+     - insertion min / max (ps), flop mean
      - skew (ps)
+     - skew, flops alone (ps)
      - limit (ps)
      - margin (ps)
    * - ``clk``
      - SS
-     - 19,573
-     - 375.1 / 394.1 / 410.0
-     - 33.4
+     - 19,573 + 11
+     - 339.8 / 435.8, 407.3
+     - 85.0
+     - 49.1
      - 595
-     - 185.0
+     - 159.2
    * - ``clk``
      - FF
-     - 19,573
-     - 222.7 / 240.1 / 252.8
-     - 28.6
+     - 19,573 + 11
+     - 203.4 / 271.5, 249.9
+     - 61.2
+     - 40.5
      - 595
-     - 342.2
+     - 323.5
    * - ``clk_axil``
      - SS
-     - 85
-     - 377.1 / 377.8 / 378.7
-     - 1.2
+     - 85 + 0
+     - 387.7 / 389.9, 389.1
+     - 1.7
+     - 1.7
      - 714
-     - 335.3
+     - 324.1
    * - ``clk_axil``
      - FF
-     - 85
-     - 226.0 / 226.7 / 227.4
-     - 1.2
+     - 85 + 0
+     - 237.3 / 239.5, 238.5
+     - 1.9
+     - 1.9
      - 714
-     - 486.6
+     - 474.5
 
-These figures are the late arrival of the rising edge at each flop, counted
-from the edge at the ``clk`` pin, from ``make own-checks`` on the routed
-layouts (``build/checks/clock_report_ss.txt`` and
-``build/checks/clock_report_ff.txt``, written by ``scripts/clock_report.tcl``,
-with the same figures as the flat checks record in runs/05_own_checks.rst).
-The margin is the limit less the latest flop. The memories' clock pins are
-clocked early on purpose (297.4 to 336.5 ps at SS) and are not counted.
+These figures are the late arrival of the rising edge at each flop and
+memory clock pin, counted from the edge at the ``clk`` pin, from
+``make own-checks`` in the release 1.1 run (commit 5fc00fa, runs/14; files
+``build/checks/clock_report_ss.txt`` and ``build/checks/clock_report_ff.txt``,
+written by ``scripts/clock_report.tcl``). The margin is the limit less the
+latest pin. The earliest pins are the memories' (339.8 ps at SS, 203.4 ps at
+FF): each memory's clock runs through its clock gate and arrives 27 to 64 ps
+at SS, 21 to 45 ps at FF, ahead of the registers that drive its inputs, by
+design (the specification's Power and Clock sections).
 
 The port budgets count from sign-off's mean clock arrival at the port
-registers, which the last whole sign-off run of the top gives
-(``build/signoff/gce_top/report.json``, figures ``clock_arrival_*``).
+registers, which the whole sign-off run of the top in the same release run
+gives (``build/signoff/gce_top/report.json``, figures ``clock_arrival_*``).
 
 .. list-table::
    :header-rows: 1
@@ -195,22 +205,28 @@ registers, which the last whole sign-off run of the top gives
      - TT (ps)
      - FF (ps)
    * - ``clk``, functional mode
-     - 379.1
-     - 284.7
-     - 232.0
+     - 381.1
+     - 289.5
+     - 238.3
    * - ``clk_axil``
-     - 355.6
-     - 266.3
-     - 215.9
+     - 370.8
+     - 281.5
+     - 230.9
    * - ``clk``, shift mode
-     - 378.6
-     - 284.3
-     - 231.7
+     - 380.9
+     - 289.3
+     - 238.1
 
-The Liberty views carry the clock pin as clock-tree-path arcs. At SS the
-maximum rising arc of ``gce_top_ss.lib`` runs from 379.2 ps with a sharp edge
-at the pin to 411.0 ps at an input slew of 319 ps, close to sign-off's mean
-arrival at the port registers rather than to the latest flop. Balance the
+The hand-off's resolved constraints (``gce_top_func.sdc``,
+``gce_top_shift.sdc``) name, as each budget's ``-reference_pin``, the
+register that the sign-off run picks at SS; at TT and FF sign-off picks that
+corner's register again.
+
+The Liberty views carry the clock pin as clock-tree-path arcs. The maximum
+rising arc of ``gce_top_ss.lib`` runs from 404.0 ps with a sharp edge at the
+pin to 435.7 ps at an input slew of 319 ps (``gce_top_tt.lib`` 307.0 to
+328.4 ps, ``gce_top_ff.lib`` 253.6 to 267.9 ps), which lies between sign-off's
+mean arrival at the port registers and the latest pin above. Balance the
 engines against the flat figures above, and note that a slow edge at the pin
 adds to them.
 
@@ -296,64 +312,81 @@ Bump grid
 ~~~~~~~~~
 
 The chip's bumps sit on a 50 um grid with VDD and VSS alternating like a
-checkerboard, and each feeds the M9 straps under its pad. The engine may sit
-at any offset to that grid, in R0. We ran the sign-off's static IR check on
-the routed top of commit ec8ef9b (runs/13) at nine offsets, one checkerboard period at 25 um steps (x
-from 0 to 75 um, y from 0 to 25 um, measured from the grid centred on the
-die) and the offset that release 1.0 fixed (0, 37.5 um):
+checkerboard, and each feeds the M9 straps under its pad. The grid repeats
+itself, supplies included, after 100 um in x and after (50, 50) um, so the
+offsets with x from 0 to 100 um and y from 0 to 50 um, measured from the grid
+centred on the die, hold every placement once.
+
+Place the engine, in R0, so that the grid sits at (0, 37.5) um from that
+centred position: a VDD bump then lies at (12, 68.5) um from the engine's
+origin, as in release 1.0. The sign-off's static IR check reads 1.88% (VDD)
+and 1.86% (VSS) there, 0.62% (4.3 mV) under the top's 2.5% share of the 3%
+limit, and the tile adds 0.25% of its own.
+
+We ran the same check on the routed top of release 1.1 at every offset of
+one period at 12.5 um steps (``make ir-offsets-fine``, runs/15). The worst
+of VDD and VSS at each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :stub-columns: 1
 
-   * - offset x, y (um)
-     - VDD drop
-     - VSS drop
-     - worst place
-   * - 0, 0
+   * - y / x (um)
+     - 0
+     - 12.5
+     - 25
+     - 37.5
+     - 50
+     - 62.5
+     - 75
+     - 87.5
+   * - 0
      - 2.05%
-     - 1.86%
-     - kernel memory
-   * - 25, 0
-     - 1.94%
+     - 2.28%
      - 2.22%
-     - kernel memory
-   * - 50, 0
-     - 1.70%
+     - 2.28%
      - 2.29%
-     - kernel memory
-   * - 75, 0
-     - 2.05%
+     - 2.62% (over)
      - 2.43%
-     - tile 7
-   * - 0, 25
-     - 2.00%
-     - 1.82%
-     - kernel memory
-   * - 25, 25
-     - 2.11%
-     - 1.81%
-     - kernel memory
-   * - 50, 25
-     - 2.02%
-     - 1.85%
-     - kernel memory
-   * - 75, 25
+     - 2.14%
+   * - 12.5
+     - 2.06%
+     - 2.39%
      - 2.09%
-     - 1.81%
-     - kernel memory
-   * - 0, 37.5
+     - 2.13%
+     - 2.16%
+     - 2.69% (over)
+     - 2.53% (over)
+     - 2.32%
+   * - 25
+     - 2.00%
+     - 2.11%
+     - 2.11%
+     - 2.04%
+     - 2.02%
+     - 2.11%
+     - 2.09%
+     - 2.00%
+   * - 37.5
      - 1.88%
-     - 1.86%
-     - kernel memory
+     - 2.27%
+     - 2.21%
+     - 2.15%
+     - 2.17%
+     - 2.62% (over)
+     - 2.22%
+     - 2.00%
 
-Every offset is within the top's 2.5% share of the 3% limit, with 2.43% at
-the worst, and the tile adds 0.25% of its own. Offsets between these points
-were not run, and the margin at the worst one is 0.5 mV, so a chip that can
-choose should still prefer an offset near (0, 37.5) um, where the drop is
-1.88%. These figures assume a 16 um pad, each memory's typical Liberty power
-plus 3 mW, and the power of the bench's workload (106.0 mW at the top).
-``make ir-offsets`` repeats the scan (scripts/ir_offsets.py).
+Four of the 32 offsets are over the share, each with tile 6 or 7 at the
+worst place (2.69% at (62.5, 12.5) um), so the engine cannot take any offset.
+An earlier scan at 25 um steps (runs/13) had found all nine of its points
+within the share and missed these four. Around the rule, the points from
+x = -12.5 to +12.5 um (87.5 is -12.5) and y = 25 to 37.5 um read 2.27% or
+less; (12.5, 50) um, the same placement as (62.5, 0), reads 2.62%. Offsets
+between the points were not run. These figures assume a 16 um pad, each
+memory's typical Liberty power plus 3 mW, and the power of the bench's
+workload (106.0 mW at the top). ``make ir-offsets`` repeats the scan at
+25 um steps (scripts/ir_offsets.py).
 
 Resets
 ------
@@ -519,7 +552,8 @@ The same nine files come for ``gce_tile``. The reports are:
      - ``make check-handoff-lef``
    * - ``flat_timing_ss.txt``, ``flat_timing_ff.txt`` and their
        ``_paths`` files
-     - flat setup at SS and hold at FF of the feed paths into the tiles
+     - flat setup at SS and hold at FF of the feed paths into the tiles,
+       and of the worst path to every endpoint of the whole design
      - ``make handoff-flat-timing``
    * - ``stall_run_summary.txt``
      - summary of the random-stall run
@@ -532,7 +566,13 @@ The same nine files come for ``gce_tile``. The reports are:
      - ``make handoff-readme``
 
 The resolved SDC files are in ps and fF and source nothing. Their port budgets
-count from a register inside the level (``-reference_pin``), picked at SS.
+count from a register inside the level (``-reference_pin``), picked at SS
+as the sign-off run picks it: the register whose clock arrival lies nearest
+the mean arrival at the port registers. Several registers lie within a
+fraction of a picosecond of that mean while their late arrivals differ by a
+picosecond or more, so the files are resolved by OpenROAD's timer from the
+routed DEF, with the sign-off parasitics and the clock-gate cells' changed
+Liberty described below, as sign-off reads the layout (runs/15).
 Per the hand-off README, a timer reproduces the sign-off figures from these
 files, the level's netlist and SPEF and the kit's Liberty, with recovery,
 removal and clock-gating checks on, once the kit's clock-gate cells lose the

@@ -690,8 +690,11 @@ in the M8 and M9 mesh between bumps, and the mesh is already near the kit's
 densest (at most 2.0 um straps with 1.0 um of space). At release 1.0's power
 the worst offset dropped 2.81%, so the engine had to sit at one offset
 (runs/09_ir_bump_offset.rst). With the memory clock gates the top draws
-106.0 mW, and all nine offsets of one checkerboard period at 25 um steps drop
-2.43% or less, so the integration notes allow any offset (runs/13).
+106.0 mW. All nine offsets of one checkerboard period at 25 um steps dropped
+2.43% or less (runs/13), but at 12.5 um steps four of 32 offsets drop 2.53
+to 2.69%, at tiles 6 and 7 (runs/15). The engine therefore keeps release
+1.0's offset, where the drop is 1.88%, and the integration notes give the
+scan and the points around it that hold.
 
 
 Scan

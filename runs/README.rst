@@ -170,3 +170,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - none short of tracks
      - 0
      - 1,642 tile, 3,801 top
+   * - `hand-off constraints, flat timing, IR at 12.5 um steps <15_handoff_flat_ir.rst>`_
+     - 7427ea7
+     - both
+     - hand-off SDC check equal to sign-off; flat +22.8 ps setup, +11.6 ps hold over the whole design; IR over 2.5% at 4 of 32 offsets
+     - +22.8 flat (+28.0 tile, +63.0 top)
+     - 0
+     - +11.6 flat (FF)
+     - n/a
+     - n/a
+     - n/a
