@@ -184,7 +184,7 @@ corners.
 
 These figures are the late arrival of the rising edge at each flop and
 memory clock pin, counted from the edge at the ``clk`` pin, from
-``make own-checks`` in the release 1.1 run (commit 5fc00fa, runs/14; files
+``make own-checks`` in the release 1.1 run (commit 7427ea7, runs/16; files
 ``build/checks/clock_report_ss.txt`` and ``build/checks/clock_report_ff.txt``,
 written by ``scripts/clock_report.tcl``). The margin is the limit less the
 latest pin. The earliest pins are the memories' (339.8 ps at SS, 203.4 ps at

@@ -180,3 +180,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - n/a
+   * - `release 1.1 from a clean checkout, second run <16_release.rst>`_
+     - 7427ea7
+     - both
+     - GDS, make signoff, release runs, hand-off (HANDOFF PASS)
+     - +28.0 tile, +63.0 top
+     - 0
+     - +11.4 tile, +12.4 top (FF)
+     - none short of tracks
+     - 0
+     - 1,642 tile, 3,801 top

@@ -12,18 +12,20 @@ potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 
 ## Release 1.1
 
-Release 1.1 is commit 5fc00fa. It does the same work at the same clock in the
+Release 1.1 is commit 7427ea7. It does the same work at the same clock in the
 same outlines for a fifth less energy: the top draws 106.0 mW on the
 workload run against 133.6 mW in release 1.0 (777 nJ a brick against 979),
 under the new goal of 118 mW. From a clean checkout beside the locked limits,
 `make signoff` rebuilt both levels from the RTL to GDS and gave
 **SIGNOFF PASS** at both levels with the project's own checks passing,
 `signoff run --release` gave **SIGNOFF PASS** on `gce_tile` and on
-`gce_top`, and `make handoff` rebuilt the hand-off views, 47.7 minutes in
-all (runs/14_release.rst). The hand-off's own SDC check failed: a clean
-session on the hand-off files reads the top's setup at SS 1.2 ps (func) and
-1.5 ps (shift) off the sign-off figure, over its 1 ps tolerance (listed
-under Closed and open).
+`gce_top`, and `make handoff` rebuilt the hand-off views and passed its
+own checks, 50.2 minutes in all (runs/16_release.rst). A first release run
+from commit 5fc00fa (runs/14_release.rst) had passed the same sign-off but
+failed the hand-off's SDC check by 1.2 and 1.5 ps; its cause and fix, a
+flat check over the whole design, and a finer IR scan of the bump grid are
+in runs/15_handoff_flat_ir.rst. The main sign-off figures are the same in
+both runs.
 
 What changed from release 1.0:
 
@@ -40,8 +42,13 @@ What changed from release 1.0:
 - The random-stall run asserts the top's guarantees behind the mutant proofs
   at every tile, with a core reset in mid-traffic, and checks every
   power-saving clock gate edge by edge.
-- The static IR drop holds at every offset of the chip's bump grid that was
-  run, so the placement rule is gone (doc/integration.rst).
+- The static IR drop at release 1.0's bump-grid offset falls from 2.27% to
+  1.88%, and the points run within 12.5 um of it hold. The grid still
+  cannot go at any offset: at 12.5 um steps four of 32 offsets are over the
+  top's 2.5% share (doc/integration.rst, section Bump grid).
+- Flat timing judges the whole design as well as the feeds into the tiles,
+  and the hand-off's resolved constraints pick each port budget's register
+  as sign-off does.
 
 | group (runs/12 and runs/13) | release 1.0 | release 1.1 |
 |---|---|---|
@@ -53,7 +60,8 @@ What changed from release 1.0:
 | clock tree | 2.99 mW | 2.92 mW |
 | rest of the top | 6.44 mW | 5.90 mW |
 | total | 133.57 mW | 106.00 mW |
-| static IR drop of the top, worst offset of the bump grid | 2.81% | 2.43% |
+| static IR drop of the top at the placement rule's offset (0, 37.5) um | 2.27% | 1.88% |
+| static IR drop of the top, worst offset at 25 um steps | 2.81% | 2.43% (2.69% at 12.5 um steps) |
 
 Release 1.0 is commit e4a5294; its layout is still built by `make signoff`
 from that commit, and its sign-off was against the limits of its day
@@ -61,7 +69,7 @@ from that commit, and its sign-off was against the limits of its day
 
 ## Targets
 
-Figures are from the release 1.1 run (commit 5fc00fa, runs/14_release.rst)
+Figures are from the release 1.1 run (commit 7427ea7, runs/16_release.rst)
 unless the row names another run. Figures marked *estimate* rest on the
 memories' typical-only timing model or their typical power.
 
@@ -75,6 +83,7 @@ memories' typical-only timing model or their typical power.
 | setup at SS / hold at FF at the memory clock gates' enables | 0 | +159.5 ps / +117.5 ps | release run, top's timing tables |
 | flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +235.0 ps / +34.3 ps | release run, own checks |
 | flat setup / hold from the stall and broadcast registers, worst tile | 0 | +235.0 ps (tile 7) / +34.3 ps (tile 3) | release run, own checks |
+| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +22.8 ps / +11.6 ps (inside a tile) | release run, own checks |
 | clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 435.8 ps (SS), 271.5 ps (FF) | release run, own checks |
 | clock insertion, `clk_axil` | at most 714 ps | 389.9 ps (SS), 239.5 ps (FF) | release run, own checks |
 | skew over every flop and memory of the engine | at most 100 ps | 85.0 ps (SS), 49.1 ps over the flops alone | release run, own checks |
@@ -83,7 +92,7 @@ memories' typical-only timing model or their typical power.
 | freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | release run, own checks |
 | operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | release run, own checks |
 | static IR drop, tile / top | 0.5% / 2.5% | 0.25% / 1.88% VDD, 1.86% VSS (*estimate*) | release run, bumps at (0, 37.5) um |
-| static IR drop of the top at nine bump-grid offsets | 2.5% | 2.43% at the worst (*estimate*) | make ir-offsets, commit ec8ef9b (runs/13) |
+| static IR drop of the top at 32 bump-grid offsets, 12.5 um steps | 2.5% where the grid may sit | 28 of 32 within, 2.69% at the worst, so the grid keeps the rule's offset (*estimate*) | make ir-offsets-fine on the release layout (runs/15) |
 | tile die area | at most 3,100 um2 | 2,940 um2 (59.18 x 49.68 um) | release run |
 | top die area | at most 54,500 um2 | 52,488 um2 (324.0 x 162.0 um) | release run |
 | channels between tiles | at most 10 um | 5.4 um | release run, own checks |
@@ -108,10 +117,11 @@ and power goals, and the project's own checks.
 
 Open and weak points, each measured or read, none failing a limit:
 
-- The top's static IR drop is within its 2.5% share at all nine offsets of
-  the bump grid that were run (25 um steps over one checkerboard period, and
-  the offset that release 1.0 fixed), with 0.5 mV of margin at the worst.
-  Offsets between those points were not run. The 16 um pad is assumed, since
+- The bump grid must sit at release 1.0's offset, (0, 37.5) um, where the
+  top's static IR drop is 1.88% (4.3 mV under its 2.5% share). Of 32 offsets
+  of one checkerboard period at 12.5 um steps, four are over the share (up
+  to 2.69%, at tiles 6 and 7), which the earlier scan at 25 um steps missed.
+  Offsets between the points were not run. The 16 um pad is assumed, since
   the specification gives no pad size.
 - Part of the saving in the bank read registers and rotator (2.8 mW) comes
   from the memory model, which inverts its output at edges without an access
@@ -147,11 +157,8 @@ Open and weak points, each measured or read, none failing a limit:
 - The hand-off SDC files carry port budgets from reference registers picked
   at SS, so fast-corner setup, which no limit bounds, can read a few ps off
   the sign-off figure.
-
-- `make handoff` ends HANDOFF FAIL on its SDC check (top setup at SS 1.2 and
-  1.5 ps off sign-off against a 1 ps tolerance; in release 1.0 within
-  0.24 ps). The likely cause is the stream-input budget, which the resolved
-  SDC writes from a reference register picked at SS; not yet diagnosed.
+- Flat timing uses the flow's extraction, without via resistance, and reads
+  setup inside the tiles 5.2 ps worse than the tile's own sign-off.
 
 Nothing stands in signoff/pending or tb/pending.
 
@@ -162,6 +169,7 @@ Nothing stands in signoff/pending or tb/pending.
     make signoff            every level to GDS, both sign-off runs, own checks
     make own-checks         the project's own checks on the routed levels
     make handoff            the hand-off folder build/handoff with its README and reports
+    make ir-offsets-fine    the top's IR drop at 32 offsets of the bump grid (about 35 minutes)
     make ci                 the test command that CI runs
 
 The hand-off is built from a checkout with `make signoff` and then
