@@ -93,6 +93,10 @@ now starts at a stream input, whose budget the resolved SDC writes as a
 number from a reference register picked at SS, while the sign-off counts it
 from its own mean clock arrival. That is the likely cause, but it was not
 diagnosed before the release, and the check stays failing as a listed miss.
+(The cause, found later, was the register picked for those budgets: the
+hand-off's timer session picked another register than sign-off's, 1.2 ps
+apart in late arrival; runs/15 has the cause and the fix, and runs/16 the
+second release run, whose hand-off passed.)
 
 Not run in the release: ``make ir-offsets`` (run on the working build of
 commit ec8ef9b, whose layout the release rebuilt with the same figures) and

@@ -35,10 +35,10 @@ release build:
 The two registers lie 0.15 ps apart at their centres and 1.2 ps apart in late
 arrival, which is the setup difference. The means differ by 0.19 ps, and
 single arrivals by up to 0.05 ps. The hand-off resolution differed from the
-sign-off session in two ways, the timer's build (the flow's against the
-OpenROAD that sign-off runs) and the design's source (the flow's database
-against the routed DEF); which of the two moves the arrivals was not
-separated. In shift mode three sessions
+sign-off session in two ways, the program (the flow's place-and-route tool
+against OpenROAD, which sign-off runs) and the design's source (the flow's
+database against the routed DEF); which of the two moves the arrivals was
+not separated. In shift mode three sessions
 gave three registers: sign-off ``u_sequencer.g_coef[1].coef[1]``, the hand-off
 resolution ``u_charge_bank.g_bank[1].u_sram.held_data[12]``, and the
 standalone timer on the hand-off netlist ``u_drain.stage_data[122]``.
