@@ -47,11 +47,15 @@ CORE_RESET = re.compile(r"^RESET core cycle (\d+) out_beats (\d+) resume (\d+) t
 BREAK = re.compile(r"^BREAK (\w+) tile ([\d-]+) edge (\d+)$")
 GATE = re.compile(r"^GATE (\d+) on (\d+) off (\d+) failures (\d+)$")
 GATE_FAIL = re.compile(r"^GATE FAIL (\d+) edge (\d+) enable ([01]) rises (-?\d+)$")
+VOLATILE_ON = re.compile(r"^VOLATILE memory outputs inverted at edges without ce$")
+VOLATILE = re.compile(r"^VOLATILE (\d+) held_inverted (\d+)$")
+MEMORY_NAMES = [f"charge bank {bank}" for bank in range(8)] + ["potential memory 0", "potential memory 1",
+                                                                "kernel memory"]
 # Clock gates that the bench follows: the memories' and the bank read registers' of each tile
 GATE_NAMES = ([f"charge bank {bank}" for bank in range(8)] + ["potential memory 0", "potential memory 1",
               "kernel memory"] + [f"bank read register of tile {tile}" for tile in range(8)])
 PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "STIMULUS", "FREEZE", "RUN", "GUARANTEE",
-            "RESET", "BREAK", "GATE")
+            "RESET", "BREAK", "GATE", "VOLATILE")
 
 # what the simulator itself prints at $finish
 SIMULATOR_LINES = (re.compile(r"^- \S+:\d+: Verilog \$finish$"),
@@ -143,7 +147,8 @@ def run_seeds(binary, work, seeds, jobs, watchdog, timeout, extra):
 def parse(text):
     report = {"beats": [], "events": [], "products": [], "late": [], "registers": {}, "sources": {},
               "freeze": {}, "stimulus": None, "start": None, "kernel": None, "end": None, "guarantees": {},
-              "guarantee_fails": [], "resets": [], "breaks": [], "gates": {}, "gate_fails": []}
+              "guarantee_fails": [], "resets": [], "breaks": [], "gates": {}, "gate_fails": [],
+              "volatile": False, "held_inverted": {}}
     problems = []
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
@@ -204,6 +209,10 @@ def parse(text):
             report["gates"][gate] = (on, off, failures)
         elif match := BREAK.match(line):
             report["breaks"].append((match.group(1), match.group(2), int(match.group(3))))
+        elif VOLATILE_ON.match(line):
+            report["volatile"] = True
+        elif match := VOLATILE.match(line):
+            report["held_inverted"][int(match.group(1))] = int(match.group(2))
         else:
             problems.append(f"line {number} not understood: {line[:120]}")
     return report, problems
@@ -286,6 +295,28 @@ def summarize_gates(reports):
         lines.append(f"  {name}: {on} edges enabled, {off} disabled ({100.0 * on / max(on + off, 1):.1f}% open), "
                      f"{failures} failures")
         values.append(f"gate_{gate} {on} {off} {failures}")
+    return lines, values, problems
+
+
+def summarize_volatile(reports, wanted):
+    """Memory outputs made volatile between accesses, and how often each hold register covered one."""
+    problems = []
+    for seed, report in reports.items():
+        if report["volatile"] != wanted:
+            problems.append(f"seed {seed}: memory outputs {'kept' if wanted else 'volatile'} against the option")
+        if sorted(report["held_inverted"]) != list(range(len(MEMORY_NAMES))):
+            problems.append(f"seed {seed}: hold counts for memories {sorted(report['held_inverted'])}")
+    totals = [sum(report["held_inverted"].get(memory, 0) for report in reports.values())
+              for memory in range(len(MEMORY_NAMES))]
+    if not wanted:
+        return ["memory outputs kept between accesses (--kept-memory-outputs)"], ["volatile_memories 0"], problems
+    lines = ["memory outputs inverted at every edge without ce, as the model gives them ungated; falling edges at",
+             "which the wrapper showed its hold register over an inverted macro output, all seeds:"]
+    for memory, name in enumerate(MEMORY_NAMES):
+        lines.append(f"  {name:20s} {totals[memory]}")
+        if totals[memory] == 0:
+            problems.append(f"{name}: the hold register never covered an inverted macro output")
+    values = ["volatile_memories 1", f"held_inverted {' '.join(str(total) for total in totals)}"]
     return lines, values, problems
 
 
@@ -600,6 +631,11 @@ def main():
                         help="leave out the core reset that every seed gets in mid-traffic")
     parser.add_argument("--break-guarantee", choices=BREAKS,
                         help="force one violation of this guarantee in the first seed")
+    parser.add_argument("--kept-memory-outputs", action="store_true",
+                        help="leave the memory outputs as the gated model keeps them between accesses")
+    parser.add_argument("--no-memory-hold", action="store_true",
+                        help="force the kernel and potential wrappers to show the macro output in every cycle "
+                             "in the first seed, as if they had no hold register")
     args = parser.parse_args()
     replacements = dict(entry.split("=", 1) for entry in args.replace)
 
@@ -628,6 +664,11 @@ def main():
         extra = {seed: [] if args.no_core_reset else ["+core_reset"] for seed in args.seeds}
         if args.break_guarantee:
             extra[args.seeds[0]].append(f"+break={args.break_guarantee}")
+        if not args.kept_memory_outputs:
+            for seed in args.seeds:
+                extra[seed].append("+volatile_memories")
+        if args.no_memory_hold:
+            extra[args.seeds[0]].append("+no_memory_hold")
 
         if args.reuse:
             results = {}
@@ -655,9 +696,16 @@ def main():
                 print(f"seed {seed}: core reset at cycle {reset['cycle']}, bricks from {reset['resume']} sent again, "
                       f"tags in flight {reset['tags']}, tiles frozen {reset['frozen']}")
             for name, tile, edge in report["breaks"]:
-                print(f"seed {seed}: guarantee {name} broken at tiles {tile}, edge {edge}")
-            if args.break_guarantee and seed == args.seeds[0] and not report["breaks"]:
+                if name == "memory_hold":
+                    print(f"seed {seed}: hold registers of the kernel and potential wrappers forced off")
+                else:
+                    print(f"seed {seed}: guarantee {name} broken at tiles {tile}, edge {edge}")
+            if args.break_guarantee and seed == args.seeds[0] and \
+                    not any(name == args.break_guarantee for name, _, _ in report["breaks"]):
                 problems.append(f"seed {seed}: the {args.break_guarantee} violation was never forced")
+            if args.no_memory_hold and seed == args.seeds[0] and \
+                    not any(name == "memory_hold" for name, _, _ in report["breaks"]):
+                problems.append(f"seed {seed}: the wrappers' hold registers were never forced off")
     except (OSError, RuntimeError, subprocess.TimeoutExpired, ValueError) as error:
         problems.append(str(error))
 
@@ -667,9 +715,10 @@ def main():
                                                            registers)
         guarantee_lines, guarantee_values, guarantee_problems = summarize_guarantees(reports)
         gate_lines, gate_values, gate_problems = summarize_gates(reports)
-        lines += [""] + guarantee_lines + [""] + gate_lines
-        values += guarantee_values + gate_values
-        problems += summary_problems + guarantee_problems + gate_problems
+        volatile_lines, volatile_values, volatile_problems = summarize_volatile(reports, not args.kept_memory_outputs)
+        lines += [""] + guarantee_lines + [""] + gate_lines + [""] + volatile_lines
+        values += guarantee_values + gate_values + volatile_values
+        problems += summary_problems + guarantee_problems + gate_problems + volatile_problems
     print()
     print("\n".join(lines))
 

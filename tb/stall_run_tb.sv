@@ -990,6 +990,77 @@ module stall_run_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Memory outputs between accesses (+volatile_memories). The memory model inverts its output at
+  // every clock edge without ce, so that a consumer relying on the output being kept fails. Behind
+  // the memory clock gates the model sees no such edge, and the wrappers' hold registers would go
+  // untested. With this option every wrapper sees the macro's word inverted after each
+  // free-running edge without ce since the last access, as the model gave it ungated. The bench
+  // counts, for each memory, the falling edges at which the wrapper shows its hold register while
+  // the macro output is inverted. +no_memory_hold forces the kernel and potential wrappers to show
+  // the macro output in every cycle, as if they had no hold register.
+  // ---------------------------------------------------------------------------------------------
+  logic [MEMORIES-1:0] output_flip = '0;
+  logic [MEMORIES-1:0] wrapper_held;
+  int held_inverted [MEMORIES] = '{default: 0};
+  bit volatile_memories;
+  bit no_memory_hold;
+
+  initial begin
+    volatile_memories = $test$plusargs("volatile_memories");
+    no_memory_hold = $test$plusargs("no_memory_hold");
+    if (volatile_memories)
+      $display("VOLATILE memory outputs inverted at edges without ce");
+    if (no_memory_hold) begin
+      force dut.u_sequencer.u_kernel.held = 1'b0;
+      force dut.u_potential.g_memory[0].u_memory.held = 1'b0;
+      force dut.u_potential.g_memory[1].u_memory.held = 1'b0;
+      $display("BREAK memory_hold tile - edge 0");
+    end
+  end
+
+  always @(posedge clk)
+    for (int m = 0; m < MEMORIES; m++)
+      output_flip[m] <= gate_enable[m] === 1'b1 ? 1'b0 : ~output_flip[m];
+
+  for (genvar b = 0; b < TILES; b++) begin : g_bank_volatile
+    // The simulator joins the nets of a port, so the macro output cannot be forced apart from the
+    // model; the wrapper's output is forced instead, to what the wrapper shows with the inverted
+    // word. The simulator takes a forced expression's value when the force runs, so it is forced
+    // again at every change of its operands.
+    wire        held_now  = dut.u_charge_bank.g_bank[b].u_sram.held;
+    wire [63:0] held_word = dut.u_charge_bank.g_bank[b].u_sram.held_data;
+    wire [63:0] word      = dut.u_charge_bank.g_bank[b].u_sram.u_macro.rd_out;
+    assign wrapper_held[b] = held_now;
+    always @(held_now or held_word or word or output_flip[b])
+      if (volatile_memories)
+        force dut.u_charge_bank.g_bank[b].u_sram.rdata = held_now ? held_word : (word ^ {64{output_flip[b]}});
+  end
+  for (genvar h = 0; h < 2; h++) begin : g_potential_volatile
+    wire        held_now  = dut.u_potential.g_memory[h].u_memory.held;
+    wire [63:0] held_word = dut.u_potential.g_memory[h].u_memory.held_data;
+    wire [63:0] word      = dut.u_potential.g_memory[h].u_memory.u_macro.rd_out;
+    assign wrapper_held[TILES + h] = held_now;
+    always @(held_now or held_word or word or output_flip[TILES + h])
+      if (volatile_memories)
+        force dut.u_potential.g_memory[h].u_memory.rdata = held_now ? held_word : (word ^ {64{output_flip[TILES + h]}});
+  end
+  if (1) begin : g_kernel_volatile
+    wire        held_now  = dut.u_sequencer.u_kernel.held;
+    wire [63:0] held_word = dut.u_sequencer.u_kernel.held_data;
+    wire [63:0] word      = dut.u_sequencer.u_kernel.u_macro.rd_out;
+    assign wrapper_held[MEMORIES - 1] = held_now;
+    always @(held_now or held_word or word or output_flip[MEMORIES - 1])
+      if (volatile_memories)
+        force dut.u_sequencer.u_kernel.rdata = held_now ? held_word : (word ^ {64{output_flip[MEMORIES - 1]}});
+  end
+
+  always @(negedge clk)
+    if (measuring)
+      for (int m = 0; m < MEMORIES; m++)
+        if (wrapper_held[m] === 1'b1 && output_flip[m] === 1'b1)
+          held_inverted[m]++;
+
+  // ---------------------------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------------------------
   initial begin
@@ -1118,6 +1189,8 @@ module stall_run_tb;
     end
     for (int g = 0; g < GATES; g++)
       $display("GATE %0d on %0d off %0d failures %0d", g, gate_edges_on[g], gate_edges_off[g], gate_failures[g]);
+    for (int m = 0; m < MEMORIES; m++)
+      $display("VOLATILE %0d held_inverted %0d", m, held_inverted[m]);
     $display("RUN END seed %0d bricks %0d beats %0d events %0d cycles %0d registers %0d", seed, bricks, out_beats,
              event_count, cycle, REGISTERS);
     $finish;
