@@ -243,6 +243,16 @@ bumps).
      - run: ``make check-flat-timing`` (runs/15): setup +22.8 ps inside a
        tile at SS (+28.0 ps alone), hold +11.6 ps at FF; fails at -16.2 ps
        with the clock at 850 ps
+   * - 20
+     - Behind the memory clock gates the memory model sees no edge without
+       ``ce``, so it keeps its output between accesses, and a kernel or
+       potential wrapper without its hold register passed every bench.
+     - minor
+     - The random-stall run shows every wrapper the word inverted after each
+       free-running edge without ``ce``, as the ungated model gave it.
+     - run: ``make check-stall-run`` (runs/17): passes; with the kernel and
+       potential wrappers' hold registers forced off it fails on the
+       potentials
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

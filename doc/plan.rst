@@ -349,8 +349,15 @@ output at every edge with ``ce`` low, so that a consumer that relies on a kept
 output fails. Behind a gate the model sees no such edge. A wrapper without its
 hold register still fails the bench at a charge bank, whose output changes
 with the stream writes of frozen cycles, but no longer at the kernel or a
-potential memory. The random-stall run checks the gates themselves (section
-Verification).
+potential memory. The random-stall run gives that reach back: its bench
+shows each wrapper the macro's word inverted after every free-running edge
+without ``ce`` since the last access, as the model gave it ungated, and
+counts the edges at which a hold register covers such a word (at all eleven
+memories). With the kernel and potential wrappers' hold registers forced off
+(``--no-memory-hold``) the run fails on the potentials; with the memory
+outputs kept as the gated model keeps them (``--kept-memory-outputs``) it
+passes. The locked bench keeps the gated model as it is. The random-stall
+run also checks the gates themselves (section Verification).
 
 In the layout each memory's gate sits beside the macro's clock pin, is sized
 to ``ICGx4`` (the smallest size gives the pin a 390 ps edge at SS) and is

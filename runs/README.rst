@@ -190,3 +190,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - none short of tracks
      - 0
      - 1,642 tile, 3,801 top
+   * - `memory wrappers' hold registers in the random-stall run <17_memory_hold_registers.rst>`_
+     - 84db0e5
+     - gce_top (RTL)
+     - random-stall run with memory outputs inverted between accesses: PASS; fails without the kernel and potential hold registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

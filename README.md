@@ -128,7 +128,10 @@ Open and weak points, each measured or read, none failing a limit:
   on purpose; behind a gate it sees no such edge. The real macro's output
   between accesses is not described by the kit (runs/13).
 - With the gates, the memory models no longer test the kernel and potential
-  memories' hold registers: a wrapper without one still passes the bench.
+  memories' hold registers in the sign-off bench: a wrapper without one still
+  passes it. The random-stall run (own checks and CI) now shows every
+  wrapper the word inverted between accesses, as the ungated model did, and
+  fails without those hold registers (runs/17).
 - Hold margins at FF are about 11 to 12 ps at both levels.
 - No stall from the design's own sources starts at a plane's last product
   (back-pressure rises only while the drain writes the output FIFO, at least
