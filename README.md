@@ -25,7 +25,9 @@ from commit 5fc00fa (runs/14_release.rst) had passed the same sign-off but
 failed the hand-off's SDC check by 1.2 and 1.5 ps; its cause and fix, a
 flat check over the whole design, and a finer IR scan of the bump grid are
 in runs/15_handoff_flat_ir.rst. The main sign-off figures are the same in
-both runs.
+both runs. Later commits add a test to the random-stall run (runs/17) and
+change documents and records; the layout and every figure below are the
+release's unless a row names another run.
 
 What changed from release 1.0:
 
@@ -111,7 +113,8 @@ the review table (doc/design_review.rst), the integration notes
 (doc/integration.rst), the bit-exact model and its cases, the RTL (frozen at
 1d08b71 but for the memory clock gates of 2ad24fb), the bench with ten runs,
 coverage (100% of lines and branches) and mutants at both levels, the
-random-stall run with the guarantee and clock-gate assertions, the layout of
+random-stall run with the guarantee and clock-gate assertions and with
+memory outputs that are not kept between accesses, the layout of
 both levels to GDS, the whole sign-off run of both levels with the outline
 and power goals, and the project's own checks.
 
