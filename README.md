@@ -45,9 +45,12 @@ What changed from release 1.0:
   at every tile, with a core reset in mid-traffic, and checks every
   power-saving clock gate edge by edge.
 - The static IR drop at release 1.0's bump-grid offset falls from 2.27% to
-  1.88%, and the points run within 12.5 um of it hold. The grid still
-  cannot go at any offset: at 12.5 um steps four of 32 offsets are over the
-  top's 2.5% share (doc/integration.rst, section Bump grid).
+  1.88%, and the scan points up to 12.5 um left or right of it and up to
+  12.5 um below it hold (2.27% at most), where release 1.0 went over the
+  share at a point 6.25 um away. The grid still cannot go at any offset: at
+  12.5 um steps four of 32 offsets are over the top's 2.5% share, one of
+  them 12.5 um above and right of the rule (doc/integration.rst, section
+  Bump grid).
 - Flat timing judges the whole design as well as the feeds into the tiles,
   and the hand-off's resolved constraints pick each port budget's register
   as sign-off does.
