@@ -13,13 +13,6 @@ source scripts/flat_timing.tcl
 set corner $::env(CHECK_CORNER)
 set report [open $::env(CHECK_REPORT) w]
 
-proc group_of {name} {
-  if {[regexp {^(g_tile\[[0-9]+\]\.u_tile)/} $name -> tile]} {
-    return $tile
-  }
-  return top
-}
-
 if {[catch {
   set ::env(CHECK_CLOCKS) propagated
   read_flat_design $::env(CHECK_SDC)

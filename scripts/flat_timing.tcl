@@ -121,6 +121,23 @@ proc check_annotation {} {
   }
 }
 
+# The tile instance that a flat pin or register name lies in, or top
+proc group_of {name} {
+  if {[regexp {^(g_tile\[[0-9]+\]\.u_tile)/} $name -> tile]} {
+    return $tile
+  }
+  return top
+}
+
+# Slack, startpoint and endpoint of a timing path; what names the path in an error
+proc path_ends {path what} {
+  set slack [get_property $path slack]
+  if {![string is double -strict $slack]} {
+    error "slack $what not a number: $slack"
+  }
+  return [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # Both netlists linked flat; returns the tile instances
 proc read_flat_netlists {} {
   read_libraries
@@ -307,13 +324,8 @@ if {[catch {
           set worst $end
         }
       }
-      set slack [get_property $worst slack]
-      if {![string is double -strict $slack]} {
-        error "slack through [get_full_name $pin] not a number: $slack"
-      }
+      lassign [path_ends $worst "through [get_full_name $pin]"] slack start end
       incr paths
-      set start [get_full_name [get_property $worst startpoint]]
-      set end [get_full_name [get_property $worst endpoint]]
       puts $report [format "%-18s %-20s %9.1f  %s -> %s" $tile [get_name $pin] $slack $start $end]
       dict set worst_of $tile [expr {min([dict get $worst_of $tile], $slack)}]
       if {[dict exists $group_of [get_full_name $pin]]} {
@@ -365,15 +377,10 @@ if {[catch {
   set scan_ends 0
   set scan_worst {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
-    set slack [get_property $path slack]
-    if {![string is double -strict $slack]} {
-      error "whole design: slack not a number: $slack"
-    }
+    lassign [path_ends $path "over the whole design"] slack start end
     incr endpoints
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    set from [expr {[regexp {^(g_tile\[[0-9]+\]\.u_tile)/} $start -> tile_from] ? $tile_from : "top"}]
-    set to [expr {[regexp {^(g_tile\[[0-9]+\]\.u_tile)/} $end -> tile_to] ? $tile_to : "top"}]
+    set from [group_of $start]
+    set to [group_of $end]
     # The top's constraints give the scan_in ports' paths into the tiles a
     # second cycle in functional mode, on the tiles' pins, which the flat
     # netlist does not have: those setup paths are counted apart, with the

@@ -85,8 +85,7 @@ $(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF)/$(1).spef $(BUILD)/$(1)/final.def scripts/r
 	  LEF_FILES='$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)' SDC_DEF=$(BUILD)/$(1)/final.def \
 	  SDC_FILE=constraints/$(1)_$(2).sdc SDC_SPEF=$(HANDOFF)/$(1).spef SDC_OUT=$$@ THREADS=$(HANDOFF_THREADS) \
 	  SDC_WORK=$(HANDOFF_WORK)/resolve_libs_$(1)_$(2) \
-	  timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -exit -no_splash -threads $(HANDOFF_THREADS) \
-	  -log $(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log scripts/resolve_sdc.tcl > /dev/null \
+	  timeout $(CHECK_TIMEOUT) env $$(call open_command,scripts/resolve_sdc.tcl,$(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log) \
 	  || { tail -5 $(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call resolved_sdc_rule,$(level),$(mode)))))

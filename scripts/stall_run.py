@@ -52,8 +52,7 @@ VOLATILE = re.compile(r"^VOLATILE (\d+) held_inverted (\d+)$")
 MEMORY_NAMES = [f"charge bank {bank}" for bank in range(8)] + ["potential memory 0", "potential memory 1",
                                                                 "kernel memory"]
 # Clock gates that the bench follows: the memories' and the bank read registers' of each tile
-GATE_NAMES = ([f"charge bank {bank}" for bank in range(8)] + ["potential memory 0", "potential memory 1",
-              "kernel memory"] + [f"bank read register of tile {tile}" for tile in range(8)])
+GATE_NAMES = MEMORY_NAMES + [f"bank read register of tile {tile}" for tile in range(8)]
 PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "STIMULUS", "FREEZE", "RUN", "GUARANTEE",
             "RESET", "BREAK", "GATE", "VOLATILE")
 
