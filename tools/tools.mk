@@ -7,9 +7,9 @@ SYNTH_EXE    = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_EFFORT ?= high
 
-# $(1) level
+# $(1) level, $(4) RTL files in place of the level's (a patched copy)
 synth_settings = SYNTH_TOP=$(1) \
-  SYNTH_RTL_FILES='$($(1)_RTL)' \
+  SYNTH_RTL_FILES='$(or $(4),$($(1)_RTL))' \
   SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
   SYNTH_SDC=constraints/$(1)_func.sdc \
   SYNTH_LIB_FILES='$(SS_LIBS)' \
@@ -20,9 +20,9 @@ synth_settings = SYNTH_TOP=$(1) \
   SYNTH_EFFORT=$(SYNTH_EFFORT) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
-# $(1) level, $(2) log
-synth_command = env $(call synth_settings,$(1)) RESULTS_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-  $(SYNTH_EXE) --run-record $(BUILD)/$(1)/synth.run.json $(SYNTH_SCRIPT) > $(2) 2>&1
+# $(1) level, $(2) log, $(3) results folder (default $(BUILD)/LEVEL), $(4) RTL files
+synth_command = env $(call synth_settings,$(1),,,$(4)) RESULTS_DIR=$(or $(3),$(BUILD)/$(1)) THREADS=$(THREADS) \
+  $(SYNTH_EXE) --run-record $(or $(3),$(BUILD)/$(1))/synth.run.json $(SYNTH_SCRIPT) > $(2) 2>&1
 
 # Place and route: each stage is one Tcl script of OpenROAD commands
 PNR_EXE = laypnr
