@@ -233,3 +233,4 @@ print-%:
 include scripts/checks.mk
 include scripts/handoff.mk
 include ci.mk
+include scripts/views_compare.mk

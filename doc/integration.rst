@@ -581,6 +581,65 @@ registers behind them go unclocked in shift mode). The memories' Liberty and
 LEF are the kit's and are not in the folder.
 
 
+Tile views from the sign-off parasitics
+---------------------------------------
+
+The top is signed off with the tile's timing views, and the hand-off ships
+them. The flow writes them from its own extraction of the routed tile, which
+has no via resistance, while the tile's sign-off extracts it again with via
+resistance. ``make tile-views-compare`` writes a second set from the
+sign-off's parasitics, one corner a session as the flow does, and compares
+the two arc by arc (``scripts/compare_views.py``). Each table is read at
+every index point and in the box of clock slews, input slews and output
+loads that the top gives the tiles' pins. ``make tile-views-top-timing``
+then times the top with each set from its routed netlist and the sign-off's
+parasitics of the top. These figures come from the build of commit 12b98e8,
+on which both levels gave SIGNOFF PASS.
+
+The sign-off parasitics make the tile faster, not slower. Their wire
+capacitance is 6.16 pF against the flow's 6.87 pF over the same 11,357 nets,
+and that outweighs the via resistance. The flow's set is therefore
+pessimistic for setup out of the tile and optimistic for hold out of it. We
+did not find out why the two extractions differ by a tenth.
+
+.. list-table:: Sign-off minus flow in the top's operating box, most optimistic case (ps)
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+     - TT
+   * - clock to output, late
+     - -1.81
+     - -0.61
+     - -1.06
+   * - clock to output, early
+     - +10.57 (``scan_out[2]``)
+     - +4.49 (``scan_out[2]``)
+     - +6.53 (``scan_out[2]``)
+   * - setup
+     - +3.18 (``scan_in[7]``)
+     - +1.42
+     - +2.07
+   * - hold
+     - +0.85
+     - +0.40
+     - +0.46
+   * - minimum period
+     - -5.14 (869.9 to 864.8)
+     - -3.08
+     - -4.71
+
+Only early clock-to-output arcs are optimistic by more than 3 ps: 88 tables
+at SS, 2 at FF and 22 at TT, the worst to ``scan_out[2]`` and then to
+``res_data[37]``, ``res_data[31]`` and ``res_data[4]`` (6.3 to 6.8 ps at SS).
+With the sign-off set the top's setup slack at SS stays at 63.0 ps and its
+hold slack at FF at 12.4 ps, because both are set by paths inside the top.
+The worst hold out of the tiles changes from 64.3 to 62.9 ps at FF
+(``res_data``) and from 168.9 to 167.3 ps in shift mode (``scan_out``). The
+base flow still ships the flow's set.
+
+
 Estimates and what was not checked
 ----------------------------------
 
