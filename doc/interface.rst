@@ -484,7 +484,14 @@ and are ignored on write. The reset column gives the value after ``rst_n``.
      - ``ERROR``
      - RW1C
      - 0
-     - [0] format, sticky
+     - [0] format, sticky. [1] saturation, sticky (from release 1.2)
+   * - 0x01C
+     - ``SATURATED``
+     - RO
+     - 0
+     - potentials that saturated in the round to 32 bits, in the add of the
+       prefill or in both, each counted once. Saturates at 2^32 - 1 (from
+       release 1.2)
    * - 0x800 + 16w + 4l
      - ``KERNEL[w][l]``
      - RW
@@ -507,6 +514,37 @@ access is performed in a cycle in which the sequencer is idle, and the
 sequencer does not start a brick while an access is in progress. The host
 therefore loads the kernel before the first brick of a job. The kernel keeps
 its contents through ``rst_n``.
+
+Saturation report
+~~~~~~~~~~~~~~~~~
+
+From release 1.2 the engine reports potentials that saturate, so that the
+host can tell when a level's shift is too small for its charges. A potential
+P = saturate(r32 + prefill) saturates in the round when r lies outside the
+32-bit range (r32 differs from r), and in the add when r32 + prefill does.
+A potential that saturates in both steps counts once. For example, with shift
+0, S = 2^31 and prefill 5, P = 2^31 - 1 saturates in both steps and adds 1 to
+``SATURATED``. With S = 2^31 - 2 and prefill 5 it saturates in the add only.
+Neither step looks at the padding lane of a 7-column engine.
+
+A potential is counted at one ``clk`` edge, and ``SATURATED`` and
+``ERROR[1]`` change together at that edge. With no freeze in between, the
+potential in lane i of an output beat is counted 3 - i edges before the
+potential in lane 3, and the potential in lane 3 is counted at the edge at
+which the beat can first be offered. With ``m_axis_tready`` held at 1 and
+the output FIFO empty, that is the edge at which ``m_axis_tvalid`` rises
+with the beat. A freeze holds a potential that is waiting in the potential
+unit, and it is counted once when the unit moves on, however long the
+freeze lasts. Every potential of a beat is therefore counted by the time the
+beat is offered, and a read answered after the beat's handshake sees it.
+
+A write to ``ERROR`` takes effect at the second ``clk`` edge after the
+``clk_axil`` edge at which the AW and W handshakes complete. When a clear of
+``ERROR[1]`` and a saturating potential meet at one edge, the bit stays set.
+A core reset sets both ``SATURATED`` and ``ERROR[1]`` to 0 at the first
+``clk`` edge after ``rst_n`` falls, and they stay 0 until a potential of a
+brick that started after the release saturates. The potentials of a brick
+that the reset cuts short are never counted after the release.
 
 The slave handles one transaction at a time, and each is performed in the core
 before it is answered. A read therefore sees every write answered before it.
@@ -558,7 +596,8 @@ edges that the AXI4-Lite side takes to see the core in reset.
        half pointers 0). Bricks in progress are lost
      - not affected
    * - registers
-     - ``SHIFT``, ``BRICKS``, ``STALL_*`` and ``ERROR`` to their reset values
+     - ``SHIFT``, ``BRICKS``, ``STALL_*``, ``ERROR`` and ``SATURATED`` to
+       their reset values
      - kept
    * - memories
      - kernel, charge banks and potential memories keep their contents
@@ -644,6 +683,8 @@ Where requests meet
        ``SHIFT`` while ``STATUS[0]`` is 0
    * - ``ERROR`` clear and a new format error in one cycle
      - order free, so the bit may stay set
+   * - ``ERROR[1]`` clear and a saturating potential at one ``clk`` edge
+     - the bit stays set (section Saturation report)
    * - counter read and counter update in one cycle
      - either value is returned
    * - ``rst_n`` or ``s_axil_aresetn`` and a transfer in flight

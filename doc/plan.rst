@@ -1011,6 +1011,71 @@ run with ``make mutant-proofs`` (about 15 minutes), which checks each against
 its expected outcome, the failing variants included.
 
 
+Saturation report (release 1.2)
+-------------------------------
+
+A shift that is too small for a level's charges makes potentials saturate,
+in the round to 32 bits or in the add of the prefill, and before release 1.2
+nothing at the ports showed it. The potential unit now carries a flag with
+each potential. Stage 2 sets it when the rounded value does not fit 32 bits,
+stage 4 adds the case where the sum with the prefill does not fit, and a
+registered pulse ``saturation`` leaves the unit once for each flagged
+potential as it moves on from stage 4. A freeze holds the pulse low, so a
+held potential is counted once however long the freeze lasts. The register
+file counts the pulses in ``SATURATED`` (stopping at 2^32 - 1) and sets the
+sticky ``ERROR[1]``, where a set wins over a clear at the same edge. Both are
+``clk`` registers with the synchronous core reset. The register map and the
+timing against the output beat are in *Bignay-GCE interface*, section
+Saturation report.
+
+The change was made as a functional ECO on the routed top of release 1.1,
+so that the tile and the top's outline, pins and placed cells stay as they
+are. The frozen RTL, bench, cases and scripts are not edited. The changes
+live in one patch (``eco/saturation.patch``), which make applies to a copy
+of the repository in ``build/eco/src``, and the copy's RTL is synthesized
+with the top's settings. ``scripts/eco_patch.py`` then compares that netlist
+with the routed top's. It simulates every net of both netlists over 8,192
+random patterns from the registers, memories and ports, and keys each net by
+its patterns and by the set of leaves its cone reaches. A register is
+changed when its next state reads a new register or its patterns differ.
+For each new or changed register the script walks the new netlist's cone
+and keeps a routed net wherever one has the same key, so only the gates
+that the routed top lacks are copied. The leaf sets matter because random
+patterns alone seldom reach a read of one address, and a first patch built
+without them joined a read-data bit to a routed net that left out one
+register; the sign-off's equivalence check found it.
+
+The layout stage (``flow/functional_eco.tcl``) reads release 1.1's routed
+database, takes out the fill and adds the patch's cells and nets. The
+changed registers take their new next state, and every combinational cell
+that is then left without loads is removed and listed
+(``reports/eco_removed.txt``). A new cell's first place is the mean of the
+pins it joins. Where it reads a buffered net of the start, it takes the net
+of that buffer tree that already passes nearest, so that old buffers near
+the register file keep serving and the patch draws no long wire. Each new
+flop is a scan flop of the same size and threshold. It hangs on the clock
+leaf and the scan enable net of the nearest flop on the same clock root,
+and it goes into the scan chain of the nearest chained flop with room,
+ahead of that flop. With every start cell locked, the detailed placer puts
+the new cells in free sites, and repairs may size and buffer only new cells
+and the start nets that new cells load. The stage fails if a start cell has
+moved or changed size. The nets whose pins changed lose their wires and are
+routed again incrementally, then fill and the supply connection follow.
+
+The ECO's sign-off configuration (``signoff/gce_top_eco.toml``) includes
+the top's limits unchanged and adds a frozen table against release 1.1's
+routed top. It keeps ports, pins, pin order, outline, placement and the
+clock tree, except the 37 new flops (new sinks of the tree) and the removed
+gates. The list of removed gates in the configuration is written by
+``scripts/eco_except.py`` and compared with the stage's list at every
+sign-off. The goals on the ECO's own figures follow from the patch before
+layout. The patch has 313 cells, and cells added may be a tenth more for
+repair buffers. No start cell may move. The patch joins 689 nets (313 new,
+233 of the start, the 32 old next states, and the clock, scan enable and
+scan link of each new flop), and nets rerouted may be half as many again for
+the neighbours that the router moves.
+
+
 Changes after the design review
 -------------------------------
 

@@ -1,0 +1,149 @@
+# Functional ECO on release 1.1's routed top: the saturation report
+#
+# The frozen design stays as it is. The patch in eco/ changes a copy of the
+# RTL, model, bench and cases in $(ECO)/src; the copy's RTL is synthesized,
+# and a scripted stage puts the changed registers' cones into the routed top.
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCH := eco/saturation.patch
+ECO_COPIED := Makefile ci.mk tools constraints flow scripts rtl tb model tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(gce_top_RTL))
+
+# Patched copy, made again whenever the patch or a copied file changes
+$(ECO)/src.inputs: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -name '*.pyc') FORCE
+	$(call content_hash,$(filter-out FORCE,$^),$(ECO_COPIED))
+
+$(ECO_SRC)/applied: $(ECO)/src.inputs
+	@echo "== eco patched copy"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL, with the top's settings
+$(ECO)/synth.inputs: $(ECO_SRC)/applied $(gce_top_MACRO_LIBS) $(SYNTH_SCRIPT) $(call sdc_files,gce_top) FORCE
+	$(call content_hash,$(ECO_RTL) $(filter-out FORCE $(ECO_SRC)/applied,$^),$(call synth_settings,gce_top,,,$(ECO_RTL)))
+
+$(ECO)/synth.v: $(ECO)/synth.inputs
+	@echo "== eco synth"
+	@$(call synth_command,gce_top,$(ECO)/logs/synth.log,$(ECO),$(ECO_RTL)) || { tail -20 $(ECO)/logs/synth.log; exit 1; }
+
+eco-synth: $(ECO)/synth.v
+
+.PHONY: eco-src eco-synth
+
+# The patch: registers added and changed, and the gates of their cones that
+# the routed top lacks
+ECO_LEVELS := $(ECO)/levels
+ECO_TOP := $(ECO_LEVELS)/gce_top
+
+$(ECO)/patch.inputs: $(ECO)/synth.v $(BUILD)/gce_top/final.odb scripts/eco_patch.py FORCE
+	$(call content_hash,$(ECO)/synth.v $(BUILD)/gce_top/final.v scripts/eco_patch.py $(SC_LEFS) $(gce_top_MACRO_LEFS) $(SS_LIBS),)
+
+$(ECO)/patch.tcl: $(ECO)/patch.inputs
+	@echo "== eco patch"
+	@$(PYTHON) scripts/eco_patch.py --new $(ECO)/synth.v --routed $(BUILD)/gce_top/final.v \
+	  $(addprefix --lef ,$(SC_LEFS) $(gce_top_MACRO_LEFS)) $(addprefix --lib ,$(SS_LIBS)) \
+	  --tcl $@ --report $(ECO)/reports/patch.txt > $(ECO)/logs/patch.log 2>&1 || { tail -5 $(ECO)/logs/patch.log; exit 1; }
+
+eco-patch: $(ECO)/patch.tcl
+
+# Layout: the patch in release 1.1's routed top, then the final views. The
+# tile is release 1.1's, linked in so that the checks find both levels.
+eco_layout_settings = $(call flow_settings,gce_top) $(routed_settings) \
+  RESULTS_DIR=$(ECO_TOP) REPORTS_DIR=$(ECO_TOP)/reports
+
+$(ECO_LEVELS)/gce_tile:
+	@mkdir -p $(ECO_LEVELS)
+	@ln -sfn ../../gce_tile $@
+
+$(ECO_TOP)/functional_eco.inputs: $(ECO)/patch.tcl flow/functional_eco.tcl flow/setup.tcl $(BUILD)/gce_top/final.odb \
+  $(gce_top_MACRO_LEFS) $(gce_top_MACRO_LIBS) $(gce_top_MACRO_LIBS_FF) $(call sdc_files,gce_top) FORCE
+	$(call content_hash,$(filter-out FORCE,$^) $(BUILD)/gce_top/reports/scan_chains.txt,$(eco_layout_settings))
+
+$(ECO_TOP)/functional_eco.odb: $(ECO_TOP)/functional_eco.inputs | $(ECO_LEVELS)/gce_tile
+	@echo "== eco layout"
+	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(BUILD)/gce_top/final.odb \
+	  ECO_PATCH_TCL=$(ECO)/patch.tcl SCAN_CHAINS_IN=$(BUILD)/gce_top/reports/scan_chains.txt \
+	  $(call pnr_command,flow/functional_eco.tcl,$(ECO_TOP)/logs/functional_eco.log) \
+	  || { tail -20 $(ECO_TOP)/logs/functional_eco.log; exit 1; }
+
+$(ECO_TOP)/final.inputs: $(ECO_TOP)/functional_eco.odb flow/final.tcl flow/setup.tcl FORCE
+	$(call content_hash,$(filter-out FORCE,$^),$(eco_layout_settings))
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.inputs
+	@echo "== eco final"
+	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(ECO_TOP)/functional_eco.odb \
+	  $(call pnr_command,flow/final.tcl,$(ECO_TOP)/logs/final.log) || { tail -20 $(ECO_TOP)/logs/final.log; exit 1; }
+$(ECO_TOP)/final.spef $(ECO_TOP)/final.def $(ECO_TOP)/final.v: $(ECO_TOP)/final.odb ;
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb flow/gds.py $(BUILD)/gce_tile/final.gds
+	@echo "== eco gds"
+	@env DESIGN_NAME=gce_top TECH_LEF=$(TECH_LEF) LEF_FILES='$(SC_LEFS) $(gce_top_MACRO_LEFS)' \
+	  GDS_FILES='$(SC_GDS) $(gce_top_MACRO_GDS)' LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  GDS_DEF=$(ECO_TOP)/final.def GDS_OUT=$@ \
+	  $(call gds_command,flow/gds.py,$(ECO_TOP)/logs/gds.log) || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
+
+eco-layout: $(ECO_TOP)/functional_eco.odb
+eco-gds: $(ECO_TOP)/final.gds
+
+.PHONY: eco-patch eco-layout eco-gds
+
+# The copy's design description, its paths from the root
+$(ECO)/design.json: $(ECO_SRC)/applied scripts/eco_design.py
+	@$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --output $@
+
+eco-design: $(ECO)/design.json
+.PHONY: eco-design
+
+# Views of the ECO's top, one corner a session as for the base levels
+ECO_VIEWS := $(foreach corner,ss ff tt,$(ECO_TOP)/gce_top_$(corner).lib) $(ECO_TOP)/gce_top.lef
+$(ECO_TOP)/gce_top_%.lib: $(ECO_TOP)/final.odb flow/views.tcl flow/setup.tcl $(call sdc_files,gce_top)
+	@echo "== eco view $*"
+	@env $(eco_layout_settings) CORNERS=$* CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$(THREADS) \
+	  FLOW_INPUT=$(ECO_TOP)/final.odb VIEW_CORNER=$* \
+	  $(call pnr_command,flow/views.tcl,$(ECO_TOP)/logs/views_$*.log) || { tail -20 $(ECO_TOP)/logs/views_$*.log; exit 1; }
+$(ECO_TOP)/gce_top.lef: $(ECO_TOP)/gce_top_ss.lib
+eco-views: $(ECO_VIEWS)
+
+# The project's checks and the hand-off run in the patched copy, so that the
+# simulations take its RTL and bench, on the ECO's top and release 1.1's
+# tile. The routed databases count as made: nothing there may be rebuilt.
+ECO_SIGNOFF_DIR := $(ECO)/signoff
+eco_copy_make = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_LEVELS)) \
+  SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF_DIR)) THREADS=$(THREADS) \
+  -o $(abspath $(ECO_TOP))/final.odb -o $(abspath $(ECO_LEVELS))/gce_tile/final.odb
+
+$(ECO_SIGNOFF_DIR):
+	@mkdir -p $@
+	@ln -sfn ../../signoff/gce_tile $@/gce_tile
+	@ln -sfn ../../signoff/gce_top_eco $@/gce_top
+
+eco-own-checks: $(ECO_TOP)/final.gds | $(ECO_LEVELS)/gce_tile
+	@$(eco_copy_make) own-checks
+
+eco-handoff: $(ECO_VIEWS) | $(ECO_LEVELS)/gce_tile $(ECO_SIGNOFF_DIR)
+	@$(eco_copy_make) handoff
+
+# The abstract's pins and size against release 1.1's
+eco-lef-pins: $(ECO_TOP)/gce_top.lef $(BUILD)/gce_top/gce_top.lef
+	@$(PYTHON) scripts/lef_pins_equal.py --before $(BUILD)/gce_top/gce_top.lef --after $(ECO_TOP)/gce_top.lef \
+	  --macro gce_top > $(ECO)/lef_pins.txt 2>&1 || true
+	$(call report_passes,$(ECO)/lef_pins.txt)
+
+# Sign-off of the ECO's top: the removed gates against the configuration's
+# except list, the whole run, the abstract's pins, and the project's checks
+eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
+	@failed=0; \
+	$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt --config signoff/gce_top_eco.toml --check \
+	  || failed=1; \
+	signoff run signoff/gce_top_eco.toml || failed=1; \
+	$(MAKE) --no-print-directory eco-lef-pins || failed=1; \
+	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
+	exit $$failed
+
+.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-signoff
