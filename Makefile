@@ -135,6 +135,11 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
+routed_settings = CORNERS='ss ff' CLOCK_TREE_BUILT=1
+
+# A run on layouts made elsewhere (the ECO's checks and hand-off) sets
+# LAYOUT_MADE=1, so that no synthesis, layout or GDS rule can start there.
+ifneq ($(LAYOUT_MADE),1)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),floorplan,flow/$(level)_floorplan.tcl,$(BUILD)/$(level)/synth.v)) \
@@ -145,7 +150,6 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),place,flow/place.tcl,$(BUILD)/$(level)/scan_stitch.odb)))
 
 # Stages after placement see the tree: both corners, hold repaired at the fast one
-routed_settings = CORNERS='ss ff' CLOCK_TREE_BUILT=1
 $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/place.odb,CORNERS='ss ff')) \
   $(eval $(call stage_rules,$(level),global_route,flow/global_route.tcl,$(BUILD)/$(level)/cts.odb,$(routed_settings))) \
@@ -163,6 +167,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
 	  GDS_DEF=$(BUILD)/$*/final.def GDS_OUT=$@ \
 	  $(call gds_command,flow/gds.py,$(BUILD)/$*/logs/gds.log) || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 $(BUILD)/gce_top/final.gds: $(BUILD)/gce_tile/final.gds
+endif
 
 # Views of each routed level: the abstract, and a timing model for each
 # corner, each written in a session of its own with that corner's libraries

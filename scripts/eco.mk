@@ -110,13 +110,12 @@ $(ECO_TOP)/gce_top_%.lib: $(ECO_TOP)/final.odb flow/views.tcl flow/setup.tcl $(c
 $(ECO_TOP)/gce_top.lef: $(ECO_TOP)/gce_top_ss.lib
 eco-views: $(ECO_VIEWS)
 
-# The project's checks and the hand-off run in the patched copy, so that the
-# simulations take its RTL and bench, on the ECO's top and release 1.1's
-# tile. The routed databases count as made: nothing there may be rebuilt.
+# The project's checks run in the patched copy, so that the simulations take
+# its RTL and bench, on the ECO's top and release 1.1's tile. LAYOUT_MADE=1
+# leaves the copy no rule that could make a layout there.
 ECO_SIGNOFF_DIR := $(ECO)/signoff
 eco_copy_make = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_LEVELS)) \
-  SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF_DIR)) THREADS=$(THREADS) \
-  -o $(abspath $(ECO_TOP))/final.odb -o $(abspath $(ECO_LEVELS))/gce_tile/final.odb
+  SIGNOFF_DIR=$(abspath $(ECO_SIGNOFF_DIR)) THREADS=$(THREADS) LAYOUT_MADE=1
 
 $(ECO_SIGNOFF_DIR):
 	@mkdir -p $@
@@ -126,8 +125,10 @@ $(ECO_SIGNOFF_DIR):
 eco-own-checks: $(ECO_TOP)/final.gds | $(ECO_LEVELS)/gce_tile
 	@$(eco_copy_make) own-checks
 
+# The hand-off runs here, so that its summary names this commit and finds
+# the sign-off's inputs, and takes the copy's checks of the ECO's layout
 eco-handoff: $(ECO_VIEWS) | $(ECO_LEVELS)/gce_tile $(ECO_SIGNOFF_DIR)
-	@$(eco_copy_make) handoff
+	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_LEVELS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LAYOUT_MADE=1
 
 # The abstract's pins and size against release 1.1's
 eco-lef-pins: $(ECO_TOP)/gce_top.lef $(BUILD)/gce_top/gce_top.lef
@@ -135,15 +136,27 @@ eco-lef-pins: $(ECO_TOP)/gce_top.lef $(BUILD)/gce_top/gce_top.lef
 	  --macro gce_top > $(ECO)/lef_pins.txt 2>&1 || true
 	$(call report_passes,$(ECO)/lef_pins.txt)
 
+# Nets whose wiring changed against release 1.1's routed top, and their layers
+eco-layers: $(ECO_TOP)/final.def $(BUILD)/gce_top/final.def
+	@$(PYTHON) scripts/eco_layers.py --before $(BUILD)/gce_top/final.def --after $(ECO_TOP)/final.def \
+	  > $(ECO)/layers.txt 2>&1 || true
+	$(call report_passes,$(ECO)/layers.txt)
+
+# SATURATED counted past its limit in the register file alone (about 13 minutes)
+eco-saturated-limit: $(ECO_SRC)/applied
+	@$(eco_copy_make) check-saturated-limit
+
 # Sign-off of the ECO's top: the removed gates against the configuration's
-# except list, the whole run, the abstract's pins, and the project's checks
+# except list, the whole run, the abstract's pins, the layers touched, and
+# the project's checks
 eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
 	@failed=0; \
 	$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt --config signoff/gce_top_eco.toml --check \
 	  || failed=1; \
 	signoff run signoff/gce_top_eco.toml || failed=1; \
 	$(MAKE) --no-print-directory eco-lef-pins || failed=1; \
+	$(MAKE) --no-print-directory eco-layers || failed=1; \
 	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	exit $$failed
 
-.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-signoff
+.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-saturated-limit eco-signoff
