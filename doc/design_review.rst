@@ -7,7 +7,8 @@ design. They worked concrete cases through it step by step and reported only
 faults they could show. Every row below is one such fault with its failing
 case, and the design documents carry the fix. Rows 1 to 10 come from the first
 round and rows 11 to 15 from the second. Row 16 is the power breakdown of
-release 1.0, which led to the memories' clock gates.
+release 1.0, which led to the memories' clock gates. Row 21 is the change
+asked for release 1.2.
 
 Bench runs are the named runs of the top-level testbench (*Bignay-GCE
 specification*, section Verification). All ten pass in the whole sign-off
@@ -253,6 +254,20 @@ bumps).
      - run: ``make check-stall-run`` (runs/17): passes; with the kernel and
        potential wrappers' hold registers forced off it fails on the
        potentials
+
+   * - 21
+     - A level's shift that is too small for its charges saturates
+       potentials in the round or in the add of the prefill, and nothing at
+       the ports shows it. The levels_b case of release 1.1 saturates 791
+       potentials with no sign.
+     - minor
+     - ``ERROR[1]`` and ``SATURATED`` report it from release 1.2, added as a
+       functional ECO on the routed top (*Bignay-GCE specification*, section
+       Saturation report).
+     - bench run saturation and the exact counts after every run, the cases
+       saturate_round, saturate_add, saturate_both and saturate_none, the
+       random-stall run's exact count, ``make check-saturated-limit`` and
+       ``make check-saturation-mutants`` on the patched copy (runs/18)
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

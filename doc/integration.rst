@@ -13,6 +13,29 @@ names another source, it comes from the abstract ``build/gce_top/gce_top.lef``
 or the routed ``build/gce_top/final.def``.
 
 
+Release 1.2
+-----------
+
+Release 1.2 adds the saturation report to the register map and changes
+nothing else that the chip sees. ``ERROR[1]`` is a new sticky RW1C bit set
+when a potential saturates, and ``SATURATED`` at 0x01C is a new read-only
+count of the potentials that saturated (*Bignay-GCE interface*, section
+Saturation report). Software that writes ``ERROR`` with bit 1 set now clears
+the saturation bit, where release 1.1 ignored that bit, and a read of
+``ERROR`` can return 2 or 3. An address of 0x01C read 0 before and now
+returns the count.
+
+The change was made as a functional ECO on the routed top of release 1.1
+(*Bignay-GCE specification*, section Saturation report). The tile is release
+1.1's, and the top keeps its outline, ports, pins, pin order and the place
+of every cell it kept. The abstract ``gce_top.lef`` of release 1.2 equals
+release 1.1's: ``make eco-lef-pins`` compares the size and the name,
+direction, use and every shape of all 560 pins, in order, and passes, and
+the two files are equal byte for byte. The top's
+timing views, netlist, parasitics and GDS are new. The hand-off folder of
+release 1.2 is written by ``make eco-handoff``.
+
+
 Outline and orientation
 -----------------------
 

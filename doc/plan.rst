@@ -1062,6 +1062,28 @@ and the start nets that new cells load. The stage fails if a start cell has
 moved or changed size. The nets whose pins changed lose their wires and are
 routed again incrementally, then fill and the supply connection follow.
 
+The patch also carries the report's verification. The reference model
+gives each brick's count of saturated potentials (round only, add only and
+both, each potential once), and every case gains ``saturation.hex`` with one
+count per brick. Four new cases saturate in the round only, in the add only,
+in both, and in neither while landing on the limits, each with one brick per
+level and its own shift. The bench checks ``SATURATED`` and ``ERROR[1]``
+exactly after every run, and its new run ``saturation`` covers both steps,
+clears of ``ERROR[1]`` aimed from two edges before to two edges after a
+saturating potential, reads of ``SATURATED`` around its update, writes that
+must change nothing, a core reset in mid-brick with random stalls from both
+sources, and exact counts after every brick. The random-stall run checks
+``SATURATED`` exactly against the model in each seed. The count's limit
+cannot be reached in the engine (at least 8,388,608 bricks), so ``make
+check-saturated-limit`` counts 2^32 + 2 pulses into the register file
+alone, with no forced values (about 13 minutes). ``make
+check-saturation-mutants`` runs 32 mutants of the new RTL against the
+saturation run. It catches 28. Two survivors (a wrapping count and one that
+stops one short) are caught by the limit check, and two are taken as
+invisible at the ports but not proved: a count that ignores the valid flag
+(a reset flushes the potential stages with zeros) and a pulse register
+without reset (it follows a register that resets at the first edge).
+
 The ECO's sign-off configuration (``signoff/gce_top_eco.toml``) includes
 the top's limits unchanged and adds a frozen table against release 1.1's
 routed top. It keeps ports, pins, pin order, outline, placement and the

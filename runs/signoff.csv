@@ -27,3 +27,18 @@ gce_top,setup_slack_ns,0.063023
 gce_top,synth_cells,16645
 gce_top,timed_endpoints,20744
 gce_top,wire_length_um,314551
+gce_top_eco,bench_brick_cycles,5832
+gce_top_eco,cell_area_um2,3829.19
+gce_top_eco,core_area_um2,50407.1
+gce_top_eco,die_area_um2,52488
+gce_top_eco,excepted_endpoints,1118
+gce_top_eco,exceptions,11
+gce_top_eco,hold_slack_ns,0.011993
+gce_top_eco,max_delays_ns,5.889
+gce_top_eco,multicycles,3
+gce_top_eco,period_ns,0.889
+gce_top_eco,power_mw,106.057
+gce_top_eco,setup_slack_ns,0.043087
+gce_top_eco,synth_cells,16751
+gce_top_eco,timed_endpoints,20892
+gce_top_eco,wire_length_um,317892
