@@ -200,3 +200,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - n/a
+   * - `functional ECO: the saturation report <18_functional_eco.rst>`_
+     - 02459ff
+     - gce_top (ECO)
+     - patch, layout, sign-off of the ECO (levels then passed after the tile's run was renewed), own checks
+     - +43.1
+     - 0
+     - +12.0 (FF)
+     - not reported (incremental)
+     - 0
+     - 3,829 top
