@@ -160,3 +160,14 @@ eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
 	exit $$failed
 
 .PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-saturated-limit eco-signoff
+
+# Picture of the ECO's top, the patch highlighted, and a close-up of the
+# west end where its cells stand (um)
+ECO_PICTURE_AREA ?= 8 22 70 72
+eco-picture: $(ECO_TOP)/final.def flow/eco_picture.tcl
+	@mkdir -p $(ECO_TOP)/reports
+	@env TECH_LEF=$(TECH_LEF) LEF_FILES='$(SC_LEFS) $(gce_top_MACRO_LEFS)' PICTURE_DEF=$(ECO_TOP)/final.def \
+	  PICTURE_RESOLUTION=$(gce_top_PICTURE_RESOLUTION) PICTURE_OUT=$(ECO_TOP)/reports/eco.png \
+	  PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_ZOOM=$(ECO_TOP)/reports/eco_zoom.png THREADS=$(THREADS) \
+	  $(call open_command,flow/eco_picture.tcl,$(ECO_TOP)/logs/eco_picture.log)
+.PHONY: eco-picture
