@@ -210,3 +210,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - not reported (incremental)
      - 0
      - 3,829 top
+   * - `release 1.2 from a clean checkout <19_release.rst>`_
+     - 02459ff
+     - both, ECO top
+     - GDS, make signoff with the ECO, release runs of the tile and the ECO (SIGNOFF PASS alone; FAIL beside the tile's run), hand-off (HANDOFF PASS)
+     - +28.0 tile, +43.1 top
+     - 0
+     - +11.4 tile, +12.0 top (FF)
+     - not reported for the ECO (incremental)
+     - 0
+     - 1,642 tile, 3,829 top
