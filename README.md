@@ -43,7 +43,8 @@ the project's checks passing on both layouts (81.7 minutes).
 passed its own checks, 121 minutes in all (runs/19_release.rst). The first release run of `gce_top_eco` ran beside the
 tile's, whose run empties the folder the ECO's run reads, and failed
 `levels` and `record`; run alone, it passed. The ECO's layout is the same as
-the working build's on which runs/18 ran.
+the working build's on which runs/18 ran. Later commits add the picture of the ECO's
+cells (`make eco-picture`) and change documents and records.
 
 ![The ECO's 313 cells (grey, at the west end) among the macros of the top; the other cells are left out of this drawing (make eco-picture)](doc/images/gce_top_eco_cells.png)
 
