@@ -5,7 +5,6 @@
 source flow/setup.tcl
 source $::env(ECO_PATCH_TCL)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
@@ -27,7 +26,6 @@ proc distance {a b} {
 }
 
 # Start cells, fill aside
-set fill_masters {DECAP* FILLER*}
 set start_cells {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -284,8 +282,8 @@ foreach item [lsort -index 0 $removed] {
 close $file
 puts "ECO: [llength $removed] dead cells removed (eco_removed.txt)"
 
-# Clock, scan enable and supply of each new flop from the nearest flop on the
-# same clock net's tree: the root and the inversions on the way
+# Clock and scan enable of each new flop from the nearest flop on the same
+# clock net's tree: the root and the inversions on the way
 proc clock_root {net} {
   set inversions 0
   while {1} {

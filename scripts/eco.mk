@@ -161,8 +161,8 @@ eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
 
 .PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-saturated-limit eco-signoff
 
-# Picture of the ECO's top, the patch highlighted, and a close-up of the
-# west end where its cells stand (um)
+# Picture of the ECO's top with the patch's cells alone among the macros, and
+# a close-up of the west end where they stand (um)
 ECO_PICTURE_AREA ?= 8 22 70 72
 eco-picture: $(ECO_TOP)/final.def flow/eco_picture.tcl
 	@mkdir -p $(ECO_TOP)/reports

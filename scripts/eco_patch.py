@@ -344,8 +344,9 @@ def main():
     added = sorted(set(new_registers) - set(routed_registers))
     added_instances = {new_registers[name] for name in added}
 
-    # Changed registers: a next state that reads an added register, or one whose patterns differ
-    changed = []
+    # Changed registers and their state pins: a next state that reads an added register, or one
+    # whose patterns differ
+    changed = {}
     for name in sorted(set(new_registers) & set(routed_registers)):
         pins = new.pins[new_registers[name]]
         routed_pins = routed.pins[routed_registers[name]]
@@ -357,8 +358,7 @@ def main():
             # Supports are not compared here: one netlist may keep a redundant leaf
             if new_signatures.reaches(pins[pin], added_instances) or \
                     new_signatures.of(pins[pin]) != routed_signatures.of(routed_pins[pin]):
-                changed.append(name)
-                break
+                changed.setdefault(name, []).append(pin)
 
     # Routed nets by signature: ports first, then register outputs, then gates
     available = {}
@@ -376,26 +376,24 @@ def main():
             available.setdefault((signature, support), net)
 
     # Each net's buffer tree: the nets that buffers drive from it, where a new load may sit instead
-    trees = {}
-    for net, (instance, pin) in routed.driver.items():
-        root = net
+    def tree_root(net):
         while True:
-            driver, _ = routed.driver[root]
+            driver, _ = routed.driver[net]
             if driver == "PORT" or not BUFFER_MASTER.match(routed.cells[driver]):
-                break
-            root = routed.pins[driver]["A"]
-        trees.setdefault(root, []).append(net)
+                return net
+            net = routed.pins[driver]["A"]
+
+    trees = {}
+    for net in routed.driver:
+        trees.setdefault(tree_root(net), []).append(net)
 
     def base_reference(net):
         """A routed net and the other nets of its buffer tree, each named by its driver."""
         instance, pin = routed.driver[net]
         if instance == "PORT":
             return ("port", net)
-        root = net
-        while routed.driver[root][0] != "PORT" and BUFFER_MASTER.match(routed.cells[routed.driver[root][0]]):
-            root = routed.pins[routed.driver[root][0]]["A"]
         reference = ["base", instance, pin]
-        for other in sorted(trees.get(root, [])):
+        for other in sorted(trees[tree_root(net)]):
             driver = routed.driver[other]
             if other != net and driver[0] != "PORT":
                 reference.extend(driver)
@@ -471,15 +469,9 @@ def main():
         connections.append((instance, "D", materialize(new.pins[instance]["D"])))
 
     rewired = []
-    for name in changed:
-        instance = routed_registers[name]
-        new_pins = new.pins[new_registers[name]]
-        for pin in STATE_PINS:
-            if pin in new_pins:
-                value = new_pins[pin]
-                if new_signatures.reaches(value, added_instances) or \
-                        new_signatures.of(value) != routed_signatures.of(routed.pins[instance][pin]):
-                    rewired.append((instance, pin, materialize(value)))
+    for name, pins in changed.items():
+        for pin in pins:
+            rewired.append((routed_registers[name], pin, materialize(new.pins[new_registers[name]][pin])))
 
     # Only register outputs and gates named here are new; anything else would be a copy
     for net, reference in nets.items():
