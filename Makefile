@@ -215,16 +215,13 @@ $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/$$(CHECK_STAG
     || { grep FAIL $(BUILD)/$(level)/logs/check_floorplan.log; exit 1; }))
 
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
-# sign-off command on each level and the project's own checks, and then the
-# functional ECO of release 1.2 on the routed top with its own sign-off and
-# checks (scripts/eco.mk). Every step
+# sign-off command on each level and the project's own checks. Every step
 # runs; the target fails at the end if any of them failed.
 signoff: gce_tile-gds gce_tile-views gce_top-gds
 	@failed=0; \
 	signoff run signoff/gce_tile.toml || failed=1; \
 	signoff run signoff/gce_top.toml || failed=1; \
 	$(MAKE) own-checks || failed=1; \
-	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 .PHONY: FORCE help signoff gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))

@@ -65,7 +65,8 @@
       "+test=axil_reset",
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

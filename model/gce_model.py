@@ -3,6 +3,7 @@
 import os
 import re
 from operator import mul
+from typing import NamedTuple
 
 PACKAGE_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "gce_pkg.sv")
 
@@ -22,6 +23,7 @@ INPUT_BEATS = CHARGE_BEATS + PREFILL_BEATS
 OUTPUT_BEATS = BRICK * BRICK * 2
 KIND_CHARGE = 0
 KIND_PREFILL = 1
+SATURATED_MAX = (1 << 32) - 1
 
 
 def read_mac_columns(path=PACKAGE_PATH):
@@ -73,6 +75,14 @@ def potential(total, shift, prefill):
     return saturate(saturate(round_shift(total, shift)) + prefill)
 
 
+def saturation_steps(total, shift, prefill):
+    """Direction (1 high, -1 low, 0 none) in which the round and the add saturate."""
+    rounded = round_shift(total, shift)
+    clipped = saturate(rounded)
+    added = clipped + prefill
+    return (rounded > clipped) - (rounded < clipped), (added > POT_MAX) - (added < POT_MIN)
+
+
 def level_shift(shift_register, level):
     return (shift_register >> (8 * level)) & 0x3F
 
@@ -119,6 +129,54 @@ def brick_potentials(charge, prefill, kernel, level, shift_register, columns=MAC
     return [[[potential(sums[z][y][x], shift, prefill[z][y][x]) for x in range(columns)]
              for y in range(BRICK)]
             for z in range(BRICK)]
+
+
+class Saturation(NamedTuple):
+    """Positions (z, y, x) of one brick that saturated, each mapped to 1 (high) or -1 (low)."""
+    in_round: dict
+    in_add: dict
+
+    @property
+    def both(self):
+        return self.in_round.keys() & self.in_add.keys()
+
+    @property
+    def round_only(self):
+        return self.in_round.keys() - self.in_add.keys()
+
+    @property
+    def add_only(self):
+        return self.in_add.keys() - self.in_round.keys()
+
+    @property
+    def count(self):
+        return len(self.in_round.keys() | self.in_add.keys())
+
+
+def brick_saturation(charge, prefill, kernel, level, shift_register, columns=MAC_COLUMNS):
+    """Saturation of the potentials at x < columns; a 7-column engine's padding lane is left out."""
+    shift = level_shift(shift_register, level)
+    sums = brick_sums(charge, kernel, level, columns)
+    in_round = {}
+    in_add = {}
+    for z in range(BRICK):
+        for y in range(BRICK):
+            for x in range(columns):
+                round_step, add_step = saturation_steps(sums[z][y][x], shift, prefill[z][y][x])
+                if round_step:
+                    in_round[(z, y, x)] = round_step
+                if add_step:
+                    in_add[(z, y, x)] = add_step
+    return Saturation(in_round, in_add)
+
+
+def saturation_registers(counts, saturated=0, error=0):
+    """SATURATED and ERROR[1] after bricks with the given saturation counts, from the given
+    register values. ERROR[1] is sticky and SATURATED stops at 2^32 - 1."""
+    for count in counts:
+        saturated = min(saturated + count, SATURATED_MAX)
+        error |= count > 0
+    return saturated, int(error)
 
 
 # Streams
@@ -171,6 +229,12 @@ def output_line(beat):
 
 def kernel_line(word):
     return f"{word:016x}"
+
+
+def saturation_line(count):
+    if not 0 <= count <= SATURATED_MAX:
+        raise ValueError(f"saturation count {count} does not fit 32 bits")
+    return f"{count:08x}"
 
 
 def brick_lines(charge, prefill, kernel, level, shift_register, columns=MAC_COLUMNS):

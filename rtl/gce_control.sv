@@ -43,6 +43,7 @@ module gce_control
   input  logic                   count_stall_input,
   input  logic                   count_brick,
   input  logic                   format_error,
+  input  logic                   saturation,
 
   // Kernel window
   output logic                   kern_req,
@@ -174,6 +175,7 @@ module gce_control
     .count_stall_input  (count_stall_input),
     .count_brick        (count_brick),
     .format_error       (format_error),
+    .saturation         (saturation),
     .shift              (shift),
     .kern_req           (kern_req),
     .kern_we            (kern_we),

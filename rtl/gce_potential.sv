@@ -5,6 +5,8 @@
 // brick's potential memory. Four potentials make one 128-bit output beat. The arithmetic is
 // spread over four register stages (shift with the round bits, increment and saturation,
 // prefill capture, prefill add), and like the drain it freezes only for output back-pressure.
+// A flag follows each potential that saturated in either step, and we pulse saturation once
+// for it as it leaves the last stage.
 module gce_potential
   import gce_pkg::MAC_COLUMNS;
   import gce_pkg::ACC_W;
@@ -32,7 +34,8 @@ module gce_potential
 
   output logic                     beat_valid,
   output logic [4*POT_W-1:0]       beat_data,
-  output logic                     beat_last
+  output logic                     beat_last,
+  output logic                     saturation
 );
 
   localparam logic [2:0] LAST_X = 3'(MAC_COLUMNS - 1);
@@ -171,6 +174,7 @@ module gce_potential
 
   logic             s2_valid;
   logic [POT_W-1:0] s2_value;
+  logic             s2_saturated;
   logic [2:0]       s2_x;
   logic             s2_half;
   logic             s2_brick_last;
@@ -186,6 +190,7 @@ module gce_potential
   always_ff @(posedge clk) begin
     if (!hold_stage2) begin
       s2_value      <= rounded_saturated;
+      s2_saturated  <= !rounded_fits;
       s2_x          <= s1_x;
       s2_half       <= s1_half;
       s2_brick_last <= (s1_z == 3'd7) && (s1_y == 3'd7) && (s1_x == LAST_X);
@@ -200,6 +205,7 @@ module gce_potential
 
   logic             s3_valid;
   logic [POT_W-1:0] s3_value;
+  logic             s3_saturated;
   logic [POT_W-1:0] s3_prefill;
   logic [2:0]       s3_x;
   logic             s3_brick_last;
@@ -215,6 +221,7 @@ module gce_potential
   always_ff @(posedge clk) begin
     if (!hold_stage2) begin
       s3_value      <= s2_value;
+      s3_saturated  <= s2_saturated;
       s3_prefill    <= s2_x[0] ? prefill_word[63:32] : prefill_word[31:0];
       s3_x          <= s2_x;
       s3_brick_last <= s2_brick_last;
@@ -223,13 +230,16 @@ module gce_potential
 
   // Stage 4: add the prefill with saturation
   logic [POT_W:0]   sum;
+  logic             sum_fits;
   logic [POT_W-1:0] sum_saturated;
 
   assign sum           = {s3_value[POT_W-1], s3_value} + {s3_prefill[POT_W-1], s3_prefill};
-  assign sum_saturated = (sum[POT_W] == sum[POT_W-1]) ? sum[POT_W-1:0] : {sum[POT_W], {(POT_W-1){!sum[POT_W]}}};
+  assign sum_fits      = sum[POT_W] == sum[POT_W-1];
+  assign sum_saturated = sum_fits ? sum[POT_W-1:0] : {sum[POT_W], {(POT_W-1){!sum[POT_W]}}};
 
   logic             s4_valid;
   logic [POT_W-1:0] s4_potential;
+  logic             s4_saturated;
   logic [2:0]       s4_x;
   logic             s4_brick_last;
 
@@ -244,8 +254,18 @@ module gce_potential
   always_ff @(posedge clk) begin
     if (!hold_stage2) begin
       s4_potential  <= sum_saturated;
+      s4_saturated  <= s3_saturated || !sum_fits;
       s4_x          <= s3_x;
       s4_brick_last <= s3_brick_last;
+    end
+  end
+
+  // Saturation event, once for each potential that leaves stage 4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturation <= 1'b0;
+    end else begin
+      saturation <= s4_valid && s4_saturated && !hold_stage2;
     end
   end
 

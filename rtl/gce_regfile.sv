@@ -28,6 +28,7 @@ module gce_regfile
   input  logic                   count_stall_input,
   input  logic                   count_brick,
   input  logic                   format_error,
+  input  logic                   saturation,
   output logic [4*SHIFT_W-1:0]   shift,
 
   // Kernel window
@@ -51,6 +52,7 @@ module gce_regfile
   localparam logic [8:0] ADDR_STALL_OUTPUT = 9'h004;
   localparam logic [8:0] ADDR_STALL_INPUT  = 9'h005;
   localparam logic [8:0] ADDR_ERROR        = 9'h006;
+  localparam logic [8:0] ADDR_SATURATED    = 9'h007;
 
   logic request_sampled;
   logic request_armed;
@@ -60,6 +62,7 @@ module gce_regfile
   logic register_write;
   logic kernel_finished;
   logic error_clear;
+  logic saturation_clear;
   logic [8:0] word;
   logic [31:0] register_rdata;
 
@@ -68,6 +71,8 @@ module gce_regfile
   logic [31:0] stall_output_count;
   logic [31:0] stall_input_count;
   logic error_format;
+  logic error_saturation;
+  logic [31:0] saturated_count;
 
   // Request handshake
   // The request clears asynchronously with the AXI4-Lite reset, so we sample
@@ -173,6 +178,18 @@ module gce_regfile
     end
   end
 
+  assign saturation_clear = register_write && word == ADDR_ERROR && request_wstrb[0] && request_wdata[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_saturation <= 1'b0;
+    end else if (saturation) begin
+      error_saturation <= 1'b1;
+    end else if (saturation_clear) begin
+      error_saturation <= 1'b0;
+    end
+  end
+
   // Counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,6 +215,14 @@ module gce_regfile
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated_count <= '0;
+    end else if (saturation && saturated_count != '1) begin
+      saturated_count <= saturated_count + 32'd1;
+    end
+  end
+
   // Read data
   always_comb begin
     case (word)
@@ -220,7 +245,10 @@ module gce_regfile
         register_rdata = stall_input_count;
       end
       ADDR_ERROR: begin
-        register_rdata = {31'h0, error_format};
+        register_rdata = {30'h0, error_saturation, error_format};
+      end
+      ADDR_SATURATED: begin
+        register_rdata = saturated_count;
       end
       default: begin
         register_rdata = 32'h0;

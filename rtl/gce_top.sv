@@ -62,6 +62,7 @@ module gce_top
   logic                 count_stall_input;
   logic                 count_brick;
   logic                 format_error;
+  logic                 saturation;
   logic                 kern_req;
   logic                 kern_we;
   logic [6:0]           kern_addr;
@@ -107,6 +108,7 @@ module gce_top
     .count_stall_input  (count_stall_input),
     .count_brick        (count_brick),
     .format_error       (format_error),
+    .saturation         (saturation),
     .kern_req           (kern_req),
     .kern_we            (kern_we),
     .kern_addr          (kern_addr),
@@ -355,7 +357,8 @@ module gce_top
     .pot_release  (pot_release),
     .beat_valid   (out_beat_valid),
     .beat_data    (out_beat_data),
-    .beat_last    (out_beat_last)
+    .beat_last    (out_beat_last),
+    .saturation   (saturation)
   );
 
   gce_stream_out u_stream_out (

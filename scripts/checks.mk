@@ -14,7 +14,8 @@ CHECKS := $(BUILD)/checks
 STA_EXE ?= sta
 PYTHON ?= python3
 
-OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x
+OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
+  saturation-mutants
 
 # Limits of the specification
 LATENCY_LIMITS ?= clk 595 clk_axil 714
@@ -141,6 +142,22 @@ check-stall-run:
 	  --jobs $(CHECK_THREADS) > $(CHECKS)/stall_run.txt 2>&1 || echo "FAIL stall run ended with $$?" >> $(CHECKS)/stall_run.txt
 	$(call report_passes,$(CHECKS)/stall_run.txt)
 
+# Mutants of the saturation report's RTL against the bench's saturation run
+check-saturation-mutants:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/saturation_mutants.py --work $(BUILD)/saturation_mutants \
+	  --jobs $(CHECK_THREADS) > $(CHECKS)/saturation_mutants.txt 2>&1 \
+	  || echo "FAIL saturation mutants ended with $$?" >> $(CHECKS)/saturation_mutants.txt
+	$(call report_passes,$(CHECKS)/saturation_mutants.txt)
+
+# SATURATED counted to 2^32 - 1 and past it in the register file alone; not part of own-checks
+# (2^32 cycles, about 13 minutes)
+check-saturated-limit:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/saturated_limit.py --work $(BUILD)/saturated_limit --jobs $(CHECK_THREADS) \
+	  > $(CHECKS)/saturated_limit.txt 2>&1 || echo "FAIL saturated limit ended with $$?" >> $(CHECKS)/saturated_limit.txt
+	$(call report_passes,$(CHECKS)/saturated_limit.txt)
+
 # Side-by-side proofs of the tile's mutant survivors; not part of own-checks (about 15 minutes)
 mutant-proofs:
 	@mkdir -p $(CHECKS)
@@ -183,6 +200,6 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-.PHONY: own-checks mutant-proofs ir-offsets ir-offsets-fine $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks mutant-proofs ir-offsets ir-offsets-fine check-saturated-limit $(addprefix check-,$(OWN_CHECKS))
 
 endif

@@ -29,3 +29,9 @@ def simulator_command(top, objects, jobs, sources, options=()):
     """Build command of a simulation binary named after its top module."""
     return (["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", *options,
              "--top-module", top, "-j", str(jobs), "--Mdir", objects, "-o", top] + list(sources))
+
+
+def harness_command(top, objects, jobs, sources):
+    """Build command of a simulation binary clocked by a C++ harness among the sources."""
+    return (["verilator", "--cc", "--exe", "--build", "-O3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+             "--top-module", top, "-j", str(jobs), "--Mdir", objects, "-o", top] + list(sources))

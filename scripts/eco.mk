@@ -1,12 +1,25 @@
-# Functional ECO on release 1.1's routed top: the saturation report
+# Functional ECO on a routed top
 #
-# The frozen design stays as it is. The patch in eco/ changes a copy of the
+# The frozen design stays as it is. A patch in eco/ changes a copy of the
 # RTL, model, bench and cases in $(ECO)/src; the copy's RTL is synthesized,
-# and a scripted stage puts the changed registers' cones into the routed top.
+# and a scripted stage puts the changed registers' cones into the routed top
+# that ECO_START holds (final.odb, final.v, final.def, the abstract and the
+# scan chain report). ECO_CONFIG is the ECO's sign-off configuration.
+#
+#   make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
+
+ECO_PATCH ?=
+ECO_CONFIG ?=
+ECO_START ?= $(BUILD)/gce_top
+
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(and $(ECO_PATCH),$(ECO_CONFIG)),)
+$(error an ECO target needs ECO_PATCH (a patch in eco/) and ECO_CONFIG (its sign-off configuration))
+endif
+endif
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCH := eco/saturation.patch
 ECO_COPIED := Makefile ci.mk tools constraints flow scripts rtl tb model tests design.json
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(gce_top_RTL))
 
@@ -41,19 +54,19 @@ eco-synth: $(ECO)/synth.v
 ECO_LEVELS := $(ECO)/levels
 ECO_TOP := $(ECO_LEVELS)/gce_top
 
-$(ECO)/patch.inputs: $(ECO)/synth.v $(BUILD)/gce_top/final.odb scripts/eco_patch.py FORCE
-	$(call content_hash,$(ECO)/synth.v $(BUILD)/gce_top/final.v scripts/eco_patch.py $(SC_LEFS) $(gce_top_MACRO_LEFS) $(SS_LIBS),)
+$(ECO)/patch.inputs: $(ECO)/synth.v $(ECO_START)/final.odb scripts/eco_patch.py FORCE
+	$(call content_hash,$(ECO)/synth.v $(ECO_START)/final.v scripts/eco_patch.py $(SC_LEFS) $(gce_top_MACRO_LEFS) $(SS_LIBS),)
 
 $(ECO)/patch.tcl: $(ECO)/patch.inputs
 	@echo "== eco patch"
-	@$(PYTHON) scripts/eco_patch.py --new $(ECO)/synth.v --routed $(BUILD)/gce_top/final.v \
+	@$(PYTHON) scripts/eco_patch.py --new $(ECO)/synth.v --routed $(ECO_START)/final.v \
 	  $(addprefix --lef ,$(SC_LEFS) $(gce_top_MACRO_LEFS)) $(addprefix --lib ,$(SS_LIBS)) \
 	  --tcl $@ --report $(ECO)/reports/patch.txt > $(ECO)/logs/patch.log 2>&1 || { tail -5 $(ECO)/logs/patch.log; exit 1; }
 
 eco-patch: $(ECO)/patch.tcl
 
-# Layout: the patch in release 1.1's routed top, then the final views. The
-# tile is release 1.1's, linked in so that the checks find both levels.
+# Layout: the patch in the routed top, then the final views. The tile is the
+# build's, linked in so that the checks find both levels.
 eco_layout_settings = $(call flow_settings,gce_top) $(routed_settings) \
   RESULTS_DIR=$(ECO_TOP) REPORTS_DIR=$(ECO_TOP)/reports
 
@@ -61,14 +74,14 @@ $(ECO_LEVELS)/gce_tile:
 	@mkdir -p $(ECO_LEVELS)
 	@ln -sfn ../../gce_tile $@
 
-$(ECO_TOP)/functional_eco.inputs: $(ECO)/patch.tcl flow/functional_eco.tcl flow/setup.tcl $(BUILD)/gce_top/final.odb \
+$(ECO_TOP)/functional_eco.inputs: $(ECO)/patch.tcl flow/functional_eco.tcl flow/setup.tcl $(ECO_START)/final.odb \
   $(gce_top_MACRO_LEFS) $(gce_top_MACRO_LIBS) $(gce_top_MACRO_LIBS_FF) $(call sdc_files,gce_top) FORCE
-	$(call content_hash,$(filter-out FORCE,$^) $(BUILD)/gce_top/reports/scan_chains.txt,$(eco_layout_settings))
+	$(call content_hash,$(filter-out FORCE,$^) $(ECO_START)/reports/scan_chains.txt,$(eco_layout_settings))
 
 $(ECO_TOP)/functional_eco.odb: $(ECO_TOP)/functional_eco.inputs | $(ECO_LEVELS)/gce_tile
 	@echo "== eco layout"
-	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(BUILD)/gce_top/final.odb \
-	  ECO_PATCH_TCL=$(ECO)/patch.tcl SCAN_CHAINS_IN=$(BUILD)/gce_top/reports/scan_chains.txt \
+	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(ECO_START)/final.odb \
+	  ECO_PATCH_TCL=$(ECO)/patch.tcl SCAN_CHAINS_IN=$(ECO_START)/reports/scan_chains.txt \
 	  $(call pnr_command,flow/functional_eco.tcl,$(ECO_TOP)/logs/functional_eco.log) \
 	  || { tail -20 $(ECO_TOP)/logs/functional_eco.log; exit 1; }
 
@@ -111,7 +124,7 @@ $(ECO_TOP)/gce_top.lef: $(ECO_TOP)/gce_top_ss.lib
 eco-views: $(ECO_VIEWS)
 
 # The project's checks run in the patched copy, so that the simulations take
-# its RTL and bench, on the ECO's top and release 1.1's tile. LAYOUT_MADE=1
+# its RTL and bench, on the ECO's top and the build's tile. LAYOUT_MADE=1
 # leaves the copy no rule that could make a layout there.
 ECO_SIGNOFF_DIR := $(ECO)/signoff
 eco_copy_make = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_LEVELS)) \
@@ -120,7 +133,7 @@ eco_copy_make = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO
 $(ECO_SIGNOFF_DIR):
 	@mkdir -p $@
 	@ln -sfn ../../signoff/gce_tile $@/gce_tile
-	@ln -sfn ../../signoff/gce_top_eco $@/gce_top
+	@ln -sfn ../../signoff/$(basename $(notdir $(ECO_CONFIG))) $@/gce_top
 
 eco-own-checks: $(ECO_TOP)/final.gds | $(ECO_LEVELS)/gce_tile
 	@$(eco_copy_make) own-checks
@@ -130,36 +143,32 @@ eco-own-checks: $(ECO_TOP)/final.gds | $(ECO_LEVELS)/gce_tile
 eco-handoff: $(ECO_VIEWS) | $(ECO_LEVELS)/gce_tile $(ECO_SIGNOFF_DIR)
 	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_LEVELS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LAYOUT_MADE=1
 
-# The abstract's pins and size against release 1.1's
-eco-lef-pins: $(ECO_TOP)/gce_top.lef $(BUILD)/gce_top/gce_top.lef
-	@$(PYTHON) scripts/lef_pins_equal.py --before $(BUILD)/gce_top/gce_top.lef --after $(ECO_TOP)/gce_top.lef \
+# The abstract's pins and size against the start's
+eco-lef-pins: $(ECO_TOP)/gce_top.lef $(ECO_START)/gce_top.lef
+	@$(PYTHON) scripts/lef_pins_equal.py --before $(ECO_START)/gce_top.lef --after $(ECO_TOP)/gce_top.lef \
 	  --macro gce_top > $(ECO)/lef_pins.txt 2>&1 || true
 	$(call report_passes,$(ECO)/lef_pins.txt)
 
-# Nets whose wiring changed against release 1.1's routed top, and their layers
-eco-layers: $(ECO_TOP)/final.def $(BUILD)/gce_top/final.def
-	@$(PYTHON) scripts/eco_layers.py --before $(BUILD)/gce_top/final.def --after $(ECO_TOP)/final.def \
+# Nets whose wiring changed against the routed start, and their layers
+eco-layers: $(ECO_TOP)/final.def $(ECO_START)/final.def
+	@$(PYTHON) scripts/eco_layers.py --before $(ECO_START)/final.def --after $(ECO_TOP)/final.def \
 	  > $(ECO)/layers.txt 2>&1 || true
 	$(call report_passes,$(ECO)/layers.txt)
-
-# SATURATED counted past its limit in the register file alone (about 13 minutes)
-eco-saturated-limit: $(ECO_SRC)/applied
-	@$(eco_copy_make) check-saturated-limit
 
 # Sign-off of the ECO's top: the removed gates against the configuration's
 # except list, the whole run, the abstract's pins, the layers touched, and
 # the project's checks
 eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
 	@failed=0; \
-	$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt --config signoff/gce_top_eco.toml --check \
+	$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt --config $(ECO_CONFIG) --check \
 	  || failed=1; \
-	signoff run signoff/gce_top_eco.toml || failed=1; \
+	signoff run $(ECO_CONFIG) || failed=1; \
 	$(MAKE) --no-print-directory eco-lef-pins || failed=1; \
 	$(MAKE) --no-print-directory eco-layers || failed=1; \
 	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	exit $$failed
 
-.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-saturated-limit eco-signoff
+.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-signoff
 
 # Picture of the ECO's top with the patch's cells alone among the macros, and
 # a close-up of the west end where they stand (um)

@@ -33,7 +33,7 @@ EVENT = re.compile(r"^EVENT (\d+) source (backpressure|starvation|both|none) sta
                    r"since_product (-?\d+) result_loaded (\d+) result_held (\d+) latency ([\d,]+) active ([\d,]+)$")
 PRODUCT = re.compile(r"^PRODUCT (\d+)$")
 LATE = re.compile(r"^LATE brick (\d+) beat (\d+) cycle (\d+) wait (\d+) drained ([01])$")
-REGISTER = re.compile(r"^REGISTER (BRICKS|STALL_OUTPUT|STALL_INPUT|ERROR) (\d+)$")
+REGISTER = re.compile(r"^REGISTER (BRICKS|STALL_OUTPUT|STALL_INPUT|ERROR|SATURATED) (\d+)$")
 SOURCE = re.compile(r"^SOURCE (backpressure|starvation) cycles (\d+)$")
 STIMULUS = re.compile(r"^STIMULUS late_halves (\d+) plane_holds (\d+) aimed_holds (\d+) aimed_quiet (\d+)$")
 FREEZE = re.compile(r"^FREEZE source (backpressure|starvation) tile (\d+) register (\S+) latency (\d+) active (\d+)$")
@@ -67,25 +67,55 @@ def signed_random(rng, bits):
     return rng.getrandbits(bits) - (1 << (bits - 1))
 
 
+def tip_prefill(tipping, prefill, sums, shift):
+    """Set about one prefill in 32 on or just beyond the limit on the side of its shifted sum."""
+    for z in range(gce.BRICK):
+        for y in range(gce.BRICK):
+            for x in range(gce.BRICK):
+                if tipping.randrange(32):
+                    continue
+                clipped = gce.saturate(gce.round_shift(sums[z][y][x], shift))
+                excess = tipping.randint(-2, 3)
+                if clipped >= 0:
+                    prefill[z][y][x] = gce.saturate(gce.POT_MAX - clipped + excess)
+                else:
+                    prefill[z][y][x] = gce.saturate(gce.POT_MIN - clipped - excess)
+
+
 def make_case(seed, bricks, folder):
-    """Write info.hex, kernel.hex and in.hex for one seed and return the expected output beats."""
+    """Write info.hex, kernel.hex and in.hex for one seed and return the expected output beats and the
+    model's count of saturated potentials for each brick."""
     rng = random.Random(1000 + seed)
     shifts = [rng.randint(12, 28) for _ in range(gce.LEVELS)]
-    register = sum(shift << (8 * level) for level, shift in enumerate(shifts))
     kernel = [rng.getrandbits(64) for _ in range(gce.KERNEL_WORDS)]
-    in_lines = []
-    expected = []
-    levels = []
+    drawn = []
     for _ in range(bricks):
         level = rng.randrange(gce.LEVELS)
         charge = [[[signed_random(rng, 16) for _ in range(gce.CUBE)] for _ in range(gce.CUBE)]
                   for _ in range(gce.CUBE)]
         prefill = [[[signed_random(rng, 32) for _ in range(gce.BRICK)] for _ in range(gce.BRICK)]
                    for _ in range(gce.BRICK)]
+        drawn.append((level, charge, prefill))
+
+    # Saturation in both steps: the level of the last brick, which a core reset never cuts short,
+    # gets a shift of 2 or 3, and prefills are tipped over the limits. These draws come from a
+    # generator of their own, so the data above stay as they were.
+    tipping = random.Random(2000 + seed)
+    shifts[drawn[-1][0]] = tipping.randint(2, 3)
+    register = sum(shift << (8 * level) for level, shift in enumerate(shifts))
+    in_lines = []
+    expected = []
+    levels = []
+    saturated = []
+    for level, charge, prefill in drawn:
+        tip_prefill(tipping, prefill, gce.brick_sums(charge, kernel, level), shifts[level])
         potentials = gce.brick_potentials(charge, prefill, kernel, level, register)
+        saturation = gce.brick_saturation(charge, prefill, kernel, level, register)
         in_lines += [gce.input_line(beat) for beat in gce.input_beats(charge, prefill, level)]
         expected += gce.output_beats(potentials)
         levels.append(level)
+        saturated.append((saturation.count, len(saturation.round_only), len(saturation.add_only),
+                          len(saturation.both)))
 
     os.makedirs(folder, exist_ok=True)
     for name, lines in (("info.hex", [f"{bricks:08x}", f"{register:08x}"]),
@@ -94,7 +124,7 @@ def make_case(seed, bricks, folder):
                         ("out.hex", [gce.output_line(beat) for beat in expected])):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    return expected, levels, shifts
+    return expected, levels, shifts, saturated
 
 
 # Build and run
@@ -319,7 +349,7 @@ def summarize_volatile(reports, wanted):
     return lines, values, problems
 
 
-def check_seed(seed, code, text, expected, bricks, limit, registers, core_resets):
+def check_seed(seed, code, text, expected, saturated, bricks, limit, registers, core_resets):
     report, problems = parse(text)
     if code != 0:
         problems.append(f"simulation ended with code {code}")
@@ -343,15 +373,23 @@ def check_seed(seed, code, text, expected, bricks, limit, registers, core_resets
 
     # registers of the engine
     registers_read = report["registers"]
-    for name in ("BRICKS", "STALL_OUTPUT", "STALL_INPUT", "ERROR"):
+    for name in ("BRICKS", "STALL_OUTPUT", "STALL_INPUT", "ERROR", "SATURATED"):
         if name not in registers_read:
             problems.append(f"register {name} not read")
-    # the brick count restarts at a core reset
-    counted_bricks = bricks - (report["resets"][-1]["resume"] if report["resets"] else 0)
+    # the brick count and the saturation report restart at a core reset
+    resume = report["resets"][-1]["resume"] if report["resets"] else 0
+    counted_bricks = bricks - resume
     if registers_read.get("BRICKS", counted_bricks) != counted_bricks:
         problems.append(f"BRICKS reads {registers_read['BRICKS']}, {counted_bricks} bricks sent since the last reset")
-    if registers_read.get("ERROR", 0) != 0:
-        problems.append(f"ERROR reads {registers_read['ERROR']}")
+    report["saturated_model"] = min(sum(count for count, *_ in saturated[resume:]), gce.SATURATED_MAX)
+    if report["saturated_model"] == 0:
+        problems.append(f"no potential saturates in bricks {resume} to {bricks - 1}")
+    if registers_read.get("SATURATED", report["saturated_model"]) != report["saturated_model"]:
+        problems.append(f"SATURATED reads {registers_read['SATURATED']}, the model counts {report['saturated_model']} "
+                        f"in bricks {resume} to {bricks - 1}")
+    error = 2 if report["saturated_model"] else 0
+    if registers_read.get("ERROR", error) != error:
+        problems.append(f"ERROR reads {registers_read['ERROR']}, {error} expected")
     for name in ("STALL_OUTPUT", "STALL_INPUT"):
         if registers_read.get(name, 1) == 0:
             problems.append(f"{name} reads 0")
@@ -650,10 +688,14 @@ def main():
         problems.append(f"{args.bricks} bricks a seed, the bench takes 2 to {MAX_BRICKS}")
     try:
         expected = {}
+        saturated = {}
         for seed in args.seeds:
-            beats, levels, shifts = make_case(seed, args.bricks, os.path.join(args.work, f"seed{seed}"))
+            beats, levels, shifts, counts = make_case(seed, args.bricks, os.path.join(args.work, f"seed{seed}"))
             expected[seed] = beats
+            saturated[seed] = counts
             print(f"seed {seed}: {args.bricks} bricks, levels {levels}, shifts {shifts}")
+            print(f"seed {seed}: saturated potentials by brick (round only, add only, both): "
+                  f"{' '.join(f'{count}({only_round},{only_add},{both})' for count, only_round, only_add, both in counts)}")
         if args.corrupt_potential:
             seed = args.seeds[0]
             last, data = expected[seed][gce.OUTPUT_BEATS + 37]
@@ -683,14 +725,16 @@ def main():
 
         for seed in args.seeds:
             code, text = results[seed]
-            report, seed_compared, seed_problems = check_seed(seed, code, text, expected[seed], args.bricks,
-                                                              args.freeze_limit, registers, core_resets)
+            report, seed_compared, seed_problems = check_seed(seed, code, text, expected[seed], saturated[seed],
+                                                              args.bricks, args.freeze_limit, registers, core_resets)
             reports[seed] = report
             compared += seed_compared
             problems += [f"seed {seed}: {problem}" for problem in seed_problems]
             cycles = report["end"][4] if report["end"] else -1
             print(f"seed {seed}: {cycles} cycles, {len(report['events'])} stall events, "
                   f"{seed_compared} potentials compared")
+            print(f"seed {seed}: SATURATED reads {report['registers'].get('SATURATED', 'nothing')}, the model counts "
+                  f"{report.get('saturated_model', 'nothing')} since the last core reset")
             for reset in report["resets"]:
                 print(f"seed {seed}: core reset at cycle {reset['cycle']}, bricks from {reset['resume']} sent again, "
                       f"tags in flight {reset['tags']}, tiles frozen {reset['frozen']}")
@@ -717,6 +761,8 @@ def main():
         volatile_lines, volatile_values, volatile_problems = summarize_volatile(reports, not args.kept_memory_outputs)
         lines += [""] + guarantee_lines + [""] + gate_lines + [""] + volatile_lines
         values += guarantee_values + gate_values + volatile_values
+        values.append("saturated " + " ".join(f"{report['registers'].get('SATURATED', -1)}/"
+                                              f"{report.get('saturated_model', -1)}" for report in reports.values()))
         problems += summary_problems + guarantee_problems + gate_problems + volatile_problems
     print()
     print("\n".join(lines))

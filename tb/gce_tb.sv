@@ -15,6 +15,8 @@ module gce_tb;
   localparam int BRICK_CYCLES_LIMIT = 6088;
   localparam int MAX_ERRORS = 30;
   localparam int AXIL_RESPONSE_TIMEOUT = 200;
+  localparam longint POT_MAX = 64'sh7FFF_FFFF;
+  localparam longint POT_MIN = -64'sh8000_0000;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -24,6 +26,7 @@ module gce_tb;
   localparam logic [11:0] ADDR_STALL_OUTPUT = 12'h010;
   localparam logic [11:0] ADDR_STALL_INPUT = 12'h014;
   localparam logic [11:0] ADDR_ERROR = 12'h018;
+  localparam logic [11:0] ADDR_SATURATED = 12'h01C;
   localparam logic [11:0] ADDR_KERNEL = 12'h800;
   localparam logic [31:0] ID_VALUE = 32'h4743_0000 + MAC_COLUMNS;
 
@@ -205,14 +208,22 @@ module gce_tb;
   logic [131:0] case_out [0:MAX_BRICKS*BEATS_OUT-1];
   logic [63:0] case_kernel [0:127];
   logic [31:0] case_info [0:1];
+  logic [31:0] case_saturation [0:MAX_BRICKS-1];
+  bit [3:0] case_flags [0:MAX_BRICKS*BEATS_OUT-1];  // saturated lanes of each output beat
+  event flags_request;
+  bit flags_ready = 1'b0;
   string case_name = "";
   int case_bricks = 0;
   logic [31:0] case_shift = '0;
   bit [3:0] case_levels = '0;
 
+  // Cases come from tests/cases/ unless +cases names another folder (a patched copy's)
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    string cases;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases/";
+    folder = {cases, name, "/"};
     case_info[0] = '0;
     case_info[1] = '0;
     $readmemh({folder, "info.hex"}, case_info);
@@ -242,8 +253,155 @@ module gce_tb;
           fail($sformatf("case %s: output brick %0d beat %0d has a wrong tlast or width", name, brick, beat));
       end
     end
-    note($sformatf("case %s: %0d bricks, SHIFT %h, levels %b", name, case_bricks, case_shift, case_levels));
+    load_saturation(folder);
+    flags_ready = 1'b0;
+    -> flags_request;
+    wait (flags_ready);
+    note($sformatf("case %s: %0d bricks, SHIFT %h, levels %b, saturated %0d", name, case_bricks, case_shift,
+                   case_levels, saturation_sum(0, case_bricks - 1)));
   endtask
+
+  // One count per brick, read line by line, since $readmemh leaves a missing or short file
+  // looking like zeros in a two-state simulator
+  task automatic load_saturation(input string folder);
+    int file;
+    int lines;
+    logic [31:0] value;
+    for (int brick = 0; brick < MAX_BRICKS; brick++)
+      case_saturation[brick] = '0;
+    file = $fopen({folder, "saturation.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: no saturation.hex", case_name));
+      return;
+    end
+    lines = 0;
+    while ($fscanf(file, "%h", value) == 1) begin
+      if (lines < MAX_BRICKS)
+        case_saturation[lines] = value;
+      lines++;
+    end
+    $fclose(file);
+    if (lines != case_bricks)
+      fail($sformatf("case %s: saturation.hex has %0d lines for %0d bricks", case_name, lines, case_bricks));
+  endtask
+
+  function automatic longint saturation_sum(input int first, input int last);
+    longint total;
+    total = 0;
+    for (int brick = first; brick <= last; brick++)
+      total += longint'(case_saturation[brick]);
+    return total;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Saturation flags of each potential, from the bench's own arithmetic
+  // ---------------------------------------------------------------------------------------------
+  // The flags are checked against out.hex and saturation.hex, so they rest on the case files.
+  // The brick lives in module arrays and the tap loops run to a variable bound, because a
+  // simulator that unrolls the 729 taps, or copies them into every caller, makes the bench too
+  // large to build in reasonable time.
+  shortint flag_charge [16][16][16];
+  int flag_prefill [8][8][8];
+  shortint flag_coefficient [5][5][5];
+  int flag_radius = 4;
+
+  function automatic longint round_half_even(input longint total, input int shift);
+    longint floor_value;
+    longint remainder;
+    longint half;
+    if (shift == 0)
+      return total;
+    if (shift >= 44)
+      return 0;
+    floor_value = total >>> shift;
+    remainder = total & ((64'sd1 <<< shift) - 1);
+    half = 64'sd1 <<< (shift - 1);
+    if (remainder > half)
+      return floor_value + 1;
+    if (remainder == half)
+      return floor_value + (floor_value & 1);
+    return floor_value;
+  endfunction
+
+  function automatic longint clamp(input longint value);
+    if (value > POT_MAX)
+      return POT_MAX;
+    if (value < POT_MIN)
+      return POT_MIN;
+    return value;
+  endfunction
+
+  function automatic longint point_sum(input int x, input int y, input int z);
+    longint total;
+    total = 0;
+    for (int dz = -flag_radius; dz <= flag_radius; dz++)
+      for (int dy = -flag_radius; dy <= flag_radius; dy++)
+        for (int dx = -flag_radius; dx <= flag_radius; dx++)
+          total += longint'(flag_coefficient[(dz < 0) ? -dz : dz][(dy < 0) ? -dy : dy][(dx < 0) ? -dx : dx]) *
+                   longint'(flag_charge[z + dz + 4][y + dy + 4][x + dx + 4]);
+    return total;
+  endfunction
+
+  task automatic derive_flags(input int brick);
+    int level;
+    int shift;
+    int count;
+    int differences;
+    level = int'(case_in[brick*BEATS_IN][129:128]);
+    shift = int'(case_shift[8*level +: 6]);
+    for (int beat = 0; beat < BEATS_CHARGE; beat++)
+      for (int lane = 0; lane < 8; lane++)
+        flag_charge[beat / 32][(beat / 2) % 16][8 * (beat % 2) + lane] = case_in[brick*BEATS_IN + beat][16*lane +: 16];
+    for (int point = 0; point < BEATS_IN - BEATS_CHARGE; point++)
+      for (int lane = 0; lane < 4; lane++)
+        flag_prefill[point / 16][(point / 2) % 8][4 * (point % 2) + lane] =
+          case_in[brick*BEATS_IN + BEATS_CHARGE + point][32*lane +: 32];
+    for (int word = 0; word < KERNEL_WORDS_USED; word++)
+      flag_coefficient[word / 25][(word / 5) % 5][word % 5] = case_kernel[word][16*level +: 16];
+
+    count = 0;
+    differences = 0;
+    for (int beat = 0; beat < BEATS_OUT; beat++) begin
+      case_flags[brick*BEATS_OUT + beat] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        int x;
+        int y;
+        int z;
+        longint rounded;
+        longint added;
+        logic [31:0] expected;
+        x = 4 * (beat % 2) + lane;
+        y = (beat / 2) % 8;
+        z = beat / 16;
+        if (x >= MAC_COLUMNS)
+          continue;
+        rounded = round_half_even(point_sum(x, y, z), shift);
+        added = clamp(rounded) + longint'(flag_prefill[z][y][x]);
+        if (clamp(rounded) != rounded || clamp(added) != added) begin
+          case_flags[brick*BEATS_OUT + beat][lane] = 1'b1;
+          count++;
+        end
+        expected = case_out[brick*BEATS_OUT + beat][32*lane +: 32];
+        if (32'(clamp(added)) !== expected) begin
+          differences++;
+          if (differences <= 3)
+            fail($sformatf("case %s brick %0d: bench arithmetic gives %h at x %0d y %0d z %0d, out.hex %h",
+                           case_name, brick, 32'(clamp(added)), x, y, z, expected));
+        end
+      end
+    end
+    if (count != int'(case_saturation[brick]))
+      fail($sformatf("case %s brick %0d: %0d potentials saturate by the bench arithmetic, saturation.hex gives %0d",
+                     case_name, brick, count, case_saturation[brick]));
+  endtask
+
+  // one process derives the flags for every load, so that the arithmetic is built once
+  always begin : flag_deriver
+    @(flags_request);
+    for (int brick = 0; brick < case_bricks; brick++)
+      derive_flags(brick);
+    flags_ready = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // Input stream driver
@@ -320,6 +478,7 @@ module gce_tb;
     logic [31:0] serial;
     logic [31:0] beat;
     logic last;
+    logic [3:0] saturated;
     logic [127:0] data;
   } expect_t;
 
@@ -337,6 +496,14 @@ module gce_tb;
   longint out_matched = 0;
   longint tlast_cycles[$];
   bit out_valid_seen = 1'b0;
+  longint out_offer_edge[$];     // for each beat taken since time 0, the edge at which it was first offered
+  bit out_offer_rose[$];         // and whether m_axis_tvalid was low before it
+  longint quiet_beat = -1;       // no potential of this beat may be counted by edge quiet_cycle
+  longint quiet_cycle = 0;
+
+  // SATURATED and ERROR[1] as the beats taken since the last core reset give them
+  longint report_saturated = 0;
+  bit report_error = 1'b0;
 
   task automatic check_beat(input expect_t expected, input logic last, input logic [127:0] data);
     string lanes;
@@ -366,13 +533,27 @@ module gce_tb;
     logic pending;
     logic [128:0] pending_beat;
     logic reset_prev;
+    logic valid_before;
+    bit taken_before;
+    longint offer_edge;
+    bit offer_rose;
     @(posedge clk);
     valid = m_axis_tvalid;
     last = m_axis_tlast;
     data = m_axis_tdata;
+    if (valid === 1'b1 && (valid_before !== 1'b1 || taken_before)) begin
+      offer_edge = cycle - 1;
+      offer_rose = (valid_before !== 1'b1);
+    end
+    taken_before = (valid === 1'b1) && m_axis_tready;
+    valid_before = valid;
     if (armed) begin
       if (!rst_n && valid !== 1'b0)
         fail("m_axis_tvalid not low during core reset");
+      if (!rst_n) begin
+        report_saturated = 0;
+        report_error = 1'b0;
+      end
       if (pending && rst_n && reset_prev) begin
         if (valid !== 1'b1)
           fail("m_axis_tvalid dropped before the beat was taken");
@@ -382,6 +563,12 @@ module gce_tb;
       if (valid === 1'b1)
         out_valid_seen = 1'b1;
       if (valid === 1'b1 && m_axis_tready) begin
+        out_offer_edge.push_back(offer_edge);
+        out_offer_rose.push_back(offer_rose);
+        // with no freeze, lane 0 of a beat offered into an empty output at edge E is counted at E - 3
+        if (out_beats == quiet_beat && offer_edge - 3 <= quiet_cycle)
+          fail($sformatf("bench: register read answered at edge %0d, but beat %0d offered at edge %0d may already be counted",
+                         quiet_cycle, out_beats, offer_edge));
         out_beats++;
         if (out_mode == 2 && out_beats % out_every == 0)
           out_gap = $urandom_range(out_low_min, out_low_max);
@@ -393,8 +580,14 @@ module gce_tb;
           tlast_cycles.push_back(cycle);
         if (expect_queue.size() == 0)
           fail($sformatf("output beat with no brick expected: tlast %0b data %h", last, data));
-        else
-          check_beat(expect_queue.pop_front(), last, data);
+        else begin
+          expect_t expected;
+          expected = expect_queue.pop_front();
+          check_beat(expected, last, data);
+          report_saturated += $countones(expected.saturated);
+          if (expected.saturated != 4'h0)
+            report_error = 1'b1;
+        end
       end
       pending = (valid === 1'b1) && !m_axis_tready;
       pending_beat = {last, data};
@@ -443,7 +636,8 @@ module gce_tb;
     for (int beat = 0; beat < BEATS_OUT; beat++) begin
       logic [131:0] line;
       line = case_out[brick*BEATS_OUT + beat];
-      expect_queue.push_back('{serial: brick_serial, beat: beat, last: line[128], data: line[127:0]});
+      expect_queue.push_back('{serial: brick_serial, beat: beat, last: line[128],
+                               saturated: case_flags[brick*BEATS_OUT + beat], data: line[127:0]});
     end
     brick_serial++;
   endtask
@@ -715,7 +909,9 @@ module gce_tb;
   bit monitor_aw_seen = 1'b0;
   bit monitor_w_seen = 1'b0;
   longint write_open_cycle = 0;
+  longint write_handshake_edge = -1;  // clk edge of the last write's AW and W handshakes
   longint read_open_cycle = 0;
+  longint read_accept_edge = -1;      // clk edge of the last read's AR handshake
   bit axil_checks = 1'b1;        // off while test_mode runs clk_axil at the clk rate
 
   always begin : axil_monitor
@@ -858,6 +1054,7 @@ module gce_tb;
               fail("second write accepted before the first was answered");
             write_open = 1'b1;
             write_open_cycle = cycle;
+            write_handshake_edge = cycle;
             axil_write_accepts++;
             write_needs_error = !core_reset_n;
             if (!core_reset_n && core_reset_axil_edges > 2)
@@ -868,6 +1065,7 @@ module gce_tb;
               fail("second read accepted before the first was answered");
             read_open = 1'b1;
             read_open_cycle = cycle;
+            read_accept_edge = cycle;
             axil_read_accepts++;
             read_needs_error = !core_reset_n;
             if (!core_reset_n && core_reset_axil_edges > 2)
@@ -1538,18 +1736,21 @@ module gce_tb;
     read_expect(ADDR_BRICKS, 32'h0);
     read_expect(ADDR_STALL_OUTPUT, 32'h0);
     read_expect(ADDR_ERROR, 32'h0);
+    read_expect(ADDR_SATURATED, 32'h0);
     read_expect(ADDR_STATUS, 32'h0, 32'h0000_001D);
 
     // unmapped and read-only addresses
-    read_expect(12'h01C, 32'h0);
+    read_expect(12'h020, 32'h0);
     read_expect(12'h100, 32'h0);
     read_expect(12'h7FC, 32'h0);
-    write_expect(12'h01C, 32'hFFFF_FFFF);
+    write_expect(12'h020, 32'hFFFF_FFFF);
+    write_expect(ADDR_SATURATED, 32'hFFFF_FFFF);
     write_expect(12'h7FC, 32'hFFFF_FFFF);
     write_expect(ADDR_ID, 32'h1234_5678);
     write_expect(ADDR_BRICKS, 32'h1234_5678);
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_BRICKS, 32'h0);
+    read_expect(ADDR_SATURATED, 32'h0);
     read_expect(ADDR_SHIFT, 32'h0);
 
     // SHIFT with byte strobes
@@ -1670,9 +1871,360 @@ module gce_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Saturation report
+  // ---------------------------------------------------------------------------------------------
+  localparam longint SATURATED_MAX = 64'h0000_0000_FFFF_FFFF;
+
+  bit format_expected = 1'b0;    // ERROR[0], where a run follows it
+  int axil_parity = 0;           // clk edges of clk_axil are those of this parity
+  int write_latency = 0;         // edges from a write's request to its AW and W handshakes
+  int read_latency = 0;          // edges from a read's request to its AR handshake
+  int read_answer = 0;           // edges from the AR handshake to the R handshake
+  longint plane_pattern [16];    // offer edge of each beat of a plane after the plane's first
+  bit pattern_known = 1'b0;
+  int clear_rotation = 0;
+  int read_rotation = 0;
+  int clear_offsets [5] = '{default: 0};  // clears that took effect -2 to 2 edges from the count
+  int reads_before = 0;          // timed reads answered before the plane's last saturating count
+  int reads_after = 0;           // timed reads accepted after it
+  bit rw1c_done = 1'b0;
+
+  // SATURATED and ERROR against the beats taken since the last core reset; ERROR[0] only where
+  // the run follows it
+  task automatic check_report(input string where, input bit format_known, output longint done_cycle);
+    axil_result_t result;
+    logic [31:0] saturated;
+    logic [31:0] mask;
+    saturated = (report_saturated > SATURATED_MAX) ? 32'hFFFF_FFFF : 32'(report_saturated);
+    mask = format_known ? 32'hFFFF_FFFF : 32'hFFFF_FFFE;
+    axil_read(ADDR_SATURATED, result);
+    if (result.aborted || result.resp !== RESP_OKAY || result.data !== saturated)
+      fail($sformatf("%s: SATURATED %0d response %b, expected %0d", where, result.data, result.resp, saturated));
+    axil_read(ADDR_ERROR, result);
+    if (result.aborted || result.resp !== RESP_OKAY || (result.data & mask) !== ({30'h0, report_error, format_expected} & mask))
+      fail($sformatf("%s: ERROR %h response %b, expected %0b%s", where, result.data, result.resp, report_error,
+                     format_known ? (format_expected ? "1" : "0") : "x"));
+    done_cycle = result.done_cycle;
+  endtask
+
+  // the clk_axil phase, and the edges from a request to its handshakes
+  task automatic calibrate_axil();
+    axil_result_t result;
+    longint offered;
+    tick_axil();
+    offered = cycle;
+    axil_parity = int'(cycle % 2);
+    axil_write_start(ADDR_ERROR, 32'h0);
+    axil_write_finish(result);
+    write_latency = int'(write_handshake_edge - offered);
+    tick_axil();
+    offered = cycle;
+    axil_read_start(ADDR_SATURATED);
+    axil_read_finish(result);
+    read_latency = int'(read_accept_edge - offered);
+    read_answer = int'(result.done_cycle - read_accept_edge);
+    note($sformatf("write handshake %0d edges after the request, read handshake %0d, read answer %0d more",
+                   write_latency, read_latency, read_answer));
+    if (write_latency < 1 || write_latency > 20 || read_latency < 1 || read_latency > 20 || read_answer < 1 ||
+        read_answer > 20)
+      fail("bench: AXI4-Lite latencies out of range");
+  endtask
+
+  // request edge of the parity of clk_axil edges, at or after `edge_number`
+  function automatic longint axil_request_edge(input longint edge_number);
+    return (edge_number % 2 == longint'(axil_parity)) ? edge_number : edge_number + 1;
+  endfunction
+
+  // One plane with m_axis_tready held at 1. Lane i of a beat offered at edge E is counted at
+  // edge E - 3 + i. Mode 1 aims a clear of ERROR[1] at the edge at which the plane's last
+  // saturating potential is counted (a write takes effect 2 edges after its handshake), and mode
+  // 2 aims a read of SATURATED around it. Afterwards both registers are read.
+  task automatic plane_check(input int brick, input int plane, input longint first, input int mode);
+    int clear_steps [5] = '{0, 1, -1, 2, -2};
+    int read_steps [6];
+    int plane_count;
+    int last_beat;
+    int last_lane;
+    int offset;
+    longint counted_before;
+    longint count_edge;
+    longint request_edge;
+    longint lower;
+    longint upper;
+    longint done_cycle;
+    bit cleared;
+    bit timed;
+    axil_result_t result;
+    axil_result_t timed_result;
+    read_steps = '{1, -read_answer - 2, 3, -read_answer - 1, 0, -read_answer};
+    if (out_beats != first)
+      fail($sformatf("bench: plane starts at output beat %0d, %0d expected", out_beats, first));
+    counted_before = report_saturated;
+    plane_count = 0;
+    last_beat = -1;
+    last_lane = 0;
+    for (int beat = 0; beat < 16; beat++)
+      for (int lane = 0; lane < 4; lane++)
+        if (case_flags[brick*BEATS_OUT + plane*16 + beat][lane]) begin
+          plane_count++;
+          last_beat = beat;
+          last_lane = lane;
+        end
+
+    wait_output(first + 1, 9000);
+    cleared = 1'b0;
+    timed = 1'b0;
+    if (mode != 0 && pattern_known && last_beat >= 0) begin
+      count_edge = out_offer_edge[first] + plane_pattern[last_beat] - 3 + last_lane;
+      if (mode == 1) begin
+        request_edge = count_edge + clear_steps[clear_rotation % 5] - 2 - write_latency;
+        clear_rotation++;
+      end else begin
+        request_edge = count_edge + read_steps[read_rotation % 6] - read_latency;
+        read_rotation++;
+      end
+      request_edge = axil_request_edge(request_edge);
+      if (request_edge > cycle) begin
+        tick(int'(request_edge - cycle));
+        if (mode == 1) begin
+          logic [31:0] data;
+          logic [3:0] strobes;
+          data = (clear_rotation % 3 == 1) ? 32'hFFFF_FFFE : 32'h0000_0002;
+          strobes = (clear_rotation % 2 == 1) ? 4'b0001 : 4'b1111;
+          axil_write_start(ADDR_ERROR, data, strobes);
+          axil_write_finish(result);
+          if (result.aborted || result.resp !== RESP_OKAY)
+            fail($sformatf("ERROR clear in brick %0d plane %0d: response %b", brick, plane, result.resp));
+          cleared = 1'b1;
+        end else begin
+          axil_read_start(ADDR_SATURATED);
+          axil_read_finish(timed_result);
+          if (timed_result.aborted || timed_result.resp !== RESP_OKAY)
+            fail($sformatf("SATURATED read in brick %0d plane %0d: response %b", brick, plane, timed_result.resp));
+          timed = 1'b1;
+        end
+      end
+    end
+    wait_output(first + 16, 3000);
+
+    if (!pattern_known) begin
+      for (int beat = 0; beat < 16; beat++)
+        plane_pattern[beat] = out_offer_edge[first + beat] - out_offer_edge[first];
+      pattern_known = 1'b1;
+    end
+    for (int beat = 0; beat < 16; beat++)
+      if (case_flags[brick*BEATS_OUT + plane*16 + beat] != 4'h0 && !out_offer_rose[first + beat])
+        fail($sformatf("bench: brick %0d plane %0d beat %0d was not offered into an empty output", brick, plane,
+                       beat));
+    if (last_beat >= 0)
+      count_edge = out_offer_edge[first + last_beat] - 3 + last_lane;
+
+    // the bit stays set when the clear meets the count or comes before it
+    if (cleared) begin
+      offset = int'(write_handshake_edge + 2 - count_edge);
+      report_error = (offset <= 0);
+      if (offset >= -2 && offset <= 2)
+        clear_offsets[offset + 2]++;
+      note($sformatf("brick %0d plane %0d: clear at edge %0d, last saturating potential (beat %0d lane %0d) at %0d",
+                     brick, plane, write_handshake_edge + 2, last_beat, last_lane, count_edge));
+    end
+
+    // a read sees every count before its AR handshake and none after its R handshake
+    if (timed) begin
+      lower = counted_before;
+      upper = counted_before;
+      for (int beat = 0; beat < 16; beat++)
+        for (int lane = 0; lane < 4; lane++)
+          if (case_flags[brick*BEATS_OUT + plane*16 + beat][lane]) begin
+            longint edge_number;
+            edge_number = out_offer_edge[first + beat] - 3 + lane;
+            if (edge_number < read_accept_edge)
+              lower++;
+            if (edge_number <= timed_result.done_cycle)
+              upper++;
+          end
+      if (longint'(timed_result.data) < lower || longint'(timed_result.data) > upper)
+        fail($sformatf("brick %0d plane %0d: SATURATED %0d read from edge %0d to %0d, expected %0d to %0d",
+                       brick, plane, timed_result.data, read_accept_edge, timed_result.done_cycle, lower, upper));
+      if (timed_result.done_cycle < count_edge)
+        reads_before++;
+      if (read_accept_edge > count_edge)
+        reads_after++;
+      note($sformatf("brick %0d plane %0d: SATURATED %0d read from edge %0d to %0d, last saturating potential at %0d",
+                     brick, plane, timed_result.data, read_accept_edge, timed_result.done_cycle, count_edge));
+    end
+
+    check_report($sformatf("%s brick %0d plane %0d", case_name, brick, plane), 1'b1, done_cycle);
+    quiet_beat = first + 16;
+    quiet_cycle = done_cycle;
+  endtask
+
+  // a case with m_axis_tready held at 1 and the input always valid, its report read after every
+  // plane; the last brick has no clears, so that a saturating case ends with ERROR[1] set
+  task automatic saturation_exact(input string name, input bit malformed_first, input bit aimed);
+    longint base;
+    setup_case(name);
+    in_mode = 0;
+    out_mode = 0;
+    base = out_beats;
+    for (int brick = 0; brick < case_bricks; brick++)
+      queue_brick(brick, malformed_first && brick == 0);
+    if (malformed_first)
+      format_expected = 1'b1;
+    for (int brick = 0; brick < case_bricks; brick++)
+      for (int plane = 0; plane < 8; plane++) begin
+        int mode;
+        mode = 0;
+        if (aimed && plane % 2 == 1)
+          mode = 2;
+        else if (aimed && brick < case_bricks - 1)
+          mode = 1;
+        plane_check(brick, plane, base + brick*BEATS_OUT + plane*16, mode);
+      end
+    wait_drained(2000);
+  endtask
+
+  // RW1C and read-only writes with both ERROR bits set and the engine idle
+  task automatic error_write_checks();
+    longint done_cycle;
+    if (!report_error || !format_expected)
+      return;
+    write_expect(ADDR_ERROR, 32'h0000_0003, 4'b1110);
+    write_expect(ADDR_ERROR, 32'hFFFF_FFFF, 4'b0000);
+    write_expect(ADDR_ERROR, 32'hFFFF_FFFC);
+    write_expect(ADDR_SATURATED, 32'hFFFF_FFFF);
+    write_expect(ADDR_SATURATED, 32'h0000_0000);
+    write_expect(ADDR_SATURATED, 32'h0000_0001, 4'b0001);
+    write_expect(12'h020, 32'hFFFF_FFFF);
+    check_report("writes that clear nothing", 1'b1, done_cycle);
+    write_expect(ADDR_ERROR, 32'h0000_0001, 4'b0001);
+    format_expected = 1'b0;
+    check_report("ERROR write of bit 0", 1'b1, done_cycle);
+    write_expect(ADDR_ERROR, 32'h0000_0001);
+    check_report("ERROR write of bit 0 again", 1'b1, done_cycle);
+    write_expect(ADDR_ERROR, 32'hFFFF_FFFE, 4'b0001);
+    report_error = 1'b0;
+    check_report("ERROR write of bit 1", 1'b1, done_cycle);
+    rw1c_done = 1'b1;
+  endtask
+
+  // the report after the output beat `last_beat_out`; then the input may offer up to `stop_at`, so
+  // a brick whose last beat is held back cannot start before the read is answered
+  task automatic brick_report(input string where, input longint last_beat_out, input longint stop_at);
+    longint done_cycle;
+    wait_output(last_beat_out, 40000);
+    check_report(where, 1'b1, done_cycle);
+    in_stop_at = stop_at;
+  endtask
+
+  string exact_cases [3] = '{"saturate_round", "saturate_add", "saturate_none"};
+
+  task automatic run_saturation();
+    longint base;
+    longint start;
+    longint done_cycle;
+    int reset_plane;
+    logic [31:0] value;
+    watchdog_cycles = 300000;
+    start_reset();
+    calibrate_axil();
+    check_report("after reset", 1'b1, done_cycle);
+
+    // exact edges: round only and add only with aimed clears and reads, then none
+    foreach (exact_cases[index]) begin
+      saturation_exact(exact_cases[index], index < 2, index < 2);
+      error_write_checks();
+    end
+    if (!rw1c_done)
+      fail("bench: no case left both ERROR bits set, so the RW1C writes were not checked");
+    for (int index = 0; index < 5; index++)
+      note($sformatf("clears at %0d edges from the count: %0d", index - 2, clear_offsets[index]));
+    note($sformatf("timed reads answered before the count: %0d, accepted after it: %0d", reads_before, reads_after));
+    for (int index = 1; index <= 3; index++)
+      if (clear_offsets[index] < 2)
+        fail($sformatf("bench: only %0d clears at %0d edges from the count of a saturating potential",
+                       clear_offsets[index], index - 2));
+    if (reads_before < 2 || reads_after < 2)
+      fail("bench: too few timed reads on either side of a count");
+
+    // both steps under stalls from both sources, with a core reset in mid-brick
+    setup_case("saturate_both");
+    if (case_bricks < 4)
+      fail($sformatf("bench: saturate_both has %0d bricks, 4 needed", case_bricks));
+    in_mode = 1;
+    out_mode = 2;
+    base = out_beats;
+    start = in_accepted;
+    queue_brick(0, 1'b1);
+    queue_brick(1);
+    format_expected = 1'b1;
+    in_stop_at = start + 2*BEATS_IN - 1;
+    brick_report("saturate_both brick 0", base + BEATS_OUT, -1);
+
+    // the reset lands in the drain of a plane of brick 1, after its sixth beat, with a saturating
+    // potential in its last beat still to come
+    reset_plane = 2;
+    while (reset_plane < 7 && case_flags[BEATS_OUT + reset_plane*16 + 15] == 4'h0)
+      reset_plane++;
+    wait_output(base + BEATS_OUT + reset_plane*16 + 6, 40000);
+    tick($urandom_range(0, 6));
+    note($sformatf("core reset in brick 1 plane %0d, output beat waiting %0b, SATURATED %0d so far", reset_plane,
+                   m_axis_tvalid, report_saturated));
+    rst_n = 1'b0;
+    drop_expected();
+    tick(RESET_CYCLES);
+    rst_n = 1'b1;
+
+    // nothing offered until the report has stayed 0 for a while
+    in_queue.delete();
+    in_pushed = in_accepted;
+    start = in_accepted;
+    in_stop_at = start;
+    in_restart = 1'b1;
+    base = out_beats;
+    queue_brick(1, 1'b1);
+    queue_brick(2);
+    queue_brick(3);
+    format_expected = 1'b0;
+    check_report("first reads after the core reset", 1'b1, done_cycle);
+    write_expect(ADDR_SHIFT, case_shift);
+    tick(800);
+    check_report("800 cycles after the core reset", 1'b1, done_cycle);
+
+    // brick 1 again, malformed, then brick 2 with holds over plane ends and brick 3 with random
+    // back-pressure
+    format_expected = 1'b1;
+    in_stop_at = start + 2*BEATS_IN - 1;
+    brick_report("saturate_both brick 1 after the reset", base + BEATS_OUT, start + 3*BEATS_IN - 1);
+    out_mode = 3;
+    out_keep = 1;
+    out_plane_low = 300;
+    brick_report("saturate_both brick 2", base + 2*BEATS_OUT, -1);
+    out_mode = 1;
+    brick_report("saturate_both brick 3", base + 3*BEATS_OUT, -1);
+    read_value(ADDR_STALL_OUTPUT, value);
+    note($sformatf("STALL_OUTPUT %0d since the core reset", value));
+    if (value == 0)
+      fail("bench: no back-pressure after the core reset");
+    read_value(ADDR_STALL_INPUT, value);
+    note($sformatf("STALL_INPUT %0d since the core reset", value));
+    if (value == 0)
+      fail("bench: no missing-brick stall after the core reset");
+    if (!report_error)
+      fail("bench: saturate_both left ERROR[1] clear");
+    write_expect(ADDR_ERROR, 32'h0000_0003, 4'b0001);
+    report_error = 1'b0;
+    format_expected = 1'b0;
+    check_report("ERROR write of both bits", 1'b1, done_cycle);
+    note($sformatf("SATURATED %0d at the end", report_saturated));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------------
   initial begin
+    longint done_cycle;
+    bit known;
     for (int word = 0; word < 128; word++)
       for (int lane = 0; lane < 4; lane++) begin
         kernel_shadow[word][lane] = '0;
@@ -1685,6 +2237,7 @@ module gce_tb;
     void'($urandom(seed));
     $display("test %s seed %0d", test_name, seed);
 
+    known = 1'b1;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
@@ -1695,7 +2248,11 @@ module gce_tb;
       "both_reset": run_both_reset();
       "registers": run_registers();
       "backpressure": run_backpressure();
-      default: fail($sformatf("unknown test %s", test_name));
+      "saturation": run_saturation();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        known = 1'b0;
+      end
     endcase
 
     // nothing left over
@@ -1706,6 +2263,12 @@ module gce_tb;
       fail($sformatf("%0d input beats not accepted", in_queue.size()));
     if (write_busy || read_busy || write_open || read_open)
       fail("AXI4-Lite transfer still open at the end");
+
+    // SATURATED and ERROR[1] against saturation.hex of every brick sent since the last core reset
+    if (known && expect_queue.size() == 0 && in_queue.size() == 0) begin
+      check_report({"end of test ", test_name}, 1'b0, done_cycle);
+      $display("test %s: SATURATED %0d, ERROR[1] %0b at the end", test_name, report_saturated, report_error);
+    end
     $display("test %s: %0d output beats checked, %0d cycles", test_name, out_matched, cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -29,6 +29,7 @@ module stall_run_tb;
   localparam logic [11:0] ADDR_STALL_OUTPUT = 12'h010;
   localparam logic [11:0] ADDR_STALL_INPUT = 12'h014;
   localparam logic [11:0] ADDR_ERROR = 12'h018;
+  localparam logic [11:0] ADDR_SATURATED = 12'h01C;
   localparam logic [11:0] ADDR_KERNEL = 12'h800;
 
   localparam realtime CTRL_DELAY = 0.05;
@@ -1164,6 +1165,8 @@ module stall_run_tb;
     $display("REGISTER STALL_INPUT %0d", value);
     axil_read(ADDR_ERROR, value);
     $display("REGISTER ERROR %0d", value);
+    axil_read(ADDR_SATURATED, value);
+    $display("REGISTER SATURATED %0d", value);
     $display("SOURCE backpressure cycles %0d", source_cycles[BACKPRESSURE]);
     $display("SOURCE starvation cycles %0d", source_cycles[STARVATION]);
     $display("STIMULUS late_halves %0d plane_holds %0d aimed_holds %0d aimed_quiet %0d", late_halves, plane_holds,
