@@ -269,6 +269,20 @@ bumps).
        random-stall run's exact count, ``make check-saturated-limit`` and
        ``make check-saturation-mutants`` on the patched copy (runs/18)
 
+   * - 22
+     - Release 1.2's report lives only in a patch on a copy of the
+       repository. A new base built from the head loses it, and the
+       head's bench and cases are release 1.1's, so the lock check fails on
+       27 of its 49 files.
+     - serious
+     - The patch's RTL, model, cases, bench and checks are folded into the
+       repository. The ECO stage stays, with the patch and the start
+       database as inputs, for the next change after layout.
+     - CI: ``signoff run --only lock,design,bench`` on the head with the
+       bench's ``saturation`` run, and the own checks
+       ``check-saturation-mutants`` and ``check-saturated-limit`` on the
+       head's RTL
+
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank
 addresses, the rotator select, the 44-bit accumulator width, the 5,832-cycle

@@ -1011,12 +1011,11 @@ run with ``make mutant-proofs`` (about 15 minutes), which checks each against
 its expected outcome, the failing variants included.
 
 
-Saturation report (release 1.2)
--------------------------------
+Saturation report
+-----------------
 
 A shift that is too small for a level's charges makes potentials saturate,
-in the round to 32 bits or in the add of the prefill, and before release 1.2
-nothing at the ports showed it. The potential unit now carries a flag with
+in the round to 32 bits or in the add of the prefill. The potential unit carries a flag with
 each potential. Stage 2 sets it when the rounded value does not fit 32 bits,
 stage 4 adds the case where the sum with the prefill does not fit, and a
 registered pulse ``saturation`` leaves the unit once for each flagged
@@ -1028,24 +1027,56 @@ sticky ``ERROR[1]``, where a set wins over a clear at the same edge. Both are
 timing against the output beat are in *Bignay-GCE interface*, section
 Saturation report.
 
-The change was made as a functional ECO on the routed top of release 1.1,
-so that the tile and the top's outline, pins and placed cells stay as they
-are. The frozen RTL, bench, cases and scripts are not edited. The changes
-live in one patch (``eco/saturation.patch``), which make applies to a copy
-of the repository in ``build/eco/src``, and the copy's RTL is synthesized
-with the top's settings. ``scripts/eco_patch.py`` then compares that netlist
-with the routed top's. It simulates every net of both netlists over 8,192
+The reference model gives each brick's count of saturated potentials
+(round only, add only and both, each potential once), and every case has a ``saturation.hex`` with one
+count per brick. Four cases saturate in the round only, in the add only,
+in both, and in neither while landing on the limits, each with one brick per
+level and its own shift. The bench checks ``SATURATED`` and ``ERROR[1]``
+exactly after every run, and its run ``saturation`` covers both steps,
+clears of ``ERROR[1]`` aimed from two edges before to two edges after a
+saturating potential, reads of ``SATURATED`` around its update, writes that
+must change nothing, a core reset in mid-brick with random stalls from both
+sources, and exact counts after every brick. The random-stall run checks
+``SATURATED`` exactly against the model in each seed. The count's limit
+cannot be reached in the engine (at least 8,388,608 bricks), so ``make
+check-saturated-limit`` counts 2^32 + 2 pulses into the register file
+alone, with no forced values (about 13 minutes). ``make
+check-saturation-mutants`` runs 32 mutants of the new RTL against the
+saturation run. It catches 28. Two survivors (a wrapping count and one that
+stops one short) are caught by the limit check, and two are taken as
+invisible at the ports but not proved: a count that ignores the valid flag
+(a reset flushes the potential stages with zeros) and a pulse register
+without reset (it follows a register that resets at the first edge).
+
+Functional ECO
+--------------
+
+A change after layout can be made as a functional ECO on a routed top, so
+that the tile and the top's outline, pins and placed cells stay as they are.
+Release 1.2 added the saturation report so to release 1.1 (commit 02459ff);
+from release 2.0 the report is in the RTL. The frozen RTL, bench, cases and
+scripts are not edited. The change lives in one patch in ``eco/``, which
+make applies to a copy of the repository in ``build/eco/src``, and the
+copy's RTL is synthesized with the top's settings. Three make variables
+name the inputs: ``ECO_PATCH`` (the patch), ``ECO_START`` (the folder of the
+routed top, ``build/gce_top`` by default) and ``ECO_CONFIG`` (the ECO's
+sign-off configuration)::
+
+    make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
+
+``scripts/eco_patch.py`` compares the copy's netlist with the routed top's.
+It simulates every net of both netlists over 8,192
 random patterns from the registers, memories and ports, and keys each net by
 its patterns and by the set of leaves its cone reaches. A register is
 changed when its next state reads a new register or its patterns differ.
 For each new or changed register the script walks the new netlist's cone
 and keeps a routed net wherever one has the same key, so only the gates
 that the routed top lacks are copied. The leaf sets matter because random
-patterns alone seldom reach a read of one address, and a first patch built
-without them joined a read-data bit to a routed net that left out one
-register; the sign-off's equivalence check found it.
+patterns alone seldom reach a read of one address. In release 1.2 a first
+patch built without them joined a read-data bit to a routed net that left
+out one register, and the sign-off's equivalence check found it.
 
-The layout stage (``flow/functional_eco.tcl``) reads release 1.1's routed
+The layout stage (``flow/functional_eco.tcl``) reads the routed
 database, takes out the fill and adds the patch's cells and nets. The
 changed registers take their new next state, and every combinational cell
 that is then left without loads is removed and listed
@@ -1062,40 +1093,18 @@ and the start nets that new cells load. The stage fails if a start cell has
 moved or changed size. The nets whose pins changed lose their wires and are
 routed again incrementally, then fill and the supply connection follow.
 
-The patch also carries the report's verification. The reference model
-gives each brick's count of saturated potentials (round only, add only and
-both, each potential once), and every case gains ``saturation.hex`` with one
-count per brick. Four new cases saturate in the round only, in the add only,
-in both, and in neither while landing on the limits, each with one brick per
-level and its own shift. The bench checks ``SATURATED`` and ``ERROR[1]``
-exactly after every run, and its new run ``saturation`` covers both steps,
-clears of ``ERROR[1]`` aimed from two edges before to two edges after a
-saturating potential, reads of ``SATURATED`` around its update, writes that
-must change nothing, a core reset in mid-brick with random stalls from both
-sources, and exact counts after every brick. The random-stall run checks
-``SATURATED`` exactly against the model in each seed. The count's limit
-cannot be reached in the engine (at least 8,388,608 bricks), so ``make
-check-saturated-limit`` counts 2^32 + 2 pulses into the register file
-alone, with no forced values (about 13 minutes). ``make
-check-saturation-mutants`` runs 32 mutants of the new RTL against the
-saturation run. It catches 28. Two survivors (a wrapping count and one that
-stops one short) are caught by the limit check, and two are taken as
-invisible at the ports but not proved: a count that ignores the valid flag
-(a reset flushes the potential stages with zeros) and a pulse register
-without reset (it follows a register that resets at the first edge).
-
-The ECO's sign-off configuration (``signoff/gce_top_eco.toml``) includes
-the top's limits unchanged and adds a frozen table against release 1.1's
-routed top. It keeps ports, pins, pin order, outline, placement and the
-clock tree, except the 37 new flops (new sinks of the tree) and the removed
-gates. The list of removed gates in the configuration is written by
-``scripts/eco_except.py`` and compared with the stage's list at every
-sign-off. The goals on the ECO's own figures follow from the patch before
-layout. The patch has 313 cells, and cells added may be a tenth more for
-repair buffers. No start cell may move. The patch joins 689 nets (313 new,
-233 of the start, the 32 old next states, and the clock, scan enable and
-scan link of each new flop), and nets rerouted may be half as many again for
-the neighbours that the router moves.
+The ECO's sign-off configuration includes the top's limits unchanged and
+adds a frozen table against the routed start. It keeps ports, pins, pin
+order, outline, placement and the clock tree, except the new flops (new
+sinks of the tree) and the removed gates. ``scripts/eco_except.py`` writes
+the list of removed gates into the configuration and compares it with the
+stage's list at every sign-off. The goals on the ECO's own figures follow
+from the patch before layout, with a tenth more cells for repair buffers
+and half as many nets again for the neighbours that the router moves.
+``make eco-lef-pins`` compares the new abstract's pins with the start's, and
+``make eco-layers`` lists the nets whose wiring changed and their layers.
+Release 1.2's patch had 313 cells, added 330 with repair, removed 157, moved
+none and rerouted 861 nets (runs/18_functional_eco.rst).
 
 
 Changes after the design review

@@ -15,7 +15,7 @@ STA_EXE ?= sta
 PYTHON ?= python3
 
 OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
-  saturation-mutants
+  saturation-mutants lef-pins
 
 # Limits of the specification
 LATENCY_LIMITS ?= clk 595 clk_axil 714
@@ -98,6 +98,16 @@ check-targets:
 	  --slvt-limit $(SLVT_LIMIT) $(foreach lef,$(TECH_LEF) $(SC_LEFS) $(gce_top_MACRO_LEFS),--lef $(lef)) \
 	  > $(CHECKS)/targets.txt 2>&1 || echo "FAIL targets ended with $$?" >> $(CHECKS)/targets.txt
 	$(call report_passes,$(CHECKS)/targets.txt)
+
+# The top's abstract against release 1.2's: size, and every pin's name,
+# direction, use and shapes, in order, so that the engine drops into the
+# chip's floorplan unchanged
+LEF_PINS_REFERENCE ?= tests/fixtures/gce_top_release_1_2.lef
+check-lef-pins: $(BUILD)/gce_top/gce_top.lef
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/lef_pins_equal.py --before $(LEF_PINS_REFERENCE) --after $(BUILD)/gce_top/gce_top.lef \
+	  --macro gce_top > $(CHECKS)/lef_pins.txt 2>&1 || echo "FAIL lef pins ended with $$?" >> $(CHECKS)/lef_pins.txt
+	$(call report_passes,$(CHECKS)/lef_pins.txt)
 
 # Clock-path slew at each corner and mode, for the flat top and the tile alone
 CLOCK_SLEW_SDC_DIR ?= constraints
