@@ -25,15 +25,14 @@ the saturation bit, where release 1.1 ignored that bit, and a read of
 ``ERROR`` can return 2 or 3. An address of 0x01C read 0 before and now
 returns the count.
 
-The change was made as a functional ECO on the routed top of release 1.1
-(*Bignay-GCE specification*, section Saturation report). The tile is release
-1.1's, and the top keeps its outline, ports, pins, pin order and the place
-of every cell it kept. The abstract ``gce_top.lef`` of release 1.2 equals
-release 1.1's: ``make eco-lef-pins`` compares the size and the name,
-direction, use and every shape of all 560 pins, in order, and passes, and
-the two files are equal byte for byte. The top's
-timing views, netlist, parasitics and GDS are new. The hand-off folder of
-release 1.2 is written by ``make eco-handoff``.
+Release 1.2 was made as a functional ECO on the routed top of release 1.1
+(*Bignay-GCE specification*, section Functional ECO), and its abstract
+``gce_top.lef`` equals release 1.1's byte for byte. From the next base
+revision the report is part of the RTL. That abstract is kept as
+``tests/fixtures/gce_top_release_1_2.lef``, and ``make check-lef-pins``
+compares the built top's size and the name, direction, use and every shape
+of all 560 pins, in order, against it, so a new base still drops into the
+chip's floorplan in the place of release 1.2.
 
 
 Outline and orientation

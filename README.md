@@ -10,6 +10,19 @@ potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 
 ![Routed top level: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
 
+## Head: toward release 2.0
+
+The head is the base revision after release 1.2. The saturation report is
+folded into the RTL, model, cases, bench and checks, and the patch and the
+ECO's configuration have left it; `make signoff` builds and signs off the two
+levels only. The ECO stage stays for the next change after layout, with the
+patch, the start database and the configuration as make variables
+(doc/plan.rst, section Functional ECO). The layouts of the head have not yet
+been built and signed off; the figures below are release 1.2's. Release 1.2
+is built by `make signoff` at its commit, 02459ff, which builds release
+1.1's levels and then the ECO; release 1.1 (7427ea7) and release 1.0
+(e4a5294) are built by `make signoff` at theirs.
+
 ## Release 1.2
 
 Release 1.2 is commit 02459ff. It adds a saturation report to release 1.1
