@@ -5,6 +5,7 @@
 #                              detailed_route eco fill final gds)
 #   make gce_tile-views        the routed tile's abstract and timing models for the top
 #   make gce_tile-check        the floorplan check of a placed level
+#   make spares                the spare cells of both levels: list and picture
 #   make signoff               every level to GDS, then the sign-off of each level
 #
 # A stage is redone when the content of its inputs or settings changes: each
@@ -51,6 +52,12 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 MAX_FANOUT := 24
 SCAN_MAX_LENGTH := 256
 
+# Spare cells for metal-only fixes: the kinds of one cluster, their threshold
+# voltage and the tie cell that holds their inputs (doc/plan.rst, Spare cells)
+SPARE_MIX := nand2 NAND2x1 nor2 NOR2x1 xor2 XOR2x1 ao22 AO22x1 inv INVx1 inv INVx1 buf BUFx2 flop SDFHx1
+SPARE_VT := L
+SPARE_TIE := TIELOx1
+
 # gce_tile
 gce_tile_RTL := rtl/gce_pkg.sv rtl/gce_clock_gate.sv rtl/gce_charge_shift.sv \
   rtl/gce_mac_column.sv rtl/gce_tile.sv
@@ -66,6 +73,8 @@ gce_tile_MAX_ROUTING_LAYER := M6
 gce_tile_PLACE_DENSITY := 0.70
 gce_tile_SCAN_EXCLUDE :=
 gce_tile_PICTURE_RESOLUTION := 0.05
+gce_tile_SPARE_PITCH := 12
+gce_tile_SPARES_RESOLUTION := 0.15
 
 # gce_top: the tile is a black box with the views of its routed database
 gce_top_RTL := $(filter-out $(gce_tile_RTL),$(wildcard rtl/*.sv))
@@ -85,6 +94,8 @@ gce_top_PLACE_DENSITY := 0.66
 # The core-ready synchronizer stays out of the chains too.
 gce_top_SCAN_EXCLUDE := u_control.u_core_ready.*
 gce_top_PICTURE_RESOLUTION := 0.25
+gce_top_SPARE_PITCH := 22
+gce_top_SPARES_RESOLUTION := 0.36
 
 # Settings that the layout scripts read; $(1) level
 flow_settings = DESIGN_NAME=$(1) \
@@ -99,7 +110,8 @@ flow_settings = DESIGN_NAME=$(1) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) \
-  SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH)
+  SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) \
+  SPARE_PITCH=$($(1)_SPARE_PITCH) SPARE_MIX='$(SPARE_MIX)' SPARE_VT=$(SPARE_VT) SPARE_TIE=$(SPARE_TIE)
 
 sdc_files = constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/boundary.sdc
 
@@ -148,6 +160,7 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),global_place,flow/global_place.tcl,$(BUILD)/$(level)/pdn.odb)) \
   $(eval $(call stage_rules,$(level),scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(level)/global_place.odb)) \
   $(eval $(call stage_rules,$(level),place,flow/place.tcl,$(BUILD)/$(level)/scan_stitch.odb)))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place.inputs: flow/spares.tcl))
 
 # Stages after placement see the tree: both corners, hold repaired at the fast one
 $(foreach level,$(LEVELS),\
@@ -214,6 +227,21 @@ $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/$$(CHECK_STAG
     && echo "== $(level) check passed" \
     || { grep FAIL $(BUILD)/$(level)/logs/check_floorplan.log; exit 1; }))
 
+# Spare cells of each level at SPARES_STAGE, any stage from place on: a list
+# by kind and place with counts by kind and region, and a picture with the
+# spares highlighted. SPARES_DEF may name another DEF of the level.
+SPARES_STAGE ?= final
+spares: $(foreach level,$(LEVELS),$(level)-spares)
+$(foreach level,$(LEVELS),$(eval $(level)-spares: $(BUILD)/$(level)/$$(SPARES_STAGE).odb ; \
+  @env $$(call flow_settings,$(level)) THREADS=$$(THREADS) \
+    SPARES_DEF=$$(or $$(SPARES_DEF),$(BUILD)/$(level)/$$(SPARES_STAGE).def) \
+    SPARES_PLACED=$(BUILD)/$(level)/reports/spares_placed.txt \
+    SPARES_REPORT=$(BUILD)/$(level)/reports/spares.txt SPARES_PICTURE=$(BUILD)/$(level)/reports/spares.png \
+    PICTURE_RESOLUTION=$$($(level)_SPARES_RESOLUTION) \
+    $$(call open_command,scripts/spares_report.tcl,$(BUILD)/$(level)/logs/spares.log) \
+    && tail -1 $(BUILD)/$(level)/logs/spares.log \
+    || { grep FAIL $(BUILD)/$(level)/logs/spares.log; exit 1; }))
+
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
 # sign-off command on each level and the project's own checks. Every step
 # runs; the target fails at the end if any of them failed.
@@ -224,12 +252,13 @@ signoff: gce_tile-gds gce_tile-views gce_top-gds
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 
-.PHONY: FORCE help signoff gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check))
+.PHONY: FORCE help signoff spares gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check spares))
 FORCE:
 
 help:
 	@echo "targets: LEVEL-STAGE, LEVEL in $(LEVELS), STAGE in $(STAGES);"
-	@echo "         LEVEL-views, LEVEL-picture, LEVEL-final-picture, LEVEL-check, handoff, signoff,"
+	@echo "         LEVEL-views, LEVEL-picture, LEVEL-final-picture, LEVEL-check, LEVEL-spares, spares,"
+	@echo "         handoff, signoff,"
 	@echo "         own-checks, ci"
 
 print-%:

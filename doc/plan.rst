@@ -726,6 +726,215 @@ in runs/). The top wires each tile chain straight to its own pair of top
 ports, so the top has 8 x 9 + 18 = 90 scan port pairs.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late logic fix can be made in the
+metal layers alone once the base layers are frozen. The spares stand in
+clusters. Each cluster is one row of cells, all LVT, behind a tie cell that
+holds their inputs low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 52
+
+   * - kind
+     - cell
+     - per cluster
+     - serves
+   * - ``nand2``
+     - ``NAND2x1``
+     - 1
+     - with an inverter, any function of two inputs in at most two cells
+   * - ``nor2``
+     - ``NOR2x1``
+     - 1
+     - as ``nand2``
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - XOR, and XNOR with an inverter
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - a 2:1 mux, with an inverter on the select
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - inversion, one for a mux's select and one for a gate's input
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - a buffer, or a delay on a short path
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - a scan flop, on the clock tree
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - holds the inputs of the other eight
+
+A cluster is 3.89 um wide. The kinds, their cells, the threshold voltage and
+the tie cell are the Makefile's ``SPARE_MIX``, ``SPARE_VT`` and
+``SPARE_TIE``, and each level has its own ``SPARE_PITCH``.
+
+Placement
+~~~~~~~~~
+
+The placement stage creates the spares before its incremental global
+placement, after the scan chains are stitched. It cuts the core into a grid
+of about one pitch and puts a cluster in every grid cell that has at least a
+tenth of its area in rows. The cluster goes to the free row span nearest the
+middle of the rows in its cell. Macros, tiles and the rows' halos around them
+are blockages, because rows stop 2 um short of them. The spares are placed
+FIRM, so no later placement moves them, and the gates and tie cells and the
+tie nets are dont_touch. Repair reports the tie cells at every run (RSZ-9918)
+and leaves them for that reason. The flops are not dont_touch, because a dont_touch sink
+stops the tree builder. The spares are named ``spare_<kind>_<index>``
+(``spare_nand2_12``, ``spare_tie_3``), and the placement stage lists them in
+``reports/spares_placed.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 18 18
+
+   * - level
+     - pitch
+     - clusters
+     - spares
+     - own cells
+     - share
+   * - ``gce_tile``
+     - 12 um
+     - 20
+     - 160
+     - 10,112
+     - 1.58%
+   * - ``gce_top``, spine
+     - 22 um
+     - 30
+     - 240
+     -
+     -
+   * - ``gce_top``, west interface area
+     - 22 um
+     - 20
+     - 160
+     -
+     -
+   * - ``gce_top``
+     - 22 um
+     - 50
+     - 400
+     - 27,317
+     - 1.46%
+
+Own cells are the level's logic cells after routing, without spares, tie
+cells of the spares, taps, fill and macros (runs/20). The tile's
+5 x 4 grid puts every cell within 12.5 um of a spare flop. At the top every
+cell is within 23 um of one, except repair buffers in the 1.3 um rows between
+tiles, which have no room for a cluster.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The spares are LVT. A metal-only fix cannot change a cell's implant, so the
+spare must be fast enough for a path that the flow had already closed, with
+up to half a pitch of extra wire. At SS, with a 40 ps input edge and 11.5 fF,
+the rising delay is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - cell
+     - RVT
+     - LVT
+     - SLVT
+   * - ``NAND2x1``
+     - 60 ps
+     - 49 ps
+     - 42 ps
+   * - ``XOR2x1``
+     - 69 ps
+     - 52 ps
+     - 41 ps
+   * - ``AO22x1``
+     - 73 ps
+     - 55 ps
+     - 45 ps
+   * - ``BUFx2``
+     - 70 ps
+     - 55 ps
+     - 45 ps
+   * - leakage of one cluster at TT, mean over input states
+     - 0.5 nW
+     - 5 nW
+     - 50 nW
+
+LVT gives most of SLVT's speed at a tenth of its leakage, and leaves the SLVT
+share alone. The tile is already at 13.7% SLVT after routing, near the 15%
+aim, and the limit is 25%. RVT would save 4.5 nW a cluster, which is nothing
+at the engine's scale, and would make the spares the slowest cells on any
+path they join. A hold fix that needs more delay than one ``BUFx2`` chains
+two spares.
+
+Clock of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops' clock pins are on the clock net when the spares are created,
+so the tree builder gives them a leaf like any register and balances them
+with the rest. A fix that takes a spare flop then rewires only its data pins
+and its output, and the tree is not touched. A tied clock pin would instead
+need a new clock wire from a leaf buffer at fix time, an unbalanced sink that
+changes that leaf's skew and edge after the tree was signed off, and it
+would leave registers with no clock in the timing checks of every stage.
+
+The cost is the flops' clock-pin energy. At TT with the data held, each spare
+flop draws 1.3 uW at 889 ps, which is 26 uW for a tile and 65 uW for the
+top's 50, or 0.27 mW for the engine. That is 0.2% of the 118 mW goal. The
+tile's clock skew at SS rose from 36.7 to 37.8 ps (runs/20).
+
+Taking a spare
+~~~~~~~~~~~~~~
+
+A fix picks the nearest cluster from ``reports/spares.txt``, cuts the tied
+inputs that it needs from the cluster's tie net, and wires them and the
+spare's output in metal. Unused inputs of a used gate stay tied, so an
+``ao22`` used as a 2-input AND keeps ``B1`` and ``B2`` low. A spare flop takes
+its D from the fix's logic and keeps the clock it has. To join a scan chain,
+the flop goes between two neighbouring chain flops in the chain report. The
+first one's ``QN`` is moved to the spare's ``SI``, the spare's ``QN`` takes
+the second one's ``SI``, and ``SE`` is moved from the tie net to the nearest
+``scan_en`` buffer output. The chain then inverts once more after the spare,
+so the shift patterns for that chain must be made again, and the chain grows
+by one flop, which the 16 flops of slack under 256 allow. A spare flop
+left out of the chains keeps ``SI`` and ``SE`` tied and is not tested by
+scan.
+
+Checks
+~~~~~~
+
+``make spares`` (``SPARES_STAGE``, default ``final``) lists each spare by
+kind and place with counts by kind and region, and draws each level with the
+spares marked. It fails if a listed spare is missing, changed master, moved
+or lost its fixed status, if an input is open or not driven by a tie cell, if
+an output has a load, if a flop's clock pin is not on a clock net, or if a
+``spare_*`` cell is not in the list. The floorplan check counts spare flops
+apart from the scan flops and fails if one is on a chain.
+
+.. image:: images/gce_tile_spares.png
+   :alt: Tile with its 20 spare clusters marked
+
+.. image:: images/gce_top_spares.png
+   :alt: Top with 50 spare clusters marked in the spine and the west interface area
+
+The pictures are drawn by ``make spares`` at ``final`` and copied here. A
+batch run of OpenROAD cannot highlight, so the script marks each spare with
+an M9 obstruction in its own copy of the design.
+
+
 Targets
 -------
 

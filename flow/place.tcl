@@ -1,6 +1,7 @@
 # Placement: timing-driven global placement, repair, detailed placement
 
 source flow/setup.tcl
+source flow/spares.tcl
 
 set reports $::env(REPORTS_DIR)
 

@@ -198,9 +198,21 @@ if {[catch {
     set last [lindex $flops end]
     check [expr {![string match $::env(SCAN_EXCLUDE_CHECK) $last]}] "[$bterm getName] -> $output ends on $last, no synchronizer"
   }
-  set scan_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
-  check [expr {[dict size $chained] == $scan_flops && [llength [lsearch -all -exact [dict values $chained] 1]] == $scan_flops}] \
+  # Spare flops stay off the chains until a fix takes one
+  set scan_flops 0
+  set spare_flops 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
+  }
+  set chained_spares [llength [lsearch -all -glob [dict keys $chained] spare_*]]
+  check [expr {[dict size $chained] - $chained_spares == $scan_flops && [llength [lsearch -all -exact [dict values $chained] 1]] == [dict size $chained]}] \
     "each of $scan_flops scan flops in exactly one chain"
+  check [expr {$chained_spares == 0}] "no spare flop on a chain ($chained_spares of $spare_flops)"
   check [expr {$longest <= 256}] "chains of at most 256 flops (longest $longest)"
 
   if {$level eq "gce_tile"} {

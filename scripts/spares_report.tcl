@@ -1,0 +1,239 @@
+# Spare cells of a level: each spare by kind and place, counts by kind and
+# region, and a picture with the spares highlighted. Reads a DEF and the list
+# that the placement stage wrote; exits 1 on a miss or on anything it can't read.
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# Driver and loads of a net, apart from the given pin
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc other_loads {net self} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $self} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+if {[catch {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(SPARES_DEF)
+  set block [ord::get_db_block]
+
+  # Spares as placed
+  set file [open $::env(SPARES_PLACED)]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[lindex $lines 0 0] ne "name" || [llength $lines] < 2} {
+    error "$::env(SPARES_PLACED) lists no spares"
+  }
+  set expected [dict create]
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 7} {
+      error "unreadable line in $::env(SPARES_PLACED): $line"
+    }
+    lassign $line name kind master cluster region x y
+    dict set expected $name [list $kind $master $cluster $region $x $y]
+  }
+
+  set rows {}
+  set kinds [dict create]
+  set regions [dict create]
+  dict for {name item} $expected {
+    lassign $item kind master cluster region x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$name is missing"
+      continue
+    }
+
+    # Master and place as the placement stage left them
+    set now [[$inst getMaster] getName]
+    lassign [$inst getLocation] now_x now_y
+    if {$now ne $master} {
+      fail "$name is $now, placed as $master"
+    }
+    if {abs([um $now_x] - $x) > 0.001 || abs([um $now_y] - $y) > 0.001} {
+      fail "$name moved from $x $y to [um $now_x] [um $now_y]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+
+    # Inputs tied, a flop's clock on the tree, outputs unloaded
+    set clock -
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set pin [$mterm getName]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [other_loads $net $iterm] > 0} {
+          if {$kind eq "tie"} {
+            foreach load [$net getITerms] {
+              if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} {
+                fail "$name/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName], not a spare"
+              }
+            }
+            if {[llength [$net getBTerms]]} {
+              fail "$name/$pin drives a port"
+            }
+          } else {
+            fail "$name/$pin is loaded ([$net getName])"
+          }
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        fail "$name/$pin is open"
+        continue
+      }
+      set driver [net_driver $net]
+      if {[$mterm getSigType] eq "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || ($driver eq "NULL" && ![llength [$net getBTerms]])} {
+          fail "$name/$pin is on [$net getName], not a clock net"
+        } else {
+          set clock [expr {$driver eq "NULL" ? [$net getName] : [$driver getName]}]
+        }
+      } elseif {$driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]} {
+        fail "$name/$pin is on [$net getName], not tied"
+      }
+    }
+
+    lappend rows [format "%-18s %-6s %-22s %7d %-7s %9.3f %9.3f  %s" $name $kind $master $cluster $region \
+      [um $now_x] [um $now_y] $clock]
+    dict incr kinds $kind
+    dict incr regions "$region $kind"
+  }
+
+  # Spares that the list does not name
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![dict exists $expected [$inst getName]]} {
+      fail "[$inst getName] is not in the placement list"
+    }
+  }
+
+  # Cells of the level, spares, taps, fill and macros aside
+  set logic 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER} &&
+        ![string match DECAP* [$master getName]] && ![string match spare_* [$inst getName]]} {
+      incr logic
+    }
+  }
+
+  # Reach: Manhattan distance from each cell of the level to the middle of
+  # the nearest cluster
+  set middles {}
+  dict for {name item} $expected {
+    if {[lindex $item 0] eq "flop" && [set inst [$block findInst $name]] ne "NULL"} {
+      set box [$inst getBBox]
+      lappend middles [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set farthest 0
+  set farthest_cell -
+  set sum 0.0
+  set measured 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
+        [string match DECAP* [$master getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 1e18
+    foreach middle $middles {
+      lassign $middle mx my
+      set nearest [expr {min($nearest, abs($x - $mx) + abs($y - $my))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+    set sum [expr {$sum + $nearest}]
+    incr measured
+  }
+
+  set report [open $::env(SPARES_REPORT) w]
+  puts $report "Spare cells of $::env(DESIGN_NAME) in [file tail $::env(SPARES_DEF)]"
+  puts $report ""
+  set spares [expr {[tcl::mathop::+ {*}[dict values $kinds]] - ([dict exists $kinds tie] ? [dict get $kinds tie] : 0)}]
+  puts $report [format "%d spares and %d tie cells beside %d cells of the level's own (%.2f%%)" $spares \
+    [expr {[dict exists $kinds tie] ? [dict get $kinds tie] : 0}] $logic [expr {100.0 * $spares / $logic}]]
+  if {$measured && [llength $middles]} {
+    puts $report [format "Distance from a cell to the nearest spare flop: %.1f um on average, %.1f um at most (%s)" \
+      [um [expr {round($sum / $measured)}]] [um $farthest] $farthest_cell]
+  }
+  puts $report ""
+  puts $report "kind   count"
+  dict for {kind count} $kinds {
+    puts $report [format "%-6s %5d" $kind $count]
+  }
+  puts $report ""
+  puts $report "region  kind   count"
+  foreach key [lsort [dict keys $regions]] {
+    puts $report [format "%-7s %-6s %5d" {*}$key [dict get $regions $key]]
+  }
+  puts $report ""
+  puts $report [format "%-18s %-6s %-22s %7s %-7s %9s %9s  %s" name kind master cluster region x_um y_um clock]
+  puts $report [join $rows \n]
+  puts $report ""
+  if {[llength $failures]} {
+    puts $report [join [lmap text $failures { string cat "FAIL " $text }] \n]
+  } else {
+    puts $report "PASS every spare in place, inputs tied, outputs unloaded, flops clocked"
+  }
+  close $report
+
+  # Picture
+  # Highlighting needs the GUI, which a batch run lacks, so each spare gets
+  # an M9 obstruction five pixels wider all round in this session's copy.
+  set resolution $::env(PICTURE_RESOLUTION)
+  set layer [[[ord::get_db] getTech] findLayer M9]
+  set margin [ord::microns_to_dbu [expr {5 * $resolution}]]
+  dict for {name item} $expected {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+  }
+  save_image -resolution $resolution -display_option {Nets/* false} $::env(SPARES_PICTURE)
+} message]} {
+  puts "FAIL $message"
+  exit 1
+}
+
+foreach text $failures {
+  puts "FAIL $text"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "PASS $spares spares in place, inputs tied, outputs unloaded, flops clocked"
