@@ -220,3 +220,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - not reported for the ECO (incremental)
      - 0
      - 1,642 tile, 3,829 top
+   * - `spare cells at both levels <20_spare_cells.rst>`_
+     - 6e88f00
+     - both
+     - final, with the tile's GDS and views; make spares; sign-off logic and timing of the tile, structure, equiv, clocks and constrained of the top (all passed)
+     - +25.9 tile, +69.3 top
+     - 0
+     - +11.7 tile, +13.0 top (FF)
+     - none short of tracks
+     - 0
+     - 1,682 tile, 3,965 top

@@ -59,6 +59,16 @@ tile's, whose run empties the folder the ECO's run reads, and failed
 the working build's on which runs/18 ran. Later commits add the picture of the ECO's
 cells (`make eco-picture`) and change documents and records.
 
+Both levels now carry spare cells for metal-only fixes: clusters of eight
+LVT spares (gates, a mux's parts, an inverter, a buffer and a scan flop on
+the clock tree) spread by area, 160 in the tile and 400 in the top, about
+1.5% of each level's cells (doc/plan.rst, section Spare cells;
+runs/20_spare_cells.rst). `make spares` lists them and draws them. With the
+spares, `make signoff` no longer rebuilds release 1.1's layouts cell for
+cell.
+
+![The top's 50 spare clusters (olive marks) in the spine and the west interface area (make spares)](doc/images/gce_top_spares.png)
+
 ![The ECO's 313 cells (grey, at the west end) among the macros of the top; the other cells are left out of this drawing (make eco-picture)](doc/images/gce_top_eco_cells.png)
 
 | ECO figure (release run; the sign-off's `frozen` figures and `make eco-layers`) | value | goal, set from the patch |
