@@ -789,7 +789,7 @@ tenth of its area in rows. The cluster goes to the free row span nearest the
 middle of the rows in its cell. Macros, tiles and the rows' halos around them
 are blockages, because rows stop 2 um short of them. The spares are placed
 FIRM, so no later placement moves them, and the gates and tie cells and the
-tie nets are dont_touch. Repair reports the tie cells at every run (RSZ-9918)
+tie nets are dont_touch. Repair warns of the tie cells' loads at every run
 and leaves them for that reason. The flops are not dont_touch, because a dont_touch sink
 stops the tree builder. The spares are named ``spare_<kind>_<index>``
 (``spare_nand2_12``, ``spare_tie_3``), and the placement stage lists them in

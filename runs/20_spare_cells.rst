@@ -30,13 +30,9 @@ of the tree (``clkbuf_leaf_14_clk`` for ``spare_flop_0`` in the tile):
    Distance from a cell to the nearest spare flop: 9.4 um on average, 63.0 um at most (rebuffer10327)
 
 The two top cells beyond 23 um are repair buffers in the rows between tiles.
-The repair stages warned about the tie cells at every run of repair, and left
-them as they were because they are dont_touch:
-
-.. code-block:: text
-
-   [WARNING RSZ-9918] 20 constant output(s), such as spare_tie_0/L, hold too many pins
-   or too much wire and were left so.
+The repair stages warned at every run that the tie cells' outputs (20 in the
+tile, such as ``spare_tie_0/L``) hold too many pins or too much wire, and left
+them as they were because they are dont_touch.
 
 The report was seen to fail once, on a copy of the tile's final DEF with
 ``spare_nand2_3`` taken out and ``spare_inv_7/Y`` put on the net of
