@@ -87,12 +87,18 @@ gce_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/gce_tile/gce_tile.lef
 # The memories have no layout of their own in the kit
 gce_top_MACRO_GDS := $(BUILD)/gce_tile/final.gds
 # The reset synchronizers and the handshake registers that either reset clears
-# at once keep their asynchronous reset (no scan twin, so out of the chains).
+# at once keep their asynchronous reset. The scan swap gives the handshake
+# registers a scan mux and holds their clear off with scan_en.
 gce_top_SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
 gce_top_MAX_ROUTING_LAYER := M7
 gce_top_PLACE_DENSITY := 0.66
-# The core-ready synchronizer stays out of the chains too.
-gce_top_SCAN_EXCLUDE := u_control.u_core_ready.*
+# The reset synchronizers stay out of the chains. The bypass takes every reset
+# from its port in test mode, so their outputs reach nothing there, and a gate
+# on their clear would sit in the reset's asynchronous path. The core-ready
+# pair samples the core reset, which asserts at any time, and keeps its whole
+# period for settling.
+gce_top_SCAN_EXCLUDE := u_control.u_core_reset.* u_control.u_divider_reset.* \
+  u_control.u_axil_reset.* u_control.u_core_ready.*
 gce_top_PICTURE_RESOLUTION := 0.25
 gce_top_SPARE_PITCH := 22
 gce_top_SPARES_RESOLUTION := 0.36

@@ -705,8 +705,11 @@ than 256 flops.
 Chains 0 to 71 go straight to the tiles, with chain k of tile t on top chain
 9t + k. Chains 72 to 89 are the top's own. In the RTL the top's own
 ``scan_out`` bits and every tile's ``scan_out`` are tied to 0, and the chains
-are stitched in layout. The top's flops with an asynchronous reset and the two
-flops of the core-ready synchronizer are on no chain.
+are stitched in layout. The reset synchronizers' flops are on no chain. Every
+other flop with an asynchronous clear is chained, and ``scan_en`` at 1 holds
+its clear off, so a reset port may be at either level during shift. In
+functional mode ``scan_en`` must be 0 for the resets to act as given under
+Resets.
 
 
 Tile ports (``gce_tile``)

@@ -294,9 +294,9 @@ ASAP7 scan flops have no asynchronous reset, so every register uses a
 synchronous reset except a few that must act before the next edge. These are
 the reset synchronizer flops, the AXI4-Lite ready, valid and request
 registers, ``s_axil_phase``, ``s_axis_tready`` and ``m_axis_tvalid``. They are
-plain flops with an asynchronous clear. They have no scan mux yet, so they
-stay out of the scan chains (section Scan). What each reset does at the
-ports, and its minimum length, is in *Bignay-GCE interface*, section Resets.
+plain flops with an asynchronous clear, and all but the synchronizers get a
+scan mux in layout (section Scan). What each reset does at the ports, and its
+minimum length, is in *Bignay-GCE interface*, section Resets.
 
 
 Power
@@ -718,12 +718,52 @@ layout sizes them as their loads need.
 Each level's chain count is its flop count divided by 240 and rounded up.
 Dividing by 240 rather than 256 leaves 16 flops per chain for what the layout
 adds. The first synthesis gives 1,925 registers in the tile, which makes 9
-chains, and the stitched chains have 213 or 214 flops. In the top, 14
-registers with an asynchronous reset and the two flops of the core-ready
-synchronizer stay out of the chains. That leaves 4,242 of its 4,258
-registers, which makes 18 chains of at most 236 flops (trial placement record
-in runs/). The top wires each tile chain straight to its own pair of top
-ports, so the top has 8 x 9 + 18 = 90 scan port pairs.
+chains, and the stitched chains have 213 or 214 flops. The top wires each
+tile chain straight to its own pair of top ports, so the top has
+8 x 9 + 18 = 90 scan port pairs. The stitch spreads the flops so that a
+level's chains differ by one flop at most.
+
+The top has 14 flops with an asynchronous clear (``DFFASRHQNx1``), for which
+ASAP7 has no scan flop. The scan swap keeps the eight that are not in a reset
+synchronizer and puts two cells in front of each. An AO22 with an inverter on
+``scan_en`` is the scan mux ahead of D, and its free input is the scan input
+that the stitch uses. An OR2 of the clear and ``scan_en`` drives the clear
+pin. With ``scan_en`` at 0 both cells pass the functional signals unchanged,
+so the netlist still matches the RTL in functional mode. We gate the clear
+with ``scan_en`` rather than ``test_mode`` because the tester then holds the
+clear off during shift whatever the reset ports do, while in capture the
+clears still act from the ports (the bypass takes them straight from there),
+so the clear paths stay testable. The mux keeps the polarity, so each of
+these flops inverts once between its scan input and QN, as a scan flop does.
+
+The flops below stay out of the chains. In every scan mode the bypass feeds
+the reset pins from the ports, so the reset synchronizers' outputs reach
+nothing, and a gate on their clear would sit in the asynchronous assertion of
+the reset itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - flops
+     - reason
+   * - ``u_control.u_core_reset.stages[1:0]``
+     - synchronizer of ``rst_n`` on ``clk``, cleared by the port itself and
+       bypassed in test mode
+   * - ``u_control.u_divider_reset.stages[1:0]``
+     - synchronizer of ``s_axil_aresetn`` on ``clk``, cleared by the port
+       itself and bypassed in test mode
+   * - ``u_control.u_axil_reset.stages[1:0]``
+     - synchronizer of the divider reset on ``clk_axil``, cleared by it and
+       bypassed in test mode
+   * - ``u_control.u_core_ready.first``, ``u_control.u_core_ready.q``
+     - synchronizer of the core reset into the AXI4-Lite slave. Its first
+       stage samples a signal that asserts at any time, and the pair keeps
+       its whole period for settling
+
+That leaves 4,287 of the top's 4,295 registers, so its 18 chains have 238
+or 239 flops (runs/21_full_scan.rst). The floorplan check fails a chain that
+ends on one of these flops, and it fails any other flop left off the chains.
 
 
 Spare cells

@@ -332,8 +332,9 @@ dict for {name reference} $flop_reference {
   puts "ECO: $name on the clock and scan enable nets of [$nearest getName]"
 }
 
-# Scan: each new flop goes into the chain of the nearest chained flop with
-# room, just ahead of it
+# Scan: each new flop goes into the chain of the nearest chained scan flop
+# with room, just ahead of it. A flop with a clear is never that flop, because
+# its scan input is on its mux.
 set chains {}
 set chain_ports {}
 set file [open $::env(SCAN_CHAINS_IN)]
@@ -358,7 +359,7 @@ foreach name [lsort [dict keys $flop_reference]] {
     }
     foreach member $members {
       set other [$block findInst $member]
-      if {$other eq "NULL"} {
+      if {$other eq "NULL" || ![string match SDFH* [[$other getMaster] getName]]} {
         continue
       }
       set gap [distance [center $flop] [center $other]]

@@ -52,11 +52,25 @@ if {$chains == 0 || $chains != [llength $chain_outputs]} {
   error "scan ports: $chains free inputs, [llength $chain_outputs] free outputs"
 }
 
+# Scan input of a chained flop: SI of a scan flop, or A2 of the scan mux that
+# the scan swap put ahead of a flop with a clear
+proc scan_input {inst} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [$inst findITerm SI]
+  }
+  set mux [[ord::get_db_block] findInst "[$inst getName]_scan_mux"]
+  if {$mux ne "NULL" && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    return [$mux findITerm A2]
+  }
+  return NULL
+}
+
 # Flops in a serpentine along bands of the core
+# Spare cells are left out, so they never enter a chain.
 set band [expr {[ord::microns_to_dbu 10.0]}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]] || [scan_input $inst] eq "NULL"} {
     continue
   }
   set box [$inst getBBox]
@@ -74,15 +88,22 @@ if {$length > $::env(SCAN_MAX_LENGTH)} {
 }
 
 # Stitch
-# SDFH has only QN, so each link inverts; shift patterns account for it.
+# The first count % chains chains take one flop more, so lengths differ by one
+# at most. SDFH has only QN, and the flops with a clear give QN too behind a
+# mux that keeps the polarity, so each link inverts; shift patterns account for it.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set base [expr {$count / $chains}]
+set longer [expr {$count % $chains}]
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set size [expr {$base + ($chain < $longer)}]
+  set members [lrange $flops $first [expr {$first + $size - 1}]]
+  incr first $size
   set input [lindex $chain_inputs $chain]
   set output [lindex $chain_outputs $chain]
   set net [net_of $input]
   foreach flop $members {
-    [$flop findITerm SI] connect $net
+    [scan_input $flop] connect $net
     set qn [$flop findITerm QN]
     set net [$qn getNet]
     if {$net eq "NULL"} {
@@ -113,7 +134,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $report
-puts "Scan stitch: $count flops in $chains chains of at most $length"
+puts "Scan stitch: $count flops in $chains chains of $base to [expr {$base + ($longer > 0)}]"
 
 check_constraints
 

@@ -230,3 +230,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - none short of tracks
      - 0
      - 1,682 tile, 3,965 top
+   * - `full scan at the top: flops with a clear on the chains <21_full_scan.rst>`_
+     - a10b595 + change
+     - gce_top
+     - final database (no GDS); scan shift, floorplan check and sign-off's equiv, rtl, structure, crossings, gatesim, slack and electrical pass
+     - +81.0 place, +65.3 final
+     - 0
+     - +13.0 (FF, sign-off)
+     - n/a
+     - 0
+     - n/a

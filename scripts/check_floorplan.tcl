@@ -45,6 +45,71 @@ proc routing_level {name} {
   [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
 }
 
+# Whether a net is scan_en, directly or behind buffers
+proc from_scan_en {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# The chained flop behind a scan input pin, or NULL: a scan flop by its SI, or
+# a flop with a clear by the scan input of its mux (AO22 NAME_scan_mux into D).
+# Spare cells never count.
+proc chained_flop {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match spare_* [$inst getName]]} {
+    return NULL
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    return [expr {$pin eq "SI" ? $inst : "NULL"}]
+  }
+  # Repair may swap A1 and A2, so the scan input is the one that is not scan_en.
+  if {$pin ni {A1 A2} || ![regexp {^(.*)_scan_mux$} [$inst getName] -> name] || [from_scan_en [$iterm getNet]]} {
+    return NULL
+  }
+  set flop [[ord::get_db_block] findInst $name]
+  if {$flop eq "NULL" || ![string match DFFASRHQN* [[$flop getMaster] getName]]} {
+    return NULL
+  }
+  if {![reaches [[$inst findITerm Y] getNet] [[$flop findITerm D] getNet]]} {
+    return NULL
+  }
+  return $flop
+}
+
+# Whether a net drives another, directly or through buffers that placement
+# or repair put on it
+proc reaches {net target} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq $target} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Chains traced in the netlist: from each scan_in port through SI and QN to a
 # scan_out port. A link may pass a buffer tree that repair built on the net.
 proc link_ends {net} {
@@ -62,8 +127,9 @@ proc link_ends {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend ends [list flop $inst]
+      set flop [chained_flop $iterm]
+      if {$flop ne "NULL"} {
+        lappend ends [list flop $flop]
       } elseif {[[$inst getMaster] isBlock]} {
         lappend ends [list macro $iterm]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
@@ -196,22 +262,59 @@ if {[catch {
       dict incr chained $flop
     }
     set last [lindex $flops end]
-    check [expr {![string match $::env(SCAN_EXCLUDE_CHECK) $last]}] "[$bterm getName] -> $output ends on $last, no synchronizer"
+    set synchronizer 0
+    foreach pattern $::env(SCAN_EXCLUDE_CHECK) {
+      if {[string match $pattern $last]} {
+        set synchronizer 1
+      }
+    }
+    check [expr {!$synchronizer}] "[$bterm getName] -> $output ends on $last, no synchronizer"
   }
-  # Spare flops stay off the chains until a fix takes one
+
+  # Every flop outside SCAN_EXCLUDE and the spare cells is chained: the scan
+  # flops and the flops with a clear
   set scan_flops 0
+  set clear_flops 0
   set spare_flops 0
+  set unchained {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFH|DFF)} $master]} continue
+    if {[string match spare_* $name]} {
       incr spare_flops
-    } else {
+      continue
+    }
+    set listed 0
+    foreach pattern $::env(SCAN_EXCLUDE_CHECK) {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {$listed} continue
+    if {[string match SDFH* $master]} {
       incr scan_flops
+    } elseif {[string match DFFASRHQN* $master]} {
+      incr clear_flops
+      set mux [$block findInst ${name}_scan_mux]
+      set gate [$block findInst ${name}_scan_clear]
+      set selected [expr {$mux ne "NULL" && ([from_scan_en [[$mux findITerm A1] getNet]]
+        || [from_scan_en [[$mux findITerm A2] getNet]])}]
+      set held [expr {$gate ne "NULL" && [reaches [[$gate findITerm Y] getNet] [[$inst findITerm RESETN] getNet]]
+        && ([from_scan_en [[$gate findITerm A] getNet]] || [from_scan_en [[$gate findITerm B] getNet]])}]
+      check [expr {$selected && $held}] "$name: scan mux selected and clear held off by scan_en"
+    }
+    if {![dict exists $chained $name]} {
+      lappend unchained $name
     }
   }
+  set flop_count [expr {$scan_flops + $clear_flops}]
+  check [expr {[llength $unchained] == 0}] \
+    "every flop outside SCAN_EXCLUDE chained ([llength $unchained] not: [lrange $unchained 0 4])"
+  check [expr {[dict size $chained] == $flop_count && [llength [lsearch -all -exact [dict values $chained] 1]] == $flop_count}] \
+    "each of $scan_flops scan flops and $clear_flops flops with a clear in exactly one chain"
+  # Spare flops stay off the chains until a fix takes one
   set chained_spares [llength [lsearch -all -glob [dict keys $chained] spare_*]]
-  check [expr {[dict size $chained] - $chained_spares == $scan_flops && [llength [lsearch -all -exact [dict values $chained] 1]] == [dict size $chained]}] \
-    "each of $scan_flops scan flops in exactly one chain"
   check [expr {$chained_spares == 0}] "no spare flop on a chain ($chained_spares of $spare_flops)"
   check [expr {$longest <= 256}] "chains of at most 256 flops (longest $longest)"
 

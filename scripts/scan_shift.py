@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Shift random patterns through every scan chain of the gce_top netlist, with the gce_tile netlist in
 its tiles, and check that each chain returns them at its scan_out after as many cycles as it has flops,
-with the polarity that its length gives."""
+with the polarity that its members give."""
 
 import argparse
 import os
@@ -38,7 +38,7 @@ def package_value(name):
 
 
 def read_chains(path):
-    """[(input port, output port, flops)] from the flow's chain report; every line must parse."""
+    """[(input port, output port, flops, member names)] from the flow's chain report; every line must parse."""
     if not os.path.isfile(path):
         raise CheckError(f"missing chain report {path}")
     chains = []
@@ -46,17 +46,40 @@ def read_chains(path):
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
             if match := CHAIN.match(line):
-                chains.append([int(match.group(2)), int(match.group(3)), int(match.group(4)), 0])
-            elif FLOP.match(line) and chains:
-                chains[-1][3] += 1
+                chains.append((int(match.group(2)), int(match.group(3)), int(match.group(4)), []))
+            elif (match := FLOP.match(line)) and chains:
+                chains[-1][3].append(match.group(1).replace("\\[", "[").replace("\\]", "]"))
             else:
                 raise CheckError(f"{path} line {number} not understood: {line}")
     if not chains:
         raise CheckError(f"{path} lists no chain")
-    for scan_in, scan_out, flops, listed in chains:
-        if flops != listed:
-            raise CheckError(f"{path}: chain from scan_in[{scan_in}] declares {flops} flops and lists {listed}")
-    return [tuple(chain[:3]) for chain in chains]
+    for scan_in, _, flops, members in chains:
+        if flops != len(members):
+            raise CheckError(f"{path}: chain from scan_in[{scan_in}] declares {flops} flops and lists {len(members)}")
+    return chains
+
+
+def instance_cells(path):
+    """Cell of every instance of a netlist, by the name the chain report gives it."""
+    with open(path) as handle:
+        return {name.lstrip("\\"): cell for cell, name in CELL_USE.findall(handle.read())}
+
+
+def inversions(members, cells, path):
+    """Inverting stages along a chain. A scan flop (SDFH) gives only QN. A flop with a clear gives QN
+    behind the scan mux that the scan swap put ahead of it (an AO22, which keeps the polarity)."""
+    count = 0
+    for name in members:
+        cell = cells.get(name)
+        if cell is None:
+            raise CheckError(f"chain member {name} is not in {path}")
+        if cell.startswith("SDFH"):
+            count += 1
+        elif cell.startswith("DFFASRHQN") and cells.get(f"{name}_scan_mux", "").startswith("AO22"):
+            count += 1
+        else:
+            raise CheckError(f"chain member {name} in {path} is a {cell}, not a scan flop or a flop with a scan mux")
+    return count
 
 
 def cell_types(paths):
@@ -124,7 +147,7 @@ def simulation_copy(path, folder):
     return copy, renamed
 
 
-def simulate(build, models, netlists, cycles, seed, jobs):
+def build_simulation(build, models, netlists, jobs):
     memories = sorted(os.path.join("rtl", "models", name) for name in os.listdir(os.path.join("rtl", "models")))
     sources = [os.path.join("rtl", "gce_pkg.sv")] + models + memories + netlists + [os.path.join("tb", "scan_shift_tb.sv")]
     command = simulator_command("scan_shift_tb", os.path.join(build, "obj"), jobs, sources,
@@ -134,10 +157,14 @@ def simulate(build, models, netlists, cycles, seed, jobs):
         handle.write(built.stdout + built.stderr)
     if built.returncode != 0:
         raise CheckError(f"simulation build failed, see {build}/build.log")
-    binary = os.path.join(build, "obj", "scan_shift_tb")
-    ran = subprocess.run([binary, f"+cycles={cycles}", f"+seed={seed}", "+verilator+rand+reset+2",
+    return os.path.join(build, "obj", "scan_shift_tb")
+
+
+def simulate(binary, build, cycles, seed, reset):
+    """One shift run; reset 0 holds both reset ports asserted throughout."""
+    ran = subprocess.run([binary, f"+cycles={cycles}", f"+seed={seed}", f"+reset={reset}", "+verilator+rand+reset+2",
                           f"+verilator+seed+{seed}"], capture_output=True, text=True, timeout=900)
-    log = os.path.join(build, "scan_shift.log")
+    log = os.path.join(build, f"scan_shift_reset_{reset}.log")
     with open(log, "w") as handle:
         handle.write(ran.stdout + ran.stderr)
     if ran.returncode != 0:
@@ -197,26 +224,31 @@ def main():
         tile_chains = package_value("TILE_SCAN_CHAINS")
         width = tiles * tile_chains + package_value("TOP_SCAN_CHAINS")
 
-        # Chains as the top's ports see them
+        netlists = [os.path.join(args.build, level, f"{args.stage}.v") for level in ("gce_tile", "gce_top")]
+        for path in netlists + args.lib:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing file {path}")
+        tile_cells, top_cells = (instance_cells(path) for path in netlists)
+
+        # Chains as the top's ports see them, with the inversions of their members
         expected = {}
         tile_report = read_chains(os.path.join(args.build, "gce_tile", "reports", "scan_chains.txt"))
         if len(tile_report) != tile_chains:
             raise CheckError(f"tile report has {len(tile_report)} chains, TILE_SCAN_CHAINS is {tile_chains}")
         for tile in range(tiles):
-            for scan_in, scan_out, flops in tile_report:
-                expected[tile * tile_chains + scan_in] = (tile * tile_chains + scan_out, flops, f"tile {tile} chain {scan_in}")
-        for scan_in, scan_out, flops in read_chains(os.path.join(args.build, "gce_top", "reports", "scan_chains.txt")):
+            for scan_in, scan_out, flops, members in tile_report:
+                expected[tile * tile_chains + scan_in] = (tile * tile_chains + scan_out, flops,
+                                                          inversions(members, tile_cells, netlists[0]),
+                                                          f"tile {tile} chain {scan_in}")
+        for scan_in, scan_out, flops, members in read_chains(os.path.join(args.build, "gce_top", "reports", "scan_chains.txt")):
             if scan_in in expected:
                 raise CheckError(f"top chain from scan_in[{scan_in}] overlaps a tile chain")
-            expected[scan_in] = (scan_out, flops, f"top chain {scan_in}")
-        if sorted(expected) != list(range(width)) or sorted(out for out, _, _ in expected.values()) != list(range(width)):
+            clears = sum(1 for name in members if top_cells.get(name, "").startswith("DFFASRHQN"))
+            label = f"top chain {scan_in}" + (f", {clears} with a clear" if clears else "")
+            expected[scan_in] = (scan_out, flops, inversions(members, top_cells, netlists[1]), label)
+        if sorted(expected) != list(range(width)) or sorted(out for out, _, _, _ in expected.values()) != list(range(width)):
             raise CheckError(f"chains do not cover scan_in and scan_out 0..{width - 1} once each")
-        longest = max(flops for _, flops, _ in expected.values())
-
-        netlists = [os.path.join(args.build, level, f"{args.stage}.v") for level in ("gce_tile", "gce_top")]
-        for path in netlists + args.lib:
-            if not os.path.isfile(path):
-                raise CheckError(f"missing file {path}")
+        longest = max(flops for _, flops, _, _ in expected.values())
         os.makedirs(args.work, exist_ok=True)
         models = write_models(os.path.join(args.work, "models"), args.lib, netlists)
         copies = []
@@ -226,27 +258,16 @@ def main():
             lines.append(f"{path}: {renamed} instances named like a net renamed for the simulator")
         netlists = copies
         cycles = longest + args.margin
-        trace = simulate(args.work, models, netlists, cycles, args.seed, args.jobs)
-        inputs, outputs = read_trace(trace, width)
-
+        binary = build_simulation(args.work, models, netlists, args.jobs)
         lines.insert(0, f"scan shift of the {args.stage} netlists, {width} chains, {cycles} cycles, seed {args.seed}")
-        lines.append(f"{'scan_in':>7} {'scan_out':>8} {'flops':>5} {'polarity':>8}  result  chain")
-        for scan_in in sorted(expected):
-            scan_out, flops, label = expected[scan_in]
-            sent = bits(inputs, scan_in)
-            received = bits(outputs, scan_out)
-            inverted = flops % 2
-            polarity = "inverted" if inverted else "same"
-            # Each SDFH stage returns the complement of what it loaded
-            good = all(received[n] == sent[n - flops + 1] ^ inverted for n in range(flops, cycles))
-            if good:
-                lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  pass    {label}")
-                continue
-            found = delay_found(sent, received, longest + args.margin // 2)
-            seen = "no delay matches" if found is None else \
-                f"matches after {found[0]} cycles, {'inverted' if found[1] else 'same'}"
-            lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  FAIL    {label}: {seen}")
-            problems.append(f"{label} (scan_in[{scan_in}] -> scan_out[{scan_out}], {flops} flops): {seen}")
+
+        # Shift with the resets released, then with both held asserted: scan_en
+        # holds every clear off, so the chains must shift the same.
+        for reset, title in ((1, "resets released"), (0, "resets asserted")):
+            inputs, outputs = read_trace(simulate(binary, args.work, cycles, args.seed, reset), width)
+            lines.append(f"shift with {title}")
+            lines.append(f"{'scan_in':>7} {'scan_out':>8} {'flops':>5} {'polarity':>8}  result  chain")
+            compare(expected, inputs, outputs, cycles, longest + args.margin // 2, title, lines, problems)
     except (OSError, CheckError, subprocess.TimeoutExpired, ValueError) as error:
         problems.append(f"the check could not run: {error}")
 
@@ -257,8 +278,27 @@ def main():
     if problems:
         print(f"SCAN SHIFT FAIL ({len(problems)} problems)")
         return 1
-    print(f"SCAN SHIFT PASS ({len(expected)} chains)")
+    print(f"SCAN SHIFT PASS ({len(expected)} chains, resets released and asserted)")
     return 0
+
+
+def compare(expected, inputs, outputs, cycles, search, title, lines, problems):
+    """Each chain's scan_out against its scan_in, delayed by its length and inverted by its members."""
+    for scan_in in sorted(expected):
+        scan_out, flops, inverting, label = expected[scan_in]
+        sent = bits(inputs, scan_in)
+        received = bits(outputs, scan_out)
+        inverted = inverting % 2
+        polarity = "inverted" if inverted else "same"
+        good = all(received[n] == sent[n - flops + 1] ^ inverted for n in range(flops, cycles))
+        if good:
+            lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  pass    {label}")
+            continue
+        found = delay_found(sent, received, search)
+        seen = "no delay matches" if found is None else \
+            f"matches after {found[0]} cycles, {'inverted' if found[1] else 'same'}"
+        lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  FAIL    {label}: {seen}")
+        problems.append(f"{title}, {label} (scan_in[{scan_in}] -> scan_out[{scan_out}], {flops} flops): {seen}")
 
 
 if __name__ == "__main__":

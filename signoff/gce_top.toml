@@ -37,7 +37,7 @@ reason = "accesses are 32-bit and aligned, so the byte offset is not decoded; no
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's own chains stitched by location after placement"
+reason = "scan flops are swapped in, the flops with an asynchronous clear get a scan mux and a clear held off by scan_en, and the top's own chains are stitched by location after placement"
 
 [[crossing]]
 scheme = "reset"

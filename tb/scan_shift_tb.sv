@@ -11,11 +11,13 @@ module scan_shift_tb;
   wire [SCAN_CHAINS-1:0] scan_out;
   int unsigned cycles;
   int unsigned seed;
+  logic reset_level = 1'b1;
 
-  // Shift mode: test_mode and scan_en high, resets released, every other input low
+  // Shift mode: test_mode and scan_en high, every other input low. The resets
+  // are released, or held asserted with +reset=0, which scan_en must mask.
   gce_top dut (
     .clk(clk),
-    .rst_n(1'b1),
+    .rst_n(reset_level),
     .test_mode(1'b1),
     .scan_en(1'b1),
     .scan_in(scan_in),
@@ -29,7 +31,7 @@ module scan_shift_tb;
     .m_axis_tvalid(),
     .m_axis_tready(1'b0),
     .m_axis_tlast(),
-    .s_axil_aresetn(1'b1),
+    .s_axil_aresetn(reset_level),
     .s_axil_awaddr('0),
     .s_axil_awvalid(1'b0),
     .s_axil_awready(),
@@ -61,6 +63,9 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("reset=%b", reset_level)) begin
+      reset_level = 1'b1;
     end
     void'($urandom(seed));
     for (int unsigned n = 1; n <= cycles; n++) begin
