@@ -193,19 +193,76 @@ endif
 # and the extracted wires. The models are written from the constraints
 # without the driving cell, which would else count in every arc. The tile's
 # views serve the top; both levels' views are handed off.
+VIEW_CORNERS := ss ff tt
+upper_corner = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
+
+# The abstracts and the top's models are written with the flow's extraction
+# (final.spef). The tile's models are written with the sign-off's extraction
+# below, because the flow's has no via resistance and left their early
+# clock-to-output arcs up to 10.6 ps optimistic at SS. The flow's set of the
+# tile is still written, to flow_views/, for scripts/views_compare.mk.
+gce_tile_FLOW_VIEWS := $(BUILD)/gce_tile/flow_views
+gce_top_FLOW_VIEWS := $(BUILD)/gce_top
+gce_tile_VIEW_PARASITICS = $(TILE_SPEFS)
+gce_top_VIEW_PARASITICS := $(BUILD)/gce_top/final.spef
+gce_tile_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gce_tile/gce_tile_$(corner).lib) $(BUILD)/gce_tile/gce_tile.lef
+gce_top_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gce_top/gce_top_$(corner).lib) $(BUILD)/gce_top/gce_top.lef
+
 # $(1) level
 define view_rules
-$(1)_VIEWS := $$(foreach corner,ss ff tt,$(BUILD)/$(1)/$(1)_$$(corner).lib) $(BUILD)/$(1)/$(1).lef
 $(1)-views: $$($(1)_VIEWS)
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl flow/setup.tcl $(call sdc_files,$(1))
-	@echo "== $(1) view $$*"
+$$($(1)_FLOW_VIEWS)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl flow/setup.tcl $(call sdc_files,$(1))
+	@echo "== $(1) view $$* (flow's extraction)"
+	@mkdir -p $$(@D)
 	@env $$(call flow_settings,$(1)) CORNERS=$$* CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$$(THREADS) \
-	  FLOW_INPUT=$(BUILD)/$(1)/final.odb VIEW_CORNER=$$* \
+	  FLOW_INPUT=$(BUILD)/$(1)/final.odb VIEW_CORNER=$$* VIEW_DIR=$$(@D) \
 	  $$(call pnr_command,flow/views.tcl,$(BUILD)/$(1)/logs/views_$$*.log) || { tail -20 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_ss.lib
+$(BUILD)/$(1)/$(1).lef: $$($(1)_FLOW_VIEWS)/$(1)_ss.lib
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef: $(BUILD)/$(level)/final.odb ;))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.spef $(BUILD)/$(level)/final.def: $(BUILD)/$(level)/final.odb ;))
+gce_tile-views: $(foreach corner,$(VIEW_CORNERS),$(gce_tile_FLOW_VIEWS)/gce_tile_$(corner).lib)
+
+# Sign-off extraction of the routed tile. It has a folder of its own,
+# because a whole sign-off run empties build/signoff/gce_tile first. The
+# sign-off configuration names build/gce_tile/final.def itself, so the step
+# stops when BUILD is another folder.
+TILE_EXTRACTION := $(BUILD)/gce_tile/signoff_extraction
+tile_spef = $(TILE_EXTRACTION)/parasitics/$(call upper_corner,$(1)).spef
+TILE_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call tile_spef,$(corner)))
+
+ifneq ($(LAYOUT_MADE),1)
+$(BUILD)/gce_tile/signoff_extraction.inputs: $(BUILD)/gce_tile/final.def signoff/gce_tile.toml signoff/gce_tile.limits.toml \
+  $(RCX_RULES) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),$(shell signoff --version))
+
+$(call tile_spef,ss): $(BUILD)/gce_tile/signoff_extraction.inputs
+	@echo "== gce_tile sign-off extraction"
+	@test "$(realpath $(BUILD))" = "$(realpath build)" \
+	  || { echo "FAIL signoff/gce_tile.toml reads build/gce_tile, not $(BUILD)/gce_tile"; exit 1; }
+	@start=$$(date +%s); \
+	signoff run signoff/gce_tile.toml --only parasitics --out $(TILE_EXTRACTION) -j $(THREADS) \
+	  > $(BUILD)/gce_tile/logs/signoff_extraction.log 2>&1 \
+	  && grep -Eq '^PASS +parasitics ' $(BUILD)/gce_tile/logs/signoff_extraction.log \
+	  || { tail -20 $(BUILD)/gce_tile/logs/signoff_extraction.log; exit 1; }; \
+	echo "signoff_extraction $$(( $$(date +%s) - start )) s" >> $(BUILD)/gce_tile/logs/signoff_extraction.log
+	@for spef in $(TILE_SPEFS); do test -s $$spef || { echo "FAIL $$spef was not written"; exit 1; }; done
+$(filter-out $(call tile_spef,ss),$(TILE_SPEFS)): $(call tile_spef,ss) ;
+endif
+
+# The tile's models from the sign-off's extraction, with the names that the
+# top's flow and sign-off read
+define tile_view_rule
+$(BUILD)/gce_tile/gce_tile_$(1).lib: $(BUILD)/gce_tile/final.odb $(call tile_spef,$(1)) scripts/signoff_views.tcl \
+  scripts/views_top_timing.tcl scripts/flat_timing.tcl flow/setup.tcl $(call sdc_files,gce_tile)
+	@echo "== gce_tile view $(1) (sign-off extraction)"
+	@env $$(call flow_settings,gce_tile) CORNERS=$(1) CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$$(THREADS) \
+	  FLOW_INPUT=$(BUILD)/gce_tile/final.odb VIEW_CORNER=$(1) VIEW_SPEF=$(call tile_spef,$(1)) VIEW_DIR=$(BUILD)/gce_tile \
+	  $$(call pnr_command,scripts/signoff_views.tcl,$(BUILD)/gce_tile/logs/signoff_views_$(1).log) \
+	  || { tail -20 $(BUILD)/gce_tile/logs/signoff_views_$(1).log; exit 1; }
+	@test -s $$@ || { echo "FAIL $$@ was not written"; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call tile_view_rule,$(corner))))
 
 # Picture of each placed level, drawn by OpenROAD from the DEF
 $(foreach level,$(LEVELS),$(eval $(level)-picture: $(BUILD)/$(level)/reports/place.png))

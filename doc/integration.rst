@@ -603,20 +603,64 @@ registers behind them go unclocked in shift mode). The memories' Liberty and
 LEF are the kit's and are not in the folder.
 
 
-Tile views from the sign-off parasitics
----------------------------------------
+Tile views
+----------
 
-The top is signed off with the tile's timing views, and the hand-off ships
-them. The flow writes them from its own extraction of the routed tile, which
-has no via resistance, while the tile's sign-off extracts it again with via
-resistance. ``make tile-views-compare`` writes a second set from the
-sign-off's parasitics, one corner a session as the flow does, and compares
-the two arc by arc (``scripts/compare_views.py``). Each table is read at
-every index point and in the box of clock slews, input slews and output
-loads that the top gives the tiles' pins. ``make tile-views-top-timing``
-then times the top with each set from its routed netlist and the sign-off's
-parasitics of the top. These figures come from the build of commit 12b98e8,
-on which both levels gave SIGNOFF PASS.
+The top reads the routed tile through its abstract ``gce_tile.lef`` and three
+timing models, ``gce_tile_ss.lib``, ``gce_tile_ff.lib`` and
+``gce_tile_tt.lib``, all in ``build/gce_tile``. The flow writes the abstract
+from the routed database, since it carries geometry only. The models are
+written from the tile's sign-off extraction, which counts via resistance, and
+not from the flow's own extraction (``final.spef``), which has none.
+``make gce_tile-views`` runs that extraction alone on the routed tile::
+
+    signoff run signoff/gce_tile.toml --only parasitics --out build/gce_tile/signoff_extraction
+
+It then writes each corner's model in a session of its own, from the routed
+database, that corner's SPEF and the constraints without the driving cell.
+A whole sign-off run empties ``build/signoff/gce_tile`` first, so the step
+keeps its SPEF files in a folder of its own. Like the flow's stages it keeps
+a hash of its inputs (the routed DEF, the tile's sign-off configuration, the
+kit's extraction rules and the sign-off command's version) and runs again
+only when one of them changes. On release 1.1's routed tile with two cores
+the extraction took 149 s and 192 s in two runs, and each model about 5 s.
+
+Every reader of the tile takes the same set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - reader
+     - files of the tile
+   * - the top's synthesis, layout and views (``gce_top_MACRO_LIBS`` and
+       ``gce_top_MACRO_LEFS`` in the Makefile)
+     - the three models and the abstract
+   * - the top's sign-off (``signoff/gce_top.toml``)
+     - the three models, the abstract and ``final.gds``
+   * - flat timing, clock report and clock slew in ``make own-checks``
+     - ``final.v``, with ``signoff_extraction/parasitics/SS.spef`` at SS and
+       ``FF.spef`` at FF on every tile instance
+   * - ``make handoff``
+     - the three models and the abstract, and the sign-off run's
+       ``SS.spef``, which must equal the step's but for its date line
+
+The top's own nets in flat timing still carry the flow's extraction of the
+top. On release 1.1's levels, flat timing inside the tiles with the
+sign-off's extraction gives the tile's own sign-off figures (setup 28.0 ps
+at SS, hold 11.4 ps at FF), where the flow's gave 22.8 ps and 11.6 ps
+(``make check-flat-timing``).
+
+The flow's set of the tile is still written, to ``build/gce_tile/flow_views``,
+so that the two sets can be compared. ``make tile-views-compare`` compares
+them arc by arc (``scripts/compare_views.py``). Each table is read at every
+index point and in the box of clock slews, input slews and output loads that
+the top gives the tiles' pins. ``make tile-views-top-timing`` then times the
+top with each set from its routed netlist and the sign-off's parasitics of
+the top. These figures come from the build of commit 12b98e8, on which both
+levels gave SIGNOFF PASS. On the same routed levels, the models that the
+extraction step writes gave the same table and the same slack of the top
+again.
 
 The sign-off parasitics make the tile faster, not slower. Their wire
 capacitance is 6.16 pF against the flow's 6.87 pF over the same 11,357 nets,
@@ -658,8 +702,8 @@ at SS, 2 at FF and 22 at TT, the worst to ``scan_out[2]`` and then to
 With the sign-off set the top's setup slack at SS stays at 63.0 ps and its
 hold slack at FF at 12.4 ps, because both are set by paths inside the top.
 The worst hold out of the tiles changes from 64.3 to 62.9 ps at FF
-(``res_data``) and from 168.9 to 167.3 ps in shift mode (``scan_out``). The
-base flow still ships the flow's set.
+(``res_data``) and from 168.9 to 167.3 ps in shift mode (``scan_out``).
+Release 1.2's top and hand-off were made with the flow's set.
 
 
 Estimates and what was not checked

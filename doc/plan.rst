@@ -625,8 +625,8 @@ equal arrival at every tile flop.
 The top's own leaf groups are built to land with the tiles' flops. For that
 we use the tile's internal insertion as measured on its routed database with
 parasitics at the slow and fast corners. The tile's timing views are written
-from an SDC without ``set_driving_cell``, and flat timing confirms the
-result. SRAM clock gates are taken off the tree before clock tree synthesis
+from the sign-off's extraction of the routed tile and an SDC without
+``set_driving_cell``, and flat timing confirms the result. SRAM clock gates are taken off the tree before clock tree synthesis
 and hung on the register tree after it, each through a buffer of its own, so
 that the macro's clock pin comes about 60 ps ahead of the registers that
 drive it. The macros' 50 ps hold (55 ps with the 10% derate) then needs few

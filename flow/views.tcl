@@ -1,5 +1,5 @@
-# Views of the routed tile for the top: a timing model at one corner, with
-# the extracted wires, and the abstract (written with the slow model)
+# Views of a routed level for the level above: a timing model at one corner,
+# with the flow's extracted wires, and the abstract (written with the slow model)
 
 source flow/setup.tcl
 
@@ -11,7 +11,8 @@ set corner $::env(VIEW_CORNER)
 # clock-to-output. The constraints come without the driving cell
 # (SDC_NO_DRIVERS), which would else be counted into every arc.
 read_spef $results/final.spef
-write_timing_model -library_name ${name}_$corner $results/${name}_$corner.lib
+set models [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $results}]
+write_timing_model -library_name ${name}_$corner $models/${name}_$corner.lib
 
 # Every routing layer of the level belongs to it, whether or not it carries wires
 if {$corner eq "ss"} {

@@ -30,10 +30,13 @@ CHECK_CORNERS := ss ff
 check_netlist = $(BUILD)/$(1)/$(OWN_CHECK_STAGE).v
 ifeq ($(OWN_CHECK_STAGE),final)
 check_spef = $(BUILD)/$(1)/final.spef
+# The routed tile takes the sign-off's extraction, as its views do; $(1) corner
+check_tile_spef = $(call tile_spef,$(1))
 CHECK_PARASITICS :=
 FLAT_CLOCKS ?= propagated
 else
 check_spef = $(CHECKS)/parasitics/$(1)_$(OWN_CHECK_STAGE).spef
+check_tile_spef = $(call check_spef,gce_tile)
 CHECK_PARASITICS := $(call check_spef,gce_tile) $(call check_spef,gce_top)
 FLAT_CLOCKS ?= ideal
 endif
@@ -42,7 +45,7 @@ endif
 flat_settings = CHECK_THREADS=$(CHECK_THREADS) CHECK_CORNER=$(1) CHECK_LIBS='$(TIMING_LIBS_$(1))' \
   CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(SRAM_LEFS)' \
   CHECK_TOP_NETLIST=$(call check_netlist,gce_top) CHECK_TILE_NETLIST=$(call check_netlist,gce_tile) \
-  CHECK_TOP_SPEF=$(call check_spef,gce_top) CHECK_TILE_SPEF=$(call check_spef,gce_tile)
+  CHECK_TOP_SPEF=$(call check_spef,gce_top) CHECK_TILE_SPEF=$(call check_tile_spef,$(1))
 
 # $(1) script, $(2) log
 sta_command = timeout $(CHECK_TIMEOUT) $(STA_EXE) -no_splash -exit -threads $(CHECK_THREADS) $(1) > $(2) 2>&1

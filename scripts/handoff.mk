@@ -40,15 +40,17 @@ $(eval $(call handoff_file,README,this list))
 
 # Views
 # Each level's views are made first; make redoes a layout stage only when the
-# content of its inputs changed. A view older than the layout it models is
-# stale, and the sign-off run's hashes in summary.txt cover the tile's views,
-# which the top was signed off with.
+# content of its inputs changed. A view older than the layout or the
+# parasitics it models is stale, and the sign-off run's hashes in summary.txt
+# cover the tile's views, which the top was signed off with.
 define views_fresh_rule
 handoff-views-$(1): $(1)-views
 	@for view in $$($(1)_VIEWS); do \
 	  test -e $$$$view || { echo "FAIL hand-off: $$$$view is missing; run make $(1)-views"; exit 1; }; \
-	  for layout in $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef; do \
-	    test $$$$view -nt $$$$layout || { echo "FAIL hand-off: $$$$view is older than $$$$layout; run make $(1)-views"; exit 1; }; \
+	  sources=$(BUILD)/$(1)/final.odb; \
+	  case $$$$view in *.lib) sources="$$$$sources $$($(1)_VIEW_PARASITICS)";; esac; \
+	  for source in $$$$sources; do \
+	    test $$$$view -nt $$$$source || { echo "FAIL hand-off: $$$$view is older than $$$$source; run make $(1)-views"; exit 1; }; \
 	  done; \
 	done
 endef
@@ -56,9 +58,16 @@ $(foreach level,$(LEVELS),$(eval $(call views_fresh_rule,$(level))))
 
 # The parasitics are the sign-off run's, whose extraction counts via
 # resistance as the flow's own final.spef does not. ASAP7 has one set, so
-# the run's three corners must be the same file.
+# the run's three corners must be the same file. The tile's models were
+# written from the extraction step's copy, which must equal the run's but
+# for the date line.
 handoff-views: $(addprefix handoff-views-,$(LEVELS))
 	@mkdir -p $(HANDOFF)
+	@for spef in $(call tile_spef,ss) $(SIGNOFF_DIR)/gce_tile/parasitics/SS.spef; do \
+	  test -s $$spef || { echo "FAIL hand-off: $$spef is missing"; exit 1; }; \
+	done; \
+	cmp -s <(grep -v '^\*DATE' $(call tile_spef,ss)) <(grep -v '^\*DATE' $(SIGNOFF_DIR)/gce_tile/parasitics/SS.spef) \
+	  || { echo "FAIL hand-off: the tile's models come from $(call tile_spef,ss), which differs from the sign-off run's SS.spef; run make gce_tile-views and the tile's sign-off again"; exit 1; }
 	@for level in $(LEVELS); do \
 	  parasitics=$(SIGNOFF_DIR)/$$level/parasitics; \
 	  for corner in FF TT; do \
@@ -149,7 +158,8 @@ check-handoff-lef:
 	$(call report_passes,$(LEF_CHECK_REPORT))
 
 # Flat timing of the feeds into the tiles, run again when its inputs are newer
-FLAT_TIMING_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef) \
+FLAT_TIMING_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) $(BUILD)/gce_top/final.spef \
+  $(foreach corner,ss ff,$(call tile_spef,$(corner))) \
   scripts/flat_timing.tcl $(FLAT_SDC) constraints/boundary.sdc
 
 handoff-flat-timing:

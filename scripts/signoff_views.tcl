@@ -1,4 +1,4 @@
-# Timing model of the routed tile at one corner from the sign-off run's parasitics
+# Timing model of the routed tile at one corner from the sign-off's extraction
 
 source flow/setup.tcl
 set ::views_procs_only 1

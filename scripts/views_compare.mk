@@ -1,11 +1,12 @@
-# Tile views from the sign-off parasitics, compared with the flow's views
+# The tile's views from the sign-off's extraction, compared with the flow's
 
-# The Makefile includes this file. Nothing here rebuilds a layout or the
-# flow's views: the targets read the routed tile, both levels' netlists, the
-# flow's views and the last sign-off run's parasitics as they are, and fail
-# if one is missing. Reports go to build/views_compare/.
+# The Makefile includes this file and writes both sets of the tile's models
+# (make gce_tile-views). Nothing here rebuilds a layout or a view: the
+# targets read both sets, the routed top's netlist and the last sign-off
+# run's parasitics of the top as they are, and fail if one is missing.
+# Reports go to build/views_compare/.
 #
-#   make tile-views-compare       views from the sign-off parasitics, and the arc table
+#   make tile-views-compare       the arc table, flow's set against the sign-off set
 #   make tile-views-top-timing    the top's setup and hold slack with either set
 
 ifndef VIEWS_COMPARE_MK
@@ -15,19 +16,15 @@ VIEWS_COMPARE := $(BUILD)/views_compare
 VIEWS_COMPARE_THREADS ?= 4
 VIEWS_COMPARE_TIMEOUT ?= 3600
 VIEWS_COMPARE_LIMIT ?= 3
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/gce_tile/parasitics
 TOP_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/gce_top/parasitics
-VIEW_CORNERS := ss ff tt
 VIEW_SETS := flow signoff
 
-upper_corner = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
-flow_view = $(BUILD)/gce_tile/gce_tile_$(1).lib
-signoff_view = $(VIEWS_COMPARE)/gce_tile_$(1).lib
+flow_view = $(gce_tile_FLOW_VIEWS)/gce_tile_$(1).lib
+signoff_view = $(BUILD)/gce_tile/gce_tile_$(1).lib
 
 # $(1) file, $(2) the files and settings that it stands for. The file is
-# rewritten only when their content changes. The routed database and the
-# flow's views are hashed rather than named as prerequisites, which would
-# start the flow.
+# rewritten only when their content changes. The views are hashed rather
+# than named as prerequisites, which would start the flow.
 define inputs_hash
 	$(shell mkdir -p $(@D)/logs)$(file >$@.settings,$(2))
 	@sha256sum $(1) $@.settings > $@.files
@@ -35,38 +32,9 @@ define inputs_hash
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# Views from the sign-off parasitics
-views_inputs = $(BUILD)/gce_tile/final.odb \
-  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_PARASITICS)/$(call upper_corner,$(corner)).spef) \
-  scripts/signoff_views.tcl scripts/views_top_timing.tcl scripts/flat_timing.tcl flow/setup.tcl \
-  $(call sdc_files,gce_tile) \
-  $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
-
-$(VIEWS_COMPARE)/views.inputs: FORCE
-	$(call inputs_hash,$(views_inputs),$(call flow_settings,gce_tile))
-
-# One corner a session, with the flow's settings and its constraints without
-# the driving cell, as the flow writes its views. With several corners loaded
-# the fast view would get the slow corner's delays.
-$(VIEWS_COMPARE)/gce_tile_%.lib: $(VIEWS_COMPARE)/views.inputs
-	@echo "== gce_tile sign-off view $*"
-	@rm -f $@; start=$$(date +%s); \
-	env $(call flow_settings,gce_tile) CORNERS=$* CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$(THREADS) \
-	  FLOW_INPUT=$(BUILD)/gce_tile/final.odb VIEW_CORNER=$* \
-	  VIEW_SPEF=$(SIGNOFF_PARASITICS)/$(call upper_corner,$*).spef VIEW_DIR=$(VIEWS_COMPARE) \
-	  timeout $(VIEWS_COMPARE_TIMEOUT) $(call pnr_command,scripts/signoff_views.tcl,$(VIEWS_COMPARE)/logs/views_$*.log) \
-	  || { tail -20 $(VIEWS_COMPARE)/logs/views_$*.log; exit 1; }; \
-	echo "views_$* $$(( $$(date +%s) - start )) s" > $(VIEWS_COMPARE)/logs/views_$*.time
-	@test -s $@ || { echo "FAIL $@ was not written"; exit 1; }
-
-$(VIEWS_COMPARE)/gce_tile_%.lib: THREADS = $(VIEWS_COMPARE_THREADS)
-
 # Each of the files $(1) waits for the one before it, so that the sessions
 # run one after another, also under make -j
 serial = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call serial,$(wordlist 2,$(words $(1)),$(1))))
-$(call serial,$(foreach corner,$(VIEW_CORNERS),$(call signoff_view,$(corner))))
-
-tile-signoff-views: $(foreach corner,$(VIEW_CORNERS),$(call signoff_view,$(corner)))
 
 # The top with either set at every corner, in both modes, one session each
 VIEW_MODES := func shift
@@ -76,7 +44,8 @@ top_timing_libs_tt = $(TT_LIBS) $(SRAM_LIBS)
 top_spef = $(TOP_SIGNOFF_PARASITICS)/$(call upper_corner,$(1)).spef
 top_lefs = $(TECH_LEF) $(SC_LEFS) $(gce_top_MACRO_LEFS)
 
-top_inputs = $(BUILD)/gce_top/final.v $(foreach corner,$(VIEW_CORNERS),$(call top_spef,$(corner)) $(call flow_view,$(corner))) \
+top_inputs = $(BUILD)/gce_top/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(call top_spef,$(corner)) $(call flow_view,$(corner)) $(call signoff_view,$(corner))) \
   scripts/views_top_timing.tcl scripts/flat_timing.tcl rtl/gce_pkg.sv $(call sdc_files,gce_top) \
   $(SS_LIBS) $(FF_LIBS) $(TT_LIBS) $(top_lefs)
 
@@ -87,7 +56,7 @@ top_report = $(VIEWS_COMPARE)/top_$(1)_$(2)_$(3).txt
 
 # $(1) set (flow or signoff), $(2) corner, $(3) mode
 define top_timing_rule
-$(call top_report,$(1),$(2),$(3)): $(VIEWS_COMPARE)/top.inputs $(if $(filter signoff,$(1)),$(call signoff_view,$(2)))
+$(call top_report,$(1),$(2),$(3)): $(VIEWS_COMPARE)/top.inputs
 	@echo "== gce_top at $(2) in $(3) mode with the $(1) views"
 	@start=$$$$(date +%s); \
 	env TOP_LIBS='$$(top_timing_libs_$(2))' TOP_LEFS='$$(top_lefs)' \
@@ -108,9 +77,9 @@ $(call serial,$(top_reports))
 
 # Arc by arc, the flow's set against the sign-off set, in the box of slews
 # and loads that the top with the flow's views gives the tiles' pins
-tile-views-compare: tile-signoff-views $(foreach corner,$(VIEW_CORNERS),$(call top_report,flow,$(corner),func))
+tile-views-compare: $(foreach corner,$(VIEW_CORNERS),$(call top_report,flow,$(corner),func))
 	@python3 scripts/compare_views.py --limit $(VIEWS_COMPARE_LIMIT) \
-	  --flow $(BUILD)/gce_tile --signoff $(VIEWS_COMPARE) --corners $(VIEW_CORNERS) \
+	  --flow $(gce_tile_FLOW_VIEWS) --signoff $(BUILD)/gce_tile --corners $(VIEW_CORNERS) \
 	  $(foreach corner,$(VIEW_CORNERS),--operating $(corner)=$(call top_report,flow,$(corner),func)) \
 	  > $(VIEWS_COMPARE)/compare.txt; \
 	status=$$?; cat $(VIEWS_COMPARE)/compare.txt; exit $$status
@@ -123,6 +92,6 @@ tile-views-top-timing: $(top_reports)
 	  > $(VIEWS_COMPARE)/top_timing.txt; \
 	status=$$?; cat $(VIEWS_COMPARE)/top_timing.txt; exit $$status
 
-.PHONY: tile-signoff-views tile-views-compare tile-views-top-timing
+.PHONY: tile-views-compare tile-views-top-timing
 
 endif

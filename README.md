@@ -57,7 +57,10 @@ passed its own checks, 121 minutes in all (runs/19_release.rst). The first relea
 tile's, whose run empties the folder the ECO's run reads, and failed
 `levels` and `record`; run alone, it passed. The ECO's layout is the same as
 the working build's on which runs/18 ran. Later commits add the picture of the ECO's
-cells (`make eco-picture`) and change documents and records.
+cells (`make eco-picture`) and change documents and records. They also write
+the tile's timing models from the sign-off's extraction (doc/integration.rst,
+section Tile views), and the top's synthesis and layout read them, so a top
+built from these commits can differ from release 1.1's.
 
 Both levels now carry spare cells for metal-only fixes: clusters of eight
 LVT spares (gates, a mux's parts, an inverter, a buffer and a scan flop on
@@ -224,12 +227,12 @@ release 1.2:
   against +63.0 ps for release 1.1's worst). The feeds from the hold
   register into the tiles lose 12.5 ps (to +222.5 ps), because a new gate of
   the read multiplexer loads its net.
-- The tile's Liberty views, which the top is signed off with, come from the
-  flow's extraction. Against views from the sign-off's parasitics, early
-  clock-to-output arcs are optimistic by up to 10.6 ps at SS (to
-  `scan_out[2]`, 6.8 ps to `res_data`), and the top's setup and hold slack
-  are unchanged with either set (doc/integration.rst). The base flow still
-  ships the flow's set.
+- Release 1.2's top was signed off and handed off with the tile's Liberty
+  views from the flow's extraction. Against views from the sign-off's
+  parasitics, their early clock-to-output arcs are optimistic by up to
+  10.6 ps at SS (to `scan_out[2]`, 6.8 ps to `res_data`), and the top's
+  setup and hold slack are unchanged with either set (doc/integration.rst).
+  The flow now writes the tile's views from the sign-off's extraction.
 - The project's annotation check in flat timing does not look at nets that
   end only on a port, found while writing the comparison of the views. It
   was not changed.
@@ -280,8 +283,11 @@ From release 1.1:
 - The hand-off SDC files carry port budgets from reference registers picked
   at SS, so fast-corner setup, which no limit bounds, can read a few ps off
   the sign-off figure.
-- Flat timing uses the flow's extraction, without via resistance, and reads
-  setup inside the tiles 5.2 ps worse than the tile's own sign-off.
+- Flat timing reads the tile instances with the sign-off's extraction and
+  the top's own nets with the flow's, which has no via resistance. On
+  release 1.1's levels it reads setup inside the tiles at 28.0 ps and hold
+  at 11.4 ps, as the tile's own sign-off does. With the flow's extraction on
+  the tiles it read 22.8 ps and 11.6 ps.
 
 Nothing stands in signoff/pending or tb/pending.
 
@@ -295,7 +301,7 @@ Nothing stands in signoff/pending or tb/pending.
     make eco-signoff        the ECO's sign-off run, abstract and layer checks, and own checks
     make eco-handoff        the hand-off of release 1.2 in build/eco/levels/handoff
     make eco-saturated-limit  SATURATED counted past its limit (about 11 minutes)
-    make tile-views-compare the tile's views from the sign-off parasitics against the flow's
+    make tile-views-compare the tile's views from the flow's extraction against the sign-off set
     make handoff            the hand-off folder of release 1.1's levels, build/handoff
     make ir-offsets-fine    the top's IR drop at 32 offsets of the bump grid (about 35 minutes)
     make ci                 the test command that CI runs
