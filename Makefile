@@ -75,6 +75,8 @@ gce_tile_SCAN_EXCLUDE :=
 gce_tile_PICTURE_RESOLUTION := 0.05
 gce_tile_SPARE_PITCH := 12
 gce_tile_SPARES_RESOLUTION := 0.15
+# Spares that metal fixes have taken, by instance name
+gce_tile_SPARES_TAKEN :=
 
 # gce_top: the tile is a black box with the views of its routed database
 gce_top_RTL := $(filter-out $(gce_tile_RTL),$(wildcard rtl/*.sv))
@@ -102,6 +104,7 @@ gce_top_SCAN_EXCLUDE := u_control.u_core_reset.* u_control.u_divider_reset.* \
 gce_top_PICTURE_RESOLUTION := 0.25
 gce_top_SPARE_PITCH := 22
 gce_top_SPARES_RESOLUTION := 0.36
+gce_top_SPARES_TAKEN :=
 
 # Settings that the layout scripts read; $(1) level
 flow_settings = DESIGN_NAME=$(1) \
@@ -281,11 +284,12 @@ $(BUILD)/%/reports/final.png: $(BUILD)/%/final.odb flow/picture.tcl
 	  $(call open_command,flow/picture.tcl,$(BUILD)/$*/logs/final_picture.log)
 
 # Floorplan and scan check of a placed level; CHECK_STAGE may name any stage
-# from scan_stitch on (CI: scan_stitch)
+# from scan_stitch on (CI: scan_stitch), and CHECK_DEF another DEF of the level
 CHECK_STAGE ?= place
 $(foreach level,$(LEVELS),$(eval $(level)-check: $(BUILD)/$(level)/$$(CHECK_STAGE).odb ; \
-  @env $$(call flow_settings,$(level)) THREADS=1 CHECK_DEF=$(BUILD)/$(level)/$$(CHECK_STAGE).def \
-    SCAN_EXCLUDE_CHECK='$$(or $$($(level)_SCAN_EXCLUDE),-)' \
+  @env $$(call flow_settings,$(level)) THREADS=1 \
+    CHECK_DEF=$$(or $$(CHECK_DEF),$(BUILD)/$(level)/$$(CHECK_STAGE).def) \
+    SCAN_EXCLUDE_CHECK='$$(or $$($(level)_SCAN_EXCLUDE),-)' SPARES_TAKEN='$$($(level)_SPARES_TAKEN)' \
     $$(call open_command,scripts/check_floorplan.tcl,$(BUILD)/$(level)/logs/check_floorplan.log) \
     && echo "== $(level) check passed" \
     || { grep FAIL $(BUILD)/$(level)/logs/check_floorplan.log; exit 1; }))
@@ -298,7 +302,7 @@ spares: $(foreach level,$(LEVELS),$(level)-spares)
 $(foreach level,$(LEVELS),$(eval $(level)-spares: $(BUILD)/$(level)/$$(SPARES_STAGE).odb ; \
   @env $$(call flow_settings,$(level)) THREADS=$$(THREADS) \
     SPARES_DEF=$$(or $$(SPARES_DEF),$(BUILD)/$(level)/$$(SPARES_STAGE).def) \
-    SPARES_PLACED=$(BUILD)/$(level)/reports/spares_placed.txt \
+    SPARES_PLACED=$(BUILD)/$(level)/reports/spares_placed.txt SPARES_TAKEN='$$($(level)_SPARES_TAKEN)' \
     SPARES_REPORT=$(BUILD)/$(level)/reports/spares.txt SPARES_PICTURE=$(BUILD)/$(level)/reports/spares.png \
     PICTURE_RESOLUTION=$$($(level)_SPARES_RESOLUTION) \
     $$(call open_command,scripts/spares_report.tcl,$(BUILD)/$(level)/logs/spares.log) \

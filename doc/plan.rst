@@ -881,37 +881,50 @@ Threshold voltage
 
 The spares are LVT. A metal-only fix cannot change a cell's implant, so the
 spare must be fast enough for a path that the flow had already closed, with
-up to half a pitch of extra wire. At SS, with a 40 ps input edge and 11.5 fF,
-the rising delay is:
+the wire that the fix adds. A cell is at most one reach from a cluster, which
+is 12.5 um in the tile and 23 um at the top, and the fix wires from the path
+to the spare and back. That adds up to 25 um of wire in the tile and 46 um at
+the top, or 4.3 fF and 8.0 fF at the kit's mean signal wire capacitance of
+0.173 fF/um. We put all of it on the spare's output, with 3.5 fF for the
+inputs it drives (about four x1 gate inputs), so a spare drives 7.8 fF in the
+tile and 11.5 fF at the top. The driver's share of the wire is left to the
+timing of the fix itself. At SS, with a 40 ps input edge, the slowest rising
+arc of each cell takes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
    * - cell
-     - RVT
-     - LVT
-     - SLVT
+     - RVT, 11.5 fF
+     - LVT, 11.5 fF
+     - SLVT, 11.5 fF
+     - LVT, 7.8 fF
    * - ``NAND2x1``
-     - 60 ps
-     - 49 ps
-     - 42 ps
+     - 97 ps
+     - 78 ps
+     - 66 ps
+     - 59 ps
    * - ``XOR2x1``
-     - 69 ps
-     - 52 ps
-     - 41 ps
+     - 106 ps
+     - 80 ps
+     - 64 ps
+     - 62 ps
    * - ``AO22x1``
-     - 73 ps
-     - 55 ps
-     - 45 ps
+     - 114 ps
+     - 89 ps
+     - 74 ps
+     - 70 ps
    * - ``BUFx2``
      - 70 ps
      - 55 ps
+     - 45 ps
      - 45 ps
    * - leakage of one cluster at TT, mean over input states
      - 0.5 nW
      - 5 nW
      - 50 nW
+     -
 
 LVT gives most of SLVT's speed at a tenth of its leakage, and leaves the SLVT
 share alone. The tile is already at 13.7% SLVT after routing, near the 15%
@@ -919,6 +932,13 @@ aim, and the limit is 25%. RVT would save 4.5 nW a cluster, which is nothing
 at the engine's scale, and would make the spares the slowest cells on any
 path they join. A hold fix that needs more delay than one ``BUFx2`` chains
 two spares.
+
+The tile closed with 25.9 ps of setup slack at SS (runs/20), which is less
+than any spare stage. An added ``AO22x1`` costs 70 ps in the tile and even a
+``BUFx2`` 45 ps, so a mux cannot be added in metal on a tile path that has
+less than about 70 ps of slack plus the delay of the added wire. A fix on
+such a path must keep its new logic off the path, or wait for a change in
+the base layers.
 
 Clock of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,11 +959,12 @@ tile's clock skew at SS rose from 36.7 to 37.8 ps (runs/20).
 Taking a spare
 ~~~~~~~~~~~~~~
 
-A fix picks the nearest cluster from ``reports/spares.txt``, cuts the tied
-inputs that it needs from the cluster's tie net, and wires them and the
-spare's output in metal. Unused inputs of a used gate stay tied, so an
-``ao22`` used as a 2-input AND keeps ``B1`` and ``B2`` low. A spare flop takes
-its D from the fix's logic and keeps the clock it has. To join a scan chain,
+A fix picks the nearest cluster with free spares from
+``reports/spares.txt``, cuts the tied inputs that it needs from the
+cluster's tie net, and wires them and the spare's output in metal. Unused
+inputs of a used gate stay tied, so an ``ao22`` used as a 2-input AND keeps
+``B1`` and ``B2`` low. A spare flop takes its D from the fix's logic and
+keeps the clock it has. To join a scan chain,
 the flop goes between two neighbouring chain flops in the chain report. The
 first one's ``QN`` is moved to the spare's ``SI``, the spare's ``QN`` takes
 the second one's ``SI``, and ``SE`` is moved from the tie net to the nearest
@@ -953,6 +974,59 @@ by one flop, which the 16 flops of slack under 256 allow. A spare flop
 left out of the chains keeps ``SI`` and ``SE`` tied and is not tested by
 scan.
 
+The same change that wires a spare adds its instance name to the level's
+list of taken spares in the Makefile, ``gce_tile_SPARES_TAKEN`` or
+``gce_top_SPARES_TAKEN``. Both lists are empty. ``make spares`` marks the
+listed spares as taken in ``reports/spares.txt``, so the next fix does not
+pick them, and the floorplan check accepts a listed spare flop on a chain.
+A fix can be checked before it is committed by giving the list on the
+command line, for example
+``make gce_tile-check CHECK_DEF=fixed.def gce_tile_SPARES_TAKEN=spare_flop_0``.
+
+Every spare flop is a scan flop on a ``clk`` leaf, and none has a clear. A
+fix that needs a ``clk_axil`` register, or a register with an immediate clear
+like the slave's ready, valid and request registers, builds one around a
+spare flop. Below, ``d`` is the register's next value, ``c`` the clear
+(``axil_rst_n``, low to clear), and ``r`` the value that the register's loads
+see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - part
+     - cells
+     - function
+   * - hold mux
+     - ``ao22``
+     - ``D = divider ? d_c : r``. ``u_divider.divider`` is the enable of the
+       ``clk_axil`` gate, so the flop loads on exactly the ``clk`` edges that
+       the gate passes and holds its value on the others.
+   * - clear into the flop
+     - ``nand2``, ``inv``
+     - ``d_c = d & c``
+   * - clear at the output
+     - ``nor2``, ``inv``
+     - ``r = !(QN | !c)``, low as soon as ``c`` falls
+   * - inverse of ``divider``
+     - the divider flop's ``QN``, or an ``inv``
+     - select of the hold leg
+
+That is the flop, the ``ao22``, ``nand2``, ``nor2`` and both inverters of one
+cluster, and a third inverter from a neighbour if the netlist has no
+inverted ``divider``. While ``s_axil_aresetn`` holds, ``divider`` is held at
+1 and its gate is open, so the flop loads 0 at the next ``clk`` edge, and
+both mux legs stay 0 until ``c`` is released. The register's value reaches
+its loads one ``nor2`` later, 53 ps at 7.8 fF and 71 ps at 11.5 fF. ``d`` passes the
+``nand2``, the ``inv`` and the ``ao22`` inside the cluster, about 95 ps
+at 2 fF each. No spare gives an asynchronous clear. The clear acts through
+the ``nor2`` as data, so its release is timed as a data path from the
+AXI4-Lite reset synchronizer and not as recovery at a clear pin. Paths into
+and out of the flop are timed at the ``clk`` period instead of the two
+periods of ``clk_axil``, which is pessimistic. The flop joins a ``clk``
+chain as above, and the clear needs no gating by ``scan_en`` because it does
+not reach the flop's own pins.
+
 Checks
 ~~~~~~
 
@@ -961,8 +1035,15 @@ kind and place with counts by kind and region, and draws each level with the
 spares marked. It fails if a listed spare is missing, changed master, moved
 or lost its fixed status, if an input is open or not driven by a tie cell, if
 an output has a load, if a flop's clock pin is not on a clock net, or if a
-``spare_*`` cell is not in the list. The floorplan check counts spare flops
-apart from the scan flops and fails if one is on a chain.
+``spare_*`` cell is not in the list. A taken spare is only checked for its
+master, place, fixed status and clock, and for a load on its output. The report
+fails if a taken spare drives nothing, if a spare outside the taken list is
+wired, or if the list names a cell that is not a spare.
+
+The floorplan check traces a spare flop's ``SI`` like any scan flop's, so a
+chain through a taken spare is traced and its length counted. It fails if a
+spare flop on a chain is not in the taken list, if a chained spare's ``SE``
+is not on ``scan_en``, or if the list names a cell that is not a spare.
 
 .. image:: images/gce_tile_spares.png
    :alt: Tile with its 20 spare clusters marked

@@ -45,18 +45,21 @@ proc routing_level {name} {
   [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
 }
 
-# Whether a net is scan_en, directly or behind buffers
+# Whether a net is scan_en, directly or behind buffers and pairs of inverters
 proc from_scan_en {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_en"} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
         set next [[[$iterm getInst] findITerm A] getNet]
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
       }
     }
     set net $next
@@ -66,13 +69,11 @@ proc from_scan_en {net} {
 
 # The chained flop behind a scan input pin, or NULL: a scan flop by its SI, or
 # a flop with a clear by the scan input of its mux (AO22 NAME_scan_mux into D).
-# Spare cells never count.
+# A spare flop counts by its SI like any scan flop, so a chain through a taken
+# spare is traced.
 proc chained_flop {iterm} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
-  if {[string match spare_* [$inst getName]]} {
-    return NULL
-  }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     return [expr {$pin eq "SI" ? $inst : "NULL"}]
   }
@@ -175,19 +176,21 @@ if {[catch {
   }
   read_def $::env(CHECK_DEF)
   set block [ord::get_db_block]
+  set taken $::env(SPARES_TAKEN)
   set die [$block getDieArea]
   set core [$block getCoreArea]
 
-  # Utilization: cells, taps and macros over the core
+  # Utilization: cells, taps and macros over the core. Fill and decaps go in
+  # after routing and would read as a full core at the final stage.
   set cells 0.0
   set macros {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       lappend macros $inst
     }
-    set cells [expr {$cells + $area}]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+    set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {$cells / $core_area}]
@@ -311,11 +314,26 @@ if {[catch {
   set flop_count [expr {$scan_flops + $clear_flops}]
   check [expr {[llength $unchained] == 0}] \
     "every flop outside SCAN_EXCLUDE chained ([llength $unchained] not: [lrange $unchained 0 4])"
-  check [expr {[dict size $chained] == $flop_count && [llength [lsearch -all -exact [dict values $chained] 1]] == $flop_count}] \
+  set chained_spares [lsearch -all -inline -glob [dict keys $chained] spare_*]
+  set chained_own [expr {[dict size $chained] - [llength $chained_spares]}]
+  check [expr {$chained_own == $flop_count && [llength [lsearch -all -exact [dict values $chained] 1]] == [dict size $chained]}] \
     "each of $scan_flops scan flops and $clear_flops flops with a clear in exactly one chain"
-  # Spare flops stay off the chains until a fix takes one
-  set chained_spares [llength [lsearch -all -glob [dict keys $chained] spare_*]]
-  check [expr {$chained_spares == 0}] "no spare flop on a chain ($chained_spares of $spare_flops)"
+
+  # Spare flops join a chain only once a fix has taken them
+  foreach name $taken {
+    set inst [$block findInst $name]
+    check [expr {[string match spare_* $name] && $inst ne "NULL"}] "taken spare $name is a spare of the level"
+  }
+  set unlisted {}
+  foreach name $chained_spares {
+    if {$name ni $taken} {
+      lappend unlisted $name
+    }
+    set se [[$block findInst $name] findITerm SE]
+    check [expr {[$se getNet] ne "NULL" && [from_scan_en [$se getNet]]}] "chained spare $name: SE on scan_en"
+  }
+  check [expr {[llength $unlisted] == 0}] \
+    "no spare flop on a chain unless taken ([llength $chained_spares] of $spare_flops chained, [llength $unlisted] not in SPARES_TAKEN: $unlisted)"
   check [expr {$longest <= 256}] "chains of at most 256 flops (longest $longest)"
 
   if {$level eq "gce_tile"} {

@@ -1,6 +1,7 @@
-# Spare cells of a level: each spare by kind and place, counts by kind and
-# region, and a picture with the spares highlighted. Reads a DEF and the list
-# that the placement stage wrote; exits 1 on a miss or on anything it can't read.
+# Spare cells of a level: each spare by kind, place and use, counts by kind and
+# region, and a picture with the spares highlighted. Reads a DEF, the list
+# that the placement stage wrote and the taken spares; exits 1 on a miss or on
+# anything it can't read.
 
 set failures {}
 proc fail {text} {
@@ -54,8 +55,15 @@ if {[catch {
     lassign $line name kind master cluster region x y
     dict set expected $name [list $kind $master $cluster $region $x $y]
   }
+  set taken $::env(SPARES_TAKEN)
+  foreach name $taken {
+    if {![dict exists $expected $name]} {
+      fail "$name is taken but not in the placement list"
+    }
+  }
 
   set rows {}
+  set uses [dict create free 0 taken 0]
   set kinds [dict create]
   set regions [dict create]
   dict for {name item} $expected {
@@ -79,8 +87,13 @@ if {[catch {
       fail "$name is [$inst getPlacementStatus], not fixed"
     }
 
-    # Inputs tied, a flop's clock on the tree, outputs unloaded
+    # Inputs tied, a flop's clock on the tree, outputs unloaded. A tie cell
+    # may drive spares, a taken one included. A fix rewires a taken spare's
+    # data pins and outputs, so only its clock and its use are checked.
+    set is_taken [expr {$name in $taken}]
     set clock -
+    set misses {}
+    set used 0
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       set pin [$mterm getName]
@@ -89,24 +102,28 @@ if {[catch {
       }
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL" && [other_loads $net $iterm] > 0} {
-          if {$kind eq "tie"} {
-            foreach load [$net getITerms] {
-              if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} {
-                fail "$name/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName], not a spare"
-              }
-            }
-            if {[llength [$net getBTerms]]} {
-              fail "$name/$pin drives a port"
-            }
-          } else {
-            fail "$name/$pin is loaded ([$net getName])"
+        if {$net eq "NULL" || [other_loads $net $iterm] == 0} {
+          continue
+        }
+        if {$kind ne "tie"} {
+          set used 1
+          lappend misses "$name/$pin is loaded ([$net getName])"
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} {
+            set used 1
+            lappend misses "$name/$pin drives [[$load getInst] getName]/[[$load getMTerm] getName], not a spare"
           }
+        }
+        if {[llength [$net getBTerms]]} {
+          set used 1
+          lappend misses "$name/$pin drives a port"
         }
         continue
       }
       if {$net eq "NULL"} {
-        fail "$name/$pin is open"
+        lappend misses "$name/$pin is open"
         continue
       }
       set driver [net_driver $net]
@@ -117,12 +134,21 @@ if {[catch {
           set clock [expr {$driver eq "NULL" ? [$net getName] : [$driver getName]}]
         }
       } elseif {$driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]} {
-        fail "$name/$pin is on [$net getName], not tied"
+        lappend misses "$name/$pin is on [$net getName], not tied"
+      }
+    }
+    if {$is_taken && !$used} {
+      fail "$name is taken, but its output drives no logic"
+    } elseif {!$is_taken} {
+      foreach text $misses {
+        fail "$text, and $name is not in SPARES_TAKEN"
       }
     }
 
-    lappend rows [format "%-18s %-6s %-22s %7d %-7s %9.3f %9.3f  %s" $name $kind $master $cluster $region \
-      [um $now_x] [um $now_y] $clock]
+    set use [expr {$is_taken ? "taken" : "free"}]
+    lappend rows [format "%-18s %-6s %-22s %7d %-7s %9.3f %9.3f  %-5s %s" $name $kind $master $cluster $region \
+      [um $now_x] [um $now_y] $use $clock]
+    dict incr uses $use
     dict incr kinds $kind
     dict incr regions "$region $kind"
   }
@@ -148,7 +174,7 @@ if {[catch {
   # the nearest cluster
   set middles {}
   dict for {name item} $expected {
-    if {[lindex $item 0] eq "flop" && [set inst [$block findInst $name]] ne "NULL"} {
+    if {[lindex $item 0] eq "flop" && $name ni $taken && [set inst [$block findInst $name]] ne "NULL"} {
       set box [$inst getBBox]
       lappend middles [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
@@ -186,9 +212,10 @@ if {[catch {
   puts $report [format "%d spares and %d tie cells beside %d cells of the level's own (%.2f%%)" $spares \
     [expr {[dict exists $kinds tie] ? [dict get $kinds tie] : 0}] $logic [expr {100.0 * $spares / $logic}]]
   if {$measured && [llength $middles]} {
-    puts $report [format "Distance from a cell to the nearest spare flop: %.1f um on average, %.1f um at most (%s)" \
+    puts $report [format "Distance from a cell to the nearest free spare flop: %.1f um on average, %.1f um at most (%s)" \
       [um [expr {round($sum / $measured)}]] [um $farthest] $farthest_cell]
   }
+  puts $report [format "%d taken by fixes: %s" [dict get $uses taken] [expr {[llength $taken] ? $taken : "none"}]]
   puts $report ""
   puts $report "kind   count"
   dict for {kind count} $kinds {
@@ -200,13 +227,13 @@ if {[catch {
     puts $report [format "%-7s %-6s %5d" {*}$key [dict get $regions $key]]
   }
   puts $report ""
-  puts $report [format "%-18s %-6s %-22s %7s %-7s %9s %9s  %s" name kind master cluster region x_um y_um clock]
+  puts $report [format "%-18s %-6s %-22s %7s %-7s %9s %9s  %-5s %s" name kind master cluster region x_um y_um use clock]
   puts $report [join $rows \n]
   puts $report ""
   if {[llength $failures]} {
     puts $report [join [lmap text $failures { string cat "FAIL " $text }] \n]
   } else {
-    puts $report "PASS every spare in place, inputs tied, outputs unloaded, flops clocked"
+    puts $report "PASS every spare in place, free ones tied, unloaded and clocked, taken ones in use"
   }
   close $report
 
@@ -236,4 +263,4 @@ foreach text $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS $spares spares in place, inputs tied, outputs unloaded, flops clocked"
+puts "PASS $spares spares in place, [dict get $uses taken] taken and in use, the others tied, unloaded and clocked"
