@@ -82,8 +82,9 @@ proc constraint_notes {} {
     "  [lindex $::constraint_notes 0]"]
 }
 
-# Every driver with loads carries parasitics; tie cells and unloaded pins
-# and ports have no wire to annotate.
+# Every driver carries parasitics except an unloaded pin alone on its net. A
+# net that ends on a port alone, such as an output buffer's, counts too,
+# because its wire to the pin shape is in the layout.
 proc check_annotation {} {
   set text [captured {report_parasitic_annotation -report_unannotated}]
   set open {}
@@ -97,21 +98,19 @@ proc check_annotation {} {
     if {$section eq ""} {
       error "annotation report line not understood: $line"
     }
-    set pin [get_pins -quiet $line]
-    set port [get_ports -quiet $line]
-    if {[llength $pin] + [llength $port] != 1} {
+    set driver [concat [get_pins -quiet $line] [get_ports -quiet $line]]
+    if {[llength $driver] != 1} {
       error "annotation report names no single pin or port: $line"
     }
-    if {[llength $pin]} {
-      # An open output pin gives the null object for its net
-      set net [get_nets -quiet -of_objects $pin]
-      set loaded [expr {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1}]
-      set tie [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]
-    } else {
-      set loaded [expr {[llength [get_fanout -from $port -flat -endpoints_only]] > 0}]
-      set tie 0
+
+    # An open output pin gives the null object for its net
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net in {"" NULL}} {
+      continue
     }
-    if {$section eq "unannotated" && (!$loaded || $tie)} {
+    set pins [llength [get_pins -quiet -of_objects $net]]
+    set ports [llength [get_ports -quiet -of_objects $net]]
+    if {$section eq "unannotated" && $ports == 0 && $pins <= 1} {
       continue
     }
     lappend open "$section $line"

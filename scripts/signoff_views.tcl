@@ -1,8 +1,8 @@
 # Timing model of the routed tile at one corner from the sign-off's extraction
 
 source flow/setup.tcl
-set ::views_procs_only 1
-source scripts/views_top_timing.tcl
+set ::flat_session_only 1
+source scripts/flat_timing.tcl
 
 set name $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
@@ -16,7 +16,7 @@ tee -variable spef_messages [list read_spef $spef]
 if {[regexp -nocase {warning|error} $spef_messages]} {
   error "parasitics of $spef do not all apply:\n[join [lrange [split $spef_messages \n] 0 4] \n]"
 }
-check_full_annotation
+check_annotation
 
 # Same library name as the flow's view, so either file serves the top
 file delete $out

@@ -9,45 +9,6 @@
 set ::flat_session_only 1
 source scripts/flat_timing.tcl
 
-# Every driver whose net reaches a pin or port carries parasitics. This also
-# counts a net that ends on a port alone, such as an output buffer's.
-proc check_full_annotation {} {
-  set text [captured {report_parasitic_annotation -report_unannotated}]
-  set open {}
-  set section ""
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
-      continue
-    }
-    if {$section eq ""} {
-      error "annotation report line not understood: $line"
-    }
-    set driver [concat [get_pins -quiet $line] [get_ports -quiet $line]]
-    if {[llength $driver] != 1} {
-      error "annotation report names no single pin or port: $line"
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$net in {"" NULL}} {
-      continue
-    }
-    set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-    if {$ends > 1} {
-      lappend open "$section $line"
-    }
-  }
-  if {[llength $open]} {
-    error "[llength $open] drivers without parasitics: [lrange $open 0 9]"
-  }
-}
-
-if {[info exists ::views_procs_only]} {
-  return
-}
-
 set report [open $::env(TOP_REPORT) w]
 
 # Slack, startpoint and endpoint of the worst of the paths, as one report line
@@ -110,7 +71,7 @@ if {[catch {
       error "$step not read whole:\n[join [lrange [split [string trim $messages] \n] 0 4] \n]"
     }
   }
-  check_full_annotation
+  check_annotation
 
   puts $report "top at $::env(TOP_CORNER), tile views $::env(TOP_TILE_LIB)"
   puts $report "netlist $::env(TOP_NETLIST), parasitics $::env(TOP_SPEF), constraints $::env(TOP_SDC)"
