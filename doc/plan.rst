@@ -1371,12 +1371,58 @@ sources, and exact counts after every brick. The random-stall run checks
 cannot be reached in the engine (at least 8,388,608 bricks), so ``make
 check-saturated-limit`` counts 2^32 + 2 pulses into the register file
 alone, with no forced values (about 13 minutes). ``make
-check-saturation-mutants`` runs 32 mutants of the new RTL against the
+check-saturation-mutants`` runs 32 mutants of the report's RTL against the
 saturation run. It catches 28. Two survivors (a wrapping count and one that
-stops one short) are caught by the limit check, and two are taken as
-invisible at the ports but not proved: a count that ignores the valid flag
-(a reset flushes the potential stages with zeros) and a pulse register
-without reset (it follows a register that resets at the first edge).
+stops one short) are caught by the limit check. The other two cannot be seen
+at the ports, and the same check proves each of them equivalent to the
+unmutated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 50 20
+
+   * - mutant
+     - change
+     - why no run can see it
+     - proof
+   * - 11
+     - rtl/gce_potential.sv, ``saturation`` set without ``s4_valid``
+     - From the second reset edge on, the spine and the four stages of the
+       potential unit load zeros in every slot without valid, one stage an
+       edge, so after the ninth edge no slot without valid holds a flag. The
+       core reset lasts at least 10 edges (8 cycles of ``rst_n`` and the
+       synchronizer)
+     - S1, equivalent with resets of 9 edges or more, differs with 8
+   * - 15
+     - rtl/gce_potential.sv, ``saturation`` without reset
+     - The register follows ``s4_valid``, which clears at the first reset
+       edge, so it can differ only after that edge, while the register file
+       is still held in reset
+     - S2, equivalent with resets of 2 edges or more, differs with 1
+
+A proof (tests/saturation_proofs) runs one drain and, side by side, the
+unmutated and the mutated potential unit and register file on the same
+inputs, and ABC's ``dprove`` decides it as for the tile's survivors. Every
+register except the harness's own reset counter starts at any value, and
+independently in the two copies. The core reset is low from the start and
+then for at least the proof's number of edges each time. The tiles' results,
+the plane controls, the stall and hold, the shifts and the register requests
+are free. Both units read one free prefill in place of their memories, which
+neither mutant touches. From the first reset edge on, ``SATURATED`` and
+``ERROR[1]`` must be equal in the two copies, and so must the register
+file's acknowledge and shifts, its answer while acknowledged and its kernel
+request while raised. The check expects the proof with the shorter reset to
+find a difference, so each run also shows that the harness can see one, and
+it fails on an undecided proof. With ``--prove N``
+(scripts/saturation_mutants.py) the proof runs alone on any mutant of the
+list. It finds a difference for mutant 10 (counted at every frozen edge) and
+mutant 30 (``SATURATED`` not reset), which the bench also catches.
+
+In test mode the core reset follows ``rst_n`` without the synchronizer and
+can be as short as 8 edges, which S1 shows is too short for mutant 11: a
+flag left in the stages from before the reset would then be counted. The
+design itself counts only valid slots, and ``test_mode`` is held at 0 in
+operation.
 
 Functional ECO
 --------------
