@@ -35,16 +35,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # core's straps would straddle some tile edges and lose their vias there.
 # Each tile gets the same straps, placed from its own edge, up to the mesh.
 # The core's M6 straps stop short of the tiles' M6 obstruction by the halo.
+# The tile's supply pins are thin M6 straps, and the drop along them to the
+# nearest M7 strap decided the top's worst drop at several bump offsets. So
+# the straps stand at the pitch of the pins, and the offset puts a VSS and
+# VDD pair on the tile's centre line (29.592 um), where the pins' current is
+# drawn in the top's IR check.
 define_pdn_grid -name tiles -macro -cells {gce_tile} -halo 0.5
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.192
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # Memories: M5 straps of their own onto their M4 pins
 # Placed from each memory's edge, so that no strap ends half over a pin row
-# (mirrored memories would else lose the vias at their pin edge).
+# (mirrored memories would else lose the vias at their pin edge). The offset
+# puts a VSS and VDD pair on the memory's centre line (8.36 um), for the
+# same reason as the tiles' straps: the M4 pins are 0.096 um wide.
 define_pdn_grid -name memories -macro -cells {fakeram.*} -halo 2
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.88
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -186,12 +186,14 @@ ir-offsets:
 	  > $(CHECKS)/ir_offsets.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets.txt
 	$(call report_passes,$(CHECKS)/ir_offsets.txt)
 
-# The same at 12.5 um steps: 32 offsets, the rule's among them (about an hour
-# with four runs side by side)
-IR_FINE_JOBS ?= 4
+# The same at 12.5 um steps, 32 offsets with the rule's among them, then the
+# eight points 6.25 um around the worst and the eight 3.125 um around the
+# worst of those (about two hours with three runs side by side)
+IR_FINE_JOBS ?= 3
 ir-offsets-fine:
 	@mkdir -p $(CHECKS)
-	@timeout 10800 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 \
+	@timeout 14400 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 \
+	  --fine 6.25 --fine 3.125 \
 	  > $(CHECKS)/ir_offsets_fine.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets_fine.txt
 	$(call report_passes,$(CHECKS)/ir_offsets_fine.txt)
 

@@ -20,6 +20,7 @@ BUMPS = "signoff/gce_top_bumps.toml"
 # placement rule is run as well.
 PERIOD_UM = (100.0, 50.0)
 RULE_OFFSET = (0, 37.5)
+DEF_PATH = "build/gce_top/final.def"
 
 
 def offsets(step):
@@ -33,24 +34,48 @@ def offsets(step):
     return grid
 
 
+def in_period(offset):
+    """The same placement within x from 0 to 100 um and y from 0 to 50 um:
+    a move by (50, 50) um leaves the grid and its supplies as they were."""
+    x, y = offset
+    turns = (y // PERIOD_UM[1])
+    x, y = x - turns * 50.0, y - turns * PERIOD_UM[1]
+    return (round(x % PERIOD_UM[0], 6) + 0.0, round(y, 6) + 0.0)
+
+
+def around(centre, step):
+    """The eight points one step around centre, each brought into the period."""
+    points = []
+    for dy in (-step, 0.0, step):
+        for dx in (-step, 0.0, step):
+            if dx or dy:
+                points.append(in_period((centre[0] + dx, centre[1] + dy)))
+    return points
+
+
 def label(value):
     return f"{value:g}"
 
 
-def run_offset(work, offset, timeout):
+def run_offset(work, offset, timeout, layout=DEF_PATH):
     name = f"{label(offset[0])}_{label(offset[1])}"
     bumps = os.path.join(work, f"bumps_{name}.toml")
     config = os.path.join(work, f"gce_top_{name}.toml")
     out = os.path.join(work, f"run_{name}")
-    subprocess.run([sys.executable, "scripts/bump_sources.py", "--out", bumps,
+    subprocess.run([sys.executable, "scripts/bump_sources.py", "--def", layout, "--out", bumps,
                     "--offset", str(offset[0]), str(offset[1])], check=True)
 
     # The sign-off configuration with this offset's feed points in place of the rule's
     text = open(CONFIG).read()
     if text.count(f'"{BUMPS}"') != 1:
         raise RuntimeError(f"{CONFIG} does not include {BUMPS} once")
+    text = text.replace(f'"{BUMPS}"', f'"{bumps}"')
+    if layout != DEF_PATH:
+        if text.count(f'def = "{DEF_PATH}"') != 1:
+            raise RuntimeError(f"{CONFIG} does not name {DEF_PATH} once")
+        text = text.replace(f'def = "{DEF_PATH}"', f'def = "{layout}"')
     with open(config, "w") as handle:
-        handle.write(text.replace(f'"{BUMPS}"', f'"{bumps}"'))
+        handle.write(text)
 
     with open(out + ".log", "w") as log:
         result = subprocess.run(["signoff", "run", config, "--only", "ir", "--out", out],
@@ -85,6 +110,10 @@ def tile_run_matches():
     return None
 
 
+def worst_drop(drops):
+    return max(drop[0] for drop in drops.values())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
@@ -92,8 +121,13 @@ def main():
     parser.add_argument("--limit", type=float, default=2.5, help="the top's share of the drop (%%)")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--step", type=float, default=25.0, help="offset step in x and y (um)")
+    parser.add_argument("--fine", type=float, action="append", default=[], metavar="STEP",
+                        help="then the eight points this far around the worst so far (um); may be repeated")
+    parser.add_argument("--point", nargs=2, type=float, action="append", metavar=("X", "Y"),
+                        help="only these offsets (um) in place of the scan at --step")
+    parser.add_argument("--def", dest="layout", default=DEF_PATH, help="the routed top's DEF")
     arguments = parser.parse_args()
-    points = offsets(arguments.step)
+    points = [in_period(tuple(point)) for point in arguments.point] if arguments.point else offsets(arguments.step)
     os.chdir(REPOSITORY)
     os.makedirs(arguments.work, exist_ok=True)
     problem = tile_run_matches()
@@ -101,8 +135,23 @@ def main():
         print(f"IR OFFSETS FAIL ({problem})")
         sys.exit(1)
 
-    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        results = list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout), points))
+    def run_all(batch):
+        with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+            return list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout,
+                                                           arguments.layout), batch))
+
+    results = run_all(points)
+
+    # Finer points around the worst offset so far, each level around the last one's worst
+    for step in arguments.fine:
+        read = [(offset, drops) for offset, drops, error in results if not error and drops]
+        if not read:
+            break
+        centre = max(read, key=lambda entry: worst_drop(entry[1]))[0]
+        done = {offset for offset, drops, error in results}
+        batch = [point for point in dict.fromkeys(around(centre, step)) if point not in done]
+        print(f"around {label(centre[0])}, {label(centre[1])} at {label(step)} um: {len(batch)} more offsets")
+        results += run_all(batch)
 
     failed = 0
     print(f"{'offset x, y (um)':18s} {'VDD':>8s} {'VSS':>8s}  worst place")
@@ -117,16 +166,18 @@ def main():
             failed += 1
             continue
         worst = max(drops, key=lambda net: drops[net][0])
-        verdict = "pass" if max(drop[0] for drop in drops.values()) <= arguments.limit else "over"
+        verdict = "pass" if worst_drop(drops) <= arguments.limit else "over"
         print(f"{place:18s} {drops['VDD'][0]:7.2f}% {drops['VSS'][0]:7.2f}%  {drops[worst][1]} ({worst}), {verdict}")
     if failed:
-        print(f"IR OFFSETS FAIL ({failed} of {len(points)} offsets gave no figure)")
+        print(f"IR OFFSETS FAIL ({failed} of {len(results)} offsets gave no figure)")
         sys.exit(1)
-    over = [offset for offset, drops, error in results if max(drop[0] for drop in drops.values()) > arguments.limit]
+    worst = max(results, key=lambda entry: worst_drop(entry[1]))
+    print(f"worst offset {label(worst[0][0])}, {label(worst[0][1])}: {worst_drop(worst[1]):.2f}%")
+    over = [offset for offset, drops, error in results if worst_drop(drops) > arguments.limit]
     if over:
-        print(f"IR OFFSETS FAIL ({len(over)} of {len(points)} offsets over {arguments.limit}%)")
+        print(f"IR OFFSETS FAIL ({len(over)} of {len(results)} offsets over {arguments.limit}%)")
         sys.exit(1)
-    print(f"IR OFFSETS PASS (all {len(points)} offsets within {arguments.limit}%)")
+    print(f"IR OFFSETS PASS (all {len(results)} offsets within {arguments.limit}%)")
 
 
 if __name__ == "__main__":
