@@ -679,7 +679,9 @@ Power grid
 Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
 The top has rails and M5 and M6 straps in the spine and interface areas, M7
 straps, and an M8 and M9 mesh that reaches every tile supply pin and SRAM.
-Signals use M1 to M6 in the tiles and M1 to M7 in the top.
+Over each tile the top's M7 straps stand at the 5.4 um pitch of the tile's
+M6 pins, with a VSS and VDD pair on the tile's centre line. Signals use M1 to
+M6 in the tiles and M1 to M7 in the top.
 
 The static IR drop may be 3% of the kit's nominal 0.7 V (TT), which is 21 mV.
 The drops of the two levels add, so we give 0.5% (3.5 mV) to the tile and 2.5%
@@ -697,11 +699,15 @@ in the M8 and M9 mesh between bumps, and the mesh is already near the kit's
 densest (at most 2.0 um straps with 1.0 um of space). At release 1.0's power
 the worst offset dropped 2.81%, so the engine had to sit at one offset
 (runs/09_ir_bump_offset.rst). With the memory clock gates the top draws
-106.0 mW. All nine offsets of one checkerboard period at 25 um steps dropped
-2.43% or less (runs/13), but at 12.5 um steps four of 32 offsets drop 2.53
-to 2.69%, at tiles 6 and 7 (runs/15). The engine therefore keeps release
-1.0's offset, where the drop is 1.88%, and the integration notes give the
-scan and the points around it that hold.
+106.0 mW, and at 12.5 um steps four of 32 offsets still dropped 2.53 to
+2.69%, at tiles 6 and 7 (runs/15). Those four were set by the tiles' pins,
+not by the mesh. The top's M7 straps met the tile's thin M6 pins only every
+10.8 um, and the pins' current ran up to 6 um along them, which added about
+0.6% over the cells beside the tile. With the straps at the pins' pitch and
+a pair on the tile's centre line, the worst of the 35
+offsets run on the new layout reads 2.31% at the kernel memory, and none is
+over (runs/20). The other offsets have not run yet, so the engine keeps
+release 1.0's offset until they do.
 
 
 Scan

@@ -238,5 +238,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 0
      - +13.0 (FF, sign-off)
      - n/a
+   * - `top grid at the tiles' pins, IR at finer bump offsets <22_ir_grid.rst>`_
+     - 8faa04e
+     - gce_top
+     - final (flow reports), IR at 35 bump offsets: none over 2.5%, 2.31% at the worst (2.69% before)
+     - +58.3
+     - 0
+     - +13.1 (FF)
+     - none on M7
      - 0
      - n/a

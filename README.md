@@ -303,7 +303,7 @@ Nothing stands in signoff/pending or tb/pending.
     make eco-saturated-limit  SATURATED counted past its limit (about 11 minutes)
     make tile-views-compare the tile's views from the flow's extraction against the sign-off set
     make handoff            the hand-off folder of release 1.1's levels, build/handoff
-    make ir-offsets-fine    the top's IR drop at 32 offsets of the bump grid (about 35 minutes)
+    make ir-offsets-fine    the top's IR drop at 32 offsets of the bump grid and 16 around the worst (about 2 hours)
     make ci                 the test command that CI runs
 
 The hand-off of release 1.2 is built from a checkout with `make signoff`
