@@ -8,7 +8,8 @@ faults they could show. Every row below is one such fault with its failing
 case, and the design documents carry the fix. Rows 1 to 10 come from the first
 round and rows 11 to 15 from the second. Row 16 is the power breakdown of
 release 1.0, which led to the memories' clock gates. Row 21 is the change
-asked for release 1.2.
+asked for release 1.2, rows 22 to 27 the changes of release 2.0, and rows 28
+to 32 come from the review of two of them, the spare cells and full scan.
 
 Bench runs are the named runs of the top-level testbench (*Bignay-GCE
 specification*, section Verification). All ten pass in the whole sign-off
@@ -282,6 +283,106 @@ bumps).
        bench's ``saturation`` run, and the own checks
        ``check-saturation-mutants`` and ``check-saturated-limit`` on the
        head's RTL
+
+   * - 23
+     - The 14 flops with an asynchronous clear are off the scan chains,
+       because no ASAP7 scan flop has a clear. The AXI4-Lite and stream
+       handshake registers are then untested by scan, and full scan does not
+       hold.
+     - serious
+     - The scan swap gives the eight handshake flops a scan mux and an OR2
+       that holds the clear off while ``scan_en`` is high. Only the three
+       reset synchronizers and the core-ready synchronizer stay off, each
+       with its reason in the specification.
+     - run: the floorplan check (every flop outside the exclusions chained,
+       each mux and clear gate on ``scan_en``) and ``make check-scan-shift``
+       with the resets released and held low (runs/21)
+
+   * - 24
+     - A logic fix after the base layers are frozen needs a new base,
+       because neither level has spare cells.
+     - minor
+     - Clusters of spare gates, an inverter, a buffer and a scan flop at a
+       12 um pitch in each tile and 22 um at the top (*Bignay-GCE
+       specification*, section Spare cells).
+     - ``make spares`` at both levels, and the sign-off of both levels with
+       the spares in (runs/20, runs/23)
+
+   * - 25
+     - The tile's Liberty views come from the flow's extraction, whose early
+       clock-to-output arcs are up to 10.6 ps optimistic at SS against the
+       sign-off's parasitics (``scan_out[2]``, ``res_data``), so the top
+       reads hold out of the tiles better than it is.
+     - minor
+     - The tile's views are written from the sign-off command's own
+       extraction of the routed tile, and the top's flow, sign-off, flat
+       timing and hand-off read them.
+     - ``make tile-views-compare``; flat timing inside the tiles reads the
+       tile's own sign-off slack (28.0 ps setup, 11.4 ps hold)
+
+   * - 26
+     - At 12.5 um steps four of 32 bump-grid offsets are over the top's 2.5%
+       share (2.69% at tile 6 at (62.5, 12.5) um), so the chip would have to
+       keep release 1.0's offset. The top's M7 straps over a tile stand
+       10.8 um apart, and up to 6 um of the tile's thin M6 supply pins carry
+       the current to them.
+     - serious
+     - The M7 straps over the tiles stand at the pins' 5.4 um pitch with a
+       VDD and VSS pair on each tile's centre line.
+     - ``make ir-offsets-fine`` on the new layout (runs/22, runs/23)
+
+   * - 27
+     - The flat-timing annotation check passes a SPEF that lacks the
+       parasitics of a net that ends on a port alone, such as the
+       ``axil_phase`` output buffer's.
+     - minor
+     - The check counts every net with a driver and a port, and the view
+       timing script uses the same check in place of its own.
+     - the top's SPEF without ``axil_phase``'s net fails flat timing
+       (runs/23)
+
+   * - 28
+     - A metal fix that takes a spare flop into a chain, as the
+       specification describes, stops the floorplan check (the chain trace
+       ends at the spare), and its item for spares on a chain can never
+       fail.
+     - serious
+     - A spare's scan input is traced like any scan flop's. Each level lists
+       the spares that fixes have taken, and the check fails a chained spare
+       that is not listed or whose ``SE`` is not on ``scan_en``.
+     - the tile's DEF with ``spare_flop_0`` put into chain 0 fails unlisted,
+       passes listed, and fails with ``SE`` left tied
+
+   * - 29
+     - ``make spares`` fails on any fixed design (a taken spare's output is
+       loaded), and nothing records which spares are used, so a second fix
+       could take the same one.
+     - minor
+     - The spares report reads the same list, reports listed spares as
+       taken, and fails an unlisted spare that is wired or a listed one
+       that drives nothing.
+     - the same DEF with and without the list
+
+   * - 30
+     - Every spare flop is on ``clk`` and none has a clear, and the
+       specification gave no way to build a ``clk_axil`` register or one
+       with an immediate clear.
+     - minor
+     - The specification builds one around a spare flop, with a hold mux
+       on the divider's gate enable and the clear as data, and gives its
+       cost.
+     - none; a gate-level simulation of that register was not run
+
+   * - 31
+     - The spares were sized for half a pitch of extra wire, while a fix
+       can wire a whole pitch there and back (up to 25 um in the tile and
+       46 um at the top), and the load behind the delay table was not
+       derived.
+     - minor
+     - The reach and the load (7.8 fF in the tile, 11.5 fF at the top) are
+       derived, the delays are given at that load, and a mux added in metal
+       is ruled out on the tile's near-critical paths.
+     - none beyond the kit's tables; no timing run of a fix
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

@@ -706,6 +706,38 @@ The worst hold out of the tiles changes from 64.3 to 62.9 ps at FF
 Release 1.2's top and hand-off were made with the flow's set.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in the metal layers alone. They
+stand in clusters of one ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AO22x1``,
+``BUFx2``, two ``INVx1``, one ``SDFHx1`` scan flop and the ``TIELOx1`` that
+holds their inputs, all LVT. Each tile has 20 clusters at a 12 um pitch and
+the top 50 at 22 um (30 in the spine and 20 in the west interface area),
+160 and 400 spares in all, about 1.5% of each level's cells
+(*Bignay-GCE specification*, section Spare cells). Each spare is named
+``spare_<kind>_<index>``, placed FIRM, and listed with its place by ``make
+spares`` in ``build/LEVEL/reports/spares.txt``. Its inputs are tied low and
+its output is unloaded, and every spare flop has its clock pin on a leaf of
+the tree and stays off the scan chains.
+
+A metal-only fix cuts the inputs it needs from the cluster's tie net and
+wires them and the spare's output on M1 to M6 in a tile or M1 to M7 at the
+top, so the base layers, the abstract and the power grid stay as they are.
+A spare flop keeps its clock, which the tree already balances, and joins a
+chain between two neighbours with one more inversion. The fix adds the
+spare's name to the level's taken list (``gce_tile_SPARES_TAKEN`` or
+``gce_top_SPARES_TAKEN`` in the Makefile), so that ``make spares`` and the
+floorplan check know it. A fix inside the tile changes all eight copies,
+because the top places one hardened tile. After a fix the level's netlist,
+parasitics, timing views and GDS are new, and its LEF is the same.
+
+The spares change nothing that the chip sees at the ports. They are left
+out of the equivalence compare points, since their outputs reach nothing.
+They add about 0.27 mW of clock power to the engine (the spare flops' clock
+pins) and about 2 uW of leakage at TT (runs/20).
+
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -82,9 +82,10 @@ proc constraint_notes {} {
     "  [lindex $::constraint_notes 0]"]
 }
 
-# Every driver carries parasitics except an unloaded pin alone on its net. A
-# net that ends on a port alone, such as an output buffer's, counts too,
-# because its wire to the pin shape is in the layout.
+# Every driver carries parasitics except a driver alone on its net (an
+# unloaded output pin, or an input port that nothing reads). A net that ends
+# on a port alone, such as an output buffer's, counts too, because its wire
+# to the pin shape is in the layout.
 proc check_annotation {} {
   set text [captured {report_parasitic_annotation -report_unannotated}]
   set open {}
@@ -110,7 +111,7 @@ proc check_annotation {} {
     }
     set pins [llength [get_pins -quiet -of_objects $net]]
     set ports [llength [get_ports -quiet -of_objects $net]]
-    if {$section eq "unannotated" && $ports == 0 && $pins <= 1} {
+    if {$section eq "unannotated" && $pins + $ports <= 1} {
       continue
     }
     lappend open "$section $line"
