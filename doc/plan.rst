@@ -771,6 +771,71 @@ That leaves 4,287 of the top's 4,295 registers, so its 18 chains have 238
 or 239 flops (runs/21_full_scan.rst). The floorplan check fails a chain that
 ends on one of these flops, and it fails any other flop left off the chains.
 
+Both signed-off modes hold ``scan_en`` by case analysis, so they time no path
+from it, and in shift the clear gates hold the eight clears off. The capture
+check (``make check-capture-timing``) times the flat engine in a mode of its
+own, with ``clk`` at 5.0 ns, ``test_mode`` held at 1, and ``scan_en``,
+``rst_n`` and ``s_axil_aresetn`` as inputs with the shift mode's 2.0 ns input
+delay (constraints/gce_top_capture.sdc). STA gives the slave's registers no
+clock through the divider gate unless a clock is defined at the gate's output,
+so that mode defines ``clk_axil`` there as ``clk`` undivided. The check covers
+the release of the eight clears when ``scan_en`` rises while a reset port is
+low, every scan enable and scan mux select, and the path from the reset ports
+through the bypass and the clear gates. Setup and recovery are checked at SS,
+hold and removal at FF, with the sign-off parasitics. The check fails on a
+negative slack on any path from these ports. It also fails unless ``scan_en``
+reaches every scan enable that no tie cell or ``test_mode`` holds, and exactly
+the eight clear pins and mux selects, and unless the resets reach all 14 clear
+pins, each with a timed path.
+
+On the final databases of commit b8f89dc the check fails at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - endpoints
+     - worst slack
+     - worst endpoint
+   * - setup from ``scan_en`` (SS)
+     - 20,018
+     - -436.2 ps
+     - ``g_tile[7].u_tile/g_column[4].u_column.u_acc_gate.u_icg/SE``
+   * - recovery from ``scan_en`` (SS)
+     - 8
+     - +2,076.1 ps
+     - ``u_control.u_slave.s_axil_rvalid`` clear
+   * - setup from the resets (SS)
+     - 422
+     - +2,013.3 ps
+     - ``u_stream_in.write_pointer[1]``
+   * - recovery from the resets (SS)
+     - 14
+     - +2,184.6 ps
+     - ``u_stream_in.s_axis_tready`` clear
+   * - hold from ``scan_en`` (FF)
+     - 20,018
+     - +23.3 ps
+     - ``u_stream_out.entries[390]`` SE
+   * - removal from ``scan_en`` (FF)
+     - 8
+     - +180.5 ps
+     - ``u_stream_in.s_axis_tready`` clear
+   * - hold from the resets (FF)
+     - 422
+     - +9.9 ps
+     - ``u_control.u_divider.divider``
+   * - removal from the resets (FF)
+     - 14
+     - -54.5 ps
+     - ``u_control.u_divider_reset.stages[1]`` clear
+
+The ``scan_en`` network takes 3.18 ns at SS from the port to the clock gates
+of the far tiles, and the 2.0 ns input delay leaves 2.75 ns there in a 5.0 ns
+period, after the clock skew, the uncertainty and the gates' setup. The removal miss is at a synchronizer stage,
+which test mode bypasses, so it has no effect there, but the check still
+counts it.
+
 
 Spare cells
 -----------

@@ -106,8 +106,13 @@ and in shift mode neither are the data input nor the clear (``scan_en`` at 1).
      - +87.4 ps (SS)
      - +26.5 ps (FF)
 
-The constraints name none of these registers. The reset bounds of both modes
-still cover them, from the ports (an 889 ps bound in functional mode).
+The constraints name none of these registers. In functional mode the reset
+bound (889 ps from the ports) covers their clears. In shift mode it does not,
+because ``scan_en`` at 1 makes the clear gates' outputs constant. Neither
+signed-off mode times a change on ``scan_en`` or the test-mode path from the
+reset ports through the bypass and the clear gates, which is live in capture.
+The own capture check (``make check-capture-timing``, plan, section Scan)
+times both.
 
 Checks
 ------

@@ -14,7 +14,7 @@ CHECKS := $(BUILD)/checks
 STA_EXE ?= sta
 PYTHON ?= python3
 
-OWN_CHECKS := flat-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
+OWN_CHECKS := flat-timing capture-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
   saturation-mutants lef-pins
 
 # Limits of the specification
@@ -85,6 +85,20 @@ check-flat-timing: $(CHECK_PARASITICS)
 	@rm -f $(CHECKS)/flat_timing_*.txt
 	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/flat_timing.tcl,flat_timing,$(corner),CHECK_CLOCKS=$(FLAT_CLOCKS)))
 	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_$(corner).txt))
+
+# Capture mode, flat: scan_en and the resets as timed inputs, setup and
+# recovery at SS, hold and removal at FF. Every handshake register with a
+# clear has a scan mux and a clear gate on scan_en.
+CAPTURE_SDC ?= constraints/gce_top_capture.sdc
+CAPTURE_CLEAR_GATES ?= 8
+
+check-capture-timing: FLAT_SDC = $(CAPTURE_SDC)
+check-capture-timing: $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/capture_timing_*.txt
+	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/capture_timing.tcl,capture_timing,$(corner),\
+	  CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_CLEAR_GATES=$(CAPTURE_CLEAR_GATES)))
+	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/capture_timing_$(corner).txt))
 
 # Clock insertion delay and skew, flat, at SS and FF
 check-clock-report: $(CHECK_PARASITICS)
