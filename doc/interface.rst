@@ -702,6 +702,11 @@ synchronizer with its port, and it makes the divider's clock gate pass
 enable of every clock gate. Scan shift runs at 5.0 ns, and no chain is longer
 than 256 flops.
 
+Because ``scan_en`` reaches every scan flop and clock gate, the test program
+changes it only with one whole ``clk`` cycle between the change and the next
+capture or shift edge. With the 2.0 ns input delay at 5.0 ns, ``scan_en`` then
+has 2 x 5.0 - 2.0 = 8.0 ns, less the clock uncertainty, to reach every pin.
+
 Chains 0 to 71 go straight to the tiles, with chain k of tile t on top chain
 9t + k. Chains 72 to 89 are the top's own. In the RTL the top's own
 ``scan_out`` bits and every tile's ``scan_out`` are tied to 0, and the chains

@@ -776,19 +776,41 @@ from it, and in shift the clear gates hold the eight clears off. The capture
 check (``make check-capture-timing``) times the flat engine in a mode of its
 own, with ``clk`` at 5.0 ns, ``test_mode`` held at 1, and ``scan_en``,
 ``rst_n`` and ``s_axil_aresetn`` as inputs with the shift mode's 2.0 ns input
-delay (constraints/gce_top_capture.sdc). STA gives the slave's registers no
-clock through the divider gate unless a clock is defined at the gate's output,
-so that mode defines ``clk_axil`` there as ``clk`` undivided. The check covers
-the release of the eight clears when ``scan_en`` rises while a reset port is
-low, every scan enable and scan mux select, and the path from the reset ports
-through the bypass and the clear gates. Setup and recovery are checked at SS,
-hold and removal at FF, with the sign-off parasitics. The check fails on a
-negative slack on any path from these ports. It also fails unless ``scan_en``
-reaches every scan enable that no tie cell or ``test_mode`` holds, and exactly
-the eight clear pins and mux selects, and unless the resets reach all 14 clear
-pins, each with a timed path.
+delay (constraints/gce_top_capture.sdc). OpenSTA passes no rising edge through
+an ICG whose test enable is held at 1, so this mode defines ``clk_axil`` at the
+divider gate's output as ``clk`` undivided, to keep the slave's registers
+timed. The sign-off command times those registers through the gate itself,
+and its slack check passed in shift mode on these layouts
+(runs/21_full_scan.rst).
 
-On the final databases of commit b8f89dc the check fails at both corners.
+The check covers every scan enable and scan mux select, the release of the
+eight clears when ``scan_en`` rises while a reset port is low, and the path
+from the reset ports through the bypass and the clear gates. Setup and
+recovery are checked at SS, hold and removal at FF, with the sign-off
+parasitics. Two exceptions apply.
+
+* ``scan_en`` has a two-cycle setup and keeps its hold at the launch edge,
+  from the interface rule that leaves one whole ``clk`` cycle between a change
+  and the next capture or shift edge (interface, section Test mode and scan).
+  The scan shift testbench fails on any change of its own ``scan_en`` that
+  comes less than 8.0 ns before a ``clk`` rising edge, and the shift check
+  fails unless the trace shows at least one change.
+* The clears of the six synchronizer flops are false paths. The check finds
+  them as the flops with a clear that ``scan_en`` does not gate, and it fails
+  if any path, timed or unconstrained, runs from their clock pins to anything
+  but their own stages with ``test_mode`` at 1, or if no stage to stage path
+  is found at all.
+
+The check fails on a negative slack on any path from these ports. It also
+fails unless ``scan_en`` reaches every scan enable that no tie cell or
+``test_mode`` holds and exactly the eight clear pins and mux selects, and
+unless the resets reach those eight clear pins, each with a timed path.
+
+The ``scan_en`` buffer tree takes about 3.2 ns at SS from the port to the
+clock gates of the far tiles, which the two-cycle rule covers. A balanced
+``scan_en`` tree is an open improvement and has not been built.
+
+On the final databases of commit b8f89dc the check passes at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -799,18 +821,18 @@ On the final databases of commit b8f89dc the check fails at both corners.
      - worst endpoint
    * - setup from ``scan_en`` (SS)
      - 20,018
-     - -436.2 ps
+     - +4,563.8 ps
      - ``g_tile[7].u_tile/g_column[4].u_column.u_acc_gate.u_icg/SE``
    * - recovery from ``scan_en`` (SS)
      - 8
-     - +2,076.1 ps
+     - +7,076.1 ps
      - ``u_control.u_slave.s_axil_rvalid`` clear
    * - setup from the resets (SS)
      - 422
      - +2,013.3 ps
      - ``u_stream_in.write_pointer[1]``
    * - recovery from the resets (SS)
-     - 14
+     - 8
      - +2,184.6 ps
      - ``u_stream_in.s_axis_tready`` clear
    * - hold from ``scan_en`` (FF)
@@ -826,16 +848,13 @@ On the final databases of commit b8f89dc the check fails at both corners.
      - +9.9 ps
      - ``u_control.u_divider.divider``
    * - removal from the resets (FF)
-     - 14
-     - -54.5 ps
-     - ``u_control.u_divider_reset.stages[1]`` clear
+     - 8
+     - +218.6 ps
+     - ``u_control.u_slave.write_accept`` clear
 
-The ``scan_en`` network takes 3.18 ns at SS from the port to the clock gates
-of the far tiles, and the 2.0 ns input delay leaves 2.75 ns there in a 5.0 ns
-period, after the clock skew, the uncertainty and the gates' setup. The removal miss is at a synchronizer stage,
-which test mode bypasses, so it has no effect there, but the check still
-counts it.
-
+Before the two exceptions, the check on the same databases gave setup
+-436.2 ps from ``scan_en`` at the far tiles' clock gates and removal -54.5 ps
+at the clear of ``u_control.u_divider_reset.stages[1]``.
 
 Spare cells
 -----------

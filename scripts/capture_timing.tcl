@@ -105,7 +105,42 @@ if {[catch {
   }
   set all_clears [lsort -unique $all_clears]
   set gated_clears [reached $scan_enable RESETN]
-  set reset_clears [reached $resets RESETN]
+  set stage_clears [missing $all_clears $gated_clears]
+  set reset_clears [missing [reached $resets RESETN] $stage_clears]
+
+  # Synchronizer flops, whose clears the constraints cut. With test_mode held
+  # their outputs must reach no timed or unconstrained endpoint beyond the
+  # next stage. The search must still find the stage to stage paths.
+  set stage_cells [get_cells -of_objects [get_pins $stage_clears]]
+  set stage_pins {}
+  set stage_clocks {}
+  foreach pin [get_pins -of_objects $stage_cells] {
+    dict set stage_pins [get_full_name $pin] 1
+    if {[get_name $pin] eq "CLK"} {
+      lappend stage_clocks $pin
+    }
+  }
+  if {[llength $stage_clocks] != [llength $stage_clears] || [llength $stage_clears] == 0} {
+    error "[llength $stage_clears] flops with a clear outside the clear gates, [llength $stage_clocks] clock pins"
+  }
+  set inside 0
+  set escapes {}
+  foreach path [find_timing_paths -from $stage_clocks -unconstrained -path_delay min_max \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $stage_pins $end]} {
+      incr inside
+    } else {
+      lappend escapes "[get_full_name [get_property $path startpoint]] -> $end"
+    }
+  }
+  puts $report "synchronizer flops [llength $stage_clears], paths from them to their own stages $inside, to anything else [llength $escapes]"
+  if {[llength $escapes]} {
+    error "[llength $escapes] paths leave the synchronizer flops in test mode, for example [lindex $escapes 0]"
+  }
+  if {$inside == 0} {
+    error "no path found from the synchronizer flops, so the search proves nothing"
+  }
   set selects {}
   foreach name [reached $scan_enable D] {
     if {[string match DFFASRHQN* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
@@ -119,7 +154,7 @@ if {[catch {
     "scan enables (SE) from scan_en" [llength $all_enables] [llength $enables] \
     "clear pins (RESETN) from scan_en" $clear_gates [llength $gated_clears] \
     "scan mux selects (D) from scan_en" $clear_gates [llength $selects] \
-    "clear pins (RESETN) from the resets" [llength $all_clears] [llength $reset_clears]]
+    "clear pins (RESETN) from the resets" $clear_gates [llength $reset_clears]]
   foreach {what expected count} $rows {
     puts $report [format "  %-36s %8d %8d" $what $expected $count]
   }
@@ -136,9 +171,9 @@ if {[catch {
   if {[llength $unreached]} {
     error "[llength $unreached] scan enables not driven from scan_en, for example [lindex $unreached 0]"
   }
-  set unreached [missing $all_clears $reset_clears]
+  set unreached [missing $gated_clears $reset_clears]
   if {[llength $unreached]} {
-    error "[llength $unreached] clear pins not driven from a reset port, for example [lindex $unreached 0]"
+    error "[llength $unreached] gated clear pins not driven from a reset port, for example [lindex $unreached 0]"
   }
   set outside [missing $gated_clears $reset_clears]
   if {[llength $outside]} {
@@ -168,12 +203,17 @@ if {[catch {
     "scan enables" [list scan_en $data_check] $all_enables \
     "scan mux selects" [list scan_en $data_check] $selects \
     "clear pins gated by scan_en" [list scan_en $clear_check] $gated_clears \
-    "clear pins from the resets" [list resets $clear_check] $all_clears]
+    "clear pins from the resets" [list resets $clear_check] $reset_clears]
   foreach {what key pins} $timed_sets {
     set untimed [missing $pins [expr {[dict exists $timed $key] ? [dict get $timed $key] : {}}]]
     if {[llength $untimed]} {
       error "[llength $untimed] of [llength $pins] $what have no timed $key path, for example [lindex $untimed 0]"
     }
+  }
+
+  set cut [missing $stage_clears [missing $stage_clears [dict get $timed [list resets $clear_check]]]]
+  if {[llength $cut]} {
+    error "[llength $cut] synchronizer clears still timed from the resets, for example [lindex $cut 0]"
   }
 
   puts $report "worst slack by source and check (ps)"
@@ -196,7 +236,7 @@ if {[catch {
 
   set paths_file [file rootname $::env(CHECK_REPORT)]_paths.txt
   file delete $paths_file
-  foreach {ports clears} [list $scan_enable $gated_clears $resets $all_clears] {
+  foreach {ports clears} [list $scan_enable $gated_clears $resets $reset_clears] {
     foreach target [list [list -to [get_pins $clears]] {}] {
       report_checks -from $ports {*}$target -path_delay $side -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 >> $paths_file

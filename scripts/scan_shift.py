@@ -17,6 +17,7 @@ CHAIN = re.compile(r"^chain (\d+) scan_in\[(\d+)\] -> scan_out\[(\d+)\] flops (\
 FLOP = re.compile(r"^  (\S+)$")
 SCAN = re.compile(r"^SCAN (\d+) ([0-9a-f]+) ([0-9a-f]+)$")
 END = re.compile(r"^SCAN END cycles (\d+) chains (\d+)$")
+ENABLE = re.compile(r"^SCAN ENABLE changes (\d+)$")
 # Lines of the simulator's own summary
 SIMULATOR = re.compile(r"^- (\S+: Verilog \$finish|S i m u l a t i o n   R e p o r t.*|Verilator: .*)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
@@ -175,12 +176,15 @@ def simulate(binary, build, cycles, seed, reset):
 def read_trace(text, width):
     inputs, outputs = [], []
     end = None
+    changes = None
     for number, line in enumerate(text.splitlines(), 1):
         if match := SCAN.match(line):
             if int(match.group(1)) != len(inputs) + 1:
                 raise CheckError(f"trace line {number}: cycle {match.group(1)} out of order")
             inputs.append(int(match.group(2), 16))
             outputs.append(int(match.group(3), 16))
+        elif match := ENABLE.match(line):
+            changes = int(match.group(1))
         elif match := END.match(line):
             end = (int(match.group(1)), int(match.group(2)))
         elif not SIMULATOR.match(line):
@@ -189,7 +193,10 @@ def read_trace(text, width):
         raise CheckError("trace has no end line")
     if end != (len(inputs), width):
         raise CheckError(f"trace ends with {end}, but has {len(inputs)} cycles of {width} chains")
-    return inputs, outputs
+    # The testbench checks every scan_en change against the interface rule
+    if not changes:
+        raise CheckError("trace shows no scan_en change, so the scan_en rule was not exercised")
+    return inputs, outputs, changes
 
 
 def bits(words, index):
@@ -264,8 +271,8 @@ def main():
         # Shift with the resets released, then with both held asserted: scan_en
         # holds every clear off, so the chains must shift the same.
         for reset, title in ((1, "resets released"), (0, "resets asserted")):
-            inputs, outputs = read_trace(simulate(binary, args.work, cycles, args.seed, reset), width)
-            lines.append(f"shift with {title}")
+            inputs, outputs, changes = read_trace(simulate(binary, args.work, cycles, args.seed, reset), width)
+            lines.append(f"shift with {title}, {changes} scan_en change kept the 8.0 ns rule")
             lines.append(f"{'scan_in':>7} {'scan_out':>8} {'flops':>5} {'polarity':>8}  result  chain")
             compare(expected, inputs, outputs, cycles, longest + args.margin // 2, title, lines, problems)
     except (OSError, CheckError, subprocess.TimeoutExpired, ValueError) as error:

@@ -12,14 +12,18 @@ module scan_shift_tb;
   int unsigned cycles;
   int unsigned seed;
   logic reset_level = 1'b1;
+  logic scan_enable = 1'b0;
+  logic clock_running = 1'b0;
+  int unsigned late_cycle;
 
   // Shift mode: test_mode and scan_en high, every other input low. The resets
   // are released, or held asserted with +reset=0, which scan_en must mask.
+  // scan_en starts low and rises before the first shift edge.
   gce_top dut (
     .clk(clk),
     .rst_n(reset_level),
     .test_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_enable),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .s_axis_tdata('0),
@@ -53,8 +57,32 @@ module scan_shift_tb;
     .axil_phase()
   );
 
-  // Shift clock, 200 MHz
-  always #2.5 clk = ~clk;
+  // Shift clock, 200 MHz, with its rising edges at multiples of the period
+  localparam realtime PERIOD = 5.0;
+  localparam realtime INPUT_DELAY = 2.0;
+  always #(PERIOD / 2) clk = ~clk & clock_running;
+
+  // Interface rule for scan_en
+  // A change must leave one whole clk cycle before the next rising edge, so
+  // that scan_en has 2 x PERIOD - INPUT_DELAY to every pin, as the capture
+  // constraints assume. Every rising edge of this clock shifts or captures.
+  realtime scan_enable_changed;
+  bit scan_enable_pending = 1'b0;
+  int unsigned scan_enable_changes = 0;
+
+  always @(scan_enable) begin
+    scan_enable_changed = $realtime;
+    scan_enable_pending = 1'b1;
+    scan_enable_changes++;
+  end
+
+  always @(posedge clk) begin
+    if (scan_enable_pending && $realtime - scan_enable_changed < 2 * PERIOD - INPUT_DELAY) begin
+      $error("scan_en changed at %0.3f ns, %0.3f ns before the clk rising edge at %0.3f ns, less than %0.1f ns",
+             scan_enable_changed, $realtime - scan_enable_changed, $realtime, 2 * PERIOD - INPUT_DELAY);
+    end
+    scan_enable_pending = 1'b0;
+  end
 
   // Line n: the scan_in bits before rising edge n and scan_out after it
   initial begin
@@ -67,15 +95,29 @@ module scan_shift_tb;
     if (!$value$plusargs("reset=%b", reset_level)) begin
       reset_level = 1'b1;
     end
+    if (!$value$plusargs("scan_en_late=%d", late_cycle)) begin
+      late_cycle = 0;
+    end
     void'($urandom(seed));
+
+    // scan_en rises INPUT_DELAY after time 0, and the first rising edge of
+    // the clock is at 2 x PERIOD
+    #(INPUT_DELAY) scan_enable = 1'b1;
+    #(2 * PERIOD - INPUT_DELAY - 1.0) clock_running = 1'b1;
+
+    // A bad stimulus with +scan_en_late=N: scan_en falls half a cycle before edge N
     for (int unsigned n = 1; n <= cycles; n++) begin
       for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
         scan_in[chain] = 1'($urandom);
+      end
+      if (n == late_cycle) begin
+        @(negedge clk) scan_enable = 1'b0;
       end
       @(posedge clk);
       #1;
       $display("SCAN %0d %h %h", n, scan_in, scan_out);
     end
+    $display("SCAN ENABLE changes %0d", scan_enable_changes);
     $display("SCAN END cycles %0d chains %0d", cycles, SCAN_CHAINS);
     $finish;
   end
