@@ -384,6 +384,25 @@ bumps).
        is ruled out on the tile's near-critical paths.
      - none beyond the kit's tables; no timing run of a fix
 
+   * - 32
+     - Changes on ``scan_en`` are timed in no mode, since both of the top's
+       modes fix it by case analysis. With a reset port low, ``scan_en``
+       rising 2.0 ns after an edge releases the eight new clear gates with no
+       recovery check, and the scan enables' setup goes unchecked. Timed as
+       an input at 5.0 ns, ``scan_en`` misses setup by 436 ps at the far
+       tiles' clock gates (its buffer tree takes about 3.2 ns at SS).
+     - serious
+     - The interface gives ``scan_en`` one whole ``clk`` cycle between a
+       change and the next capture or shift edge, and the scan shift bench
+       asserts that rule on its own changes. An own capture-mode check times
+       ``scan_en`` and the reset ports as inputs with a two-cycle setup from
+       ``scan_en``, and cuts the reset synchronizers' own clears, whose
+       outputs it proves reach nothing in test mode. A balanced ``scan_en``
+       tree is not built.
+     - ``make check-capture-timing`` at SS and FF, which fails without the
+       rule, and the scan shift bench's assertion, seen to fail with
+       ``+scan_en_late=100``
+
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank
 addresses, the rotator select, the 44-bit accumulator width, the 5,832-cycle

@@ -1135,6 +1135,38 @@ chain through a taken spare is traced and its length counted. It fails if a
 spare flop on a chain is not in the taken list, if a chained spare's ``SE``
 is not on ``scan_en``, or if the list names a cell that is not a spare.
 
+The other checks see the spares as follows (sign-off runs of runs/23):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - what it sees of the spares
+   * - equivalence and the RTL proof
+     - nothing: their outputs reach no register or port, so they are no
+       compare points, and every register of the design is proved
+   * - structure (sign-off)
+     - no constant output or unread input is reported for them; the tied
+       inputs drive only unloaded cells
+   * - design check and bench
+     - nothing, since the spares are not in the RTL
+   * - cells
+     - placed cells include them (the tile's 10,292 hold its 160 spares and
+       20 tie cells); logic and synthesized cells do not
+   * - SLVT share
+     - counted as LVT cells, so they lower the share by about 0.2 points
+   * - power
+     - their leakage and the spare flops' clock pins are in the workload
+       run's power; the timer put them at about 0.27 mW for the engine at
+       TT, nearly all clock (runs/20)
+   * - clocks and skew
+     - the spare flops are sinks of the tree like any register, so clock
+       insertion and skew include them
+   * - scan
+     - off the chains, counted apart by the floorplan check, and not
+       shifted by the scan shift simulation
+
 .. image:: images/gce_tile_spares.png
    :alt: Tile with its 20 spare clusters marked
 

@@ -13,17 +13,17 @@ gce_tile,synth_cells,9021
 gce_tile,timed_endpoints,7873
 gce_tile,wire_length_um,44671.3
 gce_top,bench_brick_cycles,5832
-gce_top,cell_area_um2,3800.9
+gce_top,cell_area_um2,3829.67
 gce_top,core_area_um2,50407.1
 gce_top,die_area_um2,52488
-gce_top,excepted_endpoints,1050
+gce_top,excepted_endpoints,1118
 gce_top,exceptions,11
-gce_top,hold_slack_ns,0.012444
+gce_top,hold_slack_ns,0.011588
 gce_top,max_delays_ns,5.889
 gce_top,multicycles,3
 gce_top,period_ns,0.889
-gce_top,power_mw,105.997
-gce_top,setup_slack_ns,0.063023
-gce_top,synth_cells,16645
-gce_top,timed_endpoints,20744
-gce_top,wire_length_um,314551
+gce_top,power_mw,106.847
+gce_top,setup_slack_ns,0.056162
+gce_top,synth_cells,16863
+gce_top,timed_endpoints,20892
+gce_top,wire_length_um,309104
