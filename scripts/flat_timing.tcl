@@ -104,8 +104,13 @@ proc check_annotation {} {
       error "annotation report names no single pin or port: $line"
     }
 
-    # An open output pin gives the null object for its net
-    set net [get_nets -quiet -of_objects $driver]
+    # A port's net goes by the port's name, since the timer takes no port
+    # in -of_objects. An open output pin gives the null object for its net.
+    if {[llength [get_ports -quiet $line]]} {
+      set net [get_nets -quiet $line]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
     if {$net in {"" NULL}} {
       continue
     }
