@@ -206,7 +206,7 @@ ir-offsets:
 IR_FINE_JOBS ?= 3
 ir-offsets-fine:
 	@mkdir -p $(CHECKS)
-	@timeout 14400 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 \
+	@timeout 14400 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 --reuse \
 	  --fine 6.25 --fine 3.125 \
 	  > $(CHECKS)/ir_offsets_fine.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets_fine.txt
 	$(call report_passes,$(CHECKS)/ir_offsets_fine.txt)

@@ -57,7 +57,15 @@ def label(value):
     return f"{value:g}"
 
 
-def run_offset(work, offset, timeout, layout=DEF_PATH):
+def run_inputs(layout, config, bumps):
+    digest = hashlib.sha256()
+    for path in (layout, config, bumps):
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    return digest.hexdigest() + "\n"
+
+
+def run_offset(work, offset, timeout, layout=DEF_PATH, reuse=False):
     name = f"{label(offset[0])}_{label(offset[1])}"
     bumps = os.path.join(work, f"bumps_{name}.toml")
     config = os.path.join(work, f"gce_top_{name}.toml")
@@ -77,10 +85,24 @@ def run_offset(work, offset, timeout, layout=DEF_PATH):
     with open(config, "w") as handle:
         handle.write(text)
 
-    with open(out + ".log", "w") as log:
-        result = subprocess.run(["signoff", "run", config, "--only", "ir", "--out", out],
-                                stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    # A finished run is taken again only with --reuse, and only when the
+    # layout, the configuration and the feed points are the same
     report = os.path.join(out, "report.json")
+    inputs = run_inputs(layout, config, bumps)
+    stamp = out + ".inputs"
+    reused = (reuse and os.path.exists(report) and os.path.exists(stamp)
+              and open(stamp).read() == inputs)
+    if not reused:
+        if os.path.exists(stamp):
+            os.remove(stamp)
+        with open(out + ".log", "w") as log:
+            result = subprocess.run(["signoff", "run", config, "--only", "ir", "--out", out],
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        if result.returncode == 0 and os.path.exists(report):
+            with open(stamp, "w") as handle:
+                handle.write(inputs)
+    else:
+        result = subprocess.CompletedProcess([], 0)
     if not os.path.exists(report):
         return offset, None, f"no report (exit {result.returncode}, see {out}.log)"
     check = json.load(open(report))["checks"].get("ir")
@@ -126,6 +148,8 @@ def main():
     parser.add_argument("--point", nargs=2, type=float, action="append", metavar=("X", "Y"),
                         help="only these offsets (um) in place of the scan at --step")
     parser.add_argument("--def", dest="layout", default=DEF_PATH, help="the routed top's DEF")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take a finished run of the same layout, configuration and feed points")
     arguments = parser.parse_args()
     points = [in_period(tuple(point)) for point in arguments.point] if arguments.point else offsets(arguments.step)
     os.chdir(REPOSITORY)
@@ -138,7 +162,7 @@ def main():
     def run_all(batch):
         with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
             return list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout,
-                                                           arguments.layout), batch))
+                                                           arguments.layout, arguments.reuse), batch))
 
     results = run_all(points)
 
