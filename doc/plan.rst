@@ -957,11 +957,12 @@ stops the tree builder. The spares are named ``spare_<kind>_<index>``
      - 22 um
      - 50
      - 400
-     - 27,317
-     - 1.46%
+     - 27,973
+     - 1.43%
 
 Own cells are the level's logic cells after routing, without spares, tie
-cells of the spares, taps, fill and macros (runs/20). The tile's
+cells of the spares, taps, fill and macros (``make spares`` on the layouts
+of runs/23). The tile's
 5 x 4 grid puts every cell within 12.5 um of a spare flop. At the top every
 cell is within 23 um of one, except repair buffers in the 1.3 um rows between
 tiles, which have no room for a cluster.

@@ -238,6 +238,8 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 0
      - +13.0 (FF, sign-off)
      - n/a
+     - 0
+     - n/a
    * - `top grid at the tiles' pins, IR at finer bump offsets <22_ir_grid.rst>`_
      - 8faa04e
      - gce_top
@@ -248,3 +250,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - none on M7
      - 0
      - n/a
+   * - `head of release 2.0 in the working build <23_head_signoff.rst>`_
+     - 6d01e26
+     - both
+     - GDS, sign-off of both levels (SIGNOFF PASS), own checks (targets and capture hold fail), IR at every bump offset
+     - +28.6 tile, +56.2 top
+     - 0
+     - +11.4 tile, +11.6 top (FF)
+     - n/a
+     - 0
+     - 1,666 tile, 3,830 top
