@@ -33,7 +33,8 @@ sign-off command's extraction (``signoff run --only parasitics``, about
    * - ``make own-checks``
      - flat timing, clock report, scan shift, stall probe, stall run,
        reset check, saturation mutants and the pins against release 1.2's
-       abstract pass; targets and clock slew fail (below)
+       abstract pass; targets and clock slew fail (below); clock slew
+       passes when run again after the fix
    * - ``make check-capture-timing``
      - SS passes; FF fails, hold -5.5 ps (below)
    * - ``make spares``
@@ -58,7 +59,9 @@ annotation check met a port alone on its net and the timer refused the port
 in ``get_nets -of_objects``. The check now takes a port's net by the port's
 name and passes a driver alone on its net; the top's SPEF without the
 ``axil_phase`` output net still fails flat timing (``FAIL 1 drivers
-without parasitics: {unannotated output11649/Y}``). The check was run again.
+without parasitics: {unannotated output11649/Y}``). Run again, the clock-slew
+check passes in both modes and corners at both levels, with at most 41.3 ps
+in the tile (limit 60 ps) and 84.2 ps at the top (limit 100 ps) at SS.
 
 The capture mode misses hold at FF by 5.5 ps from ``scan_en``, with 0 ns as
 its minimum input delay, at ``u_stream_out.entries[932]/SE``. On the

@@ -71,7 +71,7 @@ typical power.
 | clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 428.3 ps (SS), 267.5 ps (FF) | own checks |
 | clock insertion, `clk_axil` | at most 714 ps | 389.5 ps (SS), 237.2 ps (FF) | own checks |
 | skew over every flop and memory of the engine | at most 100 ps | 78.0 ps (SS), 43.2 ps over the flops alone | own checks |
-| clock-path edge, tile / top | 60 ps / 100 ps | __SLEW__ | own checks |
+| clock-path edge, tile / top | 60 ps / 100 ps | every clock pin within its limit in both modes and corners; at most 41.3 ps in the tile and 84.2 ps at the top (SS) | own checks |
 | SLVT share | at most 25% | 11.8% of 110,759 cells (spares in) | own checks |
 | freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | own checks |
 | operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | own checks |
