@@ -1395,9 +1395,23 @@ names them by level and by their number in that level's ``mutants.csv``.
        Verification)
 
 A proof runs the unmutated and the mutated tile side by side on the same
-inputs, from a start of zeros like the sign-off's own proofs, with the clock
-gates written as enables (``scan_en`` at 0), and ABC's ``dprove`` shows that
-the compared registers never differ. P3 feeds the product registers of both
+inputs, with the clock gates written as enables (``scan_en`` at 0), and ABC's
+``dprove`` shows that the compared registers never differ. Every register
+starts at 0 in both tiles and in the harness, because the model script gives
+each register without an initial value an initial 0 before the flip-flops are
+prepared for the proof, so no register starts free. The harness therefore
+holds ``rst_n`` low from the first cycle and cannot start released. The
+tile's own reset register also starts at 0, so the first reset acts at one
+edge more than ``rst_n`` is held low. This first reset from all zeros shows
+little on its own, and the reset lengths in the table are set by the later
+resets that the harness can request at any cycle. Each of these starts from
+a state that the inputs reach after the first reset and acts at exactly the
+edges counted. A power-up state that no input sequence reaches after a reset
+is not covered. Two variants were run once on a working copy of the proofs
+that is not kept. Without the later resets, the failing variants of P1, P2
+(tiles 22 and 107) and P6 are found equivalent. With the tile's reset
+register starting at 1, every case outside P3 gives its expected outcome.
+P3 feeds the product registers of both
 tiles with one free value, which is sound because its mutants change neither
 the multipliers nor their gates. The inputs are free except for what the top
 guarantees. Every proof sets the hold feed only with the stall feed, and each
