@@ -119,9 +119,10 @@ Open:
   about 3.2 ns at SS to the far tiles, which the interface's two-cycle rule
   for `scan_en` covers; a balanced tree is not built (review row 32).
 - The bump-grid scan at the head: __IRSCAN__
-- The tile's mutant proofs are described as starting from zeros; a reading
-  of the proof script during this work raised doubt whether registers without
-  an initial value start at zero there. Not settled.
+- The tile's mutant proofs start from a state of all zeros, with the reset
+  low from the first frame, and their reset-length results rest on the
+  resets that follow. States that no input sequence reaches after a reset
+  are not covered (specification, section on the mutant check).
 - The capture check's bench guard that `scan_en` changes at all is met by the
   simulator's time-0 event alone, and the bench changes `scan_en` only before
   the clock starts.
@@ -203,7 +204,7 @@ tile's flow through scan stitching after global placement with its floorplan
 and scan check, the equivalence check of that netlist with the RTL, and
 `signoff run --early` on both levels, the top on its synthesized netlist with
 the tile's views from the sign-off's extraction. From a clean clone with an
-empty home folder it took __CI__ minutes at commit __CICOMMIT__.
+empty home folder it took 17.0 minutes at commit 39ea39b, with other runs sharing the machine.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
