@@ -339,15 +339,11 @@ itself, supplies included, after 100 um in x and after (50, 50) um, so the
 offsets with x from 0 to 100 um and y from 0 to 50 um, measured from the grid
 centred on the die, hold every placement once.
 
-Place the engine, in R0, so that the grid sits at (0, 37.5) um from that
-centred position: a VDD bump then lies at (12, 68.5) um from the engine's
-origin, as in release 1.0. The sign-off's static IR check reads 1.88% (VDD)
-and 1.86% (VSS) there, 0.62% (4.3 mV) under the top's 2.5% share of the 3%
-limit, and the tile adds 0.25% of its own.
-
-We ran the same check on the routed top of release 1.1 at every offset of
-one period at 12.5 um steps (``make ir-offsets-fine``, runs/15). The worst
-of VDD and VSS at each:
+The engine takes the grid at any offset. We ran the sign-off's static IR
+check on the routed top at every offset of one period at 12.5 um steps, then
+at the eight points 6.25 um around the worst and the eight 3.125 um around
+the worst of those (``make ir-offsets-fine``, runs/23). The worst of VDD and
+VSS at each point of the period:
 
 .. list-table::
    :header-rows: 1
@@ -363,52 +359,56 @@ of VDD and VSS at each:
      - 75
      - 87.5
    * - 0
-     - 2.05%
-     - 2.28%
-     - 2.22%
-     - 2.28%
-     - 2.29%
-     - 2.62% (over)
-     - 2.43%
-     - 2.14%
-   * - 12.5
-     - 2.06%
-     - 2.39%
-     - 2.09%
+     - 1.97%
      - 2.13%
-     - 2.16%
-     - 2.69% (over)
-     - 2.53% (over)
-     - 2.32%
-   * - 25
-     - 2.00%
-     - 2.11%
-     - 2.11%
-     - 2.04%
-     - 2.02%
-     - 2.11%
+     - 2.19%
+     - 2.26%
+     - 2.29%
+     - 2.33%
+     - 2.07%
+     - 1.95%
+   * - 12.5
+     - 1.99%
+     - 2.07%
      - 2.09%
+     - 2.14%
+     - 2.18%
+     - 2.22%
+     - 2.09%
+     - 1.97%
+   * - 25
+     - 1.90%
+     - 1.97%
      - 2.00%
+     - 1.95%
+     - 1.93%
+     - 1.98%
+     - 1.99%
+     - 1.91%
    * - 37.5
      - 1.88%
-     - 2.27%
-     - 2.21%
-     - 2.15%
-     - 2.17%
-     - 2.62% (over)
-     - 2.22%
-     - 2.00%
+     - 2.05%
+     - 2.09%
+     - 2.03%
+     - 2.06%
+     - 2.10%
+     - 2.07%
+     - 1.86%
 
-Four of the 32 offsets are over the share, each with tile 6 or 7 at the
-worst place (2.69% at (62.5, 12.5) um), so the engine cannot take any offset.
-An earlier scan at 25 um steps (runs/13) had found all nine of its points
-within the share and missed these four. Around the rule, the points from
-x = -12.5 to +12.5 um (87.5 is -12.5) and y = 25 to 37.5 um read 2.27% or
-less; (12.5, 50) um, the same placement as (62.5, 0), reads 2.62%. Offsets
-between the points were not run. These figures assume a 16 um pad, each
-memory's typical Liberty power plus 3 mW, and the power of the bench's
-workload (106.0 mW at the top). ``make ir-offsets`` repeats the scan at
-25 um steps (scripts/ir_offsets.py).
+The worst is 2.33% (VSS) at (62.5, 0) um, at the kernel memory, 0.17% under
+the top's 2.5% share of the 3% limit, and the tile adds 0.25% of its own.
+The 16 finer points around it read 1.82% to 2.28%, each within the share.
+The offset of release 1.0, (0, 37.5) um, at which the sign-off
+runs, reads 1.88% (VDD) and 1.86% (VSS). These figures assume a 16 um pad,
+each memory's typical Liberty power plus 3 mW, and the power of the bench's
+workload (106.85 mW at the top), so they are estimates.
+
+Up to release 1.2 the engine had to sit at release 1.0's offset, because
+four of these 32 offsets were over the share, with tile 6 or 7 at the worst
+place (2.69% at (62.5, 12.5) um, runs/15). The top's M7 straps met the
+tiles' thin M6 supply pins only every 10.8 um. From release 2.0 they stand
+at the pins' pitch with a pair on each tile's centre line (runs/22).
+``make ir-offsets`` repeats the scan at 25 um steps (scripts/ir_offsets.py).
 
 Resets
 ------

@@ -704,10 +704,10 @@ the worst offset dropped 2.81%, so the engine had to sit at one offset
 not by the mesh. The top's M7 straps met the tile's thin M6 pins only every
 10.8 um, and the pins' current ran up to 6 um along them, which added about
 0.6% over the cells beside the tile. With the straps at the pins' pitch and
-a pair on the tile's centre line, the worst of the 35
-offsets run on the new layout reads 2.31% at the kernel memory, and none is
-over (runs/20). The other offsets have not run yet, so the engine keeps
-release 1.0's offset until they do.
+a pair on the tile's centre line, all 48 offsets of the scan (32 at 12.5 um
+steps and 16 finer ones around the worst) are within the share, the worst
+2.33% at the kernel memory at (62.5, 0) um (runs/23), so the engine takes
+the bump grid at any offset.
 
 
 Scan

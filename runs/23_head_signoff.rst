@@ -118,3 +118,33 @@ The flat figures inside the tiles read the sign-off's extraction of the tile
 from this run on (runs/19 read the flow's, with 22.8 ps where the tile's own
 sign-off read 28.0 ps). The feeds lose 58 ps of setup margin at tile 5,
 which is still well clear.
+
+Bump-grid scan
+--------------
+
+``make ir-offsets-fine`` ran the sign-off's IR check on the final top at the
+32 offsets of one period at 12.5 um steps, then at the eight points 6.25 um
+around the worst and the eight 3.125 um around the worst of those::
+
+   62.5, 0               1.81%    2.33%  u_sequencer.u_kernel.u_macro (VSS), pass
+   62.5, 12.5            1.87%    2.22%  g_tile[6].u_tile (VSS), pass
+   65.625, 0             1.75%    2.28%  u_sequencer.u_kernel.u_macro (VSS), pass
+   worst offset 62.5, 0: 2.33%
+   IR OFFSETS PASS (all 48 offsets within 2.5%)
+
+The four offsets that were over the share on release 1.1's top read 2.33%,
+2.22%, 2.07% and 2.09% (runs/22 gives the cause and the grid change). The
+kernel memory is now the worst place at most offsets. The whole table is in
+the integration notes.
+
+The scan started with three runs side by side and was stopped after 15
+offsets to run six. Each run of the sign-off's IR check includes its power
+simulation and took about 10 minutes. ``scripts/ir_offsets.py`` gained
+``--reuse``, which takes a finished run again when the hash of its layout,
+configuration and feed points is the same, and the scan went on from there
+(the 15 finished runs were given that hash by hand, on the same DEF). The
+first restart failed every new run at once: the sign-off refuses to run
+while both tb/pending and signoff/pending exist, and the own misses had just
+been written to signoff/pending. They were moved to tb/pending, the one list
+that the lock provides, and the scan was started again. The six runs side by
+side finished the remaining 33 offsets in 61 minutes.
