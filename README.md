@@ -8,15 +8,16 @@ hardened MAC tiles (`gce_tile`, 8 columns of 16x16 multipliers with 44-bit
 accumulators each) around a top (`gce_top`) with 11 SRAMs, the sequencer, the
 potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 
-![Routed top of the head (commit layout of 6d01e26): eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
+![Routed top of the head (layout of commit 6d01e26): eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
 
 ## Head: the base revision for release 2.0
 
 The head is a new base revision of the engine for the chip's next
-tape-out. It has been built and signed off in the working build at commit
-6d01e26 (runs/23_head_signoff.rst), but the release run from a clean
-clone (`make signoff`, `signoff run --release` at both levels, the bump-grid
-scan and `make handoff`) has not been made yet, so release 2.0 is not out.
+tape-out. In the working build at commit 6d01e26 both levels give **SIGNOFF
+PASS**, and two of the project's own checks miss, each by a small margin
+(runs/23_head_signoff.rst). The release run from a clean clone (`make
+signoff`, `signoff run --release` at both levels, the bump-grid scan and
+`make handoff`) has not been made yet, so release 2.0 is not out.
 The top keeps release 1.2's outline, ports, pins and pin order, which `make
 check-lef-pins` compares against release 1.2's abstract, kept in
 `tests/fixtures/`.
