@@ -140,7 +140,7 @@ passing. No configuration entry was needed for the spares.
    * - constrained
      - 0 register clock pins without a clock, 0 unconstrained endpoints
    * - sdc
-     - passes; the helper that puts the port budgets at the registers' mean
+     - passes; the step that puts the port budgets at the registers' mean
        arrival took ``spare_flop_10/CLK`` as its reference pin
    * - slack, electrical
      - setup 28.6 ps, hold 11.4 ps, no electrical miss
