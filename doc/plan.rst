@@ -810,7 +810,9 @@ The ``scan_en`` buffer tree takes about 3.2 ns at SS from the port to the
 clock gates of the far tiles, which the two-cycle rule covers. A balanced
 ``scan_en`` tree is an open improvement and has not been built.
 
-On the final databases of commit b8f89dc the check passes at both corners.
+On the final databases of runs/23 the check passes at SS and misses hold
+from ``scan_en`` at FF by 5.5 ps. The flow repairs hold only in the signed-off
+modes, where ``scan_en`` is constant, so nothing repairs these paths yet.
 
 .. list-table::
    :header-rows: 1
@@ -821,38 +823,39 @@ On the final databases of commit b8f89dc the check passes at both corners.
      - worst endpoint
    * - setup from ``scan_en`` (SS)
      - 20,018
-     - +4,563.8 ps
+     - +4,750.0 ps
      - ``g_tile[7].u_tile/g_column[4].u_column.u_acc_gate.u_icg/SE``
    * - recovery from ``scan_en`` (SS)
      - 8
-     - +7,076.1 ps
+     - +6,707.9 ps
      - ``u_control.u_slave.s_axil_rvalid`` clear
    * - setup from the resets (SS)
      - 422
-     - +2,013.3 ps
-     - ``u_stream_in.write_pointer[1]``
+     - +2,114.9 ps
+     - ``u_sequencer.g_coef[6].tag[0]``
    * - recovery from the resets (SS)
      - 8
-     - +2,184.6 ps
+     - +2,316.8 ps
      - ``u_stream_in.s_axis_tready`` clear
    * - hold from ``scan_en`` (FF)
      - 20,018
-     - +23.3 ps
-     - ``u_stream_out.entries[390]`` SE
+     - -5.5 ps (miss)
+     - ``u_stream_out.entries[932]`` SE
    * - removal from ``scan_en`` (FF)
      - 8
-     - +180.5 ps
+     - +216.3 ps
      - ``u_stream_in.s_axis_tready`` clear
    * - hold from the resets (FF)
      - 422
-     - +9.9 ps
+     - +8.5 ps
      - ``u_control.u_divider.divider``
    * - removal from the resets (FF)
      - 8
-     - +218.6 ps
-     - ``u_control.u_slave.write_accept`` clear
+     - +204.1 ps
+     - ``u_stream_out.m_axis_tvalid`` clear
 
-Before the two exceptions, the check on the same databases gave setup
+On the databases of commit b8f89dc, before the two exceptions, the check
+gave setup
 -436.2 ps from ``scan_en`` at the far tiles' clock gates and removal -54.5 ps
 at the clear of ``u_control.u_divider_reset.stages[1]``.
 
