@@ -855,9 +855,8 @@ modes, where ``scan_en`` is constant, so nothing repairs these paths yet.
      - ``u_stream_out.m_axis_tvalid`` clear
 
 On the databases of commit b8f89dc, before the two exceptions, the check
-gave setup
--436.2 ps from ``scan_en`` at the far tiles' clock gates and removal -54.5 ps
-at the clear of ``u_control.u_divider_reset.stages[1]``.
+gave setup -436.2 ps from ``scan_en`` at the far tiles' clock gates and
+removal -54.5 ps at the clear of ``u_control.u_divider_reset.stages[1]``.
 
 Spare cells
 -----------
