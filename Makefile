@@ -257,7 +257,7 @@ endif
 # top's flow and sign-off read
 define tile_view_rule
 $(BUILD)/gce_tile/gce_tile_$(1).lib: $(BUILD)/gce_tile/final.odb $(call tile_spef,$(1)) scripts/signoff_views.tcl \
-  scripts/views_top_timing.tcl scripts/flat_timing.tcl flow/setup.tcl $(call sdc_files,gce_tile)
+  scripts/flat_timing.tcl flow/setup.tcl $(call sdc_files,gce_tile)
 	@echo "== gce_tile view $(1) (sign-off extraction)"
 	@env $$(call flow_settings,gce_tile) CORNERS=$(1) CLOCK_TREE_BUILT=1 SDC_NO_DRIVERS=1 THREADS=$$(THREADS) \
 	  FLOW_INPUT=$(BUILD)/gce_tile/final.odb VIEW_CORNER=$(1) VIEW_SPEF=$(call tile_spef,$(1)) VIEW_DIR=$(BUILD)/gce_tile \

@@ -45,6 +45,16 @@ proc routing_level {name} {
   [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
 }
 
+# Whether an instance name matches SCAN_EXCLUDE (the synchronizers)
+proc excluded {name} {
+  foreach pattern $::env(SCAN_EXCLUDE_CHECK) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Whether a net is scan_en, directly or behind buffers and pairs of inverters
 proc from_scan_en {net} {
   set inverted 0
@@ -265,13 +275,7 @@ if {[catch {
       dict incr chained $flop
     }
     set last [lindex $flops end]
-    set synchronizer 0
-    foreach pattern $::env(SCAN_EXCLUDE_CHECK) {
-      if {[string match $pattern $last]} {
-        set synchronizer 1
-      }
-    }
-    check [expr {!$synchronizer}] "[$bterm getName] -> $output ends on $last, no synchronizer"
+    check [expr {![excluded $last]}] "[$bterm getName] -> $output ends on $last, no synchronizer"
   }
 
   # Every flop outside SCAN_EXCLUDE and the spare cells is chained: the scan
@@ -288,13 +292,7 @@ if {[catch {
       incr spare_flops
       continue
     }
-    set listed 0
-    foreach pattern $::env(SCAN_EXCLUDE_CHECK) {
-      if {[string match $pattern $name]} {
-        set listed 1
-      }
-    }
-    if {$listed} continue
+    if {[excluded $name]} continue
     if {[string match SDFH* $master]} {
       incr scan_flops
     } elseif {[string match DFFASRHQN* $master]} {

@@ -99,17 +99,18 @@ proc check_annotation {} {
     if {$section eq ""} {
       error "annotation report line not understood: $line"
     }
-    set driver [concat [get_pins -quiet $line] [get_ports -quiet $line]]
-    if {[llength $driver] != 1} {
+    set pin [get_pins -quiet $line]
+    set port [get_ports -quiet $line]
+    if {[llength $pin] + [llength $port] != 1} {
       error "annotation report names no single pin or port: $line"
     }
 
     # A port's net goes by the port's name, since the timer takes no port
     # in -of_objects. An open output pin gives the null object for its net.
-    if {[llength [get_ports -quiet $line]]} {
+    if {[llength $port]} {
       set net [get_nets -quiet $line]
     } else {
-      set net [get_nets -quiet -of_objects $driver]
+      set net [get_nets -quiet -of_objects $pin]
     }
     if {$net in {"" NULL}} {
       continue
