@@ -77,6 +77,7 @@ gce_tile_SPARE_PITCH := 12
 gce_tile_SPARES_RESOLUTION := 0.15
 # Spares that metal fixes have taken, by instance name
 gce_tile_SPARES_TAKEN :=
+gce_tile_CAPTURE_SDC :=
 
 # gce_top: the tile is a black box with the views of its routed database
 gce_top_RTL := $(filter-out $(gce_tile_RTL),$(wildcard rtl/*.sv))
@@ -105,6 +106,8 @@ gce_top_PICTURE_RESOLUTION := 0.25
 gce_top_SPARE_PITCH := 22
 gce_top_SPARES_RESOLUTION := 0.36
 gce_top_SPARES_TAKEN :=
+# The ECO repairs hold in the capture mode too
+gce_top_CAPTURE_SDC := constraints/gce_top_capture.sdc
 
 # Settings that the layout scripts read; $(1) level
 flow_settings = DESIGN_NAME=$(1) \
@@ -157,6 +160,7 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 
 routed_settings = CORNERS='ss ff' CLOCK_TREE_BUILT=1
+eco_settings = $(routed_settings)$(if $($(1)_CAPTURE_SDC), CAPTURE_SDC=$($(1)_CAPTURE_SDC))
 
 # A run on layouts made elsewhere (the ECO's checks and hand-off) sets
 # LAYOUT_MADE=1, so that no synthesis, layout or GDS rule can start there.
@@ -176,9 +180,10 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),cts,flow/$(level)_cts.tcl,$(BUILD)/$(level)/place.odb,CORNERS='ss ff')) \
   $(eval $(call stage_rules,$(level),global_route,flow/global_route.tcl,$(BUILD)/$(level)/cts.odb,$(routed_settings))) \
   $(eval $(call stage_rules,$(level),detailed_route,flow/detailed_route.tcl,$(BUILD)/$(level)/global_route.odb,$(routed_settings))) \
-  $(eval $(call stage_rules,$(level),eco,flow/eco.tcl,$(BUILD)/$(level)/detailed_route.odb,$(routed_settings))) \
+  $(eval $(call stage_rules,$(level),eco,flow/eco.tcl,$(BUILD)/$(level)/detailed_route.odb,$(call eco_settings,$(level)))) \
   $(eval $(call stage_rules,$(level),fill,flow/fill.tcl,$(BUILD)/$(level)/eco.odb,$(routed_settings))) \
   $(eval $(call stage_rules,$(level),final,flow/final.tcl,$(BUILD)/$(level)/fill.odb,$(routed_settings))))
+$(BUILD)/gce_top/eco.inputs: $(gce_top_CAPTURE_SDC)
 
 # GDS: the final DEF merged with the cells' layouts (and the tile's, at the top)
 $(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/final.gds))

@@ -810,9 +810,22 @@ The ``scan_en`` buffer tree takes about 3.2 ns at SS from the port to the
 clock gates of the far tiles, which the two-cycle rule covers. A balanced
 ``scan_en`` tree is an open improvement and has not been built.
 
-On the final databases of runs/23 the check passes at SS and misses hold
-from ``scan_en`` at FF by 5.5 ps. The flow repairs hold only in the signed-off
-modes, where ``scan_en`` is constant, so nothing repairs these paths yet.
+Hold on these paths is repaired in the top's ECO stage. No other repair sees
+them, because both signed-off modes hold ``scan_en`` constant. The ECO reads
+the capture constraints as a second mode with a scene at FF, and hold from
+every other startpoint of that mode is cut, since the signed-off modes time
+those paths. Through the functional repairs the capture mode holds
+``scan_en`` and ``test_mode`` at 0 as the functional mode does. A second hold
+repair then runs with ``scan_en`` free and ``test_mode`` at 1, and mends
+only the ends that miss the 10 ps margin. The stage fails if a capture path
+within 100 ps of hold slack starts anywhere but at ``scan_en`` or a reset
+port. The flow's view of the top (the tile's timing models) and the flat
+check differ by a few ps here, so the margin is what covers the flat check.
+Neither this repair nor the check below reads the slew of the ``scan_en``
+tree in the capture mode; that is not checked.
+
+On the final databases of runs/23, made before this repair, the check passed
+at SS and missed hold from ``scan_en`` at FF by 5.5 ps (the table below).
 
 .. list-table::
    :header-rows: 1
