@@ -48,6 +48,9 @@ SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 # Cells left out everywhere: the weakest sizes (routing), negative-edge flops,
 # latches, and DFFHQx4, which has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+# Delay cells that hold repair alone may use (flow/setup.tcl, repair_hold):
+# they give 1.4 to 1.9 times a BUFx2's delay for their area
+HOLD_CELLS := HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 MAX_FANOUT := 24
 SCAN_MAX_LENGTH := 256
@@ -119,7 +122,7 @@ flow_settings = DESIGN_NAME=$(1) \
   LIB_FILES_TT='$(TT_LIBS) $($(1)_MACRO_LIBS_TT)' \
   RCX_RULES=$(RCX_RULES) \
   SDC_FILE=constraints/$(1)_func.sdc \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_CELLS='$(HOLD_CELLS)' \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) \
   SCAN_EXCLUDE='$($(1)_SCAN_EXCLUDE)' SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) \

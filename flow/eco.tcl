@@ -66,7 +66,7 @@ global_route -start_incremental
 in_capture_mode {set_case_analysis 0 [get_ports {scan_en test_mode}]}
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 
 # Capture hold
 # Only paths from the capture ports may come within reach of the repair. It
@@ -85,7 +85,7 @@ if {$capture_sdc ne ""} {
     }
   }
   set count [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 10 -hold_missed_only
+  repair_hold -hold_margin 10 -hold_missed_only
   puts "ECO: [expr {[llength [$block getInsts]] - $count}] cells added by capture hold repair"
 }
 

@@ -439,7 +439,7 @@ estimate_parasitics -placement
 report_stage eco_patch_placed
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 set_start_status PLACED

@@ -28,7 +28,7 @@ report_stage cts_tree
 # hold inside the tile 4 to 6 ps worse than the tile alone.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

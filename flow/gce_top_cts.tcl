@@ -458,7 +458,7 @@ report_stage cts_tree
 # Hold keeps 10 ps in hand, as in the tile.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 
 # Port buffers
 # Setup repair at placement can take an input port's buffer away; every

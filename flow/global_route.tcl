@@ -20,7 +20,7 @@ report_stage global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -51,6 +51,29 @@ set_wire_rc -clock -layer M5
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold repair: the delay cells of HOLD_CELLS are allowed there alone, so that
+# no port, slew or setup buffer becomes a slow delay cell
+proc repair_hold {args} {
+  set cells {}
+  if {[info exists ::env(HOLD_CELLS)]} {
+    foreach pattern $::env(HOLD_CELLS) {
+      set found [get_lib_cells -quiet $pattern]
+      if {![llength $found]} {
+        error "HOLD_CELLS pattern $pattern names no library cell"
+      }
+      lappend cells {*}$found
+    }
+  }
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+  set code [catch {uplevel 1 [list repair_timing -hold {*}$args]} result options]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+  return -options $options $result
+}
+
 # Routing layers, once a floorplan has tracks
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
