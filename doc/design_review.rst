@@ -403,6 +403,21 @@ bumps).
        rule, and the scan shift bench's assertion, seen to fail with
        ``+scan_en_late=100``
 
+   * - 33
+     - The capture-mode check of row 32 times hold from ``scan_en`` at FF,
+       but no repair of the flow sees those paths, since every repair runs
+       in the signed-off modes where ``scan_en`` is constant. On the
+       layouts of runs/23 the check missed hold by 5.5 ps at a scan enable
+       in the output stream.
+     - minor
+     - The top's ECO stage reads the capture constraints as a second mode
+       with one FF scene, cuts hold there from every start but ``scan_en``
+       and the reset ports, fails if a near path starts elsewhere, and
+       after the functional repairs mends only the ends that miss its
+       10 ps margin. The capture mode's ``scan_en`` slew is not checked.
+     - ``make check-capture-timing`` at FF, which failed on the layouts of
+       runs/23 and passes after the repair (runs/24)
+
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank
 addresses, the rotator select, the 44-bit accumulator width, the 5,832-cycle

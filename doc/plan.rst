@@ -672,6 +672,29 @@ holds clock pins to the cells' 320 ps. The own clock-slew check reads the
 limit from the constraints and judges every pin of the built trees, flat, at
 SS and FF in both modes.
 
+Hold repair
+-----------
+
+Every hold repair of the layout keeps 10 ps in hand beyond the constraints'
+8 ps of hold uncertainty. Most of the cells it adds stand on the scan paths,
+where a flop's output runs a few microns to the next flop's scan input: on
+the routed tile of runs/23, 358 of the 537 hold buffers drove a scan input,
+89 a data input and 91 another hold buffer, all ``BUFx2`` or ``BUFx4``, and
+they took 1.8 points of the tile's utilization.
+
+The kit's delay cells ``HB2xp67`` to ``HB4xp67`` give 18 to 34 ps at FF
+for 0.073 to 0.102 um2, 1.4 to 1.9 times a ``BUFx2``'s delay for its area
+(RVT, FF Liberty, smallest load and slew). The bar on the kit's weakest
+sizes (``*xp*``) covers them, so the Makefile's ``HOLD_CELLS`` allows them
+again inside hold repair alone (``repair_hold`` in ``flow/setup.tcl``), and
+no port, slew or setup buffer becomes a slow delay cell. A first try that
+allowed them in every step put 98 of the tile's input port buffers on
+``HB2xp67`` and took 10 ps from the tile's setup slack in the flow's final
+report. Allowed in hold repair alone, they leave the routed tile with 443
+hold cells (344 ``BUFx2``, 17 ``HB2xp67``, 82 ``HB3xp67``) and two chained
+ones, and its utilization at 61.7% against 62.1%, in a trial build of the
+head (runs/24).
+
 
 Power grid
 ----------
