@@ -260,3 +260,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - 0
      - 1,666 tile, 3,830 top
+   * - `hold repairs: the capture mode and the delay cells <24_hold_repairs.rst>`_
+     - 6831504
+     - both
+     - final (flow reports), four own checks: targets, flat timing, capture timing and clock report pass
+     - +24.2 tile, +62.1 top
+     - 0
+     - +11.8 tile, +12.6 top (FF)
+     - n/a
+     - not run
+     - 1,673 tile (design area)
