@@ -26,4 +26,4 @@ gce_top,power_mw,106.847
 gce_top,setup_slack_ns,0.056162
 gce_top,synth_cells,16863
 gce_top,timed_endpoints,20892
-gce_top,wire_length_um,309104
+gce_top,wire_length_um,319181
