@@ -977,8 +977,8 @@ stops the tree builder. The spares are named ``spare_<kind>_<index>``
      - 12 um
      - 20
      - 160
-     - 10,112
-     - 1.58%
+     - 10,018
+     - 1.60%
    * - ``gce_top``, spine
      - 22 um
      - 30
@@ -995,12 +995,12 @@ stops the tree builder. The spares are named ``spare_<kind>_<index>``
      - 22 um
      - 50
      - 400
-     - 27,973
-     - 1.43%
+     - 27,691
+     - 1.44%
 
 Own cells are the level's logic cells after routing, without spares, tie
 cells of the spares, taps, fill and macros (``make spares`` on the layouts
-of runs/23). The tile's
+of release 2.0, runs/25). The tile's
 5 x 4 grid puts every cell within 12.5 um of a spare flop. At the top every
 cell is within 23 um of one, except repair buffers in the 1.3 um rows between
 tiles, which have no room for a cluster.
