@@ -342,7 +342,7 @@ centred on the die, hold every placement once.
 The engine takes the grid at any offset. We ran the sign-off's static IR
 check on the routed top at every offset of one period at 12.5 um steps, then
 at the eight points 6.25 um around the worst and the eight 3.125 um around
-the worst of those (``make ir-offsets-fine``, runs/23). The worst of VDD and
+the worst of those (``make ir-offsets-fine``, release 2.0, runs/25). The worst of VDD and
 VSS at each point of the period:
 
 .. list-table::
@@ -364,16 +364,16 @@ VSS at each point of the period:
      - 2.19%
      - 2.26%
      - 2.29%
-     - 2.33%
+     - 2.32%
      - 2.07%
      - 1.95%
    * - 12.5
-     - 1.99%
+     - 1.98%
      - 2.07%
-     - 2.09%
+     - 2.08%
      - 2.14%
      - 2.18%
-     - 2.22%
+     - 2.21%
      - 2.09%
      - 1.97%
    * - 25
@@ -381,13 +381,13 @@ VSS at each point of the period:
      - 1.97%
      - 2.00%
      - 1.95%
-     - 1.93%
+     - 1.92%
      - 1.98%
      - 1.99%
      - 1.91%
    * - 37.5
      - 1.88%
-     - 2.05%
+     - 2.04%
      - 2.09%
      - 2.03%
      - 2.06%
@@ -395,13 +395,13 @@ VSS at each point of the period:
      - 2.07%
      - 1.86%
 
-The worst is 2.33% (VSS) at (62.5, 0) um, at the kernel memory, 0.17% under
+The worst is 2.32% (VSS) at (62.5, 0) um, at the kernel memory, 0.18% under
 the top's 2.5% share of the 3% limit, and the tile adds 0.25% of its own.
-The 16 finer points around it read 1.82% to 2.28%, each within the share.
+The 16 finer points read 1.89% to 2.27% (the worse of VDD and VSS), each within the share.
 The offset of release 1.0, (0, 37.5) um, at which the sign-off
-runs, reads 1.88% (VDD) and 1.86% (VSS). These figures assume a 16 um pad,
+runs, reads 1.78% (VDD) and 1.88% (VSS). These figures assume a 16 um pad,
 each memory's typical Liberty power plus 3 mW, and the power of the bench's
-workload (106.85 mW at the top), so they are estimates.
+workload (106.89 mW at the top), so they are estimates.
 
 Up to release 1.2 the engine had to sit at release 1.0's offset, because
 four of these 32 offsets were over the share, with tile 6 or 7 at the worst

@@ -729,7 +729,7 @@ not by the mesh. The top's M7 straps met the tile's thin M6 pins only every
 0.6% over the cells beside the tile. With the straps at the pins' pitch and
 a pair on the tile's centre line, all 48 offsets of the scan (32 at 12.5 um
 steps and 16 finer ones around the worst) are within the share, the worst
-2.33% at the kernel memory at (62.5, 0) um (runs/23), so the engine takes
+2.32% at the kernel memory at (62.5, 0) um (release 2.0, runs/25), so the engine takes
 the bump grid at any offset.
 
 
@@ -848,47 +848,58 @@ Neither this repair nor the check below reads the slew of the ``scan_en``
 tree in the capture mode; that is not checked.
 
 On the final databases of runs/23, made before this repair, the check passed
-at SS and missed hold from ``scan_en`` at FF by 5.5 ps (the table below).
+at SS and missed hold from ``scan_en`` at FF by 5.5 ps. On release 2.0's
+(runs/25) it passes at both corners. The worst endpoint named is release
+2.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - endpoints
-     - worst slack
-     - worst endpoint
+     - worst slack, runs/23
+     - worst slack, release 2.0
+     - worst endpoint, release 2.0
    * - setup from ``scan_en`` (SS)
      - 20,018
      - +4,750.0 ps
+     - +4,870.3 ps
      - ``g_tile[7].u_tile/g_column[4].u_column.u_acc_gate.u_icg/SE``
    * - recovery from ``scan_en`` (SS)
      - 8
      - +6,707.9 ps
-     - ``u_control.u_slave.s_axil_rvalid`` clear
+     - +7,131.9 ps
+     - ``u_control.u_slave.s_axil_bvalid`` clear
    * - setup from the resets (SS)
      - 422
      - +2,114.9 ps
-     - ``u_sequencer.g_coef[6].tag[0]``
+     - +2,088.9 ps
+     - ``u_sequencer.g_coef[4].u_coef_gate.u_icg/ENA``
    * - recovery from the resets (SS)
      - 8
      - +2,316.8 ps
-     - ``u_stream_in.s_axis_tready`` clear
+     - +2,446.2 ps
+     - ``u_control.u_slave.s_axil_phase`` clear
    * - hold from ``scan_en`` (FF)
      - 20,018
      - -5.5 ps (miss)
-     - ``u_stream_out.entries[932]`` SE
+     - +16.5 ps
+     - ``u_stream_out.entries[529]`` SE
    * - removal from ``scan_en`` (FF)
      - 8
      - +216.3 ps
-     - ``u_stream_in.s_axis_tready`` clear
+     - +219.4 ps
+     - ``u_stream_out.m_axis_tvalid`` clear
    * - hold from the resets (FF)
      - 422
      - +8.5 ps
+     - +16.0 ps
      - ``u_control.u_divider.divider``
    * - removal from the resets (FF)
      - 8
      - +204.1 ps
-     - ``u_stream_out.m_axis_tvalid`` clear
+     - +119.8 ps
+     - ``u_stream_in.s_axis_tready`` clear
 
 On the databases of commit b8f89dc, before the two exceptions, the check
 gave setup -436.2 ps from ``scan_en`` at the far tiles' clock gates and

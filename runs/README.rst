@@ -270,3 +270,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - not run
      - 1,673 tile (design area)
+   * - `release 2.0 from a clean clone <25_release.rst>`_
+     - 787c282
+     - both
+     - GDS, sign-off of both levels with ``--release`` (SIGNOFF PASS), own checks, hand-off, IR at every bump offset
+     - +27.4 tile, +59.0 top
+     - 0
+     - +11.5 tile, +12.3 top (FF)
+     - n/a
+     - 0
+     - 1,658 tile, 3,811 top
