@@ -222,7 +222,7 @@ tile's flow through scan stitching after global placement with its floorplan
 and scan check, the equivalence check of that netlist with the RTL, and
 `signoff run --early` on both levels, the top on its synthesized netlist with
 the tile's views from the sign-off's extraction. From a clean clone with an
-empty home folder it took 13.1 minutes at commit ccafb48.
+empty home folder it took 12.6 minutes at commit 4d4d5d7.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
