@@ -185,8 +185,8 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),detailed_route,flow/detailed_route.tcl,$(BUILD)/$(level)/global_route.odb,$(routed_settings))) \
   $(eval $(call stage_rules,$(level),eco,flow/eco.tcl,$(BUILD)/$(level)/detailed_route.odb,$(call eco_settings,$(level)))) \
   $(eval $(call stage_rules,$(level),fill,flow/fill.tcl,$(BUILD)/$(level)/eco.odb,$(routed_settings))) \
-  $(eval $(call stage_rules,$(level),final,flow/final.tcl,$(BUILD)/$(level)/fill.odb,$(routed_settings))))
-$(BUILD)/gce_top/eco.inputs: $(gce_top_CAPTURE_SDC)
+  $(eval $(call stage_rules,$(level),final,flow/final.tcl,$(BUILD)/$(level)/fill.odb,$(routed_settings))) \
+  $(eval $(BUILD)/$(level)/eco.inputs: $($(level)_CAPTURE_SDC)))
 
 # GDS: the final DEF merged with the cells' layouts (and the tile's, at the top)
 $(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/final.gds))

@@ -12,14 +12,8 @@ set block [ord::get_db_block]
 # for hold repair on the paths from scan_en and the reset ports. Hold on
 # every other path of the mode is cut, because the signed-off modes time
 # those paths. The first named mode takes the place of the default one and
-# drops its constraints, so the functional ones are read again.
-proc read_mode_constraints {file} {
-  tee -variable messages [list read_sdc $file]
-  set messages [join [lsearch -all -inline -not [split $messages \n] {*STA-1122*}] \n]
-  if {[regexp -nocase {warning|error} $messages]} {
-    error "constraints of $file do not all apply"
-  }
-}
+# drops its constraints, so the functional ones are read again
+# (read_constraints of flow/setup.tcl).
 
 proc in_capture_mode {command} {
   if {$::capture_sdc ne ""} {
@@ -33,10 +27,10 @@ set capture_sdc [expr {[info exists ::env(CAPTURE_SDC)] ? $::env(CAPTURE_SDC) : 
 set capture_ports {scan_en rst_n s_axil_aresetn}
 if {$capture_sdc ne ""} {
   set_mode func
-  read_mode_constraints $::env(SDC_FILE)
+  read_constraints $::env(SDC_FILE)
   set_mode capture
   define_scene capture_ff -mode capture -liberty $::env(LIB_FILES_FF)
-  read_mode_constraints $capture_sdc
+  read_constraints $capture_sdc
   set other_inputs [lmap port [all_inputs -no_clocks] {
     expr {[get_name $port] in $capture_ports ? [continue] : $port}
   }]

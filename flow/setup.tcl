@@ -39,11 +39,14 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 # A constraint that names nothing stops the flow
 # (STA-1122 comes from timing the tree with the fast libraries, whose XOR
 # and XNOR cells lack an arc of the slow ones, and names no constraint.)
-tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
-set sdc_messages [join [lsearch -all -inline -not [split $sdc_messages \n] {*STA-1122*}] \n]
-if {[regexp -nocase {warning|error} $sdc_messages]} {
-  error "constraints of $::env(SDC_FILE) do not all apply"
+proc read_constraints {file} {
+  tee -variable messages [list read_sdc $file]
+  set messages [join [lsearch -all -inline -not [split $messages \n] {*STA-1122*}] \n]
+  if {[regexp -nocase {warning|error} $messages]} {
+    error "constraints of $file do not all apply"
+  }
 }
+read_constraints $::env(SDC_FILE)
 
 # Wire values of the kit; clock nets are estimated on M5
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -67,7 +70,7 @@ proc repair_hold {args} {
   if {[llength $cells]} {
     unset_dont_use $cells
   }
-  set code [catch {uplevel 1 [list repair_timing -hold {*}$args]} result options]
+  catch {uplevel 1 [list repair_timing -hold {*}$args]} result options
   if {[llength $cells]} {
     set_dont_use $cells
   }
