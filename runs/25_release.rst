@@ -109,3 +109,8 @@ The verdicts of the release runs, with the times left out::
 ``make signoff`` was not run again at 787c282: it would repeat the two
 sign-off runs that the release runs above made on the same files, and the
 own checks, whose inputs did not change.
+
+After the release, commit fbad7e4 moved the ECO's copy of the SDC read into
+``flow/setup.tcl``. Both levels were rebuilt from the floorplan in the working
+build at that commit; their final DEFs and netlists are byte-identical to this
+run's, and the floorplan, targets and capture-timing checks pass.

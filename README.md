@@ -20,7 +20,10 @@ limits with an empty home folder (runs/25_release.rst): both levels give
 at all 48 bump-grid offsets scanned. The run's `make signoff` at 5f2b31e
 failed on one item, the top's routed wire length against the figure recorded
 from the working build; commit 787c282 records the new figure, and the
-`--release` runs passed there on the same layouts. The top keeps release 1.2's outline,
+`--release` runs passed there on the same layouts. The commits after 787c282 change documents and, in fbad7e4, the
+structure of the flow scripts alone: rebuilt from the floorplan at fbad7e4,
+both levels' final DEFs and netlists are byte-identical to the release's.
+The top keeps release 1.2's outline,
 ports, pins and pin order, which `make check-lef-pins` compares against
 release 1.2's abstract, kept in `tests/fixtures/`.
 
@@ -222,7 +225,7 @@ tile's flow through scan stitching after global placement with its floorplan
 and scan check, the equivalence check of that netlist with the RTL, and
 `signoff run --early` on both levels, the top on its synthesized netlist with
 the tile's views from the sign-off's extraction. From a clean clone with an
-empty home folder it took 12.6 minutes at commit 4d4d5d7.
+empty home folder it took 14.0 minutes at commit fbad7e4.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
