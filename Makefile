@@ -108,7 +108,7 @@ gce_top_SCAN_EXCLUDE := u_control.u_core_reset.* u_control.u_divider_reset.* \
 gce_top_PICTURE_RESOLUTION := 0.25
 gce_top_SPARE_PITCH := 22
 gce_top_SPARES_RESOLUTION := 0.36
-gce_top_SPARES_TAKEN :=
+gce_top_SPARES_TAKEN := spare_flop_45 spare_inv_90 spare_inv_91 spare_ao22_45 spare_nor2_45 spare_nor2_5
 # The ECO repairs hold in the capture mode too
 gce_top_CAPTURE_SDC := constraints/gce_top_capture.sdc
 

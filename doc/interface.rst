@@ -426,8 +426,50 @@ A brick is in flight from its start until its last plane's results are
 loaded into the result registers, which is the time ``STATUS[0]`` reads 1.
 The missing-brick source is therefore also asserted after reset, while the
 engine waits for its first brick, and after the last brick of a job, so
-``STATUS[1]`` reads 1 and ``STALL_INPUT`` counts up whenever the engine is
-idle. Input writes, the output stream and the AXI4-Lite port never freeze.
+``STATUS[1]`` reads 1 whenever the engine is idle. Input writes, the output
+stream and the AXI4-Lite port never freeze.
+
+Input stall count
+~~~~~~~~~~~~~~~~~
+
+``STALL_INPUT`` tells the host how long the engine waited for the input
+network. Up to release 2.0 it counted every cycle of the missing-brick source,
+idle time included. From release 2.1 it counts such a cycle only while a brick
+is in transit at the input port, so an idle engine leaves it unchanged and the
+host can read it at any time between bricks.
+
+A brick is in transit from the ``clk`` edge at which the port takes its first
+beat until the edge at which the port takes a beat with ``s_axis_tlast`` set.
+The port takes a beat at an edge where ``s_axis_tvalid`` and ``s_axis_tready``
+are both 1. ``STALL_INPUT`` goes up by one at a ``clk`` edge when, in the cycle
+that ends at that edge, the missing-brick source is asserted and a brick is in
+transit. The edge that takes the first beat is therefore not counted, and the
+edge that takes the beat with ``tlast`` is. A beat taken with no brick in
+transit starts one unless its ``tlast`` is set. A pause of ``s_axis_tvalid``
+or ``s_axis_tready`` in the middle of a brick is counted like any other cycle
+of the transit.
+
+For example, after a core reset the engine waits for its first brick and
+``STALL_INPUT`` stays 0, however long the wait. The port takes beat 0 at edge
+1,000 and beat 639 (``tlast``) at edge 2,400, with ``s_axis_tvalid`` low for a
+while in between. The engine waits for this brick all along, so the count is
+1,400 (edges 1,001 to 2,400) once beat 639 is taken, and stays at 1,400. If
+the next brick starts at edge 2,500 while the first one computes, the
+missing-brick source is not asserted and nothing is counted. Once the first
+brick's last plane is loaded, the count goes up again in every cycle until
+the port takes the second brick's beat 639, if that comes later, and then
+stops. After the last brick of a job it stays where it is.
+
+Transit follows ``s_axis_tlast`` at the port, not the beat count of section
+Input stream, so a format error in ``tlast`` moves it. A brick with ``tlast``
+on beat 600 ends its transit at beat 600, and beat 601 starts a new transit
+that ends at the next beat with ``tlast``. A brick without ``tlast`` on beat
+639 stays in transit into the next brick. An error in ``tuser[2]`` alone
+changes nothing here. A core reset ends the transit at the first ``clk`` edge
+after ``rst_n`` falls and sets ``STALL_INPUT`` to 0 at the same edge, so a
+brick cut short by the reset is not counted after the release, and the first
+beat taken after the release starts a new transit. ``s_axil_aresetn`` alone
+changes neither the transit nor ``STALL_INPUT``.
 
 
 AXI4-Lite registers
@@ -478,8 +520,9 @@ and are ignored on write. The reset column gives the value after ``rst_n``.
      - ``STALL_INPUT``
      - RO
      - 0
-     - ``clk`` cycles with the missing-brick source asserted, saturates at
-       2^32 - 1
+     - ``clk`` cycles with the missing-brick source asserted while a brick
+       is in transit at the input port (section Input stall count, from
+       release 2.1), saturates at 2^32 - 1
    * - 0x018
      - ``ERROR``
      - RW1C

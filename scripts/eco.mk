@@ -8,9 +8,15 @@
 #
 #   make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
 
-ECO_PATCH ?=
-ECO_CONFIG ?=
+ECO_PATCH ?= eco/stall_input.patch
+ECO_CONFIG ?= signoff/gce_top_stall_input.toml
 ECO_START ?= $(BUILD)/gce_top
+
+# A metal-only ECO (ECO_MODE = metal) joins spare cells by wiring alone, as
+# ECO_CHANGE says; a functional one adds the patch's gates
+ECO_MODE ?= metal
+ECO_CHANGE ?= eco/stall_input.tcl
+ECO_STAGE := $(if $(filter metal,$(ECO_MODE)),metal_eco,functional_eco)
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(and $(ECO_PATCH),$(ECO_CONFIG)),)
@@ -85,12 +91,12 @@ $(ECO_TOP)/functional_eco.odb: $(ECO_TOP)/functional_eco.inputs | $(ECO_LEVELS)/
 	  $(call pnr_command,flow/functional_eco.tcl,$(ECO_TOP)/logs/functional_eco.log) \
 	  || { tail -20 $(ECO_TOP)/logs/functional_eco.log; exit 1; }
 
-$(ECO_TOP)/final.inputs: $(ECO_TOP)/functional_eco.odb flow/final.tcl flow/setup.tcl FORCE
+$(ECO_TOP)/final.inputs: $(ECO_TOP)/$(ECO_STAGE).odb flow/final.tcl flow/setup.tcl FORCE
 	$(call content_hash,$(filter-out FORCE,$^),$(eco_layout_settings))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/final.inputs
 	@echo "== eco final"
-	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(ECO_TOP)/functional_eco.odb \
+	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(ECO_TOP)/$(ECO_STAGE).odb \
 	  $(call pnr_command,flow/final.tcl,$(ECO_TOP)/logs/final.log) || { tail -20 $(ECO_TOP)/logs/final.log; exit 1; }
 $(ECO_TOP)/final.spef $(ECO_TOP)/final.def $(ECO_TOP)/final.v: $(ECO_TOP)/final.odb ;
 
@@ -101,7 +107,20 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb flow/gds.py $(BUILD)/gce_tile/final.g
 	  GDS_DEF=$(ECO_TOP)/final.def GDS_OUT=$@ \
 	  $(call gds_command,flow/gds.py,$(ECO_TOP)/logs/gds.log) || { tail -20 $(ECO_TOP)/logs/gds.log; exit 1; }
 
-eco-layout: $(ECO_TOP)/functional_eco.odb
+# Metal-only: the change's spares wired in, the touched nets routed again
+$(ECO_TOP)/metal_eco.inputs: $(ECO_CHANGE) flow/metal_eco.tcl flow/setup.tcl $(ECO_START)/final.odb \
+  $(gce_top_MACRO_LEFS) $(gce_top_MACRO_LIBS) $(gce_top_MACRO_LIBS_FF) $(call sdc_files,gce_top) FORCE
+	$(call content_hash,$(filter-out FORCE,$^) $(ECO_START)/reports/scan_chains.txt,$(eco_layout_settings) SPARES_TAKEN='$(gce_top_SPARES_TAKEN)')
+
+$(ECO_TOP)/metal_eco.odb: $(ECO_TOP)/metal_eco.inputs | $(ECO_LEVELS)/gce_tile
+	@echo "== eco layout (metal)"
+	@env $(eco_layout_settings) THREADS=$(THREADS) FLOW_INPUT=$(ECO_START)/final.odb \
+	  ECO_CHANGE_TCL=$(ECO_CHANGE) SCAN_CHAINS_IN=$(ECO_START)/reports/scan_chains.txt \
+	  SPARES_TAKEN='$(gce_top_SPARES_TAKEN)' \
+	  $(call pnr_command,flow/metal_eco.tcl,$(ECO_TOP)/logs/metal_eco.log) \
+	  || { tail -20 $(ECO_TOP)/logs/metal_eco.log; exit 1; }
+
+eco-layout: $(ECO_TOP)/$(ECO_STAGE).odb
 eco-gds: $(ECO_TOP)/final.gds
 
 .PHONY: eco-patch eco-layout eco-gds
