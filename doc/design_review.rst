@@ -401,7 +401,8 @@ bumps).
        tree is not built.
      - ``make check-capture-timing`` at SS and FF, which fails without the
        rule, and the scan shift bench's assertion, seen to fail with
-       ``+scan_en_late=100``
+       ``+scan_en_late=100``, and its count of changes with the clock
+       running, seen to fail with ``+scan_en_hold``
 
    * - 33
      - The capture-mode check of row 32 times hold from ``scan_en`` at FF,

@@ -815,9 +815,11 @@ parasitics. Two exceptions apply.
 * ``scan_en`` has a two-cycle setup and keeps its hold at the launch edge,
   from the interface rule that leaves one whole ``clk`` cycle between a change
   and the next capture or shift edge (interface, section Test mode and scan).
-  The scan shift testbench fails on any change of its own ``scan_en`` that
-  comes less than 8.0 ns before a ``clk`` rising edge, and the shift check
-  fails unless the trace shows at least one change.
+  The scan shift testbench loads every chain, captures once and loads again
+  with the clock running, skipping one clock pulse around each change of
+  ``scan_en``. It fails on any change of its own ``scan_en`` that comes less
+  than 8.0 ns before a ``clk`` rising edge, and both the testbench and the
+  shift check fail unless ``scan_en`` changed after the first edge.
 * The clears of the six synchronizer flops are false paths. The check finds
   them as the flops with a clear that ``scan_en`` does not gate, and it fails
   if any path, timed or unconstrained, runs from their clock pins to anything

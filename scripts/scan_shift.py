@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Shift random patterns through every scan chain of the gce_top netlist, with the gce_tile netlist in
-its tiles, and check that each chain returns them at its scan_out after as many cycles as it has flops,
-with the polarity that its members give."""
+its tiles, capture once and shift a second pattern. Each chain must return both patterns at its scan_out
+after as many cycles as it has flops, with the polarity that its members give, and must unload something
+other than a shifted pattern after the capture."""
 
 import argparse
 import os
@@ -15,7 +16,7 @@ REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__fil
 
 CHAIN = re.compile(r"^chain (\d+) scan_in\[(\d+)\] -> scan_out\[(\d+)\] flops (\d+)$")
 FLOP = re.compile(r"^  (\S+)$")
-SCAN = re.compile(r"^SCAN (\d+) ([0-9a-f]+) ([0-9a-f]+)$")
+SCAN = re.compile(r"^SCAN (\d+) ([01]) ([0-9a-f]+) ([0-9a-f]+)$")
 END = re.compile(r"^SCAN END cycles (\d+) chains (\d+)$")
 ENABLE = re.compile(r"^SCAN ENABLE changes (\d+)$")
 # Lines of the simulator's own summary
@@ -162,7 +163,8 @@ def build_simulation(build, models, netlists, jobs):
 
 
 def simulate(binary, build, cycles, seed, reset):
-    """One shift run; reset 0 holds both reset ports asserted throughout."""
+    """One run of two loads of the given length around a capture; reset 0 holds both reset ports
+    asserted throughout."""
     ran = subprocess.run([binary, f"+cycles={cycles}", f"+seed={seed}", f"+reset={reset}", "+verilator+rand+reset+2",
                           f"+verilator+seed+{seed}"], capture_output=True, text=True, timeout=900)
     log = os.path.join(build, f"scan_shift_reset_{reset}.log")
@@ -173,16 +175,17 @@ def simulate(binary, build, cycles, seed, reset):
     return ran.stdout
 
 
-def read_trace(text, width):
-    inputs, outputs = [], []
+def read_trace(text, width, cycles):
+    inputs, outputs, enables = [], [], []
     end = None
     changes = None
     for number, line in enumerate(text.splitlines(), 1):
         if match := SCAN.match(line):
             if int(match.group(1)) != len(inputs) + 1:
                 raise CheckError(f"trace line {number}: cycle {match.group(1)} out of order")
-            inputs.append(int(match.group(2), 16))
-            outputs.append(int(match.group(3), 16))
+            enables.append(int(match.group(2)))
+            inputs.append(int(match.group(3), 16))
+            outputs.append(int(match.group(4), 16))
         elif match := ENABLE.match(line):
             changes = int(match.group(1))
         elif match := END.match(line):
@@ -193,9 +196,14 @@ def read_trace(text, width):
         raise CheckError("trace has no end line")
     if end != (len(inputs), width):
         raise CheckError(f"trace ends with {end}, but has {len(inputs)} cycles of {width} chains")
+
     # The testbench checks every scan_en change against the interface rule
     if not changes:
-        raise CheckError("trace shows no scan_en change, so the scan_en rule was not exercised")
+        raise CheckError("trace shows no scan_en change with clk running, so the scan_en rule was not exercised")
+    if enables != [1] * cycles + [0] + [1] * cycles:
+        captures = [str(number) for number, enable in enumerate(enables, 1) if not enable]
+        raise CheckError(f"trace is not {cycles} shift edges, one capture and {cycles} shift edges: "
+                         f"{len(enables)} edges, capture at {', '.join(captures) or 'none'}")
     return inputs, outputs, changes
 
 
@@ -268,11 +276,12 @@ def main():
         binary = build_simulation(args.work, models, netlists, args.jobs)
         lines.insert(0, f"scan shift of the {args.stage} netlists, {width} chains, {cycles} cycles, seed {args.seed}")
 
-        # Shift with the resets released, then with both held asserted: scan_en
+        # Run with the resets released, then with both held asserted: scan_en
         # holds every clear off, so the chains must shift the same.
         for reset, title in ((1, "resets released"), (0, "resets asserted")):
-            inputs, outputs, changes = read_trace(simulate(binary, args.work, cycles, args.seed, reset), width)
-            lines.append(f"shift with {title}, {changes} scan_en change kept the 8.0 ns rule")
+            inputs, outputs, changes = read_trace(simulate(binary, args.work, cycles, args.seed, reset), width, cycles)
+            lines.append(f"load, capture and load with {title}, {changes} scan_en changes with clk running "
+                         "kept the 8.0 ns rule")
             lines.append(f"{'scan_in':>7} {'scan_out':>8} {'flops':>5} {'polarity':>8}  result  chain")
             compare(expected, inputs, outputs, cycles, longest + args.margin // 2, title, lines, problems)
     except (OSError, CheckError, subprocess.TimeoutExpired, ValueError) as error:
@@ -285,27 +294,47 @@ def main():
     if problems:
         print(f"SCAN SHIFT FAIL ({len(problems)} problems)")
         return 1
-    print(f"SCAN SHIFT PASS ({len(expected)} chains, resets released and asserted)")
+    print(f"SCAN SHIFT PASS ({len(expected)} chains, two loads around a capture, resets released and asserted)")
     return 0
 
 
+def load_result(sent, received, flops, inverted, search):
+    """None if the chain returns what was sent, else what it returned."""
+    if all(received[n] == sent[n - flops + 1] ^ inverted for n in range(flops, len(sent))):
+        return None
+    found = delay_found(sent, received, search)
+    return "no delay matches" if found is None else \
+        f"matches after {found[0]} cycles, {'inverted' if found[1] else 'same'}"
+
+
+def capture_shifted(sent, received, flops, inverted, capture):
+    """Whether the unload after the capture edge is what a shift at that edge would have given."""
+    return all(received[n] == sent[n - flops + 1] ^ inverted for n in range(capture, capture + flops))
+
+
 def compare(expected, inputs, outputs, cycles, search, title, lines, problems):
-    """Each chain's scan_out against its scan_in, delayed by its length and inverted by its members."""
+    """Each chain's scan_out against its scan_in in both loads, delayed by its length and inverted by its
+    members. The first outputs of the second load are the captured bits, which only have to differ from
+    a shift."""
     for scan_in in sorted(expected):
         scan_out, flops, inverting, label = expected[scan_in]
         sent = bits(inputs, scan_in)
         received = bits(outputs, scan_out)
         inverted = inverting % 2
         polarity = "inverted" if inverted else "same"
-        good = all(received[n] == sent[n - flops + 1] ^ inverted for n in range(flops, cycles))
-        if good:
+        faults = []
+        for load, start in (("first load", 0), ("second load", cycles + 1)):
+            seen = load_result(sent[start:start + cycles], received[start:start + cycles], flops, inverted, search)
+            if seen:
+                faults.append(f"{load} {seen}")
+        if capture_shifted(sent, received, flops, inverted, cycles):
+            faults.append("the capture edge shifted")
+        if not faults:
             lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  pass    {label}")
             continue
-        found = delay_found(sent, received, search)
-        seen = "no delay matches" if found is None else \
-            f"matches after {found[0]} cycles, {'inverted' if found[1] else 'same'}"
-        lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  FAIL    {label}: {seen}")
-        problems.append(f"{title}, {label} (scan_in[{scan_in}] -> scan_out[{scan_out}], {flops} flops): {seen}")
+        lines.append(f"{scan_in:7d} {scan_out:8d} {flops:5d} {polarity:>8}  FAIL    {label}: {', '.join(faults)}")
+        problems.append(f"{title}, {label} (scan_in[{scan_in}] -> scan_out[{scan_out}], {flops} flops): "
+                        f"{', '.join(faults)}")
 
 
 if __name__ == "__main__":
