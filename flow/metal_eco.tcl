@@ -323,9 +323,9 @@ detailed_route -output_drc $reports/metal_eco_drc.rpt \
 
 check_placement -verbose
 check_supply_pins
-check_constraints
 
 write_checkpoint_files metal_eco
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+check_constraints
 report_stage metal_eco

@@ -160,7 +160,9 @@ eco-own-checks: $(ECO_TOP)/final.gds | $(ECO_LEVELS)/gce_tile
 # The hand-off runs here, so that its summary names this commit and finds
 # the sign-off's inputs, and takes the copy's checks of the ECO's layout
 eco-handoff: $(ECO_VIEWS) | $(ECO_LEVELS)/gce_tile $(ECO_SIGNOFF_DIR)
-	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_LEVELS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LAYOUT_MADE=1
+	@$(MAKE) --no-print-directory handoff BUILD=$(ECO_LEVELS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) LAYOUT_MADE=1 \
+	  $(if $(filter metal_eco,$(ECO_STAGE)),HANDOFF_SPARES=$(abspath $(ECO_TOP))/reports/spares_taken.txt \
+	  HANDOFF_MASKS=$(abspath $(ECO))/masks.txt)
 
 # The abstract's pins and size against the start's
 eco-lef-pins: $(ECO_TOP)/gce_top.lef $(ECO_START)/gce_top.lef
@@ -174,20 +176,36 @@ eco-layers: $(ECO_TOP)/final.def $(ECO_START)/final.def
 	  > $(ECO)/layers.txt 2>&1 || true
 	$(call report_passes,$(ECO)/layers.txt)
 
-# Sign-off of the ECO's top: the removed gates against the configuration's
-# except list, the whole run, the abstract's pins, the layers touched, and
-# the project's checks
+# GDS layers whose shapes differ from the start's: the masks to renew, which
+# must be metal and via layers of the routing range alone
+ECO_MASKS_ALLOWED := (M[1-7]|V[1-6])
+eco-masks: $(ECO_TOP)/final.gds $(ECO_START)/final.gds scripts/gds_masks.py
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/gds_masks.py --before $(ECO_START)/final.gds --after $(ECO_TOP)/final.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed '$(ECO_MASKS_ALLOWED)' > $(ECO)/masks.txt 2>&1 \
+	  || grep -q '^GDS MASKS FAIL' $(ECO)/masks.txt || echo "GDS MASKS FAIL (ended without a verdict)" >> $(ECO)/masks.txt
+	$(call report_passes,$(ECO)/masks.txt)
+
+# Spares of the ECO's top, taken and free, with their picture
+eco-spares: $(ECO_TOP)/final.def
+	@$(MAKE) --no-print-directory gce_top-spares SPARES_DEF=$(ECO_TOP)/final.def
+
+# Sign-off of the ECO's top: for a functional ECO the removed gates against
+# the configuration's except list; the whole run, the abstract's pins, the
+# layers touched, for a metal-only one the masks and spares, and the project's
+# checks
 eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
 	@failed=0; \
-	$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt --config $(ECO_CONFIG) --check \
-	  || failed=1; \
+	$(if $(filter functional_eco,$(ECO_STAGE)),$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt \
+	  --config $(ECO_CONFIG) --check || failed=1;) \
 	signoff run $(ECO_CONFIG) || failed=1; \
 	$(MAKE) --no-print-directory eco-lef-pins || failed=1; \
 	$(MAKE) --no-print-directory eco-layers || failed=1; \
+	$(if $(filter metal_eco,$(ECO_STAGE)),$(MAKE) --no-print-directory eco-masks || failed=1; \
+	$(MAKE) --no-print-directory eco-spares || failed=1;) \
 	$(MAKE) --no-print-directory eco-own-checks || failed=1; \
 	exit $$failed
 
-.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-signoff
+.PHONY: eco-views eco-own-checks eco-handoff eco-lef-pins eco-layers eco-masks eco-spares eco-signoff
 
 # Picture of the ECO's top with the patch's cells alone among the macros, and
 # a close-up of the west end where they stand (um)

@@ -226,6 +226,24 @@ handoff-readme:
 HANDOFF_STEPS := handoff-views handoff-sdc check-handoff-sdc check-handoff-lef handoff-flat-timing \
   handoff-stall-run handoff-summary handoff-readme
 
+# A metal-only ECO's hand-off also carries the spares it took and the masks
+# that differ from the base release, from its own checks
+HANDOFF_SPARES ?=
+HANDOFF_MASKS ?=
+ifneq ($(HANDOFF_MASKS),)
+$(eval $(call handoff_file,spares_taken.txt,spare cells of the top that the metal-only ECO took))
+$(eval $(call handoff_file,masks.txt,GDS layers of the top whose shapes differ from the base release: the masks to renew))
+HANDOFF_STEPS += handoff-eco
+endif
+
+handoff-eco:
+	@for file in $(HANDOFF_SPARES) $(HANDOFF_MASKS); do \
+	  test -s $$file || { echo "FAIL hand-off: $$file is missing"; exit 1; }; \
+	done
+	$(call report_passes,$(HANDOFF_MASKS))
+	@cp -p $(HANDOFF_SPARES) $(HANDOFF)/spares_taken.txt
+	@cp -p $(HANDOFF_MASKS) $(HANDOFF)/masks.txt
+
 handoff:
 	@mkdir -p $(HANDOFF)
 	@cd $(HANDOFF) && for file in *; do \
@@ -238,6 +256,6 @@ handoff:
 	if [ -n "$$failed" ]; then echo "HANDOFF FAIL:$$failed"; exit 1; fi; \
 	echo "HANDOFF PASS ($(HANDOFF), README lists the files)"
 
-.PHONY: handoff $(HANDOFF_STEPS) $(addprefix handoff-views-,$(LEVELS))
+.PHONY: handoff handoff-eco $(HANDOFF_STEPS) $(addprefix handoff-views-,$(LEVELS))
 
 endif

@@ -12,7 +12,9 @@ gds = "build/eco/levels/gce_top/final.gds"
 [frozen]
 start = "build/gce_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# The layers held: the change is routed on M1 to M7, so V7, M8, V8 and M9
+# with the grid's straps stay as they are
+layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only change: six spare cells of release 2.0 are cut from their tie nets and wired in on M1 to M7, and the spare flop was a sink of the clock tree from the start"
 
 [[mode]]
