@@ -419,6 +419,29 @@ bumps).
      - ``make check-capture-timing`` at FF, which failed on the layouts of
        runs/23 and passes after the repair (runs/24)
 
+   * - 34
+     - Release 2.1's metal-only change, first drawn as the transit flop and
+       its ``ao22`` alone. A spare flop has no clear, so a core reset in
+       mid-brick leaves the flag set. After the release the engine waits
+       for its first brick with the flag still set, and ``STALL_INPUT``
+       counts the idle cycles that the rule leaves out (in the bench's case
+       with a reset after beat 300, 7 by the next read and more with every
+       idle cycle). The same plan took the count's enable from the
+       missing-brick net as a whole, which also feeds the stall register,
+       so the freeze itself would have waited for a transit.
+     - serious
+     - The core reset's inverse enters the flop's D through a ``nor2``, so
+       the flag clears at the first ``clk`` edge after ``rst_n`` falls, as
+       the count does. The enable goes only to the loads of the
+       missing-brick source whose fan-out ends at ``STALL_INPUT``'s
+       register, and the change stops if a load reaches that register and
+       another one.
+     - The patched bench's ``stall_input`` run, case (d), and the change's
+       mutant without the reset, which it catches
+       (``make check-input-stall-mutants`` in the ECO's copy); equivalence
+       of the ECO's netlist with the patched RTL's synthesis, and the
+       forced-stall probe's freeze latency on the ECO's top
+
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank
 addresses, the rotator select, the 44-bit accumulator width, the 5,832-cycle

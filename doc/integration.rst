@@ -13,6 +13,31 @@ names another source, it comes from the abstract ``build/gce_top/gce_top.lef``
 or the routed ``build/gce_top/final.def``.
 
 
+Release 2.1
+-----------
+
+Release 2.1 changes one register and nothing else that the chip sees.
+``STALL_INPUT`` counts a cycle of the missing-brick source only while a
+brick is in transit at the input port, so an idle engine no longer adds to
+it (*Bignay-GCE interface*, section Input stall count). Software that took
+the idle time out of the count by reading it at exact moments can now read it
+at any time between bricks.
+
+The change was made in the metal alone on release 2.0's routed top, with six
+of the top's spare cells (*Bignay-GCE specification*, section Metal-only
+ECO). The chip applies it on release 2.0's base masks. Every cell, fill cell
+and tap of the top stands where it stood, the tiles and the memories are
+release 2.0's, and the abstract ``gce_top.lef`` keeps the size, pins and pin
+order of release 2.0, so the engine's place in the floorplan, its halo and
+its supply connection do not change. The masks to renew are those that the
+hand-off's ``masks.txt`` lists, metal and via layers from M1 to M7 alone.
+M8, M9 and the grid are unchanged, so the bump grid and its offset rule
+stand. The top's netlist, SPEF, Liberty views and resolved SDC are new and
+replace release 2.0's in the chip's timing. The tile's views are release
+2.0's. A scan chain of the top holds one more flop and one more inversion,
+so the chip's scan patterns for that chain are made again.
+
+
 Release 1.2
 -----------
 

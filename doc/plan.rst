@@ -1118,7 +1118,8 @@ scan.
 
 The same change that wires a spare adds its instance name to the level's
 list of taken spares in the Makefile, ``gce_tile_SPARES_TAKEN`` or
-``gce_top_SPARES_TAKEN``. Both lists are empty. ``make spares`` marks the
+``gce_top_SPARES_TAKEN``. The tile's list is empty, and the top's holds the
+six spares of release 2.1 (section Metal-only ECO). ``make spares`` marks the
 listed spares as taken in ``reports/spares.txt``, so the next fix does not
 pick them, and the floorplan check accepts a listed spare flop on a chain.
 A fix can be checked before it is committed by giving the list on the
@@ -1669,6 +1670,93 @@ and half as many nets again for the neighbours that the router moves.
 ``make eco-layers`` lists the nets whose wiring changed and their layers.
 Release 1.2's patch had 313 cells, added 330 with repair, removed 157, moved
 none and rerouted 861 nets (runs/18_functional_eco.rst).
+
+
+Metal-only ECO
+--------------
+
+Release 2.1 changes ``STALL_INPUT`` (interface, section Input stall count)
+on release 2.0's routed top in the metal alone, so the chip keeps release
+2.0's base masks. The RTL, bench, model and case change is again a patch,
+``eco/stall_input.patch``, and the copy's synthesis is the reference of the
+equivalence check. The layout change is not computed from the netlists. It
+is a short script, ``eco/stall_input.tcl``, that the stage
+``flow/metal_eco.tcl`` sources with ``ECO_MODE = metal`` (the default; the
+functional stage stays as ``ECO_MODE = functional``). The stage reads the
+routed top with its fill, runs the change, and then checks that every cell
+of the start stands where it stood with the same master and orientation, fill
+and taps included, that no cell was added, and that the spares taken are
+exactly ``gce_top_SPARES_TAKEN``. Only the nets that gained or lost a pin lose
+their wires, and the router lays them again incrementally on M2 to M7, with
+pin access on M1. M8, M9 and the grid are not touched, and no repair runs.
+
+The change finds its logic by query, from register and port names that the
+RTL gives:
+
+* the missing-brick register ``u_sequencer.missing_brick`` and its repeater
+  tree, and among the loads of its true polarity the pins whose fan-out ends
+  at ``STALL_INPUT``'s register alone (four pins of two gates in release
+  2.0; a pin that reaches that register and another one stops the stage);
+* the input FIFO's take strobe, the ``AND2`` of the ``s_axis_tvalid`` and
+  ``s_axis_tready`` nets;
+* ``s_axis_tlast`` past its hold buffers, and a branch of the core reset
+  tree from ``u_control.u_core_reset.u_bypass``, each the branch nearest the
+  new flop.
+
+The spare flop has only ``QN``, so it holds the transit flag and the gates
+work on its inverse. With ``t`` the flag, ``take`` the strobe and ``rst`` the
+core reset (active low):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - spare
+     - inputs
+     - output
+   * - ``inv``
+     - ``take``
+     - ``!take``
+   * - ``ao22``
+     - ``take``, ``tlast``, ``!take``, ``!t``
+     - ``!t' = take & tlast | !take & !t``, the next value's inverse
+   * - ``inv``
+     - ``rst``
+     - ``!rst``
+   * - ``nor2``
+     - ``!t'``, ``!rst``
+     - ``D = t' & rst``
+   * - ``flop``
+     - ``D``
+     - ``QN = !t``
+   * - ``nor2``
+     - ``!missing_brick``, ``!t``
+     - ``missing_brick & t``, the count's enable on the four pins
+
+Each spare is the nearest free one of its kind. The flop is taken nearest
+the ready register of the input FIFO, the gates beside the flop, and the
+enable's ``nor2`` nearest the counter's gates. In release 2.0's top that is
+``spare_flop_45`` with ``spare_inv_90``, ``spare_inv_91``, ``spare_ao22_45``
+and ``spare_nor2_45`` of the same cluster, 16.4 um from the ready register,
+and ``spare_nor2_5``, 11.5 um from the counter's gates. The flop keeps its
+clock leaf. It joins the nearest chain with room ahead of its nearest chained
+flop, on that flop's scan enable, and adds one inversion to that chain.
+
+The ECO's configuration, ``signoff/gce_top_stall_input.toml``, includes the
+top's limits. Its frozen table keeps the base layers (every cell and fill in
+place), ports, pins, pin order, outline and the clock tree, and holds the
+layers V7, M8, V8 and M9, so the change may move wires on M1 to M7 and vias
+V1 to V6 alone. Its goals allow no cell added, removed, resized or moved. The
+estimate of rerouted nets was set before the first layout run from the
+change's netlist: 15 nets gain or lose a pin (the six new ones, the take
+strobe, ``tlast``, the reset branch, the missing-brick source and its
+inverse, the scan link and scan enable that the flop joins, and the two
+clusters' tie nets), and the router may move up to two neighbours of each,
+so at most 45. ``make eco-masks`` compares the ECO's GDS with the start's
+cell by cell and layer by layer, where a via cell placed anew counts as
+its layers, and lists the masks to renew. It fails if a cell or a placement
+of a cell other than a via differs, or if a layer other than M1 to M7 and
+V1 to V6 does.
 
 
 Changes after the design review
