@@ -27,3 +27,18 @@ gce_top,setup_slack_ns,0.056162
 gce_top,synth_cells,16863
 gce_top,timed_endpoints,20892
 gce_top,wire_length_um,319181
+gce_top_stall_input,bench_brick_cycles,5832
+gce_top_stall_input,cell_area_um2,3810.88
+gce_top_stall_input,core_area_um2,50407.1
+gce_top_stall_input,die_area_um2,52488
+gce_top_stall_input,excepted_endpoints,1120
+gce_top_stall_input,exceptions,11
+gce_top_stall_input,hold_slack_ns,0.012336
+gce_top_stall_input,max_delays_ns,5.889
+gce_top_stall_input,multicycles,3
+gce_top_stall_input,period_ns,0.889
+gce_top_stall_input,power_mw,106.882
+gce_top_stall_input,setup_slack_ns,0.048498
+gce_top_stall_input,synth_cells,16978
+gce_top_stall_input,timed_endpoints,20896
+gce_top_stall_input,wire_length_um,319355

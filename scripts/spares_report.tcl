@@ -239,13 +239,20 @@ if {[catch {
 
   # Picture
   # Highlighting needs the GUI, which a batch run lacks, so each spare gets
-  # an M9 obstruction five pixels wider all round in this session's copy.
+  # an obstruction five pixels wider all round in this session's copy: M9
+  # for a free spare, and M8, ten pixels wider, for a taken one.
   set resolution $::env(PICTURE_RESOLUTION)
-  set layer [[[ord::get_db] getTech] findLayer M9]
-  set margin [ord::microns_to_dbu [expr {5 * $resolution}]]
+  set tech [[ord::get_db] getTech]
   dict for {name item} $expected {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
+      if {$name in $taken} {
+        set layer [$tech findLayer M8]
+        set margin [ord::microns_to_dbu [expr {10 * $resolution}]]
+      } else {
+        set layer [$tech findLayer M9]
+        set margin [ord::microns_to_dbu [expr {5 * $resolution}]]
+      }
       set box [$inst getBBox]
       odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
