@@ -484,7 +484,7 @@ index 546546b..aa3c5e7 100644
                  print(f"seed {seed}: core reset at cycle {reset['cycle']}, bricks from {reset['resume']} sent again, "
                        f"tags in flight {reset['tags']}, tiles frozen {reset['frozen']}")
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index 3396a68..419aac3 100644
+index 3396a68..6aada0e 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -1157,6 +1157,183 @@ module gce_tb;
@@ -671,7 +671,7 @@ index 3396a68..419aac3 100644
    // ---------------------------------------------------------------------------------------------
    // Runs
    // ---------------------------------------------------------------------------------------------
-@@ -1166,10 +1343,17 @@ module gce_tb;
+@@ -1166,8 +1343,12 @@ module gce_tb;
      watchdog_cycles = 60000;
      start_reset();
      setup_case("workload");
@@ -679,17 +679,12 @@ index 3396a68..419aac3 100644
      in_mode = 0;
      out_mode = 0;
 +
-+    // brick 1 waits at beat 0 for one read, far ahead of brick 0's compute
-+    in_stop_at = BEATS_IN;
++    // The bricks stream back to back, so that brick 1's beats meet brick 0's first bank reads;
++    // the count after one brick is read exactly in the other runs
      for (int brick = 0; brick < case_bricks; brick++)
        queue_brick(brick);
-+    wait_input(BEATS_IN, 3000);
-+    check_stall_input("workload brick 0", 1'b1, value);
-+    in_stop_at = -1;
      wait_output(BEATS_OUT * case_bricks, 8000 * case_bricks);
-     longest = 0;
-     for (int index = 1; index < tlast_cycles.size(); index++) begin
-@@ -1197,8 +1381,7 @@ module gce_tb;
+@@ -1197,8 +1378,7 @@ module gce_tb;
      read_expect(ADDR_ERROR, 0);
      read_value(ADDR_STALL_OUTPUT, value);
      note($sformatf("STALL_OUTPUT %0d", value));
@@ -699,7 +694,7 @@ index 3396a68..419aac3 100644
    endtask
  
    task automatic run_stalls();
-@@ -1212,19 +1395,22 @@ module gce_tb;
+@@ -1212,19 +1392,22 @@ module gce_tb;
      in_mode = 1;
      out_mode = 1;
  
@@ -727,7 +722,7 @@ index 3396a68..419aac3 100644
      in_stop_at = -1;
  
      // output held off during a drain while the next two bricks arrive: odd seeds in the last
-@@ -1242,7 +1428,7 @@ module gce_tb;
+@@ -1242,7 +1425,7 @@ module gce_tb;
      read_expect(ADDR_BRICKS, 4);
      read_expect(ADDR_ERROR, 0);
      read_value(ADDR_STALL_OUTPUT, count_start);
@@ -736,7 +731,7 @@ index 3396a68..419aac3 100644
      note($sformatf("STALL_OUTPUT %0d, STALL_INPUT %0d", count_start, count_end));
      if (count_start == 0 || count_end == 0)
        fail("a stall source was never asserted");
-@@ -1257,14 +1443,25 @@ module gce_tb;
+@@ -1257,14 +1440,25 @@ module gce_tb;
      in_mode = 2;
      in_interval = 10;
      out_mode = 0;
@@ -768,7 +763,7 @@ index 3396a68..419aac3 100644
      read_expect(ADDR_BRICKS, case_bricks);
      tick(1000);
    endtask
-@@ -1313,6 +1510,148 @@ module gce_tb;
+@@ -1313,6 +1507,148 @@ module gce_tb;
        fail($sformatf("STALL_OUTPUT %0d after repeated output holds", value));
    endtask
  
@@ -917,7 +912,7 @@ index 3396a68..419aac3 100644
    // time of one write transfer, from the request on the port to its response
    task automatic measure_write(input logic [11:0] addr, input logic [31:0] data, output int length);
      axil_result_t result;
-@@ -1735,6 +2074,7 @@ module gce_tb;
+@@ -1735,6 +2071,7 @@ module gce_tb;
      read_expect(ADDR_SHIFT, 32'h0);
      read_expect(ADDR_BRICKS, 32'h0);
      read_expect(ADDR_STALL_OUTPUT, 32'h0);
@@ -925,7 +920,7 @@ index 3396a68..419aac3 100644
      read_expect(ADDR_ERROR, 32'h0);
      read_expect(ADDR_SATURATED, 32'h0);
      read_expect(ADDR_STATUS, 32'h0, 32'h0000_001D);
-@@ -1823,7 +2163,9 @@ module gce_tb;
+@@ -1823,7 +2160,9 @@ module gce_tb;
      write_expect(kernel_addr(3, level), 32'h0000_7FFF ^ {16'h0, kernel_shadow[3][level]}, 4'hF, RESP_SLVERR);
      read_expect(kernel_addr(100, 0), 32'h0, '1, RESP_SLVERR);
  
@@ -936,7 +931,7 @@ index 3396a68..419aac3 100644
      queue_brick(1, 1'b1);
      wait_input(2 * BEATS_IN, 10000);
      read_expect(ADDR_ERROR, 32'h1);
-@@ -1859,13 +2201,14 @@ module gce_tb;
+@@ -1859,13 +2198,14 @@ module gce_tb;
      read_value(ADDR_STALL_OUTPUT, second);
      if (second != first)
        fail("STALL_OUTPUT rose with no back-pressure");
@@ -956,7 +951,7 @@ index 3396a68..419aac3 100644
      if (status[1] !== 1'b1)
        fail($sformatf("STATUS %h while idle: stall expected", status));
    endtask
-@@ -2187,13 +2530,18 @@ module gce_tb;
+@@ -2187,13 +2527,18 @@ module gce_tb;
      queue_brick(3);
      format_expected = 1'b0;
      check_report("first reads after the core reset", 1'b1, done_cycle);
@@ -976,7 +971,7 @@ index 3396a68..419aac3 100644
      in_stop_at = start + 2*BEATS_IN - 1;
      brick_report("saturate_both brick 1 after the reset", base + BEATS_OUT, start + 3*BEATS_IN - 1);
      out_mode = 3;
-@@ -2206,8 +2554,7 @@ module gce_tb;
+@@ -2206,8 +2551,7 @@ module gce_tb;
      note($sformatf("STALL_OUTPUT %0d since the core reset", value));
      if (value == 0)
        fail("bench: no back-pressure after the core reset");
@@ -986,7 +981,7 @@ index 3396a68..419aac3 100644
      if (value == 0)
        fail("bench: no missing-brick stall after the core reset");
      if (!report_error)
-@@ -2249,6 +2596,7 @@ module gce_tb;
+@@ -2249,6 +2593,7 @@ module gce_tb;
        "registers": run_registers();
        "backpressure": run_backpressure();
        "saturation": run_saturation();
