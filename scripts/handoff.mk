@@ -203,6 +203,7 @@ handoff-readme:
 	  echo "gce_top.gds but have no layout in the kit, so the chip must merge its own. Their Liberty and"; \
 	  echo "LEF are the kit's."; \
 	  echo; \
+	  $(if $(HANDOFF_MASKS),$(handoff_eco_note)) \
 	  echo "The SDC files are in ps and fF and source nothing. Port budgets count from a register inside"; \
 	  echo "the level (-reference_pin), picked at SS. A timer reproduces the sign-off figures with these"; \
 	  echo "files, the netlist and SPEF of the level, the kit's Liberty, recovery, removal and clock-gating"; \
@@ -221,11 +222,6 @@ handoff-readme:
 	  *) echo "FAIL hand-off: $$file is in $(HANDOFF) but not in the README"; exit 1;; esac; \
 	done
 
-# Every step runs, whatever an earlier one gave; the hand-off fails at the
-# end if any of them failed
-HANDOFF_STEPS := handoff-views handoff-sdc check-handoff-sdc check-handoff-lef handoff-flat-timing \
-  handoff-stall-run handoff-summary handoff-readme
-
 # A metal-only ECO's hand-off also carries the spares it took and the masks
 # that differ from the base release, from its own checks
 HANDOFF_SPARES ?=
@@ -233,8 +229,12 @@ HANDOFF_MASKS ?=
 ifneq ($(HANDOFF_MASKS),)
 $(eval $(call handoff_file,spares_taken.txt,spare cells of the top that the metal-only ECO took))
 $(eval $(call handoff_file,masks.txt,GDS layers of the top whose shapes differ from the base release: the masks to renew))
-HANDOFF_STEPS += handoff-eco
 endif
+
+handoff_eco_note = echo "The top was made by a metal-only change on the base release's routed top, with the spares"; \
+  echo "that spares_taken.txt names. Its cells and their places are the base release's, and masks.txt"; \
+  echo "lists the GDS layers whose shapes differ from the base top's, which are the masks to renew."; \
+  echo;
 
 handoff-eco:
 	@for file in $(HANDOFF_SPARES) $(HANDOFF_MASKS); do \
@@ -243,6 +243,11 @@ handoff-eco:
 	$(call report_passes,$(HANDOFF_MASKS))
 	@cp -p $(HANDOFF_SPARES) $(HANDOFF)/spares_taken.txt
 	@cp -p $(HANDOFF_MASKS) $(HANDOFF)/masks.txt
+
+# Every step runs, whatever an earlier one gave; the hand-off fails at the
+# end if any of them failed
+HANDOFF_STEPS := handoff-views handoff-sdc check-handoff-sdc check-handoff-lef handoff-flat-timing \
+  handoff-stall-run $(if $(HANDOFF_MASKS),handoff-eco) handoff-summary handoff-readme
 
 handoff:
 	@mkdir -p $(HANDOFF)
