@@ -10,6 +10,8 @@ round and rows 11 to 15 from the second. Row 16 is the power breakdown of
 release 1.0, which led to the memories' clock gates. Row 21 is the change
 asked for release 1.2, rows 22 to 27 the changes of release 2.0, and rows 28
 to 32 come from the review of two of them, the spare cells and full scan.
+Row 33 followed from row 32's check, and row 34 is the review of release
+2.1's metal-only change.
 
 Bench runs are the named runs of the top-level testbench (*Bignay-GCE
 specification*, section Verification). All ten pass in the whole sign-off
