@@ -96,6 +96,31 @@ before: the take strobe ``_12618_`` drives two more pins 16 um away, and the
 ``AND2`` that drives it takes 38.9 ps. The path still closes with the spares
 as placed, so no spare buffer was taken.
 
+The whole run with ``--record`` on the same layout (14.0 minutes) gave
+SIGNOFF PASS with 30 checks and wrote the ECO's figures to
+``runs/signoff.csv``: 106.88 mW on the workload run (release 2.0: 106.89 mW),
+IR drop 1.88% (VSS) at the rule's offset, as release 2.0, and
+``bench_brick_cycles`` 5,832. Its mutant draw caught 27 of 30 (90%) and 19 of
+20 control mutants. Mutant 30 (``read_request`` stuck at 1,
+rtl/gce_sequencer.sv:206), which the workload run catches in release 2.0,
+survived: the patch had held brick 1 at its first beat for an exact read of
+``STALL_INPUT`` after brick 0, which moved brick 1's beats away from brick
+0's first bank reads. Commit 332f168 lets the bricks stream back to back
+again. On the RTL with that mutant the workload run then fails (``input
+beats 6 cycles apart while a brick computed, at most 5 expected``), the bench
+passes on the design, and the change's own mutant check still catches all 13
+(12 by the bench, the transit that starts a cycle late by the random-stall
+run). The exact read after one brick stays in the other runs.
+
+The ECO's own checks in the patched copy, on this layout and release 2.0's
+tile, all passed in 52 minutes (``make eco-own-checks``), among them the
+capture-mode check (setup +2,088.8 ps, hold +17.3 ps) and the change's
+mutants. A first ``make eco-handoff`` failed its README step, since the
+copies of the spare list and the mask list came after it. Commit 4a4af16 puts
+that step first. Its summary step failed too, because the tile's TT view of
+this working build had been written again after the ECO's sign-off run. The
+release run builds the views before either sign-off run.
+
 The masks check was seen to fail twice. Against a stale GDS of the start
 from an older build it reported 24 cells that only one stream holds and
 moved placements in the top and the tile. With the allowed masks narrowed

@@ -280,3 +280,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - 0
      - 1,658 tile, 3,811 top
+   * - `metal-only ECO of release 2.1 <26_metal_eco.rst>`_
+     - 458c0cd
+     - gce_top (ECO)
+     - spares wired and 15 nets routed again on release 2.0's routed top, whole sign-off (SIGNOFF PASS)
+     - +48.5 top
+     - 0
+     - +12.3 top (FF)
+     - n/a
+     - 0
+     - 3,811 top, none added
