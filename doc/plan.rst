@@ -1758,6 +1758,28 @@ its layers, and lists the masks to renew. It fails if a cell or a placement
 of a cell other than a via differs, or if a layer other than M1 to M7 and
 V1 to V6 does.
 
+The patched testbench keeps a model of the count that it drives from the
+ports alone. It follows the transit from the handshakes and ``tlast``
+exactly. The missing-brick source is internal, so the model classes each
+cycle of a transit as counted (no brick in flight, which the ports show once
+every finished brick has sent its last plane's first output beat), not
+counted (a brick has sent its first output beat and its last input beat was
+taken at most 5,400 cycles before, well inside its 5,832 cycles of compute),
+or unknown, and keeps the count between two bounds. A read is exact where the bounds meet and no transit is
+open during the read, and every run that reads the register makes at least
+one such read. A twelfth run, ``stall_input``, sends each brick to an idle
+engine and checks the directed cases: 0 after reset however long the wait,
+a brick with ``s_axis_tvalid`` held low in mid-brick (the count is the edge
+of ``tlast`` less the edge of the first beat), no count after a job's last
+brick, a core reset after beat 300 with the first brick after it, an
+AXI4-Lite reset alone between bricks, in mid-brick and while a brick waits,
+and ``tlast`` on beat 300. The random-stall run probes the source, counts
+the cycles of the rule itself, and requires ``STALL_INPUT`` to equal that
+count in every seed, at a read before one brick's first beat and at the end.
+``make check-input-stall-mutants`` runs 13 mutants of the transit register
+and the enable against the bench, and against the random-stall run where
+the ports cannot show one.
+
 
 Changes after the design review
 -------------------------------
