@@ -193,7 +193,7 @@ eco-spares: $(ECO_TOP)/final.def
 # the configuration's except list; the whole run, the abstract's pins, the
 # layers touched, for a metal-only one the masks and spares, and the project's
 # checks
-eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json
+eco-signoff: $(ECO_TOP)/final.gds $(ECO)/design.json $(ECO)/synth.v
 	@failed=0; \
 	$(if $(filter functional_eco,$(ECO_STAGE)),$(PYTHON) scripts/eco_except.py --removed $(ECO_TOP)/reports/eco_removed.txt \
 	  --config $(ECO_CONFIG) --check || failed=1;) \
