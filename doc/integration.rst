@@ -30,7 +30,8 @@ and tap of the top stands where it stood, the tiles and the memories are
 release 2.0's, and the abstract ``gce_top.lef`` keeps the size, pins and pin
 order of release 2.0, so the engine's place in the floorplan, its halo and
 its supply connection do not change. The masks to renew are those that the
-hand-off's ``masks.txt`` lists, metal and via layers from M1 to M7 alone.
+hand-off's ``masks.txt`` lists: M1 to M7 and the vias V1 to V6, and no other
+layer.
 M8, M9 and the grid are unchanged, so the bump grid and its offset rule
 stand. The top's netlist, SPEF, Liberty views and resolved SDC are new and
 replace release 2.0's in the chip's timing. The tile's views are release

@@ -290,3 +290,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - 0
      - 3,811 top, none added
+   * - `release 2.1 from a clean clone <27_release.rst>`_
+     - b044029
+     - both, the top as the ECO
+     - GDS of both levels and the ECO, ``--release`` sign-off of the tile and the ECO (SIGNOFF PASS), own checks, ECO hand-off
+     - +27.4 tile, +48.5 top
+     - 0
+     - +11.5 tile, +12.3 top (FF)
+     - n/a
+     - 0
+     - 1,658 tile, 3,811 top

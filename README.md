@@ -8,24 +8,76 @@ hardened MAC tiles (`gce_tile`, 8 columns of 16x16 multipliers with 44-bit
 accumulators each) around a top (`gce_top`) with 11 SRAMs, the sequencer, the
 potential unit, two AXI4-Stream ports and an AXI4-Lite port.
 
-![Routed top of release 2.0 (commit 787c282): eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
+![Routed top of release 2.0 (commit 787c282), whose cells and places release 2.1 keeps: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 787c282, a new base revision of the engine for the
-chip's next tape-out. It was built from a clean clone beside the locked
-limits with an empty home folder (runs/25_release.rst): both levels give
-**SIGNOFF PASS** with `signoff run --release`, every own check passes,
-`make handoff` passes, and the top's static IR drop stays within its share
-at all 48 bump-grid offsets scanned. The run's `make signoff` at 5f2b31e
-failed on one item, the top's routed wire length against the figure recorded
-from the working build; commit 787c282 records the new figure, and the
-`--release` runs passed there on the same layouts. The commits after 787c282 change documents and, in fbad7e4, the
-structure of the flow scripts alone: rebuilt from the floorplan at fbad7e4,
-both levels' final DEFs and netlists are byte-identical to the release's.
-The top keeps release 1.2's outline,
-ports, pins and pin order, which `make check-lef-pins` compares against
-release 1.2's abstract, kept in `tests/fixtures/`.
+Release 2.1 is commit b044029. It changes one register, `STALL_INPUT`,
+which now counts a cycle of the missing-brick source only while a brick is
+in transit at the input port, from the edge after the port takes its first
+beat to the edge at which it takes the beat with `tlast`. An idle engine no
+longer adds to it, so the host can read it at any time between bricks
+(doc/interface.rst, section Input stall count). Everything else at the ports
+and registers is release 2.0's.
+
+The change is a metal-only ECO on release 2.0's routed top, so the chip keeps
+release 2.0's base masks (doc/plan.rst, section Metal-only ECO;
+doc/integration.rst, section Release 2.1). Release 2.0's RTL and scripts
+are unchanged, and `make` still rebuilds its database. The RTL, bench and
+check changes are the patch `eco/stall_input.patch`, which make applies to a
+copy; the layout change is `eco/stall_input.tcl`, run by the stage
+`flow/metal_eco.tcl` on the routed top. No cell was added, removed, resized
+or moved, and the tiles are release 2.0's. Six spares of the top were taken,
+all in the west interface area:
+
+| spare | kind | what it does |
+|---|---|---|
+| `spare_flop_45` | `SDFHx1` | the transit flag; joins the top's chain on `scan_in[87]`, which grows to 239 flops and inverts once more |
+| `spare_inv_91` | `INVx1` | inverse of the input FIFO's take strobe |
+| `spare_ao22_45` | `AO22x1` | next value of the flag, inverted |
+| `spare_inv_90` | `INVx1` | inverse of the core reset |
+| `spare_nor2_45` | `NOR2x1` | the flag's D, cleared by the core reset |
+| `spare_nor2_5` | `NOR2x1` | the count's enable, the missing-brick source and the flag |
+
+The router laid the 15 nets that gained or lost a pin on M1 to M7 and moved
+no other net (estimate before the first run: 45). The masks to renew are M1
+to M7 and V1 to V6; V7, M8, V8, M9 and the grid are unchanged, and so are the
+top's abstract, byte for byte, and its pins, pin order and outline.
+
+From a clean clone beside the locked limits, with an empty home folder
+(runs/27_release.rst), the tile and the ECO's configuration give **SIGNOFF
+PASS** with `signoff run --release` (28 and 31 checks), the own checks of
+both levels and of the ECO's copy pass, and `make eco-handoff` passes. The
+hand-off adds `spares_taken.txt` and `masks.txt`. `make signoff` did not run
+at the release commit in one piece: its recipe had lost the ECO step, and
+`make eco-signoff` did not synthesize the patched copy, so both were mended
+during the run (3c28763, b044029) and the ECO and its sign-off ran as steps
+of their own on the same layouts. The commits after b044029 change documents
+alone.
+
+![The top's 50 spare clusters in the spine and the west interface area; the two clusters that release 2.1 took from are the larger marks at the west end (make eco-spares)](doc/images/gce_top_spares_release_2_1.png)
+
+What each check saw of the spares, the first top spares and gate spares
+taken in any test: the spare report found all 400 in place and the six
+taken ones in use; the floorplan check accepted the taken flop on its chain
+with its scan enable from `scan_en`; the scan shift check passed the chain
+on `scan_in[87]` with its new inversion; the sign-off's frozen check found
+the clock tree's cells, places and sinks unchanged, the spare flop having
+been a sink from the start; equivalence with the patched RTL's synthesis
+matched the spare flop to the RTL's transit register.
+
+## Release 2.0, the base
+
+Release 2.0 is commit 787c282, the base revision whose layers release 2.1
+keeps. Its release run from a clean clone (runs/25_release.rst) gave
+**SIGNOFF PASS** at both levels with `signoff run --release`, and every own
+check, `make handoff` and the top's IR drop at all 48 bump-grid offsets
+scanned passed. The run's `make signoff` at 5f2b31e failed on the top's
+routed wire length against a figure recorded from an older build, and
+787c282 recorded the new figure. Rebuilt at the head, both levels' final DEFs
+and netlists are byte-identical to release 2.0's. The top keeps release
+1.2's outline, ports, pins and pin order, which `make check-lef-pins`
+compares against release 1.2's abstract in `tests/fixtures/`.
 
 What changed from release 1.2:
 
@@ -76,40 +128,44 @@ What changed from release 1.2:
 
 ## Targets
 
-Figures are from the release run of commit 787c282 (runs/25_release.rst).
-Figures marked *estimate* rest on the memories' typical-only timing model or
-their typical power.
+Release 2.1's figures are from its release run (runs/27_release.rst): the
+ECO's top and release 2.0's tile. Release 2.0's are from its release run of
+commit 787c282 (runs/25_release.rst). Figures marked *estimate* rest on the
+memories' typical-only timing model or their typical power.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| brick throughput | at most 6,088 cycles | 5,832 cycles | bench workload, both levels |
-| power of the top on the workload run (typical) | at most 118 mW | 106.89 mW with the spares (*estimate*; release 1.2: 106.06 mW) | sign-off |
-| setup at SS with OCV, tile / top | 0 | +27.4 ps / +59.0 ps | sign-off |
-| hold, worst corner (FF), tile / top | 0 | +11.5 ps / +12.3 ps | sign-off |
-| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +202.1 ps (tile 7) / +40.2 ps (tile 3) | own checks |
-| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +27.4 ps / +11.5 ps (inside a tile) | own checks |
-| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 423.4 ps (SS), 266.1 ps (FF) | own checks |
-| clock insertion, `clk_axil` | at most 714 ps | 393.5 ps (SS), 240.4 ps (FF) | own checks |
-| skew over every flop and memory of the engine | at most 100 ps | 77.0 ps (SS), 43.9 ps over the flops alone | own checks |
-| clock-path edge, tile / top | 60 ps / 100 ps | every clock pin within its limit in both modes and corners; at most 41.0 ps in the tile and 86.8 ps at the top (SS) | own checks |
-| SLVT share | at most 25% | 12.0% of 109,725 cells (spares in) | own checks |
-| freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | own checks |
-| operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | own checks |
-| `SATURATED` in the random-stall run | equal to the model | 538, 770, 1,093 and 322 in the four seeds, each equal | own checks |
-| capture-mode timing from `scan_en` and the resets | 0 | setup +2,088.9 ps, recovery +2,446.2 ps (SS); hold +16.0 ps, removal +119.8 ps (FF) | own checks |
-| static IR drop, tile / top | 0.5% / 2.5% | 0.25% / 1.88% (*estimate*) | sign-off, bumps at (0, 37.5) um |
-| static IR drop of the top at every bump-grid offset | 2.5% | 48 of 48 offsets within the share (32 at 12.5 um steps over the period, 16 finer around the worst); worst 2.32% (VSS) at (62.5, 0) um, at the kernel memory (*estimate*; release 1.2: 4 of 32 over, 2.69%) | `make ir-offsets-fine` |
-| tile die area | at most 3,100 um2 | 2,940 um2 (59.18 x 49.68 um), as release 1.2 | sign-off |
-| top die area | at most 54,500 um2 | 52,488 um2 (324.0 x 162.0 um), as release 1.2 | sign-off |
-| top pins, pin order and outline | release 1.2's | equal in size and every pin's name, direction, use and shapes | `make check-lef-pins` |
-| tile utilization after routing | about 58% (own band 54 to 62%) | 61.7% (1,673.2 of 2,709.8 um2, taps and spares in) | own checks |
-| channels between tiles | at most 10 um | 5.4 um | own checks |
-| DRC, router violations | none | 0, 0 | sign-off |
-| scan chains | at most 256 flops | 18 top chains of 238 or 239 flops, 72 tile chains of 213 or 214; SCAN SHIFT PASS through all 90 with the resets released and held | own checks |
-| spare cells | about 1 to 2% of each level's cells | 160 in each tile (1.60%), 400 at the top (1.44%) | `make spares` |
-| mutants caught, drawn / control | sign-off's limits | tile 90% / 80%, top 93.3% / 95% | sign-off |
-| tile cells | about 22,000 | 9,021 synthesized, 10,198 placed | sign-off |
-| engine cells | about 192,000 | 109,725 placed | own checks |
+| target | limit | release 2.1 | release 2.0 | run |
+|---|---|---|---|---|
+| brick throughput | at most 6,088 cycles | 5,832 cycles | 5,832 cycles | bench workload, both levels |
+| power of the top on the workload run (typical) | at most 118 mW | 106.88 mW (*estimate*) | 106.89 mW | sign-off |
+| setup at SS with OCV, tile / top | 0 | +27.4 ps / +48.5 ps | +27.4 ps / +59.0 ps | sign-off |
+| hold, worst corner (FF), tile / top | 0 | +11.5 ps / +12.3 ps | +11.5 ps / +12.3 ps | sign-off |
+| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +202.1 ps (tile 7) / +40.2 ps (tile 3) | +202.1 ps (tile 7) / +40.2 ps (tile 3) | own checks |
+| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +27.4 ps / +11.5 ps (inside a tile); inside the top +45.6 ps / +12.6 ps | +27.4 ps / +11.5 ps (inside a tile) | own checks |
+| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 423.4 ps (SS), 266.2 ps (FF) | 423.4 ps (SS), 266.1 ps (FF) | own checks |
+| clock insertion, `clk_axil` | at most 714 ps | 393.5 ps (SS), 240.4 ps (FF) | 393.5 ps (SS), 240.4 ps (FF) | own checks |
+| skew over every flop and memory of the engine | at most 100 ps | 77.0 ps (SS), 43.9 ps over the flops alone | 77.0 ps (SS), 43.9 ps over the flops alone | own checks |
+| clock-path edge, tile / top | 60 ps / 100 ps | every clock pin within its limit in both modes and corners; at most 41.0 ps in the tile and 86.8 ps at the top (SS) | every clock pin within its limit; at most 41.0 ps in the tile and 86.8 ps at the top (SS) | own checks |
+| SLVT share | at most 25% | 12.0% of 109,725 cells | 12.0% of 109,725 cells | own checks |
+| freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | 3 / 3 cycles | own checks |
+| operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | the same | own checks |
+| `SATURATED` and `STALL_INPUT` in the random-stall run | equal to the model | each equal in every seed; `STALL_INPUT` 10,737, 6,592, 12,783 and 7,279 at the end, and one read before a brick's first beat | `SATURATED` equal in every seed | own checks |
+| capture-mode timing from `scan_en` and the resets | 0 | setup +2,088.8 ps, recovery +2,446.2 ps (SS); hold +17.3 ps, removal +121.1 ps (FF) | setup +2,088.9 ps, recovery +2,446.2 ps (SS); hold +16.0 ps, removal +119.8 ps (FF) | own checks |
+| static IR drop, tile / top | 0.5% / 2.5% | 0.25% / 1.88% (*estimate*) | 0.25% / 1.88% | sign-off, bumps at (0, 37.5) um |
+| static IR drop of the top at every bump-grid offset | 2.5% | not run again: the grid is unchanged | 48 of 48 offsets within the share, worst 2.32% | `make ir-offsets-fine` |
+| tile / top die area | at most 3,100 / 54,500 um2 | 2,940 / 52,488 um2 | the same | sign-off |
+| top pins, pin order and outline | release 2.0's | the abstract equal to release 2.0's byte for byte | equal to release 1.2's | `make eco-lef-pins`, `make check-lef-pins` |
+| cells added, removed, resized or moved by the ECO | none | 0, 0, 0, 0 | n/a | sign-off (frozen, goals) |
+| nets rerouted by the ECO | at most 45, estimated before the first run | 15 | n/a | sign-off (goals) |
+| masks that differ from release 2.0's | metal and via layers alone | M1 to M7, V1 to V6 | n/a | `make eco-masks` |
+| tile utilization after routing | about 58% (own band 54 to 62%) | 61.7% | 61.7% | own checks |
+| channels between tiles | at most 10 um | 5.4 um | 5.4 um | own checks |
+| DRC, router violations | none | 0, 0 | 0, 0 | sign-off |
+| scan chains | at most 256 flops | 18 top chains of 238 or 239 flops (the chain on `scan_in[87]` 239 with the spare flop), 72 tile chains of 213 or 214; SCAN SHIFT PASS through all 90 | 18 top chains of 238 or 239 | own checks |
+| spare cells | about 1 to 2% of each level's cells | 160 in each tile, 400 at the top, 6 of them taken | 160 and 400, none taken | `make spares`, `make eco-spares` |
+| mutants caught, drawn / control | sign-off's limits | tile 90% / 80%, top 93.3% / 95% (the ECO's configuration) | tile 90% / 80%, top 93.3% / 95% | sign-off |
+| mutants of the change | every one caught | 13 of 13 (12 by the bench, 1 by the random-stall run) | n/a | `make check-input-stall-mutants` |
+| tile cells | about 22,000 | 9,021 synthesized, 10,198 placed | the same | sign-off |
+| engine cells | about 192,000 | 109,725 placed | 109,725 | own checks |
 
 The engine is well below its planned size. The plan's 22,000 cells a tile was
 an estimate made before any netlist, and nothing was added to reach it (first
@@ -117,24 +173,42 @@ synthesis record).
 
 ## Closed and open
 
-Closed in release 2.0: the fold of the saturation report into the base
-(review row 22); spare cells at both levels with their report and pictures,
-the list of taken spares, and the floorplan check's trace through a taken
-spare (rows 24 and 28 to 31); full scan at the top (row 23); the tile's views
-from the sign-off's extraction for the top's flow, sign-off, flat timing and
-hand-off (row 25); the top's grid over the tiles (row 26); the annotation
-check's nets that end on a port (row 27); capture-mode hold from `scan_en`
-(row 33); the bump grid at any offset; the two argued mutant survivors of
-the report, now proved; the tile's utilization inside the targets band;
-SIGNOFF PASS at both levels with `--release`.
+Closed in release 2.1: `STALL_INPUT`'s new rule as a metal-only ECO on
+release 2.0's routed top with SIGNOFF PASS `--release`, no cell added,
+removed, resized or moved, 15 nets rerouted against an estimate of 45, and
+masks M1 to M7 and V1 to V6 alone (review row 34); the patched bench's exact
+checks of `STALL_INPUT` and its directed cases, the random-stall run's exact
+count in every seed, and the change's own mutants, all 13 caught; the first
+top spares and gate spares taken in any test; the scan shift bench's guard
+that `scan_en` changes, now with the clock running and seen to fail on a
+bench that holds `scan_en` (review row 32); the figures of the ECO recorded
+from the head's own build before the release run, so the base top's and
+the ECO's `record` checks passed at the first try.
 
 Open:
 
-- `make signoff` in the release run exited 2: the top's sign-off failed its
-  `record` check alone, on a routed wire length 3.3% over the figure
-  recorded from runs/23. The figure was recorded anew (commit 787c282) and
-  both `--release` runs passed on the same layouts; `make signoff` was not run
-  again at 787c282 (runs/25).
+- `make signoff` at the release commit was not run in one piece (see
+  above); its parts passed on the same layouts in the release run.
+- The top's setup slack fell from +59.0 ps to +48.5 ps. The input FIFO's
+  take strobe, an `AND2` behind `s_axis_tvalid`, now also drives the
+  transit logic 16 um away. The path closes with the spares as placed, so no
+  spare buffer was taken (runs/26).
+- The sign-off bench sees `STALL_INPUT` through the ports alone, and the
+  missing-brick source is internal. Its reads are exact wherever the ports
+  fix the value (every directed case, and one or more reads in each run that
+  reads the register), and held within bounds where a transit overlaps a
+  brick's compute: at the end of the workload, stalls and saturation runs,
+  and the rise while a brick waits for its prefill. The random-stall run,
+  which probes the source, checks every read exactly.
+- The change's mutant that starts the transit one cycle late survives the
+  sign-off bench and is caught by the random-stall run alone.
+- The count's model lives in the benches (the sign-off bench's port model
+  and the random-stall bench's count). The bit-exact model in `model/` has
+  no register timing and is unchanged.
+- The top's chain on `scan_in[87]` holds the spare flop and one more
+  inversion, so the chip's scan patterns for that chain are made again.
+- The bump-grid scan was not run again, because the grid is unchanged; the
+  IR drop at the rule's offset is release 2.0's, 1.88%.
 - `scan_en`'s buffer tree takes about 3.2 ns at SS to the far tiles, which
   the interface's two-cycle rule for `scan_en` covers; a balanced tree is not
   built (review row 32). Its slew in the capture mode is not checked.
@@ -142,14 +216,9 @@ Open:
   low from the first frame, and their reset-length results rest on the
   resets that follow. States that no input sequence reaches after a reset
   are not covered (specification, section on the mutant check).
-- The capture check's bench guard that `scan_en` changes at all is met by the
-  simulator's time-0 event alone, and the bench changes `scan_en` only before
-  the clock starts.
-- A spare flop that joins a chain adds one inversion; unused spare flops are
-  not tested by scan. Only a tile spare flop was taken in the checks' tests;
-  no top spare and no gate spare.
-- The top's spare reach is 22.4 um at most, apart from repair buffers in the
-  rows between tiles, which have no room for a cluster.
+- Unused spare flops are not tested by scan. The top's spare reach is
+  22.4 um at most, apart from repair buffers in the rows between tiles,
+  which have no room for a cluster.
 - The tile's utilization, 61.7%, sits 0.3 points under the band's top.
 
 From earlier releases, still standing:
@@ -188,6 +257,7 @@ tb/pending is empty: no own check misses.
 
 | release | commit | what it is | record |
 |---|---|---|---|
+| 2.0 | 787c282 | the base layers of release 2.1: the saturation report in the RTL, spare cells at both levels, full scan, the tile's views from the sign-off's extraction, the grid over the tiles | runs/25_release.rst |
 | 1.2 | 02459ff | release 1.1's layouts with the saturation report as a functional ECO on the routed top; SIGNOFF PASS for `gce_tile`, `gce_top` and `gce_top_eco` with `--release`, HANDOFF PASS | runs/19_release.rst |
 | 1.1 | 7427ea7 | a fifth less energy than 1.0 (106.0 mW against 133.6 mW), memory clock gates, the skew window over every memory | runs/16_release.rst |
 | 1.0 | e4a5294 | the first signed-off engine, against the limits of its day | runs/10_release.rst |
@@ -195,20 +265,24 @@ tb/pending is empty: no own check misses.
 Each release is built by `make signoff` at its commit from a clean clone;
 at 02459ff that builds release 1.1's levels and then the ECO, and `make
 eco-handoff` writes release 1.2's hand-off. Release 2.0 (787c282) is built
-the same way, with `make handoff`.
+the same way, with `make handoff`, and release 2.1 as release 1.2, with
+`make eco-handoff`.
 
 ## Use
 
     make help               the flow's targets
     make gce_tile-gds       one level through a stage
-    make signoff            every level to GDS, both sign-off runs and the own checks
+    make signoff            every level to GDS, both sign-off runs and the own checks, then release 2.1's ECO and its sign-off
     make own-checks         the project's own checks on the routed levels
     make spares             each level's spare cells by kind and place, and their pictures
     make handoff            the hand-off folder, build/handoff
     make ir-offsets-fine    the top's IR drop over the bump grid's period at 12.5 um steps and finer around the worst
     make check-saturated-limit  SATURATED counted past its limit (about 13 minutes)
     make tile-views-compare the tile's views from the flow's extraction against the sign-off set
-    make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml   a functional ECO and its sign-off
+    make eco-signoff        release 2.1's metal-only ECO on the routed top, its sign-off, masks, spares and own checks
+    make eco-handoff        release 2.1's hand-off folder, build/eco/levels/handoff
+    make eco-masks          the GDS layers of the ECO's top that differ from the start's
+    make eco-spares         the top's spares on the ECO's layout, taken and free, with their picture
     make ci                 the test command that CI runs
 
 The hand-off folder holds each level's GDS, LEF, Liberty at SS, FF and TT,
@@ -216,16 +290,21 @@ netlist, the sign-off run's SPEF, and SDC for each mode with every value
 resolved, and the reports: the clean-session timing of those files against
 the sign-off figures, the abstracts checked against the layouts, the flat
 timing into each tile, the random-stall summary, and the verdicts with the
-commit. doc/integration.rst tells the chip team how to place the engine and
-how a metal-only fix uses the spares.
+commit. Release 2.1's hand-off (`make eco-handoff`) holds the same files
+for the ECO's top and release 2.0's tile, and adds the list of taken spares
+and the list of masks to renew. doc/integration.rst tells the chip team how
+to place the engine, how to apply release 2.1 on release 2.0's base masks,
+and how a metal-only fix uses the spares.
 
 The test command, `make ci`, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the random-stall run, the
 tile's flow through scan stitching after global placement with its floorplan
 and scan check, the equivalence check of that netlist with the RTL, and
 `signoff run --early` on both levels, the top on its synthesized netlist with
-the tile's views from the sign-off's extraction. From a clean clone with an
-empty home folder it took 14.0 minutes at commit fbad7e4.
+the tile's views from the sign-off's extraction, and then applies the ECO's
+patch to a copy and runs `signoff run --only lock,design,bench` on the ECO's
+configuration. From a clean clone with an empty home folder it took
+12.9 minutes at commit fc3d194.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
@@ -242,7 +321,7 @@ installed (`$FLOW_HOME/platforms/asap7`); nothing of the kit is copied here.
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | cases written by model/make_cases.py |
 | tests/fixtures/ | release 1.2's top abstract, the reference of the pin check |
-| eco/ | patches of functional ECOs, applied by make to a copy in build/eco/src (none at the head) |
+| eco/ | release 2.1's ECO: the patch that make applies to a copy in build/eco/src, and the change script of the metal-only stage |
 | constraints/ | SDC by level and mode |
 | flow/ | one script per layout stage |
 | scripts/ | the project's own checks, the hand-off rules and generators |
