@@ -1622,12 +1622,13 @@ Release 1.2 added the saturation report so to release 1.1 (commit 02459ff);
 from release 2.0 the report is in the RTL. The frozen RTL, bench, cases and
 scripts are not edited. The change lives in one patch in ``eco/``, which
 make applies to a copy of the repository in ``build/eco/src``, and the
-copy's RTL is synthesized with the top's settings. Three make variables
-name the inputs: ``ECO_PATCH`` (the patch), ``ECO_START`` (the folder of the
-routed top, ``build/gce_top`` by default) and ``ECO_CONFIG`` (the ECO's
-sign-off configuration)::
+copy's RTL is synthesized with the top's settings. Make variables name the
+inputs: ``ECO_PATCH`` (the patch), ``ECO_START`` (the folder of the routed
+top, ``build/gce_top`` by default), ``ECO_CONFIG`` (the ECO's sign-off
+configuration) and ``ECO_MODE``, which is ``functional`` for this stage. By
+default they name release 2.1's metal-only ECO (section Metal-only ECO)::
 
-    make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
+    make eco-signoff ECO_MODE=functional ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
 
 ``scripts/eco_patch.py`` compares the copy's netlist with the routed top's.
 It simulates every net of both netlists over 8,192
