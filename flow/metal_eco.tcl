@@ -119,16 +119,7 @@ proc find_cell {pattern} {
   return [[ord::get_db_block] findInst [lindex $found 0]]
 }
 
-# Driver and loads of a net, and the single-input cells that pass it on
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
+# Repeaters: the single-input cells that pass a net on
 proc is_repeater {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }

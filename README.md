@@ -52,8 +52,9 @@ hand-off adds `spares_taken.txt` and `masks.txt`. `make signoff` did not run
 at the release commit in one piece: its recipe had lost the ECO step, and
 `make eco-signoff` did not synthesize the patched copy, so both were mended
 during the run (3c28763, b044029) and the ECO and its sign-off ran as steps
-of their own on the same layouts. The commits after b044029 change documents
-alone.
+of their own on the same layouts. The commits after b044029 change documents,
+and one takes an unused procedure out of the ECO stage; the stage run again
+from it gives a database byte-identical to the release's.
 
 ![The top's 50 spare clusters in the spine and the west interface area; the two clusters that release 2.1 took from are the larger marks at the west end (make eco-spares)](doc/images/gce_top_spares_release_2_1.png)
 
