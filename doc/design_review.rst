@@ -442,7 +442,7 @@ bumps).
        mutant without the reset, which it catches
        (``make check-input-stall-mutants`` in the ECO's copy); equivalence
        of the ECO's netlist with the patched RTL's synthesis, and the
-       forced-stall probe's freeze latency on the ECO's top
+       forced-stall probe's freeze latency on the patched RTL
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank
