@@ -137,6 +137,12 @@ From the ECO's checks and hand-off:
      - n/a
      - 0, 0, 0, 0 / 15
 
+After the release steps, ``make signoff`` ran again in the same clone at
+d304722, which differs from b044029 in documents alone. With every stage up
+to date it ran both levels' sign-off (SIGNOFF PASS), the own checks (OWN
+CHECKS PASS) and ``make eco-signoff`` with the ECO's sign-off (SIGNOFF PASS),
+masks, spares and own checks, and exited 0 (106 minutes).
+
 Not run: the bump-grid scan (``make ir-offsets-fine``), since the grid and
 the IR at the rule's offset are release 2.0's; ``signoff run --release`` on
 the base top, whose layout is release 2.0's and whose whole sign-off passed

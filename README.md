@@ -52,7 +52,9 @@ hand-off adds `spares_taken.txt` and `masks.txt`. `make signoff` did not run
 at the release commit in one piece: its recipe had lost the ECO step, and
 `make eco-signoff` did not synthesize the patched copy, so both were mended
 during the run (3c28763, b044029) and the ECO and its sign-off ran as steps
-of their own on the same layouts. The commits after b044029 change documents,
+of their own on the same layouts. A second `make signoff` in the same clone at d304722,
+after the release steps, ran both levels' sign-off, the own checks, and the
+ECO with its sign-off and own checks in one run and passed (106 minutes). The commits after b044029 change documents,
 and one takes an unused procedure out of the ECO stage; the stage run again
 from it gives a database byte-identical to the release's.
 
@@ -188,8 +190,9 @@ the ECO's `record` checks passed at the first try.
 
 Open:
 
-- `make signoff` at the release commit was not run in one piece (see
-  above); its parts passed on the same layouts in the release run.
+- `make signoff` in one run passed at d304722, after the release steps,
+  and not at the release commit b044029 itself; the commits between change
+  documents alone.
 - The top's setup slack fell from +59.0 ps to +48.5 ps. The input FIFO's
   take strobe, an `AND2` behind `s_axis_tvalid`, now also drives the
   transit logic 16 um away. The path closes with the spares as placed, so no
