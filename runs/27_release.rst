@@ -51,8 +51,8 @@ that started empty. The steps and their times:
      - 7
      - HANDOFF PASS: SDC within 1 ps of sign-off (8 figures), both abstracts, flat timing, masks, summary (2 levels signed off, 22 check reports)
 
-Two rules were missing, and both were mended during the run without
-touching a layout. The clone was moved to each new commit between steps,
+Three make rules were missing or out of order, and each was mended during the run without
+touching a layout. The clone was moved to each new commit as the run went on,
 and the differences in each move are in make rules and documents alone:
 
 * at 4a4af16, 34 minutes into ``make signoff``, the hand-off's step order

@@ -131,7 +131,7 @@ What changed from release 1.2:
 
 ## Targets
 
-Release 2.1's figures are from its release run (runs/27_release.rst): the
+Release 2.1's figures are from its release run of commit b044029 (runs/27_release.rst): the
 ECO's top and release 2.0's tile. Release 2.0's are from its release run of
 commit 787c282 (runs/25_release.rst). Figures marked *estimate* rest on the
 memories' typical-only timing model or their typical power.
