@@ -108,7 +108,7 @@ gce_top_SCAN_EXCLUDE := u_control.u_core_reset.* u_control.u_divider_reset.* \
 gce_top_PICTURE_RESOLUTION := 0.25
 gce_top_SPARE_PITCH := 22
 gce_top_SPARES_RESOLUTION := 0.36
-gce_top_SPARES_TAKEN := spare_flop_45 spare_inv_90 spare_inv_91 spare_ao22_45 spare_nor2_45 spare_nor2_5
+gce_top_SPARES_TAKEN :=
 # The ECO repairs hold in the capture mode too
 gce_top_CAPTURE_SDC := constraints/gce_top_capture.sdc
 
@@ -318,16 +318,13 @@ $(foreach level,$(LEVELS),$(eval $(level)-spares: $(BUILD)/$(level)/$$(SPARES_ST
     || { grep FAIL $(BUILD)/$(level)/logs/spares.log; exit 1; }))
 
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
-# sign-off command on each level and the project's own checks, and then
-# release 2.1's metal-only ECO on the routed top with its own sign-off and
-# checks (scripts/eco.mk). Every step runs; the target fails at the end if
-# any of them failed.
+# sign-off command on each level and the project's own checks. Every step
+# runs; the target fails at the end if any of them failed.
 signoff: gce_tile-gds gce_tile-views gce_top-gds
 	@failed=0; \
 	signoff run signoff/gce_tile.toml || failed=1; \
 	signoff run signoff/gce_top.toml || failed=1; \
 	$(MAKE) own-checks || failed=1; \
-	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 .PHONY: FORCE help signoff spares gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check spares))

@@ -4,15 +4,14 @@
 # flow through scan stitching after the first global placement with its
 # floorplan and scan check, equivalence of that netlist with the RTL, and the
 # early sign-off run of both levels (the top on its synthesized netlist, which
-# reads the routed tile's views). The ECO's patch is applied to a copy, and
-# its configuration's lock, design and bench checks run on the copy.
+# reads the routed tile's views).
 
 CI := $(BUILD)/ci
 TILE_CI_STAGE := scan_stitch
 
-.PHONY: ci ci-function ci-stall-run ci-flow ci-equiv ci-early ci-eco
+.PHONY: ci ci-function ci-stall-run ci-flow ci-equiv ci-early
 
-ci: ci-function ci-stall-run ci-flow ci-equiv ci-early ci-eco
+ci: ci-function ci-stall-run ci-flow ci-equiv ci-early
 
 ci-function:
 	signoff run signoff/gce_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/gce_tile_function
@@ -38,8 +37,3 @@ ci-early: ci-flow
 	signoff run signoff/gce_tile.toml --early $(BUILD)/gce_tile/$(TILE_CI_STAGE).def --out $(CI)/gce_tile_early
 	$(MAKE) gce_tile-views gce_top-synth
 	signoff run signoff/gce_top.toml --early $(BUILD)/gce_top/synth.v --out $(CI)/gce_top_early
-
-# The ECO's patch applied to a copy, and its configuration's function checks
-ci-eco:
-	$(MAKE) eco-design
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI)/eco_function

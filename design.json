@@ -66,7 +66,8 @@
       "+test=both_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers",
       "+test=backpressure",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=stall_input"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1118,8 +1118,9 @@ scan.
 
 The same change that wires a spare adds its instance name to the level's
 list of taken spares in the Makefile, ``gce_tile_SPARES_TAKEN`` or
-``gce_top_SPARES_TAKEN``. The tile's list is empty, and the top's holds the
-six spares of release 2.1 (section Metal-only ECO). ``make spares`` marks the
+``gce_top_SPARES_TAKEN``. Both lists are empty at the head, since release
+3.0's layouts are new. Release 2.1's top took six spares (section Metal-only
+ECO). ``make spares`` marks the
 listed spares as taken in ``reports/spares.txt``, so the next fix does not
 pick them, and the floorplan check accepts a listed spare flop on a chain.
 A fix can be checked before it is committed by giving the list on the
@@ -1625,8 +1626,8 @@ make applies to a copy of the repository in ``build/eco/src``, and the
 copy's RTL is synthesized with the top's settings. Make variables name the
 inputs: ``ECO_PATCH`` (the patch), ``ECO_START`` (the folder of the routed
 top, ``build/gce_top`` by default), ``ECO_CONFIG`` (the ECO's sign-off
-configuration) and ``ECO_MODE``, which is ``functional`` for this stage. By
-default they name release 2.1's metal-only ECO (section Metal-only ECO)::
+configuration) and ``ECO_MODE``, which is ``functional`` for this stage.
+The head holds no ECO, so the patch and configuration have no default::
 
     make eco-signoff ECO_MODE=functional ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
 
@@ -1676,14 +1677,23 @@ none and rerouted 861 nets (runs/18_functional_eco.rst).
 Metal-only ECO
 --------------
 
-Release 2.1 changes ``STALL_INPUT`` (interface, section Input stall count)
-on release 2.0's routed top in the metal alone, so the chip keeps release
-2.0's base masks. The RTL, bench, model and case change is again a patch,
-``eco/stall_input.patch``, and the copy's synthesis is the reference of the
-equivalence check. The layout change is not computed from the netlists. It
-is a short script, ``eco/stall_input.tcl``, that the stage
+Release 2.1 changed ``STALL_INPUT`` (interface, section Input stall count)
+on release 2.0's routed top in the metal alone, so the chip kept release
+2.0's base masks. From release 3.0 the transit register and the count's
+enable are in the RTL, and the bench, model and checks below are the
+project's own. Release 2.1's patch (``eco/stall_input.patch``), change
+script (``eco/stall_input.tcl``) and configuration
+(``signoff/gce_top_stall_input.toml``) stay at its commit, b044029, where
+``make signoff`` builds and signs off the ECO. This section describes the
+change as it was made there.
+
+The patch carried the RTL, bench and check change, and the copy's synthesis
+was the reference of the equivalence check. The layout change is not
+computed from the netlists. It is a short script in ``eco/`` that the stage
 ``flow/metal_eco.tcl`` sources with ``ECO_MODE = metal`` (the default; the
-functional stage stays as ``ECO_MODE = functional``). The stage reads the
+functional stage stays as ``ECO_MODE = functional``). A new metal-only
+change names its script in ``ECO_CHANGE`` and its spares in
+``gce_top_SPARES_TAKEN``. The stage reads the
 routed top with its fill, runs the change, and then checks that every cell
 of the start stands where it stood with the same master and orientation, fill
 and taps included, that no cell was added, and that the spares taken are
@@ -1743,8 +1753,7 @@ and ``spare_nor2_5``, 11.5 um from the counter's gates. The flop keeps its
 clock leaf. It joins the nearest chain with room ahead of its nearest chained
 flop, on that flop's scan enable, and adds one inversion to that chain.
 
-The ECO's configuration, ``signoff/gce_top_stall_input.toml``, includes the
-top's limits. Its frozen table keeps the base layers (every cell and fill in
+The ECO's configuration included the top's limits. Its frozen table kept the base layers (every cell and fill in
 place), ports, pins, pin order, outline and the clock tree, and holds the
 layers V7, M8, V8 and M9, so the change may move wires on M1 to M7 and vias
 V1 to V6 alone. Its goals allow no cell added, removed, resized or moved. The
@@ -1759,7 +1768,7 @@ its layers, and lists the masks to renew. It fails if a cell or a placement
 of a cell other than a via differs, or if a layer other than M1 to M7 and
 V1 to V6 does.
 
-The patched testbench keeps a model of the count that it drives from the
+The testbench keeps a model of the count that it drives from the
 ports alone. It follows the transit from the handshakes and ``tlast``
 exactly. The missing-brick source is internal, so the model classes each
 cycle of a transit as counted (no brick in flight, which the ports show once

@@ -179,6 +179,31 @@ def saturation_registers(counts, saturated=0, error=0):
     return saturated, int(error)
 
 
+
+class Cycle(NamedTuple):
+    """One clk cycle at the input port, up to the edge that ends it."""
+    taken: bool = False      # the port takes a beat at that edge
+    last: bool = False       # with s_axis_tlast set
+    missing: bool = False    # the missing-brick source is asserted in the cycle
+    reset: bool = False      # rst_n is low in the cycle
+
+
+def input_stall_count(cycles, count=0, transit=False):
+    """STALL_INPUT and the transit after the given cycles, from the given state. A brick is in
+    transit from the edge that takes its first beat to the edge that takes the beat with tlast,
+    and a cycle counts when the missing-brick source is asserted in it during a transit. A core
+    reset clears both at the first edge; the count stops at 2^32 - 1."""
+    for cycle in cycles:
+        if cycle.reset:
+            count, transit = 0, False
+            continue
+        if cycle.missing and transit:
+            count = min(count + 1, SATURATED_MAX)
+        if cycle.taken:
+            transit = not cycle.last
+    return count, transit
+
+
 # Streams
 def pack(values, bits):
     word = 0

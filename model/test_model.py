@@ -209,6 +209,39 @@ class ScalarTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             gce.saturation_line(most + 1)
 
+    def test_input_stall_count(self):
+        def trace(edges, missing, taken=(), last=(), reset=()):
+            return [gce.Cycle(edge in taken, edge in last, missing(edge), edge in reset)
+                    for edge in range(1, edges + 1)]
+
+        # the worked example: beat 0 at edge 1,000, beat 639 at edge 2,400, waiting all along
+        beats = set(range(1000, 1200)) | set(range(1961, 2401))
+        self.assertEqual(len(beats), 640)
+        cycles = trace(3000, lambda edge: True, beats, {2400})
+        self.assertEqual(gce.input_stall_count(cycles[:999]), (0, False))
+        self.assertEqual(gce.input_stall_count(cycles[:1000]), (0, True))
+        self.assertEqual(gce.input_stall_count(cycles[:1001]), (1, True))
+        self.assertEqual(gce.input_stall_count(cycles[:2399]), (1399, True))
+        self.assertEqual(gce.input_stall_count(cycles[:2400]), (1400, False))
+        self.assertEqual(gce.input_stall_count(cycles), (1400, False))
+
+        # a second brick while the first computes counts only once the source asserts
+        second = trace(600, lambda edge: edge > 500, set(range(100, 340)) | set(range(341, 541)), {540})
+        self.assertEqual(gce.input_stall_count(second, 1400), (1440, False))
+
+        # tlast early ends the transit and the next beat starts one; a beat alone with tlast starts none
+        early = trace(10, lambda edge: True, {2, 3, 4, 5, 7}, {3, 7})
+        self.assertEqual(gce.input_stall_count(early), (4, False))
+
+        # a core reset clears the count and the transit at its first edge
+        cut = trace(20, lambda edge: True, {2, 3, 4, 15}, (), {6, 7, 8})
+        self.assertEqual(gce.input_stall_count(cut[:5]), (3, True))
+        self.assertEqual(gce.input_stall_count(cut[:6]), (0, False))
+        self.assertEqual(gce.input_stall_count(cut), (5, True))
+
+        most = gce.SATURATED_MAX
+        self.assertEqual(gce.input_stall_count(trace(3, lambda edge: True), most - 1, True), (most, True))
+
     def test_accumulator_range(self):
         with self.assertRaises(ValueError):
             gce.round_shift(1 << 43, 5)

@@ -5,6 +5,7 @@ module gce_stall_ctrl (
 
   input  logic backpressure,
   input  logic missing_brick,
+  input  logic brick_in_transit,
 
   output logic stall_reg,
   output logic hold_reg,
@@ -38,6 +39,6 @@ module gce_stall_ctrl (
   end
 
   assign count_stall_output = backpressure;
-  assign count_stall_input  = missing_brick;
+  assign count_stall_input  = missing_brick && brick_in_transit;
 
 endmodule

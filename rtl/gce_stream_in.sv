@@ -13,7 +13,9 @@ module gce_stream_in (
   output logic [127:0] beat_data,
   output logic [2:0]   beat_user,
   output logic         beat_last,
-  input  logic         beat_pop
+  input  logic         beat_pop,
+
+  output logic         brick_in_transit
 );
 
   localparam int DEPTH = 4;
@@ -73,6 +75,15 @@ module gce_stream_in (
     end
   end
   // verilator lint_on SYNCASYNCNET
+
+  // Brick in transit at the port, from its first beat to the beat with tlast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      brick_in_transit <= 1'b0;
+    end else if (push) begin
+      brick_in_transit <= !s_axis_tlast;
+    end
+  end
 
   assign beat_valid = count != '0;
   assign {beat_last, beat_user, beat_data} = entry[read_pointer];

@@ -140,6 +140,8 @@ module gce_top
   logic [1:0]       pot_release;
   logic [1:0][1:0]  half_level;
 
+  logic             brick_in_transit;
+
   gce_stream_in u_stream_in (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -152,7 +154,8 @@ module gce_top
     .beat_data     (in_beat_data),
     .beat_user     (in_beat_user),
     .beat_last     (in_beat_last),
-    .beat_pop      (in_beat_pop)
+    .beat_pop      (in_beat_pop),
+    .brick_in_transit (brick_in_transit)
   );
 
   gce_charge_writer u_charge_writer (
@@ -191,6 +194,7 @@ module gce_top
     .rst_n              (core_rst_n),
     .backpressure       (backpressure),
     .missing_brick      (missing_brick),
+    .brick_in_transit   (brick_in_transit),
     .stall_reg          (stall_reg),
     .hold_reg           (hold_reg),
     .stall_stage1       (stall_stage1),

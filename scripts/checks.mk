@@ -15,7 +15,7 @@ STA_EXE ?= sta
 PYTHON ?= python3
 
 OWN_CHECKS := flat-timing capture-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
-  saturation-mutants lef-pins
+  saturation-mutants input-stall-mutants lef-pins
 
 # Limits of the specification
 LATENCY_LIMITS ?= clk 595 clk_axil 714
@@ -176,6 +176,15 @@ check-saturation-mutants:
 	  --jobs $(CHECK_THREADS) > $(CHECKS)/saturation_mutants.txt 2>&1 \
 	  || echo "FAIL saturation mutants ended with $$?" >> $(CHECKS)/saturation_mutants.txt
 	$(call report_passes,$(CHECKS)/saturation_mutants.txt)
+
+# Mutants of the input stall count's RTL against the bench's runs, and against the random-stall
+# run for those that the ports cannot show
+check-input-stall-mutants:
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/input_stall_mutants.py --work $(BUILD)/input_stall_mutants \
+	  --jobs $(CHECK_THREADS) > $(CHECKS)/input_stall_mutants.txt 2>&1 \
+	  || echo "FAIL input stall mutants ended with $$?" >> $(CHECKS)/input_stall_mutants.txt
+	$(call report_passes,$(CHECKS)/input_stall_mutants.txt)
 
 # SATURATED counted to 2^32 - 1 and past it in the register file alone; not part of own-checks
 # (2^32 cycles, about 13 minutes)

@@ -7,20 +7,28 @@
 # scan chain report). ECO_CONFIG is the ECO's sign-off configuration.
 #
 #   make eco-signoff ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/gce_top_NAME.toml
+#
+# The head holds no ECO: release 2.1's metal-only change is built at its own
+# commit (README), and a new change brings its patch, configuration and, for
+# a metal-only one, its change script and spares.
 
-ECO_PATCH ?= eco/stall_input.patch
-ECO_CONFIG ?= signoff/gce_top_stall_input.toml
+ECO_PATCH ?=
+ECO_CONFIG ?=
 ECO_START ?= $(BUILD)/gce_top
 
 # A metal-only ECO (ECO_MODE = metal) joins spare cells by wiring alone, as
-# ECO_CHANGE says; a functional one adds the patch's gates
+# the change script ECO_CHANGE says, taking the spares that
+# gce_top_SPARES_TAKEN names; a functional one adds the patch's gates
 ECO_MODE ?= metal
-ECO_CHANGE ?= eco/stall_input.tcl
+ECO_CHANGE ?=
 ECO_STAGE := $(if $(filter metal,$(ECO_MODE)),metal_eco,functional_eco)
 
 ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
 ifeq ($(and $(ECO_PATCH),$(ECO_CONFIG)),)
 $(error an ECO target needs ECO_PATCH (a patch in eco/) and ECO_CONFIG (its sign-off configuration))
+endif
+ifeq ($(ECO_STAGE)$(ECO_CHANGE),metal_eco)
+$(error a metal-only ECO needs ECO_CHANGE (its change script in eco/) and gce_top_SPARES_TAKEN)
 endif
 endif
 

@@ -35,6 +35,8 @@ PRODUCT = re.compile(r"^PRODUCT (\d+)$")
 LATE = re.compile(r"^LATE brick (\d+) beat (\d+) cycle (\d+) wait (\d+) drained ([01])$")
 REGISTER = re.compile(r"^REGISTER (BRICKS|STALL_OUTPUT|STALL_INPUT|ERROR|SATURATED) (\d+)$")
 SOURCE = re.compile(r"^SOURCE (backpressure|starvation) cycles (\d+)$")
+COUNTED = re.compile(r"^COUNTED STALL_INPUT (\d+) transits (\d+) open ([01])$")
+BETWEEN = re.compile(r"^BETWEEN STALL_INPUT (\d+) counted (\d+) (\d+) open ([01]) brick (\d+) cycle (\d+)$")
 STIMULUS = re.compile(r"^STIMULUS late_halves (\d+) plane_holds (\d+) aimed_holds (\d+) aimed_quiet (\d+)$")
 FREEZE = re.compile(r"^FREEZE source (backpressure|starvation) tile (\d+) register (\S+) latency (\d+) active (\d+)$")
 START = re.compile(r"^RUN START seed (\d+) bricks (\d+) levels ([01]{4})$")
@@ -53,8 +55,8 @@ MEMORY_NAMES = [f"charge bank {bank}" for bank in range(8)] + ["potential memory
                                                                 "kernel memory"]
 # Clock gates that the bench follows: the memories' and the bank read registers' of each tile
 GATE_NAMES = MEMORY_NAMES + [f"bank read register of tile {tile}" for tile in range(8)]
-PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "STIMULUS", "FREEZE", "RUN", "GUARANTEE",
-            "RESET", "BREAK", "GATE", "VOLATILE")
+PREFIXES = ("OUT", "EVENT", "PRODUCT", "LATE", "REGISTER", "SOURCE", "COUNTED", "BETWEEN", "STIMULUS", "FREEZE",
+            "RUN", "GUARANTEE", "RESET", "BREAK", "GATE", "VOLATILE")
 
 # what the simulator itself prints at $finish
 SIMULATOR_LINES = (re.compile(r"^- \S+:\d+: Verilog \$finish$"),
@@ -177,7 +179,7 @@ def parse(text):
     report = {"beats": [], "events": [], "products": [], "late": [], "registers": {}, "sources": {},
               "freeze": {}, "stimulus": None, "start": None, "kernel": None, "end": None, "guarantees": {},
               "guarantee_fails": [], "resets": [], "breaks": [], "gates": {}, "gate_fails": [],
-              "volatile": False, "held_inverted": {}}
+              "volatile": False, "held_inverted": {}, "counted_input": None, "between": []}
     problems = []
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
@@ -204,6 +206,10 @@ def parse(text):
             report["registers"][match.group(1)] = int(match.group(2))
         elif match := SOURCE.match(line):
             report["sources"][match.group(1)] = int(match.group(2))
+        elif match := COUNTED.match(line):
+            report["counted_input"] = tuple(int(value) for value in match.groups())
+        elif match := BETWEEN.match(line):
+            report["between"].append(tuple(int(value) for value in match.groups()))
         elif match := STIMULUS.match(line):
             report["stimulus"] = tuple(int(value) for value in match.groups())
         elif match := FREEZE.match(line):
@@ -398,16 +404,35 @@ def check_seed(seed, code, text, expected, saturated, bricks, limit, registers, 
             problems.append(f"no cycle count of source {source}")
 
     # the bench's view of the sources against the engine's own counters; the output source is idle
-    # outside the bench's count, the input source also counts before it and while the registers are read
+    # outside the bench's count. STALL_INPUT counts the missing-brick source only while a brick is in
+    # transit, which the bench follows at the port from the core reset on; with no brick in transit
+    # at the read the count cannot move, so the two must be equal.
     counted = report["sources"]
     if "STALL_OUTPUT" in registers_read and "backpressure" in counted:
         if registers_read["STALL_OUTPUT"] != counted["backpressure"]:
             problems.append(f"STALL_OUTPUT reads {registers_read['STALL_OUTPUT']}, the bench saw back-pressure "
                             f"in {counted['backpressure']} cycles")
-    if "STALL_INPUT" in registers_read and "starvation" in counted:
-        if not counted["starvation"] <= registers_read["STALL_INPUT"] <= counted["starvation"] + 200:
-            problems.append(f"STALL_INPUT reads {registers_read['STALL_INPUT']}, the bench saw starvation "
-                            f"in {counted['starvation']} cycles")
+    if report["counted_input"] is None:
+        problems.append("no count of the input stall cycles")
+    else:
+        cycles, transits, still_open = report["counted_input"]
+        if still_open:
+            problems.append("a brick was still in transit when STALL_INPUT was read")
+        if transits == 0:
+            problems.append("no brick in transit since the last core reset")
+        if "STALL_INPUT" in registers_read and registers_read["STALL_INPUT"] != cycles:
+            problems.append(f"STALL_INPUT reads {registers_read['STALL_INPUT']}, the bench counts {cycles} cycles "
+                            f"of the missing-brick source in transit ({transits} transits)")
+        if "starvation" in counted and cycles > counted["starvation"]:
+            problems.append(f"bench: {cycles} input stall cycles, but starvation in {counted['starvation']} only")
+    # one read between two bricks, where a count that lags or leads the transit by a cycle shows
+    if len(report["between"]) != 1:
+        problems.append(f"{len(report['between'])} reads of STALL_INPUT between bricks, 1 expected")
+    for value, before, after, still_open, brick, edge in report["between"]:
+        if still_open or before != after:
+            problems.append(f"bench: the count moved during the read of STALL_INPUT before brick {brick}")
+        elif value != before:
+            problems.append(f"STALL_INPUT reads {value} before brick {brick} (cycle {edge}), the bench counts {before}")
 
     # events over the limit, counted per source with the first one named
     late_events = {}
@@ -735,6 +760,12 @@ def main():
                   f"{seed_compared} potentials compared")
             print(f"seed {seed}: SATURATED reads {report['registers'].get('SATURATED', 'nothing')}, the model counts "
                   f"{report.get('saturated_model', 'nothing')} since the last core reset")
+            for value, before, _, _, brick, edge in report["between"]:
+                print(f"seed {seed}: STALL_INPUT reads {value} before brick {brick} (cycle {edge}), the bench counts "
+                      f"{before}")
+            if report["counted_input"] is not None:
+                print(f"seed {seed}: STALL_INPUT reads {report['registers'].get('STALL_INPUT', 'nothing')}, the bench "
+                      f"counts {report['counted_input'][0]} in {report['counted_input'][1]} transits")
             for reset in report["resets"]:
                 print(f"seed {seed}: core reset at cycle {reset['cycle']}, bricks from {reset['resume']} sent again, "
                       f"tags in flight {reset['tags']}, tiles frozen {reset['frozen']}")

@@ -1158,6 +1158,183 @@ module gce_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Input stall count, from the ports
+  // ---------------------------------------------------------------------------------------------
+  // The missing-brick source is internal, so each cycle of a transit is known to count (every brick
+  // completed since the core reset has sent its last plane's first output beat, so none is in flight
+  // and the next half is not loaded), known not to count (a brick has sent its first output beat and
+  // cannot have finished its 5,832 cycles of compute), or unknown. The count then lies in
+  // [stall_low, stall_high], and a read is exact only where the two meet.
+  localparam int STALL_HISTORY = 1024;
+  localparam int FLIGHT_CYCLES = 5400;   // 5,832 compute cycles less a margin for the pipeline
+  localparam int LAST_PLANE_BEAT = 7 * 16;
+  localparam longint STALL_MAX = 64'h0000_0000_FFFF_FFFF;
+
+  bit stall_transit = 1'b0;
+  longint stall_low = 0;
+  longint stall_high = 0;
+  longint stall_beats = 0;               // beats taken since the core reset
+  longint stall_outputs = 0;             // output beats taken since the core reset
+  longint stall_brick_end [$];           // edge of beat 639 of each brick since the core reset
+  longint stall_brick_output [$];        // edge of the first output beat taken of each brick
+  longint stall_transit_start = -1;
+  longint stall_unknown = 0;             // transit cycles since the core reset with the source unknown
+  longint stall_low_at [STALL_HISTORY];
+  longint stall_high_at [STALL_HISTORY];
+  bit stall_moved_at [STALL_HISTORY];
+
+  longint stall_read_first = 0;         // the last read's window of edges
+  longint stall_read_last = 0;
+
+  typedef struct packed {
+    longint start;
+    longint finish;
+  } transit_t;
+  transit_t stall_transits [$];          // transits ended since the core reset, from the port edges
+
+  // 1 counted, 0 not counted, 2 unknown, for the cycle that ends at this edge
+  function automatic int missing_source();
+    int complete;
+    complete = int'(stall_beats / BEATS_IN);
+    if (complete == 0 || stall_outputs >= longint'(complete - 1) * BEATS_OUT + LAST_PLANE_BEAT + 1)
+      return 1;
+    for (int brick = 0; brick < complete; brick++)
+      if (brick < stall_brick_output.size() && cycle <= stall_brick_end[brick] + FLIGHT_CYCLES)
+        return 0;
+    return 2;
+  endfunction
+
+  always @(posedge clk) begin : stall_model
+    bit moved;
+    int source;
+    moved = 1'b0;
+    if (stall_transit) begin
+      moved = 1'b1;
+      source = missing_source();
+      if (source == 1) begin
+        stall_low++;
+        stall_high++;
+      end else if (source == 2) begin
+        stall_high++;
+        stall_unknown++;
+      end
+    end
+    if (s_axis_tvalid && s_axis_tready === 1'b1 && rst_n) begin
+      if (!stall_transit && !s_axis_tlast)
+        stall_transit_start = cycle;
+      if (s_axis_tlast && stall_transit)
+        stall_transits.push_back('{start: stall_transit_start, finish: cycle});
+      stall_transit = !s_axis_tlast;
+      stall_beats++;
+      if (stall_beats % BEATS_IN == 0)
+        stall_brick_end.push_back(cycle);
+    end
+    if (m_axis_tvalid === 1'b1 && m_axis_tready && rst_n) begin
+      if (stall_outputs % BEATS_OUT == 0)
+        stall_brick_output.push_back(cycle);
+      stall_outputs++;
+    end
+    if (!rst_n) begin
+      moved = stall_transit || stall_high != 0;
+      stall_transit = 1'b0;
+      stall_low = 0;
+      stall_high = 0;
+      stall_beats = 0;
+      stall_outputs = 0;
+      stall_unknown = 0;
+      stall_brick_end.delete();
+      stall_brick_output.delete();
+      stall_transits.delete();
+    end
+    stall_low_at[cycle % STALL_HISTORY] = stall_low;
+    stall_high_at[cycle % STALL_HISTORY] = stall_high;
+    stall_moved_at[cycle % STALL_HISTORY] = moved;
+  end
+
+  // STALL_INPUT against the model. The read may sample the count at any edge from its AR handshake
+  // to its R handshake, so the bounds span that window. With `exact` the bench must have arranged
+  // a read that the ports fix.
+  task automatic check_stall_input(input string where, input bit exact, output logic [31:0] value);
+    axil_result_t result;
+    longint first;
+    longint last;
+    longint low;
+    longint high;
+    axil_read(ADDR_STALL_INPUT, result);
+    value = result.data;
+    first = read_accept_edge - 1;
+    last = result.done_cycle;
+    stall_read_first = first;
+    stall_read_last = last;
+    if (result.aborted || result.resp !== RESP_OKAY || cycle - first >= STALL_HISTORY) begin
+      fail($sformatf("%s: STALL_INPUT read response %b%s", where, result.resp, result.aborted ? " (aborted)" : ""));
+      return;
+    end
+    low = stall_low_at[first % STALL_HISTORY];
+    high = stall_high_at[last % STALL_HISTORY];
+    for (longint edge_number = first + 1; edge_number <= last; edge_number++)
+      if (stall_moved_at[edge_number % STALL_HISTORY] && exact) begin
+        fail($sformatf("bench: %s: STALL_INPUT read from edge %0d to %0d while a brick was in transit", where,
+                       first + 1, last));
+        break;
+      end
+    if (low > STALL_MAX)
+      low = STALL_MAX;
+    if (high > STALL_MAX)
+      high = STALL_MAX;
+    if (exact && low != high)
+      fail($sformatf("bench: %s: STALL_INPUT not fixed by the ports (%0d to %0d)", where, low, high));
+    if (longint'(value) < low || longint'(value) > high)
+      fail($sformatf("%s: STALL_INPUT %0d, expected %0d%s", where, value, low,
+                     (low == high) ? "" : $sformatf(" to %0d", high)));
+    else if (low == high)
+      note($sformatf("%s: STALL_INPUT %0d as expected", where, value));
+    else
+      note($sformatf("%s: STALL_INPUT %0d within %0d to %0d (%0d transit cycles with the source unknown)", where,
+                     value, low, high, stall_unknown));
+  endtask
+
+  // A rise while a brick is in transit, between two reads less than STALL_HISTORY edges apart. Each
+  // read may sample anywhere in its window, so the rise is bounded, not exact.
+  logic [31:0] rise_value;
+  longint rise_first;
+  longint rise_last;
+
+  task automatic stall_rise_start(input string where);
+    check_stall_input(where, 1'b0, rise_value);
+    rise_first = stall_read_first;
+    rise_last = stall_read_last;
+  endtask
+
+  task automatic stall_rise_check(input string where, input longint least);
+    logic [31:0] value;
+    longint low;
+    longint high;
+    check_stall_input(where, 1'b0, value);
+    if (stall_read_last - rise_first >= STALL_HISTORY) begin
+      fail($sformatf("bench: %s: reads %0d edges apart", where, stall_read_last - rise_first));
+      return;
+    end
+    low = stall_low_at[stall_read_first % STALL_HISTORY] - stall_low_at[rise_last % STALL_HISTORY];
+    high = stall_high_at[stall_read_last % STALL_HISTORY] - stall_high_at[rise_first % STALL_HISTORY];
+    if (low < least)
+      fail($sformatf("bench: %s: a rise of %0d to %0d expected, %0d needed", where, low, high, least));
+    if (longint'(value - rise_value) < low || longint'(value - rise_value) > high)
+      fail($sformatf("%s: STALL_INPUT rose by %0d, expected %0d to %0d", where, value - rise_value, low, high));
+    else
+      note($sformatf("%s: STALL_INPUT rose by %0d, expected %0d to %0d", where, value - rise_value, low, high));
+  endtask
+
+  // transit cycles of the transits ended since `first`, from the port edges alone
+  function automatic longint transit_cycles(input int first);
+    longint total;
+    total = 0;
+    for (int index = first; index < stall_transits.size(); index++)
+      total += stall_transits[index].finish - stall_transits[index].start;
+    return total;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------------------------
   task automatic run_workload();
@@ -1166,8 +1343,12 @@ module gce_tb;
     watchdog_cycles = 60000;
     start_reset();
     setup_case("workload");
+    check_stall_input("workload after reset", 1'b1, value);
     in_mode = 0;
     out_mode = 0;
+
+    // The bricks stream back to back, so that brick 1's beats meet brick 0's first bank reads;
+    // the count after one brick is read exactly in the other runs
     for (int brick = 0; brick < case_bricks; brick++)
       queue_brick(brick);
     wait_output(BEATS_OUT * case_bricks, 8000 * case_bricks);
@@ -1197,8 +1378,7 @@ module gce_tb;
     read_expect(ADDR_ERROR, 0);
     read_value(ADDR_STALL_OUTPUT, value);
     note($sformatf("STALL_OUTPUT %0d", value));
-    read_value(ADDR_STALL_INPUT, value);
-    note($sformatf("STALL_INPUT %0d", value));
+    check_stall_input("workload end", 1'b0, value);
   endtask
 
   task automatic run_stalls();
@@ -1212,19 +1392,22 @@ module gce_tb;
     in_mode = 1;
     out_mode = 1;
 
-    // brick 1 prefill arrives late, after brick 0 has left the accumulators
+    // brick 1 prefill arrives late, after brick 0 has left the accumulators; brick 1 starts once
+    // brick 0 is seen to compute, so that its charges count nothing
+    in_stop_at = BEATS_IN;
     queue_brick(0);
     queue_brick(1);
+    wait_input(BEATS_IN, 20000);
+    check_stall_input("stalls brick 0", 1'b1, count_start);
+    wait_output(1, 20000);
     in_stop_at = BEATS_IN + BEATS_CHARGE;
     wait_output(113, 20000);
-    read_value(ADDR_STALL_INPUT, count_start);
+    stall_rise_start("stalls, brick 0 finished");
     tick(800);
     read_value(ADDR_STATUS, status);
     if (status[1] !== 1'b1 || status[4] !== 1'b0)
       fail($sformatf("STATUS %h while brick 1 waits for its prefill: stall 1 and half 1 not loaded expected", status));
-    read_value(ADDR_STALL_INPUT, count_end);
-    if (count_end - count_start < 700)
-      fail($sformatf("STALL_INPUT rose by %0d over about 800 cycles of waiting for a prefill", count_end - count_start));
+    stall_rise_check("stalls, brick 1 waiting for its prefill", 700);
     in_stop_at = -1;
 
     // output held off during a drain while the next two bricks arrive: odd seeds in the last
@@ -1242,7 +1425,7 @@ module gce_tb;
     read_expect(ADDR_BRICKS, 4);
     read_expect(ADDR_ERROR, 0);
     read_value(ADDR_STALL_OUTPUT, count_start);
-    read_value(ADDR_STALL_INPUT, count_end);
+    check_stall_input("stalls end", 1'b0, count_end);
     note($sformatf("STALL_OUTPUT %0d, STALL_INPUT %0d", count_start, count_end));
     if (count_start == 0 || count_end == 0)
       fail("a stall source was never asserted");
@@ -1257,14 +1440,25 @@ module gce_tb;
     in_mode = 2;
     in_interval = 10;
     out_mode = 0;
-    read_value(ADDR_STALL_INPUT, count_start);
-    for (int brick = 0; brick < case_bricks; brick++)
+    check_stall_input("slow_input after reset", 1'b1, count_start);
+
+    // each brick waits at beat 0 until the one before has sent its last plane's first beat, so the
+    // engine waits for every brick from its first beat to its last
+    in_stop_at = in_accepted;
+    for (int brick = 0; brick < case_bricks; brick++) begin
       queue_brick(brick);
+      if (brick > 0)
+        wait_output(BEATS_OUT * (brick - 1) + LAST_PLANE_BEAT + 1, 12000);
+      in_stop_at = BEATS_IN * (brick + 1);
+      wait_input(BEATS_IN * (brick + 1), 12000);
+      check_stall_input($sformatf("slow_input brick %0d", brick), 1'b1, count_end);
+    end
+    in_stop_at = -1;
     wait_output(BEATS_OUT * case_bricks, 12000 * case_bricks);
-    read_value(ADDR_STALL_INPUT, count_end);
-    note($sformatf("STALL_INPUT rose by %0d", count_end - count_start));
-    if (count_end - count_start < 200)
-      fail("STALL_INPUT hardly rose while the engine waited for slow input");
+    check_stall_input("slow_input end", 1'b1, count_end);
+    note($sformatf("STALL_INPUT rose by %0d over %0d transit cycles", count_end - count_start, transit_cycles(0)));
+    if (longint'(count_end - count_start) != transit_cycles(0))
+      fail("STALL_INPUT differs from the transit cycles of bricks sent to a waiting engine");
     read_expect(ADDR_BRICKS, case_bricks);
     tick(1000);
   endtask
@@ -1311,6 +1505,148 @@ module gce_tb;
     note($sformatf("STALL_OUTPUT %0d", value));
     if (value < 100)
       fail($sformatf("STALL_OUTPUT %0d after repeated output holds", value));
+  endtask
+
+  // STALL_INPUT by the rule of release 2.1. Every brick goes to an idle engine, which waits for it
+  // from its first beat to its last, so each count is the sum of the transits seen at the port.
+  task automatic expect_stall_input(input string where, input longint expected);
+    logic [31:0] value;
+    check_stall_input(where, 1'b1, value);
+    if (stall_low != expected)
+      fail($sformatf("bench: %s: model %0d against %0d from the transits", where, stall_low, expected));
+    if (longint'(value) != expected)
+      fail($sformatf("%s: STALL_INPUT %0d, %0d expected", where, value, expected));
+  endtask
+
+  // the transits since index `first`, which must number `count`
+  task automatic transits_since(input int first, input int count, input string where, output longint total);
+    if (stall_transits.size() != first + count)
+      fail($sformatf("bench: %s: %0d transits, %0d expected", where, stall_transits.size() - first, count));
+    for (int index = first; index < stall_transits.size(); index++)
+      note($sformatf("%s: transit from edge %0d to %0d", where, stall_transits[index].start,
+                     stall_transits[index].finish));
+    total = transit_cycles(first);
+  endtask
+
+  task automatic run_stall_input();
+    localparam int PAUSE = 137;
+    longint expected;
+    longint cycles;
+    longint start;
+    longint base;
+    int first;
+    logic [31:0] status;
+    watchdog_cycles = 90000;
+    start_reset();
+
+    // idle after reset
+    expect_stall_input("after reset", 0);
+    setup_case("small");
+    tick(1000);
+    read_value(ADDR_STATUS, status);
+    if (status[1] !== 1'b1)
+      fail($sformatf("STATUS %h while idle after reset: stall expected", status));
+    expect_stall_input("idle after reset", 0);
+
+    // one brick with s_axis_tvalid low for PAUSE cycles after beat 199
+    in_mode = 0;
+    out_mode = 0;
+    base = out_beats;
+    start = in_accepted;
+    first = stall_transits.size();
+    in_stop_at = start + 200;
+    queue_brick(0);
+    wait_input(start + 200, 3000);
+    tick(PAUSE);
+    in_stop_at = -1;
+    wait_input(start + BEATS_IN, 3000);
+    transits_since(first, 1, "paused brick", expected);
+    if (expected < BEATS_IN - 1 + PAUSE)
+      fail($sformatf("bench: paused brick in transit for %0d cycles only", expected));
+    expect_stall_input("paused brick", expected);
+
+    // idle after the job's last brick, computing and then idle
+    tick(1000);
+    expect_stall_input("paused brick computing", expected);
+    wait_output(base + BEATS_OUT, 10000);
+    tick(2000);
+    expect_stall_input("idle after the last brick", expected);
+
+    // core reset after beat 300 of a brick, then the first brick after the release
+    start = in_accepted;
+    queue_brick(1);
+    wait_input(start + 301, 3000);
+    rst_n = 1'b0;
+    drop_expected();
+    tick(RESET_CYCLES);
+    rst_n = 1'b1;
+    in_queue.delete();
+    in_pushed = in_accepted;
+    in_stop_at = in_accepted;
+    in_restart = 1'b1;
+    tick(4);
+    expect_stall_input("after a core reset in mid-brick", 0);
+    write_expect(ADDR_SHIFT, case_shift);
+    tick(300);
+    expect_stall_input("idle after the core reset", 0);
+    base = out_beats;
+    start = in_accepted;
+    queue_brick(1);
+    in_stop_at = -1;
+    wait_input(start + BEATS_IN, 3000);
+    transits_since(0, 1, "first brick after the core reset", expected);
+    expect_stall_input("first brick after the core reset", expected);
+    wait_output(base + BEATS_OUT, 10000);
+
+    // AXI4-Lite resets between bricks, while beats flow and while a brick waits at beat 400
+    axil_reset_pulse();
+    expect_stall_input("after an AXI4-Lite reset between bricks", expected);
+    base = out_beats;
+    start = in_accepted;
+    first = stall_transits.size();
+    in_stop_at = start + 400;
+    queue_brick(0);
+    wait_input(start + 250, 3000);
+    axil_reset_pulse();
+    wait_input(start + 400, 3000);
+    tick(20);
+    axil_reset_pulse();
+    tick(20);
+    in_stop_at = -1;
+    wait_input(start + BEATS_IN, 3000);
+    transits_since(first, 1, "brick with AXI4-Lite resets", cycles);
+    expected += cycles;
+    expect_stall_input("brick with AXI4-Lite resets", expected);
+    wait_output(base + BEATS_OUT, 10000);
+    axil_reset_pulse();
+    expect_stall_input("after an AXI4-Lite reset after the brick", expected);
+
+    // tlast on beat 300 ends the transit, so the read in the pause after it is exact, and beat 301
+    // starts another that ends at beat 639
+    base = out_beats;
+    start = in_accepted;
+    first = stall_transits.size();
+    in_stop_at = start + 301;
+    queue_brick(1, 1'b1);
+    wait_input(start + 301, 3000);
+    tick(PAUSE);
+    transits_since(first, 1, "beats 0 to 300", cycles);
+    expect_stall_input("malformed brick, paused after tlast on beat 300", expected + cycles);
+    tick(PAUSE);
+    in_stop_at = -1;
+    wait_input(start + BEATS_IN, 3000);
+    transits_since(first, 2, "malformed brick", cycles);
+    expected += cycles;
+    expect_stall_input("malformed brick", expected);
+    note($sformatf("malformed brick: %0d cycles from beat 0 to beat 639, %0d of them in transit",
+                   stall_transits[first + 1].finish - stall_transits[first].start,
+                   stall_transits[first + 1].finish - stall_transits[first + 1].start +
+                   stall_transits[first].finish - stall_transits[first].start));
+    wait_output(base + BEATS_OUT, 10000);
+    read_expect(ADDR_ERROR, 32'h1);
+    write_expect(ADDR_ERROR, 32'h1);
+    expect_stall_input("end", expected);
+    read_expect(ADDR_BRICKS, 3);
   endtask
 
   // time of one write transfer, from the request on the port to its response
@@ -1735,6 +2071,7 @@ module gce_tb;
     read_expect(ADDR_SHIFT, 32'h0);
     read_expect(ADDR_BRICKS, 32'h0);
     read_expect(ADDR_STALL_OUTPUT, 32'h0);
+    read_expect(ADDR_STALL_INPUT, 32'h0);
     read_expect(ADDR_ERROR, 32'h0);
     read_expect(ADDR_SATURATED, 32'h0);
     read_expect(ADDR_STATUS, 32'h0, 32'h0000_001D);
@@ -1823,7 +2160,9 @@ module gce_tb;
     write_expect(kernel_addr(3, level), 32'h0000_7FFF ^ {16'h0, kernel_shadow[3][level]}, 4'hF, RESP_SLVERR);
     read_expect(kernel_addr(100, 0), 32'h0, '1, RESP_SLVERR);
 
-    // malformed brick: kind flipped on beats 100 and 600, tlast on beat 300
+    // malformed brick: kind flipped on beats 100 and 600, tlast on beat 300; sent once brick 0 is
+    // seen to compute, so that its transit counts nothing
+    wait_output(1, 10000);
     queue_brick(1, 1'b1);
     wait_input(2 * BEATS_IN, 10000);
     read_expect(ADDR_ERROR, 32'h1);
@@ -1859,13 +2198,14 @@ module gce_tb;
     read_value(ADDR_STALL_OUTPUT, second);
     if (second != first)
       fail("STALL_OUTPUT rose with no back-pressure");
-    // an idle engine waits for a brick, so the missing-brick source is asserted
-    read_value(ADDR_STALL_INPUT, first);
+    // an idle engine waits for a brick, so the missing-brick source is asserted, but with no brick
+    // in transit nothing is counted
+    check_stall_input("registers, idle", 1'b1, first);
     tick(300);
-    read_value(ADDR_STALL_INPUT, second);
+    check_stall_input("registers, 300 cycles later", 1'b1, second);
     read_value(ADDR_STATUS, status);
-    if (second - first < 290)
-      fail($sformatf("STALL_INPUT rose by %0d over about 300 idle cycles", second - first));
+    if (second != first)
+      fail($sformatf("STALL_INPUT rose by %0d over 300 idle cycles", second - first));
     if (status[1] !== 1'b1)
       fail($sformatf("STATUS %h while idle: stall expected", status));
   endtask
@@ -2187,13 +2527,18 @@ module gce_tb;
     queue_brick(3);
     format_expected = 1'b0;
     check_report("first reads after the core reset", 1'b1, done_cycle);
+    check_stall_input("saturation, after the core reset", 1'b1, value);
     write_expect(ADDR_SHIFT, case_shift);
     tick(800);
     check_report("800 cycles after the core reset", 1'b1, done_cycle);
+    check_stall_input("saturation, 800 cycles after the core reset", 1'b1, value);
 
     // brick 1 again, malformed, then brick 2 with holds over plane ends and brick 3 with random
-    // back-pressure
+    // back-pressure; brick 2 waits at beat 0 for a read
     format_expected = 1'b1;
+    in_stop_at = start + BEATS_IN;
+    wait_input(start + BEATS_IN, 20000);
+    check_stall_input("saturation, brick 1 after the core reset", 1'b1, value);
     in_stop_at = start + 2*BEATS_IN - 1;
     brick_report("saturate_both brick 1 after the reset", base + BEATS_OUT, start + 3*BEATS_IN - 1);
     out_mode = 3;
@@ -2206,8 +2551,7 @@ module gce_tb;
     note($sformatf("STALL_OUTPUT %0d since the core reset", value));
     if (value == 0)
       fail("bench: no back-pressure after the core reset");
-    read_value(ADDR_STALL_INPUT, value);
-    note($sformatf("STALL_INPUT %0d since the core reset", value));
+    check_stall_input("saturation end", 1'b0, value);
     if (value == 0)
       fail("bench: no missing-brick stall after the core reset");
     if (!report_error)
@@ -2249,6 +2593,7 @@ module gce_tb;
       "registers": run_registers();
       "backpressure": run_backpressure();
       "saturation": run_saturation();
+      "stall_input": run_stall_input();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         known = 1'b0;

@@ -598,6 +598,32 @@ module stall_run_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
+  // Input stall count: cycles of the missing-brick source while a brick is in transit at the port,
+  // from the edge after a brick's first beat to the edge of its beat with tlast
+  // ---------------------------------------------------------------------------------------------
+  bit in_transit = 1'b0;
+  longint input_stall_cycles = 0;
+  longint input_transits = 0;
+  int pause_brick = -1;
+  bit pause_read = 1'b0;
+
+  // missing_previous holds the source in the cycle that ends at this edge
+  always @(posedge clk) begin : input_stall_count
+    if (in_transit && missing_previous)
+      input_stall_cycles++;
+    if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+      if (!in_transit && !s_axis_tlast)
+        input_transits++;
+      in_transit = !s_axis_tlast;
+    end
+    if (!rst_n) begin
+      in_transit = 1'b0;
+      input_stall_cycles = 0;
+      input_transits = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
   // Top's guarantees at the pins of every tile, read at the falling edge before the rising edge
   // that takes them, which is edge cycle + 1
   // ---------------------------------------------------------------------------------------------
@@ -1118,6 +1144,14 @@ module stall_run_tb;
       end
     if ($test$plusargs("core_reset"))
       core_reset_beat = $urandom_range(BEATS_OUT / 2, (bricks - 1) * BEATS_OUT);
+
+    // one brick waits before its beat 0, with the brick before it loaded while its predecessor
+    // computes, so that STALL_INPUT is read between transits with the engine busy or just idle
+    pause_brick = $urandom_range(2, bricks - 2);
+    late_beat[pause_brick] = pause_brick * BEATS_IN;
+    late_cycles[pause_brick] = $urandom_range(500, 3000);
+    late_drained[pause_brick] = 1'b0;
+    late_beat[pause_brick - 1] = -1;
     $display("RUN START seed %0d bricks %0d levels %b", seed, bricks, levels_used);
 
     // resets at the minimum length, then the kernel lanes in use and the shifts
@@ -1140,6 +1174,14 @@ module stall_run_tb;
 
     while (out_beats < bricks * BEATS_OUT) begin
       tick();
+      if (!pause_read && late_active && late_brick == pause_brick && !in_transit) begin
+        longint counted;
+        counted = input_stall_cycles;
+        axil_read(ADDR_STALL_INPUT, value);
+        $display("BETWEEN STALL_INPUT %0d counted %0d %0d open %0d brick %0d cycle %0d", value, counted,
+                 input_stall_cycles, in_transit, pause_brick, cycle);
+        pause_read = 1'b1;
+      end
       if (core_reset_beat >= 0 && out_beats >= core_reset_beat) begin
         core_reset_beat = -1;
         tick($urandom_range(0, 728));
@@ -1163,6 +1205,7 @@ module stall_run_tb;
     $display("REGISTER STALL_OUTPUT %0d", value);
     axil_read(ADDR_STALL_INPUT, value);
     $display("REGISTER STALL_INPUT %0d", value);
+    $display("COUNTED STALL_INPUT %0d transits %0d open %0d", input_stall_cycles, input_transits, in_transit);
     axil_read(ADDR_ERROR, value);
     $display("REGISTER ERROR %0d", value);
     axil_read(ADDR_SATURATED, value);

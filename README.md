@@ -23,10 +23,13 @@ and registers is release 2.0's.
 The change is a metal-only ECO on release 2.0's routed top, so the chip keeps
 release 2.0's base masks (doc/plan.rst, section Metal-only ECO;
 doc/integration.rst, section Release 2.1). Release 2.0's RTL and scripts
-are unchanged, and `make` still rebuilds its database. The RTL, bench and
-check changes are the patch `eco/stall_input.patch`, which make applies to a
-copy; the layout change is `eco/stall_input.tcl`, run by the stage
-`flow/metal_eco.tcl` on the routed top. No cell was added, removed, resized
+are unchanged, and `make` still rebuilds its database. At b044029 the RTL,
+bench and check changes are the patch `eco/stall_input.patch`, which make
+applies to a copy, and the layout change is `eco/stall_input.tcl`, run by the
+stage `flow/metal_eco.tcl` on the routed top. After release 2.1 the change is
+part of the RTL, model, bench and checks, and the patch, change script and
+ECO configuration have left the head; `make signoff` at b044029 builds
+release 2.1. No cell was added, removed, resized
 or moved, and the tiles are release 2.0's. Six spares of the top were taken,
 all in the west interface area:
 
@@ -276,15 +279,15 @@ the same way, with `make handoff`, and release 2.1 as release 1.2, with
 
     make help               the flow's targets
     make gce_tile-gds       one level through a stage
-    make signoff            every level to GDS, both sign-off runs and the own checks, then release 2.1's ECO and its sign-off
+    make signoff            every level to GDS, the sign-off runs and the own checks
     make own-checks         the project's own checks on the routed levels
     make spares             each level's spare cells by kind and place, and their pictures
     make handoff            the hand-off folder, build/handoff
     make ir-offsets-fine    the top's IR drop over the bump grid's period at 12.5 um steps and finer around the worst
     make check-saturated-limit  SATURATED counted past its limit (about 13 minutes)
     make tile-views-compare the tile's views from the flow's extraction against the sign-off set
-    make eco-signoff        release 2.1's metal-only ECO on the routed top, its sign-off, masks, spares and own checks
-    make eco-handoff        release 2.1's hand-off folder, build/eco/levels/handoff
+    make eco-signoff        an ECO on the routed top (ECO_PATCH, ECO_CONFIG, and ECO_CHANGE for a metal-only one), its sign-off, masks, spares and own checks
+    make eco-handoff        the ECO's hand-off folder, build/eco/levels/handoff
     make eco-masks          the GDS layers of the ECO's top that differ from the start's
     make eco-spares         the top's spares on the ECO's layout, taken and free, with their picture
     make ci                 the test command that CI runs
@@ -305,10 +308,9 @@ lock,design,bench,coverage,mutants` on both levels, the random-stall run, the
 tile's flow through scan stitching after global placement with its floorplan
 and scan check, the equivalence check of that netlist with the RTL, and
 `signoff run --early` on both levels, the top on its synthesized netlist with
-the tile's views from the sign-off's extraction, and then applies the ECO's
-patch to a copy and runs `signoff run --only lock,design,bench` on the ECO's
-configuration. From a clean clone with an empty home folder it took
-12.9 minutes at commit fc3d194.
+the tile's views from the sign-off's extraction. From a clean clone with an
+empty home folder it took 12.9 minutes at commit fc3d194, which also ran
+release 2.1's ECO configuration's function checks.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
@@ -325,7 +327,6 @@ installed (`$FLOW_HOME/platforms/asap7`); nothing of the kit is copied here.
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | cases written by model/make_cases.py |
 | tests/fixtures/ | release 1.2's top abstract, the reference of the pin check |
-| eco/ | release 2.1's ECO: the patch that make applies to a copy in build/eco/src, and the change script of the metal-only stage |
 | constraints/ | SDC by level and mode |
 | flow/ | one script per layout stage |
 | scripts/ | the project's own checks, the hand-off rules and generators |
