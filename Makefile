@@ -52,6 +52,12 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 # they give 1.4 to 1.9 times a BUFx2's delay for their area
 HOLD_CELLS := HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
+# Speed grade that synthesis and layout are built for, as the core period in
+# ps. Sign-off times the same layout at both grades, 889 ps (1.125 GHz) and
+# 800 ps (1.25 GHz).
+CORE_PERIOD ?= 889
+export CORE_PERIOD
+
 MAX_FANOUT := 24
 SCAN_MAX_LENGTH := 256
 
@@ -121,7 +127,7 @@ flow_settings = DESIGN_NAME=$(1) \
   LIB_FILES_FF='$(FF_LIBS) $($(1)_MACRO_LIBS_FF)' \
   LIB_FILES_TT='$(TT_LIBS) $($(1)_MACRO_LIBS_TT)' \
   RCX_RULES=$(RCX_RULES) \
-  SDC_FILE=constraints/$(1)_func.sdc \
+  SDC_FILE=constraints/$(1)_func.sdc CORE_PERIOD=$(CORE_PERIOD) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_CELLS='$(HOLD_CELLS)' \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$($(1)_MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=M4 \
   PLACE_DENSITY=$($(1)_PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) \
@@ -140,7 +146,7 @@ endef
 # $(1) level
 define level_rules
 $(BUILD)/$(1)/synth.inputs: $($(1)_RTL) $($(1)_MACRO_LIBS) $(SYNTH_SCRIPT) $(call sdc_files,$(1)) FORCE
-	$$(call content_hash,$$(filter-out FORCE,$$^),$(call synth_settings,$(1)))
+	$$(call content_hash,$$(filter-out FORCE,$$^),$(call synth_settings,$(1)) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	@echo "== $(1) synth"
@@ -318,12 +324,13 @@ $(foreach level,$(LEVELS),$(eval $(level)-spares: $(BUILD)/$(level)/$$(SPARES_ST
     || { grep FAIL $(BUILD)/$(level)/logs/spares.log; exit 1; }))
 
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
-# sign-off command on each level and the project's own checks. Every step
-# runs; the target fails at the end if any of them failed.
+# sign-off command on each level at both speed grades, one run at a time for
+# memory, and the project's own checks. Every step runs; the target fails at
+# the end if any of them failed.
+SIGNOFF_CONFIGS := gce_tile gce_top gce_tile_1250 gce_top_1250
 signoff: gce_tile-gds gce_tile-views gce_top-gds
 	@failed=0; \
-	signoff run signoff/gce_tile.toml || failed=1; \
-	signoff run signoff/gce_top.toml || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || failed=1; done; \
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 

@@ -1,7 +1,10 @@
 # gce_tile, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+# The speed grade sets the period: 889 ps for 1.125 GHz, 800 ps for 1.25 GHz.
+# Every port delay below is fixed in time and does not follow it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,11 +1,14 @@
 # gce_top, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+# The speed grade sets the period: 889 ps for 1.125 GHz, 800 ps for 1.25 GHz.
+# Every port delay below is fixed in time and does not follow it.
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 
 # AXI4-Lite clock
 # The divider's clock gate opens in every second clk cycle, so clk_axil is one
-# high phase of clk in two cycles: clk edges 1, 2 and 5, a 1778 ps period.
+# high phase of clk in two cycles: clk edges 1, 2 and 5, two core periods.
 create_generated_clock -name clk_axil -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_control.u_divider.u_gate.u_icg/GCLK]
 
@@ -83,6 +86,6 @@ set_input_delay -clock clk -min 0 $resets
 # Both resets assert asynchronously and release through two-flop
 # synchronizers, so their paths need a bound, not a clocked budget: one core
 # period from the port, and no hold check.
-set_max_delay -ignore_clock_latency -from $resets 889
+set_max_delay -ignore_clock_latency -from $resets $core_period
 # Asynchronous reset inputs: the synchronizers take care of the release.
 set_false_path -hold -from $resets

@@ -9,6 +9,7 @@ gds = "build/gce_tile/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_tile_func.sdc"]
+vars = { CORE_PERIOD = "889" }
 
 [[mode]]
 name = "shift"

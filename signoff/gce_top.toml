@@ -9,6 +9,7 @@ gds = "build/gce_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_top_func.sdc"]
+vars = { CORE_PERIOD = "889" }
 
 [[mode]]
 name = "shift"

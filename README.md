@@ -308,9 +308,10 @@ lock,design,bench,coverage,mutants` on both levels, the random-stall run, the
 tile's flow through scan stitching after global placement with its floorplan
 and scan check, the equivalence check of that netlist with the RTL, and
 `signoff run --early` on both levels, the top on its synthesized netlist with
-the tile's views from the sign-off's extraction. From a clean clone with an
-empty home folder it took 12.9 minutes at commit fc3d194, which also ran
-release 2.1's ECO configuration's function checks.
+the tile's views from the sign-off's extraction, and the same function
+checks (without coverage and mutants) and early runs on the 1.25 GHz
+configurations. From a clean clone with an empty home folder it took
+12.9 minutes at commit fc3d194, before the 1.25 GHz configurations.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
