@@ -300,3 +300,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - 0
      - 1,658 tile, 3,811 top
+   * - `release 2.1's layouts at 800 ps <28_release_2_1_at_800ps.rst>`_
+     - b9379ca
+     - both, the top as release 2.1's ECO
+     - sign-off timing at 800 ps and flat paths by class on the routed layouts, before any change
+     - -61.6 tile, -40.5 top
+     - -4,541 tile, -1,443 top
+     - +11.5 tile, +12.3 top (FF)
+     - n/a
+     - n/a
+     - 1,658 tile, 3,811 top

@@ -86,6 +86,22 @@ check-flat-timing: $(CHECK_PARASITICS)
 	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/flat_timing.tcl,flat_timing,$(corner),CHECK_CLOCKS=$(FLAT_CLOCKS)))
 	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_$(corner).txt))
 
+# Worst paths by class, flat, setup at SS and hold at FF: a report for the
+# run records, not a check. CLASS_TOP_SPEF may name other parasitics of the
+# top, with % for the corner in capitals (the sign-off's: SS.spef, FF.spef).
+CLASS_WINDOW ?= 150
+CLASS_TOP_SPEF ?=
+class_top_spef = $(if $(CLASS_TOP_SPEF),CHECK_TOP_SPEF=$(subst %,$(call upper_corner,$(1)),$(CLASS_TOP_SPEF)))
+
+class-timing: $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/class_timing_*.txt
+	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/class_timing.tcl,class_timing,$(corner),\
+	  CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_WINDOW=$(CLASS_WINDOW) $(call class_top_spef,$(corner))))
+	@for corner in $(CHECK_CORNERS); do tail -n 1 $(CHECKS)/class_timing_$$corner.txt | grep -q '^CLASS TIMING DONE$$' \
+	  || { echo "FAIL $(CHECKS)/class_timing_$$corner.txt:"; tail -n 3 $(CHECKS)/class_timing_$$corner.txt; exit 1; }; done
+	@echo "class timing in $(CHECKS)/class_timing_ss.txt and _ff.txt"
+
 # Capture mode, flat: scan_en and the resets as timed inputs, setup and
 # recovery at SS, hold and removal at FF. Every handshake register with a
 # clear has a scan mux and a clear gate on scan_en.
@@ -238,6 +254,6 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-.PHONY: own-checks mutant-proofs ir-offsets ir-offsets-fine check-saturated-limit $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks class-timing mutant-proofs ir-offsets ir-offsets-fine check-saturated-limit $(addprefix check-,$(OWN_CHECKS))
 
 endif
