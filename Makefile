@@ -53,9 +53,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
 HOLD_CELLS := HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 
 # Speed grade that synthesis and layout are built for, as the core period in
-# ps. Sign-off times the same layout at both grades, 889 ps (1.125 GHz) and
-# 800 ps (1.25 GHz).
-CORE_PERIOD ?= 889
+# ps: the faster grade, 800 ps (1.25 GHz). Sign-off times the same layout at
+# both grades, 889 ps (1.125 GHz) and 800 ps.
+CORE_PERIOD ?= 800
 export CORE_PERIOD
 
 MAX_FANOUT := 24

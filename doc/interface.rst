@@ -26,17 +26,20 @@ Clocks
      - period
    * - ``clk``
      - port ``clk``
-     - 889 ps (1.125 GHz) in functional mode, 5.0 ns in scan shift
+     - 800 ps (1.25 GHz) or 889 ps (1.125 GHz) by speed grade in functional
+       mode, 5.0 ns in scan shift
    * - ``clk_axil``
      - a clock gate on ``clk``, enabled in every other cycle by a ``clk``
        register (functional mode only)
-     - 1,778 ps (562.5 MHz)
+     - two ``clk`` periods, 1,600 ps (625 MHz) or 1,778 ps (562.5 MHz)
 
 Every rising edge of ``clk_axil`` is also a rising edge of ``clk``, and a path
 between the two domains is an ordinary single-cycle ``clk`` path.
 ``clk_axil`` is the generated clock on the gate's output, on edges 1, 2 and 5
 of ``clk``. The gate passes one ``clk`` pulse in two, so ``clk_axil`` is high
-for 445 ps out of 1,778 ps. Only rising edges are used.
+for half a ``clk`` period in two (400 ps of 1,600 ps at 1.25 GHz). Only rising
+edges are used. The two speed grades are one design with the same cycles at
+every port and register, and differ in the clock alone.
 
 The chip's control fabric drives the AXI4-Lite port from across the die, and
 its copy of ``clk_axil`` must rise on the same ``clk`` edges as ours. Two

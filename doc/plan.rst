@@ -460,7 +460,8 @@ That leaves a core 319.68 um wide. Four tiles and three channels of 5.4 um
 the west end is the interface area. The top's own cells at 58% would need
 4,150 um2, about a fifth of the 21,600 um2 left beside the tiles and macros,
 so the spine and west area keep plenty of room for the clock trunk, buffers
-and routing.
+and routing. These are the sizes of the first layouts; release 3.0's tile is
+sized for 800 ps and fitted into the same die (section Speed grades).
 
 Placement
 ~~~~~~~~~
@@ -1242,11 +1243,12 @@ Targets
    * - item
      - target
    * - core clock
-     - 889 ps at SS, 0.63 V, 100 C, and hold at FF as well, with 5% OCV
+     - 800 ps (1.25 GHz) and 889 ps (1.125 GHz) on the same layout, at SS,
+       0.63 V, 100 C, and hold at FF as well, with 5% OCV
    * - clock uncertainty
      - 27 ps setup, 8 ps hold
    * - setup at SS after placement
-     - worst slack no worse than -45 ps (5% of 889 ps), with scan flops,
+     - worst slack no worse than -40 ps (5% of 800 ps), with scan flops,
        clock gates, OCV and uncertainty in
    * - tile boundary
      - every path across a tile pin starts or ends at a register beside the
@@ -1263,11 +1265,13 @@ Targets
    * - static IR drop
      - 0.5% in the tile and 2.5% in the top, of 0.7 V
    * - power
-     - at most 118 mW at the top on the workload run, typical corner
+     - at most 131 mW at 1.25 GHz and 118 mW at 1.125 GHz at the top on the
+       workload run, typical corner
    * - SLVT cells
      - at most 25%, aiming at 15%
    * - tile utilization and shape
-     - 58%, 1.2:1, channels between tiles at most 10 um
+     - about 58% (54% to 62% after routing), 1.2:1, channels between tiles
+       at most 10 um
    * - routing layers
      - M1 to M6 in the tile, M1 to M7 in the top, M8 and M9 for power
    * - scan chains
@@ -1613,6 +1617,115 @@ can be as short as 8 edges, which S1 shows is too short for mutant 11: a
 flag left in the stages from before the reset would then be counted. The
 design itself counts only valid slots, and ``test_mode`` is held at 0 in
 operation.
+
+Speed grades
+------------
+
+The engine is sold in two parts, at 1.125 GHz (889 ps) and at 1.25 GHz
+(800 ps), both at SS, 0.63 V and 100 C, with ``clk_axil`` at two ``clk``
+periods in each. One layout of each level serves both parts, so the chip
+places the same engine with the same abstract in either. Synthesis and
+layout are built for 800 ps (``CORE_PERIOD`` in the Makefile), and the
+sign-off times the same databases at both periods: ``gce_tile`` and
+``gce_top`` at 889 ps, ``gce_tile_1250`` and ``gce_top_1250`` at 800 ps. The
+functional constraints take the period from ``CORE_PERIOD``, which each
+configuration sets. Every other figure of the requirements holds at both
+grades unchanged.
+
+The port delays are fixed in time, so the faster part leaves less inside
+the block. A stream input has 800 - 400 - 27 = 373 ps to its register
+against 462 ps at 889 ps, and an AXI4-Lite input 1,600 - 890 - 27 = 683 ps
+against 861 ps.
+
+What the grade changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's layouts timed at 800 ps missed by 61.6 ps in the tile and
+40.5 ps at the top (runs/28). The tile's misses were in the multiplier's two
+stages and the accumulate loop, all logic depth. Synthesis had built their
+adders as ripple chains of 22 to 30 cells for 889 ps, with no wire or clock
+to speak of. The top's were at the stream ports, where ``s_axis_tvalid``
+passes 12 cells to the input FIFO's ready register and the write enables of
+its 528 entry flops.
+
+Synthesized for 800 ps, the same RTL closes both levels (runs/29), so no
+stage, register or cycle changes:
+
+* the operand pipeline and the MAC column keep their tables (sections
+  Operand pipeline and MAC column), with operand latency 5 for word 0 and
+  4 for the rest, and no register ahead of the multiplier inputs;
+* the freeze latency stays 3 cycles and the output FIFO's threshold keeps
+  its count of those cycles;
+* a brick still takes 5,832 cycles of compute and the same turnaround;
+* the drain, the potential unit and the streams keep their cycles, and so
+  do the registers and resets of *Bignay-GCE interface*.
+
+The layout changes in three places:
+
+* the tile's core is sized for the cells after repair (Tile outline below);
+* the top keeps release 2.0's die of 324 x 162 um, and the tiles and
+  memories are fitted into it, so the spine bands and the west area follow
+  from the tile (Top outline below);
+* the last repair before fill keeps a fifth of the cells' slew limit in hand,
+  because the sign-off's extraction, with via resistance, read slews up to
+  16% over the flow's on a weak driver of a long net (runs/29).
+
+Tile outline
+~~~~~~~~~~~~
+
+Synthesized for 800 ps the tile has 1,437 um2 of cells, 1,578 um2 with the
+scan flops counted, against 1,398 and 1,538 um2 for 889 ps. From synthesis
+to the routed tile the tree, hold and timing repairs add about 9%, so a core
+at 58% of the synthesized area would end at 62%, the top of the band. The
+floorplan sizes the core for 61% after repair instead: 1,578 x 1.09 / 0.61 =
+2,820 um2, which at 1.2:1 and an even row count is 180 rows (48.6 um) of
+1,081 sites (58.37 um), and with the 1.08 um margins a die of 60.53 x
+50.76 um (3,073 um2, against the goal of 3,100 um2). That is about 56% at
+the floorplan. The routed tile of runs/29 has 1,718 um2 of cells in
+2,837 um2 of core, 60.6%.
+
+Top outline
+~~~~~~~~~~~
+
+The top's die stays 324 x 162 um with the same pins. Two tiles of 50.76 um
+and a 42.0 um memory leave 2 x 7.08 um of the 157.68 um core height for the
+spine's logic bands, 26 rows each against 30 before. Four tiles and three
+channels of 5.4 um take 258.3 um of the core width, which leaves 61.3 um at
+the west end for the interface area, against 66.7 um. The potential
+memories and their channel take 53.4 um of it, as before. Each tile's place
+is taken down to 0.432 um, a common step of the sites and the M5 tracks, so
+the channels come out between 5.4 and 5.8 um, within the 10 um limit.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload run's power follows the clock, except the 3 mW that the
+requirements add to each memory. Of release 2.1's 106.9 mW at 1.125 GHz,
+33 mW are those adders and 73.9 mW scale with the clock, which gives
+33 + 73.9 x 1.25 / 1.125 = 115.1 mW at 1.25 GHz, plus the leakage of the
+larger tile, against 131 mW. The 1.125 GHz part on the same layout is
+estimated at about 108 mW against 118 mW. These are estimates until the
+workload run is timed on the new layouts.
+
+The top's drop at the rule's offset was 1.88% and its worst over the bump
+grid 2.32%, both at 106.9 mW. If the drop followed the whole current, 1.25
+GHz would bring the worst offset to about 2.5%, the top's share. The
+memories' share of the current does not grow, and they set the drop in the
+spine, so the worst offset is expected a little under that. It is judged at
+1.25 GHz power over the whole grid (``make ir-offsets-fine``), which also
+bounds the 1.125 GHz part. If it goes over, the M8 and M9 mesh over the
+spine is made denser, and doc/integration.rst says what the chip's grid must
+then give.
+
+Figures at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup and the power of the workload run are measured at both periods.
+Hold, the clock tree's insertion, skew and slew, the SLVT share,
+utilization, channels, pins, scan chains, freeze and operand latencies do
+not depend on the period of one layout, so the 800 ps run gives them for both
+parts. Flat timing into the tiles runs at both periods.
+
 
 Functional ECO
 --------------

@@ -58,7 +58,9 @@ set before [cell_states]
 # the functional mode does, so that its scene gives them nothing new to repair.
 global_route -start_incremental
 in_capture_mode {set_case_analysis 0 [get_ports {scan_en test_mode}]}
-repair_design
+# The sign-off's extraction, with via resistance, read slews up to 16% over
+# this one's on weak drivers of long nets, so a fifth of the limit is kept.
+repair_design -slew_margin 20
 repair_timing -setup
 repair_hold -hold_margin 10
 

@@ -1,4 +1,4 @@
-# gce_tile floorplan: a 1.2:1 core at 58% utilization with every pin on the north edge
+# gce_tile floorplan: a 1.2:1 core at 56% utilization with every pin on the north edge
 
 source flow/setup.tcl
 
@@ -21,12 +21,16 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set utilization 0.58
+# At 800 ps the tree, hold and timing repairs add about 9% to the synthesized
+# area, so a core at 58% of it would end at 62%, the top of the band. The
+# core is sized for 61% after repair instead, about 56% at the floorplan.
+set repair_growth 1.09
+set utilization 0.61
 set aspect 1.2
 set row_height 0.27
 set site_width 0.054
 
-set core_area [expr {$cell_area / $utilization}]
+set core_area [expr {$cell_area * $repair_growth / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 set rows [expr {$rows + $rows % 2}]
 set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]

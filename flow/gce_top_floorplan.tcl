@@ -46,24 +46,30 @@ lassign [size_of $bank(0)] memory_width memory_height
 lassign [size_of $kernel] kernel_width kernel_height
 
 # Sizes
+# The die is release 2.0's, 324 x 162 um, which the chip's floorplan holds
+# for both speed grades, so the tiles and memories are fitted into it.
 # Channels between tiles stay well under the 10 um limit. A memory pair's
 # channel holds the read registers, the rotator and the hold buffers of both
-# memories' pins; the spine keeps a band of rows above and below the memories.
+# memories' pins; the spine keeps a band of rows above and below the
+# memories, of what the tiles leave.
 set row 0.27
 set site 0.054
 set margin [expr {8 * $row}]
+set die_width 324.0
+set die_height 162.0
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set tile_channel [expr {100 * $site}]
 set pair_channel [expr {370 * $site}]
-set spine_band [expr {30 * $row}]
-
-set spine_height [expr {$memory_height + 2 * $spine_band}]
-set core_height [expr {2 * $tile_height + $spine_height}]
-set core_height [expr {ceil($core_height / (2 * $row) - 1e-6) * 2 * $row}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {ceil(2.0 * $die_height / $site) * $site}]
-set core_width [expr {$die_width - 2 * $margin}]
+set spine_band [expr {floor(($core_height - 2 * $tile_height - $memory_height) / 2 / $row + 1e-6) * $row}]
+if {$spine_band < 20 * $row} {
+  error "tiles of [format %.2f $tile_height] um leave a spine band of [format %.2f $spine_band] um, under 20 rows"
+}
 set tiles_width [expr {4 * $tile_width + 3 * $tile_channel}]
 set west_width [expr {$core_width - $tiles_width}]
+if {$west_width < 2 * $memory_width + $pair_channel + 4.0} {
+  error "tiles of [format %.2f $tile_width] um leave a west area of [format %.1f $west_width] um, too narrow for the potential memories"
+}
 puts "Top die [format %.2f $die_width] x [format %.2f $die_height] um, west area [format %.1f $west_width] um"
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -76,12 +82,20 @@ proc on_grid {value step} {
 }
 
 # Tiles: flush with the east edge of the core
+# The macro placer moves a tile onto the M5 tracks (0.048 um) as well as the
+# sites, so each place is taken down to a common step of both, 0.432 um,
+# counted from the east edge, and stays inside the core.
 set core_left $margin
 set core_bottom $margin
 set core_top [expr {$die_height - $margin}]
-set tiles_left [expr {$core_left + $west_width}]
+set core_right [expr {$die_width - $margin}]
+set tile_step 0.432
 for {set column 0} {$column < 4} {incr column} {
-  set x [on_grid [expr {$tiles_left + $column * ($tile_width + $tile_channel)}] $site]
+  set x [expr {$core_right - (4 - $column) * $tile_width - (3 - $column) * $tile_channel}]
+  set x [expr {floor($x / $tile_step + 1e-6) * $tile_step}]
+  if {$column == 0} {
+    set tiles_left $x
+  }
   place_macro -macro_name [$tile([expr {2 * $column}]) getName] -location [list $x $core_bottom] -orientation R0
   place_macro -macro_name [$tile([expr {2 * $column + 1}]) getName] \
     -location [list $x [expr {$core_top - $tile_height}]] -orientation MX

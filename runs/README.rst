@@ -310,3 +310,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - 1,658 tile, 3,811 top
+   * - `both levels synthesized for 800 ps <29_synthesis_at_800ps.rst>`_
+     - b2bd7e8
+     - both
+     - GDS of both levels for 800 ps, sign-off timing at 800 ps (both) and 889 ps (top): every timing check passed
+     - +25.1 tile, +15.2 top
+     - 0
+     - +11.7 tile, +12.4 top (FF)
+     - n/a
+     - n/a
+     - 1,718 tile, about 3,960 top
