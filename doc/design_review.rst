@@ -11,7 +11,9 @@ release 1.0, which led to the memories' clock gates. Row 21 is the change
 asked for release 1.2, rows 22 to 27 the changes of release 2.0, and rows 28
 to 32 come from the review of two of them, the spare cells and full scan.
 Row 33 followed from row 32's check, and row 34 is the review of release
-2.1's metal-only change.
+2.1's metal-only change. Rows 35 to 44 come from the review of the 1.25 GHz
+speed grade (*Bignay-GCE specification*, section Speed grades), which found
+the plan's claim of no pipeline change to hold.
 
 Bench runs are the named runs of the top-level testbench (*Bignay-GCE
 specification*, section Verification). All ten pass in the whole sign-off
@@ -443,6 +445,100 @@ bumps).
        (``make check-input-stall-mutants`` in the ECO's copy); equivalence
        of the ECO's netlist with the patched RTL's synthesis, and the
        forced-stall probe's freeze latency on the patched RTL
+   * - 35
+     - The top's worst drop over the bump grid was 2.32% at 106.9 mW. At the
+       1.25 GHz estimate of 116 mW it scales to 2.52%, over the top's 2.5%
+       share, and near the tiles, where nearly all the current follows the
+       clock, any offset at 2.22% or more goes over. The plan offered a
+       denser mesh, which can gain about 11% at most, and asked the chip's
+       grid for the rest, which would bind the chip for both parts.
+     - serious
+     - The drop is judged at 1.25 GHz power at both levels, the top over the
+       whole bump grid. The remedies stay inside the engine: the tiles' M7
+       straps (row 39), a denser M8 and M9 mesh, and a new split of the 3%
+       from the tile's measured drop. The chip's grid is not asked for more.
+     - ``gce_tile_1250`` and ``gce_top_1250`` sign-off (ir), and
+       ``make ir-offsets-fine`` at 1.25 GHz power
+   * - 36
+     - The tile's outline holds 180 rows only up to 1,586 um2 of synthesized
+       cells, 8 um2 over the first 800 ps netlist. At 1,587 um2 the
+       floorplan grew the tile to 3,136 um2, over the 3,100 um2 goal, and
+       the top's south pins, whose pitch followed the west area, moved to
+       0.240 um without any floorplan error.
+     - serious
+     - The tile floorplan stops above 3,100 um2. The south pins keep release
+       2.0's 0.288 um pitch, and the top floorplan stops if they do not fit
+       west of the first tile.
+     - ``make check-lef-pins`` (every pin of the top against release 1.2's,
+       which release 2.0 kept) in the own checks
+   * - 37
+     - The tiles, each taken down to the 0.432 um step on its own, left
+       channels of 5.13, 5.56 and 5.13 um, not the 5.4 to 5.8 um stated.
+     - minor
+     - The tiles stand at one pitch of 153 steps (66.096 um) from the east
+       edge, so every channel is 5.616 um.
+     - the own targets check of the channels
+   * - 38
+     - The floorplan, pin and spine-cut figures were release 2.0's: 30-row
+       spine bands with 14 and 15 placeable rows, 47% of the cut's tracks,
+       and no global-route figure for the narrower bands.
+     - minor
+     - Section Speed grades gives release 3.0's figures (26-row bands, 10
+       and 11 placeable rows, 50% of the cut), and the run records give the
+       top's global-route overflow.
+     - the top's global route (runs/30)
+   * - 39
+     - The top's M7 straps over each tile had a fixed offset that put a
+       supply pair on the centre line of the 59.18 um tile. On the 60.53 um
+       tile the pair stood 0.675 um off it, adding to the drop along the
+       tile's thin M6 pins.
+     - minor
+     - The offset is taken from the tile's width in the power grid stage.
+     - the ir checks of row 35
+   * - 40
+     - The SRAM read into the bank read register closes with +19.2 ps at
+       800 ps on release 2.1's layout, with the memories' clock 40 ps ahead
+       of the read registers, not the 60 ps planned, on the typical view
+       alone. A memory clock 20 ps later would miss, and no check holds the
+       lead.
+     - minor
+     - Section Speed grades gives the figure as an estimate. A check of the
+       lead at the tree stage is not built and is listed as open.
+     - ``make class-timing`` on the new layouts (runs/30)
+   * - 41
+     - The slew margin of the last repair was said to cover slews "16% over
+       the flow's", but 16% was the excess over the limit, and the flow's
+       own reading of the pin was not recorded.
+     - minor
+     - Section Speed grades calls the 20% margin a judgement and says what
+       was measured.
+     - the sign-off's electrical check at both grades
+   * - 42
+     - The 1.25 GHz estimate scaled release 2.1's power and left out the
+       larger tile's switching; on the plan's own 108 mW at 1.125 GHz it is
+       116 mW, not 115.1 mW. The specification's 131 mW scales the memories'
+       fixed 3 mW too, and scaled as the estimate is it would be 127.4 mW.
+     - minor
+     - The estimate is 116 mW. The 131 mW limit is the specification's and
+       stands.
+     - the sign-off's power at both grades
+   * - 43
+     - A spare flop taken for a ``clk_axil`` register stays on a ``clk``
+       leaf, so its port paths get one ``clk`` period less the 890 ps port
+       delay: -117 ps at 800 ps and -28 ps at 889 ps before any cell delay.
+     - minor
+     - Section Speed grades says that such a fix needs a multicycle
+       exception with its reason and an assertion, or a register off the
+       port paths.
+     - none until such a fix is made
+   * - 44
+     - The plan said every other figure of the requirements holds at both
+       grades, but the fast part's ``clk_axil`` is 625 MHz against the
+       requirements' 562.5 MHz.
+     - minor
+     - The plan and the integration notes give the 625 MHz clock with the
+       same 890 ps budgets.
+     - the ``gce_top_1250`` port budgets in sign-off
 
 The first round also worked these through and found them to hold: the main
 schedule in a concrete case (one tile, one sweep, one plane), the bank

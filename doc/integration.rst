@@ -1,8 +1,8 @@
 Bignay-GCE integration
 ======================
 
-``gce_top`` is the Bignay-GCE engine as one hard macro, for ASAP7 at 1.125 GHz
-(889 ps). It contains eight hardened MAC tiles (``gce_tile``) in two rows of
+``gce_top`` is the Bignay-GCE engine as one hard macro, for ASAP7 at 1.25 GHz
+(800 ps) and 1.125 GHz (889 ps) on one layout. It contains eight hardened MAC tiles (``gce_tile``) in two rows of
 four, 11 SRAM macros in the spine between them (ten ``fakeram_256x64`` and one
 ``fakeram7_128x64``), and the top's own logic in the spine and at the west
 end. The chip places 12 copies. Each one takes bricks of charges on a 128-bit
@@ -11,6 +11,34 @@ a 32-bit AXI4-Lite slave on ``clk_axil``, a clock that the engine makes from
 ``clk``. What the ports do is given in *Bignay-GCE interface*. Unless a figure
 names another source, it comes from the abstract ``build/gce_top/gce_top.lef``
 or the routed ``build/gce_top/final.def``.
+
+
+Speed grades
+------------
+
+From release 3.0 the engine comes in two parts on one layout: 1.25 GHz
+(``clk`` at 800 ps, ``clk_axil`` at 1,600 ps) and 1.125 GHz (889 and
+1,778 ps), both at SS, 0.63 V and 100 C. The GDS, abstract, netlist, SPEF and
+Liberty views are the same files for both parts, so the chip places the same
+macro in the same place in either floorplan. Only the constraints and the
+power differ. The hand-off gives each mode's resolved SDC at each grade
+(``gce_top_1250_func.sdc`` for 1.25 GHz, ``gce_top_func.sdc`` for
+1.125 GHz, and likewise for the tile and for shift mode, which runs at 5.0 ns
+in both), and ``summary.txt`` carries the verdict of each grade's sign-off.
+
+The chip's side of each port keeps the same budgets in both parts: 400 ps on
+the streams against ``clk`` and 890 ps on AXI4-Lite against ``clk_axil``,
+counted from the mean clock arrival at the port registers, and the insertion
+delays that neighbouring engines are balanced to stay 595 ps (``clk``) and
+714 ps (``clk_axil``). In the fast part the control fabric runs its
+AXI4-Lite side at 625 MHz and aligns to ``axil_phase`` as before. The power
+on the workload run and the top's IR drop over the bump grid are judged at
+1.25 GHz, which also bounds the slower part.
+
+Release 3.0 is a new base revision: every layer of both levels is new, and
+release 2.0's and 2.1's masks do not apply to it. The top's outline, pins
+and pin order are release 2.0's, so the engine's place, halo, supply
+connection and bump offset rule stand.
 
 
 Release 2.1

@@ -1630,7 +1630,9 @@ sign-off times the same databases at both periods: ``gce_tile`` and
 ``gce_top`` at 889 ps, ``gce_tile_1250`` and ``gce_top_1250`` at 800 ps. The
 functional constraints take the period from ``CORE_PERIOD``, which each
 configuration sets. Every other figure of the requirements holds at both
-grades unchanged.
+grades unchanged, except that the fast part's ``clk_axil`` runs at 625 MHz
+(1,600 ps) against the requirements' 562.5 MHz, with the same 890 ps port
+delays.
 
 The port delays are fixed in time, so the faster part leaves less inside
 the block. A stream input has 800 - 400 - 27 = 373 ps to its register
@@ -1666,9 +1668,12 @@ The layout changes in three places:
 * the top keeps release 2.0's die of 324 x 162 um, and the tiles and
   memories are fitted into it, so the spine bands and the west area follow
   from the tile (Top outline below);
-* the last repair before fill keeps a fifth of the cells' slew limit in hand,
-  because the sign-off's extraction, with via resistance, read slews up to
-  16% over the flow's on a weak driver of a long net (runs/29).
+* the last repair before fill keeps a fifth of the cells' slew limit in hand.
+  The first layout for 800 ps passed the flow's own slew check, yet the
+  sign-off's extraction, with via resistance, read 372.6 ps against the
+  320 ps limit on a weak driver of a long net (runs/29). The flow's reading
+  of that pin was not recorded, so the margin is a judgement, not a measured
+  ratio; the second layout passed with it.
 
 Tile outline
 ~~~~~~~~~~~~
@@ -1679,43 +1684,67 @@ to the routed tile the tree, hold and timing repairs add about 9%, so a core
 at 58% of the synthesized area would end at 62%, the top of the band. The
 floorplan sizes the core for 61% after repair instead: 1,578 x 1.09 / 0.61 =
 2,820 um2, which at 1.2:1 and an even row count is 180 rows (48.6 um) of
-1,081 sites (58.37 um), and with the 1.08 um margins a die of 60.53 x
-50.76 um (3,073 um2, against the goal of 3,100 um2). That is about 56% at
-the floorplan. The routed tile of runs/29 has 1,718 um2 of cells in
-2,837 um2 of core, 60.6%.
+1,080 sites (58.32 um), and with the 1.08 um margins a die of 60.48 x
+50.76 um (3,070 um2, against the goal of 3,100 um2). That is about 56% at
+the floorplan. The routed tile of runs/29 had 1,718 um2 of cells in a core
+one site wider, 60.6%.
+
+The headroom is small. The outline holds 180 rows up to 1,586 um2 of
+synthesized cells with scan flops counted, 8 um2 over today's. One more row
+pair would give a die of about 3,136 um2, over the goal, so the floorplan
+stops with an error above 3,100 um2 rather than growing the tile. Up to
+about 1,613 um2 the routed tile would still stay within 62%.
 
 Top outline
 ~~~~~~~~~~~
 
 The top's die stays 324 x 162 um with the same pins. Two tiles of 50.76 um
 and a 42.0 um memory leave 2 x 7.08 um of the 157.68 um core height for the
-spine's logic bands, 26 rows each against 30 before. Four tiles and three
-channels of 5.4 um take 258.3 um of the core width, which leaves 61.3 um at
-the west end for the interface area, against 66.7 um. The potential
-memories and their channel take 53.4 um of it, as before. Each tile's place
-is taken down to 0.432 um, a common step of the sites and the M5 tracks, so
-the channels come out between 5.4 and 5.8 um, within the 10 um limit.
+spine's logic bands, 26 rows (7.02 um) each against 30 before. Beyond the
+memories' 2 um halos that leaves 10 and 11 placeable rows in the south and
+north bands, against 14 and 15. The spine cut then has about 1,168 tracks on
+M4, M6 and over the memories against 1,246, and its 580 wires take 50% of
+them against 47%.
+
+The tiles stand at one pitch of 66.096 um, 153 steps of 0.432 um (a common
+step of the sites and the M5 tracks, onto which the macro placer also moves
+a tile), with the east column flush with the core. The channels are 5.616 um
+and the four columns take 258.77 um of the core width, which leaves 60.9 um
+at the west end for the interface area, against 66.7 um. The potential
+memories and their channel take 53.4 um of it, as before. The south pins
+keep release 2.0's pitch of 0.288 um from x = 3.16 um, and the floorplan
+stops if the last of them would not stand west of the first tile.
+``make check-lef-pins`` compares every pin of the top's abstract with
+release 1.2's, which release 2.0 kept.
+
+The top's M7 straps over each tile are placed from the tile's own edge, and
+their offset is taken from the tile's width so that a supply pair stays on
+the tile's centre line (2.84 um for the 60.48 um tile, 2.192 um before).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The workload run's power follows the clock, except the 3 mW that the
 requirements add to each memory. Of release 2.1's 106.9 mW at 1.125 GHz,
-33 mW are those adders and 73.9 mW scale with the clock, which gives
-33 + 73.9 x 1.25 / 1.125 = 115.1 mW at 1.25 GHz, plus the leakage of the
-larger tile, against 131 mW. The 1.125 GHz part on the same layout is
-estimated at about 108 mW against 118 mW. These are estimates until the
-workload run is timed on the new layouts.
+33 mW are those adders and 73.9 mW scale with the clock. The larger tile
+adds about 1 mW at 1.125 GHz, so the new layout is estimated at about
+108 mW at 1.125 GHz against 118 mW, and 33 + 75 x 1.25 / 1.125 = 116 mW at
+1.25 GHz against the specification's 131 mW. These are estimates until the
+workload run is timed on the new layouts at both clocks.
 
 The top's drop at the rule's offset was 1.88% and its worst over the bump
-grid 2.32%, both at 106.9 mW. If the drop followed the whole current, 1.25
-GHz would bring the worst offset to about 2.5%, the top's share. The
-memories' share of the current does not grow, and they set the drop in the
-spine, so the worst offset is expected a little under that. It is judged at
-1.25 GHz power over the whole grid (``make ir-offsets-fine``), which also
-bounds the 1.125 GHz part. If it goes over, the M8 and M9 mesh over the
-spine is made denser, and doc/integration.rst says what the chip's grid must
-then give.
+grid 2.32%, both at 106.9 mW. If the drop followed the whole current, the
+worst offset would reach 2.32 x 116 / 106.9 = 2.52% at 1.25 GHz, over the
+top's 2.5% share. The memories' 3 mW adders do not grow, and they draw the
+spine's current, but near the tiles almost all the current follows the
+clock, and an offset that read 2.22% or more at 106.9 mW would go over. The
+tile's own drop grows the same way against its 0.5% share. Both are
+therefore judged at 1.25 GHz power, the top over the whole bump grid
+(``make ir-offsets-fine``), which also bounds the 1.125 GHz part. If the top
+goes over, the remedies stay inside the engine, in this order: the M7 straps
+over the tiles, a denser M8 and M9 mesh (2.0 um straps at a 6.0 um pitch at
+most, about 11% less resistance), and a new split of the 3% between tile and
+top from the tile's measured drop. The chip's grid is not asked for more.
 
 Figures at both grades
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1724,7 +1753,23 @@ Setup and the power of the workload run are measured at both periods.
 Hold, the clock tree's insertion, skew and slew, the SLVT share,
 utilization, channels, pins, scan chains, freeze and operand latencies do
 not depend on the period of one layout, so the 800 ps run gives them for both
-parts. Flat timing into the tiles runs at both periods.
+parts. Flat timing into the tiles runs at both periods. Every limit of the
+sign-off that follows the period is tighter at 800 ps.
+
+The SRAM read into the bank read register is the top's own path with the
+least margin: +19.2 ps at 800 ps on release 2.1's layout (runs/28), with the
+memories' clock 40 ps ahead of the read registers rather than the 60 ps
+planned. It rests on the memories' typical view with the 10% derate, so the
+figure is an estimate, and no check holds the lead to a minimum; a memory
+clock that came 20 ps later would miss.
+
+A spare flop taken for a ``clk_axil`` register (section Taking a spare)
+stays on a ``clk`` leaf, so its port paths get one ``clk`` period less the
+890 ps port delay, which fails at both grades (-117 ps at 800 ps and -28 ps
+at 889 ps before any cell delay). Such a fix needs a multicycle exception of
+two ``clk`` cycles between the flop and the ports, with its reason and an
+assertion that the flop loads only on ``clk_axil`` edges, or a register that
+no port path reaches.
 
 
 Functional ECO

@@ -33,13 +33,20 @@ set site_width 0.054
 set core_area [expr {$cell_area * $repair_growth / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 set rows [expr {$rows + $rows % 2}]
-set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
+set sites [expr {int(ceil($aspect * $rows * $row_height / $site_width - 1e-6))}]
 puts "Tile core: [format %.1f $cell_area] um2 of cells, $rows rows of $sites sites"
+
+# The tile must stay within its die area goal and fit the top's fixed die, so
+# a netlist that needs more stops here rather than growing the outline
+set margin 1.08
+set die_area [expr {($sites * $site_width + 2 * $margin) * ($rows * $row_height + 2 * $margin)}]
+if {$die_area > 3100.0} {
+  error "a tile of [format %.1f $die_area] um2 is over the die area goal of 3,100 um2"
+}
 
 # An even row count and margins of whole row pairs keep the rails in step
 # when the top places the tile mirrored. The margin is a whole number of
 # pitches of every layer up to M5, so the kit's tracks need no shift.
-set margin 1.08
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

@@ -65,8 +65,15 @@ set spine_band [expr {floor(($core_height - 2 * $tile_height - $memory_height) /
 if {$spine_band < 20 * $row} {
   error "tiles of [format %.2f $tile_height] um leave a spine band of [format %.2f $spine_band] um, under 20 rows"
 }
-set tiles_width [expr {4 * $tile_width + 3 * $tile_channel}]
-set west_width [expr {$core_width - $tiles_width}]
+# Tiles stand at one pitch, a whole number of 0.432 um steps (a common step of
+# the sites and the M5 tracks, onto which the macro placer also moves a
+# tile), with the east column flush with the core's east edge
+set tile_step 0.432
+set tile_pitch [expr {ceil(($tile_width + $tile_channel) / $tile_step - 1e-6) * $tile_step}]
+set tiles_width [expr {3 * $tile_pitch + $tile_width}]
+set east_x [expr {floor(($die_width - $margin - $tile_width) / $tile_step + 1e-6) * $tile_step}]
+set tiles_left [expr {$east_x - 3 * $tile_pitch}]
+set west_width [expr {$tiles_left - $margin}]
 if {$west_width < 2 * $memory_width + $pair_channel + 4.0} {
   error "tiles of [format %.2f $tile_width] um leave a west area of [format %.1f $west_width] um, too narrow for the potential memories"
 }
@@ -82,20 +89,11 @@ proc on_grid {value step} {
 }
 
 # Tiles: flush with the east edge of the core
-# The macro placer moves a tile onto the M5 tracks (0.048 um) as well as the
-# sites, so each place is taken down to a common step of both, 0.432 um,
-# counted from the east edge, and stays inside the core.
 set core_left $margin
 set core_bottom $margin
 set core_top [expr {$die_height - $margin}]
-set core_right [expr {$die_width - $margin}]
-set tile_step 0.432
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$core_right - (4 - $column) * $tile_width - (3 - $column) * $tile_channel}]
-  set x [expr {floor($x / $tile_step + 1e-6) * $tile_step}]
-  if {$column == 0} {
-    set tiles_left $x
-  }
+  set x [expr {$tiles_left + $column * $tile_pitch}]
   place_macro -macro_name [$tile([expr {2 * $column}]) getName] -location [list $x $core_bottom] -orientation R0
   place_macro -macro_name [$tile([expr {2 * $column + 1}]) getName] \
     -location [list $x [expr {$core_top - $tile_height}]] -orientation MX
@@ -193,8 +191,13 @@ foreach port $west_pins {
 # spine ends, then the test pins, all west of the first tile
 set south_pins [concat [bus test_mode] [bus scan_en] [bus scan_in] [bus scan_out]]
 place_pin -pin_name clk -layer M5 -location [list [expr {$margin / 2}] 0] -force_to_die_boundary
-set pitch [expr {max(2, int(0.9 * ($west_width - $margin) / ([llength $south_pins] - 1) / $track)) * $track}]
+# The pitch is release 2.0's, which the chip's floorplan holds, and the last
+# pin must stay west of the first tile.
+set pitch [expr {6 * $track}]
 set x [expr {$margin + 1.0}]
+if {$x + ([llength $south_pins] - 1) * $pitch > $tiles_left - 1.0} {
+  error "[llength $south_pins] south pins at $pitch um do not fit west of the first tile at $tiles_left um"
+}
 foreach port $south_pins {
   place_pin -pin_name $port -layer M5 -location [list [on_grid $x $track] 0] -force_to_die_boundary
   set x [expr {$x + $pitch}]

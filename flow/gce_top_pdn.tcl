@@ -38,10 +38,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The tile's supply pins are thin M6 straps, and the drop along them to the
 # nearest M7 strap decided the top's worst drop at several bump offsets. So
 # the straps stand at the pitch of the pins, and the offset puts a VSS and
-# VDD pair on the tile's centre line (29.592 um), where the pins' current is
-# drawn in the top's IR check.
+# VDD pair on the tile's centre line, where the pins' current is drawn in the
+# top's IR check. The offset is the first strap's centre, 0.4 um before the
+# pair's middle.
+set tile_width [ord::dbu_to_microns [[[ord::get_db] findMaster gce_tile] getWidth]]
+set tile_strap_offset [format %.3f [expr {fmod($tile_width / 2 - 0.4, 5.4)}]]
+puts "Tile straps: a pair on the centre line at [format %.3f [expr {$tile_width / 2}]] um, offset $tile_strap_offset um"
 define_pdn_grid -name tiles -macro -cells {gce_tile} -halo 0.5
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.192
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset $tile_strap_offset
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
