@@ -7,6 +7,10 @@ synth = "build/gce_tile/synth.v"
 def = "build/gce_tile/final.def"
 gds = "build/gce_tile/final.gds"
 
+# The workload run at this grade's clock
+[power]
+workload = "+test=workload +period_ns=0.8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_tile_func.sdc"]

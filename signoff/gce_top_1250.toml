@@ -7,6 +7,10 @@ synth = "build/gce_top/synth.v"
 def = "build/gce_top/final.def"
 gds = "build/gce_top/final.gds"
 
+# The workload run at this grade's clock
+[power]
+workload = "+test=workload +period_ns=0.8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gce_top_func.sdc"]
@@ -21,6 +25,8 @@ name = "gce_tile"
 lef = "build/gce_tile/gce_tile.lef"
 gds = "build/gce_tile/final.gds"
 lib = { slow = "build/gce_tile/gce_tile_ss.lib", fast = "build/gce_tile/gce_tile_ff.lib", typical = "build/gce_tile/gce_tile_tt.lib" }
+# The tile counts with the power of its own run at the same grade
+report = "build/signoff/gce_tile_1250/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
