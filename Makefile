@@ -325,13 +325,14 @@ $(foreach level,$(LEVELS),$(eval $(level)-spares: $(BUILD)/$(level)/$$(SPARES_ST
 
 # Sign-off: every level rebuilt to GDS, the tile's views included, then the
 # sign-off command on each level at both speed grades, one run at a time for
-# memory, and the project's own checks. Every step runs; the target fails at
-# the end if any of them failed.
+# memory, the project's own checks and the hand-off. Every step runs; the
+# target fails at the end if any of them failed.
 SIGNOFF_CONFIGS := gce_tile gce_top gce_tile_1250 gce_top_1250
 signoff: gce_tile-gds gce_tile-views gce_top-gds
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml || failed=1; done; \
 	$(MAKE) own-checks || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	exit $$failed
 
 .PHONY: FORCE help signoff spares gce_tile-views gce_top-views $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) picture final-picture check spares))

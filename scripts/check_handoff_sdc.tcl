@@ -52,13 +52,13 @@ set corner $::env(CHECK_CORNER)
 set side [dict get {SS max FF min} $corner]
 set check [dict get {max setup min hold} $side]
 set figure ${check}_slack_${mode}_${corner}_ns
-set label "$level $mode $corner $check"
+set label "[file rootname $::env(CHECK_SDC_NAME)] $corner $check"
 set result [open $::env(CHECK_RESULT) w]
 
 if {[catch {
   set netlist $handoff/$level.v
   set spef $handoff/$level.spef
-  set sdc $handoff/${level}_$mode.sdc
+  set sdc $handoff/$::env(CHECK_SDC_NAME)
   foreach path [list $netlist $spef $sdc] {
     require_file $path
   }

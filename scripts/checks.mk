@@ -14,7 +14,7 @@ CHECKS := $(BUILD)/checks
 STA_EXE ?= sta
 PYTHON ?= python3
 
-OWN_CHECKS := flat-timing capture-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
+OWN_CHECKS := flat-timing flat-timing-1125 capture-timing clock-report targets clock-slew scan-shift stall-probe stall-run reset-x \
   saturation-mutants input-stall-mutants lef-pins
 
 # Limits of the specification
@@ -85,6 +85,16 @@ check-flat-timing: $(CHECK_PARASITICS)
 	@rm -f $(CHECKS)/flat_timing_*.txt
 	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/flat_timing.tcl,flat_timing,$(corner),CHECK_CLOCKS=$(FLAT_CLOCKS)))
 	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_$(corner).txt))
+
+# Flat timing at the 1.125 GHz grade on the same layouts, whose own checks
+# run at 1.25 GHz
+SLOW_GRADE_PERIOD := 889
+check-flat-timing-1125: $(CHECK_PARASITICS)
+	@mkdir -p $(CHECKS)/logs
+	@rm -f $(CHECKS)/flat_timing_1125_*.txt
+	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/flat_timing.tcl,flat_timing_1125,$(corner),\
+	  CHECK_CLOCKS=$(FLAT_CLOCKS) CORE_PERIOD=$(SLOW_GRADE_PERIOD)))
+	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_1125_$(corner).txt))
 
 # Worst paths by class, flat, setup at SS and hold at FF: a report for the
 # run records, not a check. CLASS_TOP_SPEF may name other parasitics of the
@@ -218,10 +228,15 @@ mutant-proofs:
 	$(call report_passes,$(CHECKS)/mutant_proofs.txt)
 
 # Static IR drop of the top by the sign-off's ir check at nine offsets of the
-# chip's bump grid; not part of own-checks (about 20 minutes)
+# chip's bump grid; not part of own-checks (about 20 minutes). It is judged
+# at the 1.25 GHz grade's power, which bounds the 1.125 GHz grade's.
+IR_CONFIG ?= signoff/gce_top_1250.toml
+IR_TILE_REPORT ?= build/signoff/gce_tile_1250/report.json
+ir_grade = --config $(IR_CONFIG) --tile-report $(IR_TILE_REPORT)
+
 ir-offsets:
 	@mkdir -p $(CHECKS)
-	@timeout 7200 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets --jobs 2 \
+	@timeout 7200 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets --jobs 2 $(ir_grade) \
 	  > $(CHECKS)/ir_offsets.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets.txt
 	$(call report_passes,$(CHECKS)/ir_offsets.txt)
 
@@ -231,7 +246,7 @@ ir-offsets:
 IR_FINE_JOBS ?= 3
 ir-offsets-fine:
 	@mkdir -p $(CHECKS)
-	@timeout 14400 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 --reuse \
+	@timeout 14400 $(PYTHON) scripts/ir_offsets.py --work $(BUILD)/ir_offsets_fine --jobs $(IR_FINE_JOBS) --step 12.5 --reuse $(ir_grade) \
 	  --fine 6.25 --fine 3.125 \
 	  > $(CHECKS)/ir_offsets_fine.txt 2>&1 || echo "FAIL ir offsets ended with $$?" >> $(CHECKS)/ir_offsets_fine.txt
 	$(call report_passes,$(CHECKS)/ir_offsets_fine.txt)

@@ -242,7 +242,7 @@ set report [open $::env(CHECK_REPORT) w]
 if {[catch {
   set started [clock seconds]
   set tiles [read_flat_design $::env(CHECK_SDC)]
-  puts $report "flat $check timing at $corner, clocks $::env(CHECK_CLOCKS)"
+  puts $report "flat $check timing at $corner, clocks $::env(CHECK_CLOCKS), core period [get_property [get_clocks clk] period] ps"
   puts $report "netlists $::env(CHECK_TOP_NETLIST) $::env(CHECK_TILE_NETLIST)"
   puts $report "parasitics $::env(CHECK_TOP_SPEF) $::env(CHECK_TILE_SPEF)"
   foreach note [constraint_notes] {

@@ -15,6 +15,16 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 STALL_SUMMARY ?= $(CHECKS)/stall_run/summary.txt
 MODES := func shift
 
+# Speed grades: the suffix of their sign-off configurations and their core
+# period (ps). One layout of each level serves both.
+GRADES := 1125 1250
+grade_suffix_1125 :=
+grade_suffix_1250 := _1250
+grade_period_1125 := 889
+grade_period_1250 := 800
+grade_name_1125 := 1.125 GHz
+grade_name_1250 := 1.25 GHz
+
 # Files of the hand-off folder, with the line the README gives each
 HANDOFF_FILES :=
 define handoff_file
@@ -27,13 +37,18 @@ $(foreach level,$(LEVELS),\
   $(foreach corner,ss ff tt,$(eval $(call handoff_file,$(level)_$(corner).lib,timing model of $(level) at $(corner)))) \
   $(eval $(call handoff_file,$(level).v,routed netlist of $(level) without tap and filler cells)) \
   $(eval $(call handoff_file,$(level).spef,parasitics of $(level) as extracted by the sign-off run)) \
-  $(foreach mode,$(MODES),$(eval $(call handoff_file,$(level)_$(mode).sdc,constraints of $(level) in $(mode) mode with every value resolved))))
+  $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(eval $(call handoff_file,$(level)$(grade_suffix_$(grade))_$(mode).sdc,\
+    constraints of $(level) in $(mode) mode at $(grade_name_$(grade)) with every value resolved)))))
 $(eval $(call handoff_file,sdc_check.txt,worst slack of each level and mode read from this folder alone against the sign-off figures))
 $(eval $(call handoff_file,lef_check.txt,check of both abstracts against the routed DEF))
-$(eval $(call handoff_file,flat_timing_ss.txt,flat setup timing at SS of every feed path from the top into the tiles and of the whole design))
-$(eval $(call handoff_file,flat_timing_ff.txt,flat hold timing at FF of the same paths and of the whole design))
-$(eval $(call handoff_file,flat_timing_ss_paths.txt,worst path into each tile at SS in full))
-$(eval $(call handoff_file,flat_timing_ff_paths.txt,worst path into each tile at FF in full))
+$(eval $(call handoff_file,flat_timing_ss.txt,flat setup timing at SS and 1.25 GHz of every feed path from the top into the tiles and of the whole design))
+$(eval $(call handoff_file,flat_timing_ff.txt,flat hold timing at FF and 1.25 GHz of the same paths and of the whole design))
+$(eval $(call handoff_file,flat_timing_ss_paths.txt,worst path into each tile at SS and 1.25 GHz in full))
+$(eval $(call handoff_file,flat_timing_ff_paths.txt,worst path into each tile at FF and 1.25 GHz in full))
+$(eval $(call handoff_file,flat_timing_1125_ss.txt,the same flat setup timing at 1.125 GHz))
+$(eval $(call handoff_file,flat_timing_1125_ff.txt,the same flat hold timing at 1.125 GHz))
+$(eval $(call handoff_file,flat_timing_1125_ss_paths.txt,worst path into each tile at SS and 1.125 GHz in full))
+$(eval $(call handoff_file,flat_timing_1125_ff_paths.txt,worst path into each tile at FF and 1.125 GHz in full))
 $(eval $(call handoff_file,stall_run_summary.txt,summary of the random-stall run))
 $(eval $(call handoff_file,summary.txt,sign-off verdicts and the last line of each project check with the commit of the hand-off))
 $(eval $(call handoff_file,README,this list))
@@ -81,29 +96,32 @@ handoff-views: $(addprefix handoff-views-,$(LEVELS))
 	    $(BUILD)/$$level/$${level}_tt.lib $(HANDOFF)/; \
 	done
 
-# Constraints with every value resolved, one file a mode, written at SS.
-# The session is OpenROAD's own, reading the routed DEF, as the sign-off run
-# reads it (scripts/resolve_sdc.tcl says why).
-# $(1) level, $(2) mode
+# Constraints with every value resolved, one file a mode and grade, written
+# at SS. The session is OpenROAD's own, reading the routed DEF, as the
+# sign-off run reads it (scripts/resolve_sdc.tcl says why).
+# $(1) level, $(2) mode, $(3) grade; $(4) the file's name without .sdc
 define resolved_sdc_rule
-$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF)/$(1).spef $(BUILD)/$(1)/final.def scripts/resolve_sdc.tcl scripts/clock_gate_libs.tcl $(call sdc_files,$(1))
-	@echo "== $(1) resolved constraints $(2)"
+$(HANDOFF)/$(4).sdc: $(HANDOFF)/$(1).spef $(BUILD)/$(1)/final.def scripts/resolve_sdc.tcl scripts/clock_gate_libs.tcl $(call sdc_files,$(1))
+	@echo "== $(1) resolved constraints $(2) at $(grade_name_$(3))"
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@test -s $(BUILD)/$(1)/final.def || { echo "FAIL hand-off: $(BUILD)/$(1)/final.def is missing"; exit 1; }
 	@env DESIGN_NAME=$(1) LIB_FILES='$(SS_LIBS) $($(1)_MACRO_LIBS)' \
 	  LEF_FILES='$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)' SDC_DEF=$(BUILD)/$(1)/final.def \
 	  SDC_FILE=constraints/$(1)_$(2).sdc SDC_SPEF=$(HANDOFF)/$(1).spef SDC_OUT=$$@ THREADS=$(HANDOFF_THREADS) \
-	  SDC_WORK=$(HANDOFF_WORK)/resolve_libs_$(1)_$(2) \
-	  timeout $(CHECK_TIMEOUT) env $$(call open_command,scripts/resolve_sdc.tcl,$(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log) \
-	  || { tail -5 $(HANDOFF_WORK)/logs/resolve_sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+	  SDC_WORK=$(HANDOFF_WORK)/resolve_libs_$(4) CORE_PERIOD=$(grade_period_$(3)) \
+	  timeout $(CHECK_TIMEOUT) env $$(call open_command,scripts/resolve_sdc.tcl,$(HANDOFF_WORK)/logs/resolve_sdc_$(4).log) \
+	  || { tail -5 $(HANDOFF_WORK)/logs/resolve_sdc_$(4).log; rm -f $$@; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call resolved_sdc_rule,$(level),$(mode)))))
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
+  $(HANDOFF)/$(level)$(grade_suffix_$(grade))_$(mode).sdc)))
+$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
+  $(eval $(call resolved_sdc_rule,$(level),$(mode),$(grade),$(level)$(grade_suffix_$(grade))_$(mode))))))
 $(HANDOFF)/%.sdc: THREADS = $(HANDOFF_THREADS)
 
 $(HANDOFF)/%.spef:
 	@echo "FAIL hand-off: $@ is missing; make handoff-views copies it from the sign-off run"; exit 1
 
-handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+handoff-sdc: $(HANDOFF_SDCS)
 	@echo "== resolved constraints in $(HANDOFF)"
 
 # Clean-session check of the resolved constraints: setup at SS and hold at
@@ -112,29 +130,31 @@ handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF)/$(leve
 HANDOFF_DIR ?= $(HANDOFF)
 HANDOFF_LIBS_SS := $(SS_LIBS) $(SRAM_LIBS)
 HANDOFF_LIBS_FF := $(FF_LIBS) $(SRAM_LIBS)
-SDC_CHECK_RUNS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,SS FF,$(level)/$(mode)/$(corner))))
+SDC_CHECK_RUNS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,SS FF,\
+  $(level)/$(mode)/$(corner)/$(grade)))))
 SDC_CHECK_REPORT = $(HANDOFF_DIR)/sdc_check.txt
 
-# $(1) level, $(2) mode, $(3) corner; the session runs in the work folder, away from the repository
+# $(1) level, $(2) mode, $(3) corner, $(4) grade; the session runs in the work folder, away from the repository
+sdc_check_name = $(1)$(grade_suffix_$(4))_$(2)_$(3)
 define sdc_check_session
 	@cd $(HANDOFF_WORK_PATH) && env CHECK_HANDOFF=$(abspath $(HANDOFF_DIR)) CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
-	  CHECK_LIBS='$(HANDOFF_LIBS_$(3))' CHECK_BLOCKS='$($(1)_BLACKBOXES)' \
-	  CHECK_REPORT_JSON=$(abspath $(SIGNOFF_DIR))/$(1)/report.json CHECK_WORK=$(HANDOFF_WORK_PATH)/clock_gate_libs \
-	  CHECK_RESULT=$(HANDOFF_WORK_PATH)/sdc_check/$(1)_$(2)_$(3).txt \
+	  CHECK_SDC_NAME=$(1)$(grade_suffix_$(4))_$(2).sdc CHECK_LIBS='$(HANDOFF_LIBS_$(3))' CHECK_BLOCKS='$($(1)_BLACKBOXES)' \
+	  CHECK_REPORT_JSON=$(abspath $(SIGNOFF_DIR))/$(1)$(grade_suffix_$(4))/report.json CHECK_WORK=$(HANDOFF_WORK_PATH)/clock_gate_libs \
+	  CHECK_RESULT=$(HANDOFF_WORK_PATH)/sdc_check/$(call sdc_check_name,$(1),$(2),$(3),$(4)).txt \
 	  timeout $(CHECK_TIMEOUT) $(STA_EXE) -no_splash -exit -threads $(HANDOFF_THREADS) $(abspath scripts/check_handoff_sdc.tcl) \
-	  > $(HANDOFF_WORK_PATH)/logs/sdc_check_$(1)_$(2)_$(3).log 2>&1; \
-	  test -s $(HANDOFF_WORK_PATH)/sdc_check/$(1)_$(2)_$(3).txt \
-	  || echo "$(1) $(2) $(3) FAIL no result, see $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(2)_$(3).log" \
-	    > $(HANDOFF_WORK_PATH)/sdc_check/$(1)_$(2)_$(3).txt
+	  > $(HANDOFF_WORK_PATH)/logs/sdc_check_$(call sdc_check_name,$(1),$(2),$(3),$(4)).log 2>&1; \
+	  test -s $(HANDOFF_WORK_PATH)/sdc_check/$(call sdc_check_name,$(1),$(2),$(3),$(4)).txt \
+	  || echo "$(call sdc_check_name,$(1),$(2),$(3),$(4)) FAIL no result, see $(HANDOFF_WORK)/logs/sdc_check_$(call sdc_check_name,$(1),$(2),$(3),$(4)).log" \
+	    > $(HANDOFF_WORK_PATH)/sdc_check/$(call sdc_check_name,$(1),$(2),$(3),$(4)).txt
 
 endef
 
 check-handoff-sdc:
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/sdc_check
 	@rm -f $(HANDOFF_WORK)/sdc_check/*.txt $(SDC_CHECK_REPORT)
-	$(foreach run,$(SDC_CHECK_RUNS),$(call sdc_check_session,$(word 1,$(subst /, ,$(run))),$(word 2,$(subst /, ,$(run))),$(word 3,$(subst /, ,$(run)))))
-	@{ echo "Worst slack read from $(HANDOFF_DIR) alone, against $(SIGNOFF_DIR)/LEVEL/report.json (limit 1 ps)"; \
-	  cat $(foreach run,$(SDC_CHECK_RUNS),$(HANDOFF_WORK)/sdc_check/$(subst /,_,$(run)).txt); \
+	$(foreach run,$(SDC_CHECK_RUNS),$(call sdc_check_session,$(word 1,$(subst /, ,$(run))),$(word 2,$(subst /, ,$(run))),$(word 3,$(subst /, ,$(run))),$(word 4,$(subst /, ,$(run)))))
+	@{ echo "Worst slack read from $(HANDOFF_DIR) alone, against $(SIGNOFF_DIR)/CONFIGURATION/report.json (limit 1 ps)"; \
+	  cat $(foreach run,$(SDC_CHECK_RUNS),$(HANDOFF_WORK)/sdc_check/$(call sdc_check_name,$(word 1,$(subst /, ,$(run))),$(word 2,$(subst /, ,$(run))),$(word 3,$(subst /, ,$(run))),$(word 4,$(subst /, ,$(run)))).txt); \
 	  passed=$$(cat $(HANDOFF_WORK)/sdc_check/*.txt | grep -c ' PASS$$'); \
 	  if [ "$$passed" -eq $(words $(SDC_CHECK_RUNS)) ]; then \
 	    echo "HANDOFF SDC PASS ($$passed figures within 1 ps of sign-off)"; \
@@ -162,21 +182,26 @@ FLAT_TIMING_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v) $(BUI
   $(foreach corner,ss ff,$(call tile_spef,$(corner))) \
   scripts/flat_timing.tcl $(FLAT_SDC) constraints/boundary.sdc
 
+# at both grades (check-flat-timing at 1.25 GHz, check-flat-timing-1125)
+FLAT_REPORTS := flat_timing flat_timing_1125
+
 handoff-flat-timing:
-	@rm -f $(foreach corner,ss ff,$(HANDOFF)/flat_timing_$(corner).txt $(HANDOFF)/flat_timing_$(corner)_paths.txt)
-	@fresh=1; \
-	for corner in ss ff; do \
-	  for input in $(FLAT_TIMING_INPUTS); do \
-	    test $(CHECKS)/flat_timing_$$corner.txt -nt $$input || fresh=0; \
+	@rm -f $(foreach report,$(FLAT_REPORTS),$(foreach corner,ss ff,$(HANDOFF)/$(report)_$(corner).txt $(HANDOFF)/$(report)_$(corner)_paths.txt))
+	@for report in $(FLAT_REPORTS); do \
+	  fresh=1; \
+	  for corner in ss ff; do \
+	    for input in $(FLAT_TIMING_INPUTS); do \
+	      test $(CHECKS)/$${report}_$$corner.txt -nt $$input || fresh=0; \
+	    done; \
 	  done; \
-	done; \
-	if [ $$fresh -eq 0 ]; then \
-	  echo "== flat timing"; \
-	  $(MAKE) --no-print-directory $(CHECK_MAKEFILES) check-flat-timing OWN_CHECK_STAGE=final \
-	    CHECK_THREADS=$(HANDOFF_THREADS) || exit 1; \
-	fi
-	$(foreach corner,ss ff,$(call report_passes,$(CHECKS)/flat_timing_$(corner).txt))
-	@cp -p $(foreach corner,ss ff,$(CHECKS)/flat_timing_$(corner).txt $(CHECKS)/flat_timing_$(corner)_paths.txt) $(HANDOFF)/
+	  if [ $$fresh -eq 0 ]; then \
+	    echo "== $$report"; \
+	    $(MAKE) --no-print-directory $(CHECK_MAKEFILES) check-$$(echo $$report | tr _ -) OWN_CHECK_STAGE=final \
+	      CHECK_THREADS=$(HANDOFF_THREADS) || exit 1; \
+	  fi; \
+	done
+	$(foreach report,$(FLAT_REPORTS),$(foreach corner,ss ff,$(call report_passes,$(CHECKS)/$(report)_$(corner).txt)))
+	@cp -p $(foreach report,$(FLAT_REPORTS),$(foreach corner,ss ff,$(CHECKS)/$(report)_$(corner).txt $(CHECKS)/$(report)_$(corner)_paths.txt)) $(HANDOFF)/
 
 # Random-stall run, written by its own check
 handoff-stall-run:
@@ -188,7 +213,9 @@ handoff-summary:
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/summary.txt
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/handoff_summary.py --signoff $(SIGNOFF_DIR) --checks $(CHECKS) \
-	  --handoff $(HANDOFF) $(foreach level,$(LEVELS),--level $(level)) > $(HANDOFF)/summary.txt 2>&1 \
+	  --handoff $(HANDOFF) $(foreach level,$(LEVELS),--level $(level)) \
+	  $(foreach level,$(LEVELS),$(foreach grade,$(filter-out 1125,$(GRADES)),--config $(level)$(grade_suffix_$(grade)))) \
+	  > $(HANDOFF)/summary.txt 2>&1 \
 	  || tail -n 1 $(HANDOFF)/summary.txt | grep -q '^HANDOFF SUMMARY FAIL' \
 	  || echo "HANDOFF SUMMARY FAIL (the summary script ended without a verdict)" >> $(HANDOFF)/summary.txt
 	$(call report_passes,$(HANDOFF)/summary.txt)
@@ -204,6 +231,9 @@ handoff-readme:
 	  echo "LEF are the kit's."; \
 	  echo; \
 	  $(if $(HANDOFF_MASKS),$(handoff_eco_note)) \
+	  echo "The engine has two speed grades on the same layout, 1.25 GHz (800 ps) and 1.125 GHz (889 ps)."; \
+	  echo "The SDC files of the faster grade carry _1250 in their names, and the slower grade's do not."; \
+	  echo; \
 	  echo "The SDC files are in ps and fF and source nothing. Port budgets count from a register inside"; \
 	  echo "the level (-reference_pin), picked at SS. A timer reproduces the sign-off figures with these"; \
 	  echo "files, the netlist and SPEF of the level, the kit's Liberty, recovery, removal and clock-gating"; \

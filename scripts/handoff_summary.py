@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--checks", required=True)
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--level", action="append", required=True)
+    parser.add_argument("--config", action="append", default=[],
+                        help="a further sign-off configuration of these levels, such as another speed grade")
     args = parser.parse_args()
 
     root = pathlib.Path(args.root).resolve()
@@ -92,8 +94,8 @@ def main():
     print(f"written {datetime.datetime.now().strftime('%Y-%m-%d %H:%M')}")
     print()
 
-    print("Sign-off (last whole run of each level)")
-    for level in args.level:
+    print("Sign-off (last whole run of each configuration)")
+    for level in args.level + args.config:
         try:
             report_path, verdict, stale, figures, not_run = signoff_level(root, pathlib.Path(args.signoff), level)
         except (OSError, KeyError, ValueError) as error:
@@ -150,7 +152,7 @@ def main():
     if failures:
         print(f"HANDOFF SUMMARY FAIL ({'; '.join(failures)})")
         return 1
-    print(f"HANDOFF SUMMARY PASS ({len(args.level)} levels signed off, {len(reports)} check reports)")
+    print(f"HANDOFF SUMMARY PASS ({len(args.level) + len(args.config)} configurations signed off, {len(reports)} check reports)")
     return 0
 
 

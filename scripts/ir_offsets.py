@@ -11,7 +11,6 @@ import subprocess
 import sys
 
 REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-CONFIG = "signoff/gce_top.toml"
 BUMPS = "signoff/gce_top_bumps.toml"
 
 # One period of the VDD and VSS checkerboard: the grid repeats itself, supplies
@@ -65,7 +64,7 @@ def run_inputs(layout, config, bumps):
     return digest.hexdigest() + "\n"
 
 
-def run_offset(work, offset, timeout, layout=DEF_PATH, reuse=False):
+def run_offset(work, offset, timeout, config_path, layout=DEF_PATH, reuse=False):
     name = f"{label(offset[0])}_{label(offset[1])}"
     bumps = os.path.join(work, f"bumps_{name}.toml")
     config = os.path.join(work, f"gce_top_{name}.toml")
@@ -74,13 +73,13 @@ def run_offset(work, offset, timeout, layout=DEF_PATH, reuse=False):
                     "--offset", str(offset[0]), str(offset[1])], check=True)
 
     # The sign-off configuration with this offset's feed points in place of the rule's
-    text = open(CONFIG).read()
+    text = open(config_path).read()
     if text.count(f'"{BUMPS}"') != 1:
-        raise RuntimeError(f"{CONFIG} does not include {BUMPS} once")
+        raise RuntimeError(f"{config_path} does not include {BUMPS} once")
     text = text.replace(f'"{BUMPS}"', f'"{bumps}"')
     if layout != DEF_PATH:
         if text.count(f'def = "{DEF_PATH}"') != 1:
-            raise RuntimeError(f"{CONFIG} does not name {DEF_PATH} once")
+            raise RuntimeError(f"{config_path} does not name {DEF_PATH} once")
         text = text.replace(f'def = "{DEF_PATH}"', f'def = "{layout}"')
     with open(config, "w") as handle:
         handle.write(text)
@@ -118,9 +117,8 @@ def run_offset(work, offset, timeout, layout=DEF_PATH, reuse=False):
     return offset, drops, None
 
 
-def tile_run_matches():
+def tile_run_matches(report):
     """The top counts each tile at its own run's power only when that run judged the tile's GDS."""
-    report = "build/signoff/gce_tile/report.json"
     gds = "build/gce_tile/final.gds"
     if not os.path.exists(report) or not os.path.exists(gds):
         return f"missing {report} or {gds}"
@@ -139,6 +137,9 @@ def worst_drop(drops):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--config", default="signoff/gce_top.toml", help="the top's sign-off configuration")
+    parser.add_argument("--tile-report", default="build/signoff/gce_tile/report.json",
+                        help="the tile's sign-off report at the same grade, whose power the top counts")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--limit", type=float, default=2.5, help="the top's share of the drop (%%)")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -154,7 +155,7 @@ def main():
     points = [in_period(tuple(point)) for point in arguments.point] if arguments.point else offsets(arguments.step)
     os.chdir(REPOSITORY)
     os.makedirs(arguments.work, exist_ok=True)
-    problem = tile_run_matches()
+    problem = tile_run_matches(arguments.tile_report)
     if problem:
         print(f"IR OFFSETS FAIL ({problem})")
         sys.exit(1)
@@ -162,7 +163,7 @@ def main():
     def run_all(batch):
         with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
             return list(pool.map(lambda offset: run_offset(arguments.work, offset, arguments.timeout,
-                                                           arguments.layout, arguments.reuse), batch))
+                                                           arguments.config, arguments.layout, arguments.reuse), batch))
 
     results = run_all(points)
 
