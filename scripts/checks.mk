@@ -97,20 +97,30 @@ check-flat-timing-1125: $(CHECK_PARASITICS)
 	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_1125_$(corner).txt))
 
 # Worst paths by class, flat, setup at SS and hold at FF: a report for the
-# run records, not a check. CLASS_TOP_SPEF may name other parasitics of the
-# top, with % for the corner in capitals (the sign-off's: SS.spef, FF.spef).
+# run records, not a check, so it is written apart from the checks' reports.
+# CLASS_TOP_SPEF may name other parasitics of the top, with % for the corner
+# in capitals (the sign-off's: SS.spef, FF.spef).
+CLASS_DIR := $(BUILD)/class_timing
 CLASS_WINDOW ?= 150
 CLASS_TOP_SPEF ?=
 class_top_spef = $(if $(CLASS_TOP_SPEF),CHECK_TOP_SPEF=$(subst %,$(call upper_corner,$(1)),$(CLASS_TOP_SPEF)))
 
+# $(1) corner
+define class_session
+	@env $(call flat_settings,$(1)) $(call class_top_spef,$(1)) CHECK_SDC=$(FLAT_SDC) CHECK_CLOCKS=$(FLAT_CLOCKS) \
+	  CHECK_WINDOW=$(CLASS_WINDOW) CHECK_REPORT=$(CLASS_DIR)/class_timing_$(1).txt \
+	  $(call sta_command,scripts/class_timing.tcl,$(CLASS_DIR)/class_timing_$(1).log) \
+	  || echo "FAIL class timing at $(1) ended with $$?" >> $(CLASS_DIR)/class_timing_$(1).txt
+	@tail -n 1 $(CLASS_DIR)/class_timing_$(1).txt | grep -q '^CLASS TIMING DONE$$' \
+	  || { echo "FAIL $(CLASS_DIR)/class_timing_$(1).txt:"; tail -n 3 $(CLASS_DIR)/class_timing_$(1).txt; exit 1; }
+
+endef
+
 class-timing: $(CHECK_PARASITICS)
-	@mkdir -p $(CHECKS)/logs
-	@rm -f $(CHECKS)/class_timing_*.txt
-	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/class_timing.tcl,class_timing,$(corner),\
-	  CHECK_CLOCKS=$(FLAT_CLOCKS) CHECK_WINDOW=$(CLASS_WINDOW) $(call class_top_spef,$(corner))))
-	@for corner in $(CHECK_CORNERS); do tail -n 1 $(CHECKS)/class_timing_$$corner.txt | grep -q '^CLASS TIMING DONE$$' \
-	  || { echo "FAIL $(CHECKS)/class_timing_$$corner.txt:"; tail -n 3 $(CHECKS)/class_timing_$$corner.txt; exit 1; }; done
-	@echo "class timing in $(CHECKS)/class_timing_ss.txt and _ff.txt"
+	@mkdir -p $(CLASS_DIR)
+	@rm -f $(CLASS_DIR)/class_timing_*.txt
+	$(foreach corner,$(CHECK_CORNERS),$(call class_session,$(corner)))
+	@echo "class timing in $(CLASS_DIR)/class_timing_ss.txt and _ff.txt"
 
 # Capture mode, flat: scan_en and the resets as timed inputs, setup and
 # recovery at SS, hold and removal at FF. Every handshake register with a
