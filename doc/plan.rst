@@ -8,7 +8,8 @@ the level's shift with rounding half to even, saturates it to 32 bits and adds
 it, again with saturation, to the potential that the coarser level prefilled
 for that point.
 
-The engine is a two-level hard macro on ASAP7 at 1.125 GHz (889 ps). Eight
+The engine is a two-level hard macro on ASAP7 at 1.25 GHz (800 ps) and
+1.125 GHz (889 ps) from one layout (section Speed grades). Eight
 identical MAC tiles (``gce_tile``) of 8 columns each cover one 8 x 8 plane of
 output points. The top (``gce_top``) holds the 11 SRAMs, the feeders, the
 potential unit and the interfaces. The first synthesis gives 88,977 cells in
@@ -1427,10 +1428,10 @@ names them by level and by their number in that level's ``mutants.csv``.
        column long before (at least 718 cycles in every run). No run freezes
        a last product in column 3
    * - top 22
-     - rtl/gce_regfile.sv:196, the saturation compare of
+     - rtl/gce_regfile.sv:213, the saturation compare of
        ``stall_input_count`` stuck at 1
      - The counter wraps instead of saturating after 2^32 - 1 cycles of the
-       missing-brick source, which is 3.8 s at 889 ps. Verilator simulates
+       missing-brick source, which is 3.4 s at 800 ps. Verilator simulates
        the top at 27 to 38 us per second (bench run logs), so one run would
        take more than a day
    * - top 25
@@ -1759,9 +1760,10 @@ sign-off that follows the period is tighter at 800 ps.
 The SRAM read into the bank read register is the top's own path with the
 least margin: +19.2 ps at 800 ps on release 2.1's layout (runs/28), with the
 memories' clock 40 ps ahead of the read registers rather than the 60 ps
-planned. It rests on the memories' typical view with the 10% derate, so the
-figure is an estimate, and no check holds the lead to a minimum; a memory
-clock that came 20 ps later would miss.
+planned, and +43.5 ps on the head's layout with a lead of 60 ps (runs/30).
+It rests on the memories' typical view with the 10% derate, so the figure is
+an estimate, and no check holds the lead to a minimum; a lead 40 ps shorter
+would miss.
 
 A spare flop taken for a ``clk_axil`` register (section Taking a spare)
 stays on a ``clk`` leaf, so its port paths get one ``clk`` period less the
