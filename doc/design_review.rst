@@ -457,8 +457,9 @@ bumps).
        whole bump grid. The remedies stay inside the engine: the tiles' M7
        straps (row 39), a denser M8 and M9 mesh, and a new split of the 3%
        from the tile's measured drop. The chip's grid is not asked for more.
-     - ``gce_tile_1250`` and ``gce_top_1250`` sign-off (ir), and
-       ``make ir-offsets-fine`` at 1.25 GHz power
+     - ``gce_tile_1250`` and ``gce_top_1250`` sign-off (ir: 0.33% and
+       1.96%), and ``make ir-offsets-fine`` at 1.25 GHz power (48 of 48
+       offsets within the share, worst 2.37%, runs/30)
    * - 36
      - The tile's outline holds 180 rows only up to 1,586 um2 of synthesized
        cells, 8 um2 over the first 800 ps netlist. At 1,587 um2 the
@@ -470,7 +471,8 @@ bumps).
        2.0's 0.288 um pitch, and the top floorplan stops if they do not fit
        west of the first tile.
      - ``make check-lef-pins`` (every pin of the top against release 1.2's,
-       which release 2.0 kept) in the own checks
+       which release 2.0 kept) in the own checks; both floorplan guards seen
+       to stop a bad input (runs/30)
    * - 37
      - The tiles, each taken down to the 0.432 um step on its own, left
        channels of 5.13, 5.56 and 5.13 um, not the 5.4 to 5.8 um stated.
@@ -486,7 +488,8 @@ bumps).
      - Section Speed grades gives release 3.0's figures (26-row bands, 10
        and 11 placeable rows, 50% of the cut), and the run records give the
        top's global-route overflow.
-     - the top's global route (runs/30)
+     - the top's global route: no edge over its capacity, 104% of what
+       detailed routing can fill at worst (runs/30)
    * - 39
      - The top's M7 straps over each tile had a fixed offset that put a
        supply pair on the centre line of the 59.18 um tile. On the 60.53 um
@@ -504,7 +507,8 @@ bumps).
      - minor
      - Section Speed grades gives the figure as an estimate. A check of the
        lead at the tree stage is not built and is listed as open.
-     - ``make class-timing`` on the new layouts (runs/30)
+     - ``make class-timing`` on the new layouts: +43.5 ps with a lead of
+       60 ps (runs/30)
    * - 41
      - The slew margin of the last repair was said to cover slews "16% over
        the flow's", but 16% was the excess over the limit, and the flow's

@@ -320,3 +320,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - n/a
      - n/a
      - 1,718 tile, about 3,960 top
+   * - `release 3.0's recipe on the working build <30_recipe_at_800ps.rst>`_
+     - ad7e86a
+     - both
+     - GDS of both levels for 800 ps, whole sign-off of the four configurations (SIGNOFF PASS each), own checks, hand-off, IR scan
+     - +19.0 tile, +26.6 top (800 ps); +108.0, +115.6 (889 ps)
+     - 0
+     - +11.2 tile, +12.3 top (FF)
+     - 0 over capacity (697 tracks over the adjusted capacity, 104% at worst)
+     - 0
+     - 1,708 tile, 3,793 top

@@ -3,12 +3,58 @@
 Bignay-GCE is the grid-level convolution engine of a multilevel-summation
 electrostatics accelerator. It convolves one level's charge grid with a kernel
 cut off at radius 4 and produces an 8 x 8 x 8 brick of potentials every 5,832
-cycles, on ASAP7 at 1.125 GHz (889 ps). It is a two-level hard macro: eight
-hardened MAC tiles (`gce_tile`, 8 columns of 16x16 multipliers with 44-bit
-accumulators each) around a top (`gce_top`) with 11 SRAMs, the sequencer, the
-potential unit, two AXI4-Stream ports and an AXI4-Lite port.
+cycles, on ASAP7 at 1.25 GHz (800 ps) or 1.125 GHz (889 ps) from one layout.
+It is a two-level hard macro: eight hardened MAC tiles (`gce_tile`, 8 columns
+of 16x16 multipliers with 44-bit accumulators each) around a top (`gce_top`)
+with 11 SRAMs, the sequencer, the potential unit, two AXI4-Stream ports and an
+AXI4-Lite port.
 
-![Routed top of release 2.0 (commit 787c282), whose cells and places release 2.1 keeps: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed.png)
+![Routed top at the head (commit ad7e86a), built for 1.25 GHz in release 2.0's outline: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed_800ps.png)
+
+## Release 3.0, in progress at the head
+
+Release 3.0 adds a faster part. The chip runs its engines at 1.25 GHz, and
+the 1.125 GHz part stays in production, so each level has one layout that
+signs off at both clocks, and the chip places the same engine, with the same
+abstract, in either part (doc/plan.rst, section Speed grades;
+doc/integration.rst, section Speed grades). Release 3.0 is not released
+yet: the head's working build has passed the whole recipe, as the table
+below gives, and the release run from a clean clone has not been made.
+
+What changed from release 2.1, and why:
+
+- **Release 2.1's function in the RTL.** `STALL_INPUT`'s transit rule,
+  a metal-only ECO in release 2.1, is part of the RTL, the model (with the
+  interface's worked example as a test), the bench, which is release 2.1's
+  patched bench, and the checks; `make check-input-stall-mutants` runs on
+  the RTL and catches all 13 mutants, 12 with the bench and 1 with the
+  random-stall run. The patch, change script and configuration of release
+  2.1 have left the head, and the ECO stages keep their make variables.
+- **Synthesis and layout for 800 ps.** Release 2.1's layouts missed 800 ps
+  by 61.6 ps in the tile and 40.5 ps at the top, in adders that synthesis
+  had built as ripple chains for 889 ps (runs/28). Synthesized for 800 ps
+  (`CORE_PERIOD` in the Makefile), the same RTL closes both levels, so no
+  pipeline stage, register or cycle changed (runs/29, review rows 35 to 44).
+- **Outlines.** The tile's core is sized for its cells after repair at
+  800 ps, 60.48 x 50.76 um against 59.18 x 49.68. The top keeps release
+  2.0's 324 x 162 um die, pins and pin order; the tiles stand at one pitch
+  from the east edge, the spine bands and the west area take what they leave,
+  and the south pins keep release 2.0's pitch.
+- **Repairs.** The last repair keeps a fifth of the slew limit in hand, and
+  repairs the scan enable tree with `scan_en` free, after the sign-off found
+  slews that the flow's extraction and case analysis had hidden (runs/29,
+  runs/30). The top's M7 straps over each tile follow the tile's width.
+- **Sign-off at both grades.** `gce_tile` and `gce_top` time the layouts at
+  889 ps, `gce_tile_1250` and `gce_top_1250` at 800 ps with the workload run
+  at 800 ps; the functional SDC takes the period from `CORE_PERIOD`. The own
+  checks run at 1.25 GHz, with flat timing at both grades, and the hand-off
+  holds each mode's SDC at each grade and the verdicts of all four
+  configurations. `make signoff` runs the four, the own checks and the
+  hand-off. CI adds the 1.25 GHz configurations' lock, design and bench
+  checks and early runs.
+
+Release 3.0 is a new base revision: every layer is new, and release 2.1's
+masks do not apply to it. Release 2.1 is built at its own commit, b044029.
 
 ## Release 2.1
 
@@ -134,44 +180,43 @@ What changed from release 1.2:
 
 ## Targets
 
-Release 2.1's figures are from its release run of commit b044029 (runs/27_release.rst): the
-ECO's top and release 2.0's tile. Release 2.0's are from its release run of
-commit 787c282 (runs/25_release.rst). Figures marked *estimate* rest on the
+The head's figures are from the working build of the layouts at ad7e86a
+(runs/30): the four sign-off runs and the own checks, which run at 1.25 GHz
+with flat timing at both grades. A figure that does not depend on the period
+of one layout (section Speed grades of the specification) stands for both
+grades. Release 2.1's figures are from its release run of b044029
+(runs/27_release.rst), at 1.125 GHz. Figures marked *estimate* rest on the
 memories' typical-only timing model or their typical power.
 
-| target | limit | release 2.1 | release 2.0 | run |
-|---|---|---|---|---|
-| brick throughput | at most 6,088 cycles | 5,832 cycles | 5,832 cycles | bench workload, both levels |
-| power of the top on the workload run (typical) | at most 118 mW | 106.88 mW (*estimate*) | 106.89 mW | sign-off |
-| setup at SS with OCV, tile / top | 0 | +27.4 ps / +48.5 ps | +27.4 ps / +59.0 ps | sign-off |
-| hold, worst corner (FF), tile / top | 0 | +11.5 ps / +12.3 ps | +11.5 ps / +12.3 ps | sign-off |
-| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +202.1 ps (tile 7) / +40.2 ps (tile 3) | +202.1 ps (tile 7) / +40.2 ps (tile 3) | own checks |
-| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +27.4 ps / +11.5 ps (inside a tile); inside the top +45.6 ps / +12.6 ps | +27.4 ps / +11.5 ps (inside a tile) | own checks |
-| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 423.4 ps (SS), 266.2 ps (FF) | 423.4 ps (SS), 266.1 ps (FF) | own checks |
-| clock insertion, `clk_axil` | at most 714 ps | 393.5 ps (SS), 240.4 ps (FF) | 393.5 ps (SS), 240.4 ps (FF) | own checks |
-| skew over every flop and memory of the engine | at most 100 ps | 77.0 ps (SS), 43.9 ps over the flops alone | 77.0 ps (SS), 43.9 ps over the flops alone | own checks |
-| clock-path edge, tile / top | 60 ps / 100 ps | every clock pin within its limit in both modes and corners; at most 41.0 ps in the tile and 86.8 ps at the top (SS) | every clock pin within its limit; at most 41.0 ps in the tile and 86.8 ps at the top (SS) | own checks |
-| SLVT share | at most 25% | 12.0% of 109,725 cells | 12.0% of 109,725 cells | own checks |
-| freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | 3 / 3 cycles | own checks |
-| operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | the same | own checks |
-| `SATURATED` and `STALL_INPUT` in the random-stall run | equal to the model | each equal in every seed; `STALL_INPUT` 10,737, 6,592, 12,783 and 7,279 at the end, and one read before a brick's first beat | `SATURATED` equal in every seed | own checks |
-| capture-mode timing from `scan_en` and the resets | 0 | setup +2,088.8 ps, recovery +2,446.2 ps (SS); hold +17.3 ps, removal +121.1 ps (FF) | setup +2,088.9 ps, recovery +2,446.2 ps (SS); hold +16.0 ps, removal +119.8 ps (FF) | own checks |
-| static IR drop, tile / top | 0.5% / 2.5% | 0.25% / 1.88% (*estimate*) | 0.25% / 1.88% | sign-off, bumps at (0, 37.5) um |
-| static IR drop of the top at every bump-grid offset | 2.5% | not run again: the grid is unchanged | 48 of 48 offsets within the share, worst 2.32% | `make ir-offsets-fine` |
-| tile / top die area | at most 3,100 / 54,500 um2 | 2,940 / 52,488 um2 | the same | sign-off |
-| top pins, pin order and outline | release 2.0's | the abstract equal to release 2.0's byte for byte | equal to release 1.2's | `make eco-lef-pins`, `make check-lef-pins` |
-| cells added, removed, resized or moved by the ECO | none | 0, 0, 0, 0 | n/a | sign-off (frozen, goals) |
-| nets rerouted by the ECO | at most 45, estimated before the first run | 15 | n/a | sign-off (goals) |
-| masks that differ from release 2.0's | metal and via layers alone | M1 to M7, V1 to V6 | n/a | `make eco-masks` |
-| tile utilization after routing | about 58% (own band 54 to 62%) | 61.7% | 61.7% | own checks |
-| channels between tiles | at most 10 um | 5.4 um | 5.4 um | own checks |
-| DRC, router violations | none | 0, 0 | 0, 0 | sign-off |
-| scan chains | at most 256 flops | 18 top chains of 238 or 239 flops (the chain on `scan_in[87]` 239 with the spare flop), 72 tile chains of 213 or 214; SCAN SHIFT PASS through all 90 | 18 top chains of 238 or 239 | own checks |
-| spare cells | about 1 to 2% of each level's cells | 160 in each tile, 400 at the top, 6 of them taken | 160 and 400, none taken | `make spares`, `make eco-spares` |
-| mutants caught, drawn / control | sign-off's limits | tile 90% / 80%, top 93.3% / 95% (the ECO's configuration) | tile 90% / 80%, top 93.3% / 95% | sign-off |
-| mutants of the change | every one caught | 13 of 13 (12 by the bench, 1 by the random-stall run) | n/a | `make check-input-stall-mutants` |
-| tile cells | about 22,000 | 9,021 synthesized, 10,198 placed | the same | sign-off |
-| engine cells | about 192,000 | 109,725 placed | 109,725 | own checks |
+| target | limit | head at 1.25 GHz | head at 1.125 GHz | release 2.1 (1.125 GHz) | run |
+|---|---|---|---|---|---|
+| brick throughput | at most 6,088 cycles | 5,832 cycles | the same cycles | 5,832 cycles | bench workload, both levels |
+| power of the top on the workload run (typical) | 131 mW / 118 mW | 116.38 mW (*estimate*) | 108.19 mW (*estimate*) | 106.88 mW | sign-off |
+| setup at SS with OCV, tile / top | 0 | +19.0 ps / +26.6 ps | +108.0 ps / +115.6 ps | +27.4 ps / +48.5 ps | sign-off |
+| hold, worst corner (FF), tile / top | 0 | +11.2 ps / +12.3 ps | the same | +11.5 ps / +12.3 ps | sign-off |
+| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +145.7 ps (tile 7) / +44.0 ps | +234.7 ps / +44.0 ps | +202.1 ps / +40.2 ps | own checks |
+| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +18.4 ps / +11.2 ps | +107.4 ps / +11.2 ps | +27.4 ps / +11.5 ps | own checks |
+| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 429.1 ps (SS), 265.9 ps (FF) | the same | 423.4 ps (SS), 266.2 ps (FF) | own checks |
+| clock insertion, `clk_axil` | at most 714 ps | 398.8 ps (SS), 238.8 ps (FF) | the same | 393.5 ps (SS), 240.4 ps (FF) | own checks |
+| skew over every flop and memory of the engine | at most 100 ps | 80.8 ps (SS), 44.2 ps over the flops alone | the same | 77.0 ps (SS), 43.9 ps | own checks |
+| clock-path edge, tile / top | 60 ps / 100 ps | at most 40.2 ps in the tile and 87.5 ps at the top (SS), every clock pin within its limit | the same | 41.0 ps / 86.8 ps | own checks |
+| SLVT share | at most 25% | 11.4% of 114,786 cells (tile 12.3%, top 8.7%) | the same | 12.0% of 109,725 cells | own checks |
+| freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | the same cycles | 3 / 3 cycles | own checks |
+| operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | the same cycles | the same | own checks |
+| `SATURATED` and `STALL_INPUT` in the random-stall run | equal to the model | each equal in every seed; `STALL_INPUT` 10,737, 6,592, 12,783 and 7,279 at the end, and one read before a brick's first beat | the same cycles | each equal in every seed | own checks |
+| capture-mode timing from `scan_en` and the resets | 0 | setup and recovery +2,210.7 ps (SS); hold and removal +14.9 ps (FF) | the same (5.0 ns) | +2,088.8 ps / +17.3 ps | own checks |
+| static IR drop, tile / top, at the rule's bump offset | 0.5% / 2.5% | 0.33% / 1.96% (*estimate*) | 0.29% / 1.85% (*estimate*) | 0.25% / 1.88% | sign-off, bumps at (0, 37.5) um |
+| static IR drop of the top at every bump-grid offset | 2.5% | 48 of 48 offsets within the share, worst 2.37% at (62.5, 0) um (*estimate*) | bounded by the 1.25 GHz scan | not run again (release 2.0: 2.32%) | `make ir-offsets-fine` |
+| tile / top die area | at most 3,100 / 54,500 um2 | 3,070 / 52,488 um2 | the same | 2,940 / 52,488 um2 | sign-off |
+| top pins, pin order and outline | release 2.0's | the size and all 560 pins (676 shapes) in order equal to release 1.2's abstract, which release 2.0 kept | the same | equal to release 2.0's | `make check-lef-pins` |
+| tile utilization after routing | about 58% (own band 54 to 62%) | 60.8% | the same | 61.7% | own checks |
+| channels between tiles | at most 10 um | 5.616 um | the same | 5.4 um | own checks |
+| DRC, router violations | none | 0, 0 | the same | 0, 0 | sign-off |
+| scan chains | at most 256 flops | 18 top chains of 238 or 239 flops, 72 tile chains of 213 or 214; SCAN SHIFT PASS through all 90 | the same | 18 top chains of 238 or 239 | own checks |
+| mutants caught, drawn / control | sign-off's limits | tile 90% / 80%, top 93.3% / 95% | the same | the same | sign-off |
+| mutants of the input stall count | every one caught | 13 of 13 on the RTL (12 by the bench, 1 by the random-stall run) | the same | 13 of 13 | `make check-input-stall-mutants` |
+| tile cells | about 22,000 | 9,470 synthesized, 10,881 placed | the same | 9,021 / 10,198 | sign-off, own checks |
+| engine cells | about 192,000 | 114,786 placed | the same | 109,725 | own checks |
 
 The engine is well below its planned size. The plan's 22,000 cells a tile was
 an estimate made before any netlist, and nothing was added to reach it (first
@@ -179,54 +224,56 @@ synthesis record).
 
 ## Closed and open
 
-Closed in release 2.1: `STALL_INPUT`'s new rule as a metal-only ECO on
-release 2.0's routed top with SIGNOFF PASS `--release`, no cell added,
-removed, resized or moved, 15 nets rerouted against an estimate of 45, and
-masks M1 to M7 and V1 to V6 alone (review row 34); the patched bench's exact
-checks of `STALL_INPUT` and its directed cases, the random-stall run's exact
-count in every seed, and the change's own mutants, all 13 caught; the first
-top spares and gate spares taken in any test; the scan shift bench's guard
-that `scan_en` changes, now with the clock running and seen to fail on a
-bench that holds `scan_en` (review row 32); the figures of the ECO recorded
-from the head's own build before the release run, so the base top's and
-the ECO's `record` checks passed at the first try.
+Closed at the head, on the working build of ad7e86a (runs/30), not yet in a
+release run: SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and
+`gce_top_1250` on one layout of each level, each a whole run with
+`--record`; the own checks at 1.25 GHz with flat timing at both grades;
+HANDOFF PASS, with each grade's SDC checked against its own sign-off figures (16 within 1 ps) and the four verdicts; power at
+both grades within the limits; release 2.1's `STALL_INPUT` rule in the RTL,
+the model, the bench and the checks, with the change's 13 mutants caught on
+the RTL; the review of the speed grade (rows 35 to 44), whose floorplan
+guards were each seen to stop a bad input; CI with the 1.25 GHz
+configurations, 16.8 minutes at 290cae2 from a clean clone with an empty
+home folder, on a loaded machine.
 
 Open:
 
-- `make signoff` in one run passed at d304722, after the release steps,
-  and not at the release commit b044029 itself; the commits between change
-  documents alone.
-- The top's setup slack fell from +59.0 ps to +48.5 ps. The input FIFO's
-  take strobe, an `AND2` behind `s_axis_tvalid`, now also drives the
-  transit logic 16 um away. The path closes with the spares as placed, so no
-  spare buffer was taken (runs/26).
-- The sign-off bench sees `STALL_INPUT` through the ports alone, and the
-  missing-brick source is internal. Its reads are exact wherever the ports
-  fix the value (every directed case, and one or more reads in each run that
-  reads the register), and held within bounds where a transit overlaps a
-  brick's compute: at the end of the workload, stalls and saturation runs,
-  and the rise while a brick waits for its prefill. The random-stall run,
-  which probes the source, checks every read exactly.
+- Release 3.0 itself: `make signoff` from a clean clone in one run, and
+  `signoff run --release` on the four configurations, are not run yet. The
+  working build walked every step of the recipe; two of them were mended on
+  the way (the 1.25 GHz workload period and the tile's power at the same
+  grade, 295bb4c; the scan enable tree's slew, ad7e86a), each followed by
+  the runs again.
+- The top's worst drop over the bump grid at 1.25 GHz, 2.37% at (62.5, 0) um,
+  leaves 0.13 points of its 2.5% share; the grid was not strengthened.
+- The SRAM read into the bank read register has the top's least margin of
+  its own paths, an estimate on the memories' typical view, and no check
+  holds the memories' clock lead to a minimum (review row 40).
+- The last repair keeps 20% of the slew limit in hand as a judgement; the
+  flow's own slew on the pin that set it was not recorded (review row 41).
+- The worst paths by class at 800 ps (runs/30) were read on the layout before
+  the scan enable repair, which added 33 buffers and resized 52 cells at the
+  top; sign-off and the own checks ran on the repaired layout.
+- The tile's outline holds 180 rows only up to 8 um2 more of synthesized
+  cells; past that the floorplan stops rather than break the die area goal
+  (review row 36).
+- A spare flop taken for a `clk_axil` register would need a multicycle
+  exception with its reason on its port paths (review row 43).
 - The change's mutant that starts the transit one cycle late survives the
-  sign-off bench and is caught by the random-stall run alone.
-- The count's model lives in the benches (the sign-off bench's port model
-  and the random-stall bench's count). The bit-exact model in `model/` has
-  no register timing and is unchanged.
-- The top's chain on `scan_in[87]` holds the spare flop and one more
-  inversion, so the chip's scan patterns for that chain are made again.
-- The bump-grid scan was not run again, because the grid is unchanged; the
-  IR drop at the rule's offset is release 2.0's, 1.88%.
-- `scan_en`'s buffer tree takes about 3.2 ns at SS to the far tiles, which
-  the interface's two-cycle rule for `scan_en` covers; a balanced tree is not
-  built (review row 32). Its slew in the capture mode is not checked.
+  sign-off bench and is caught by the random-stall run alone, which stays in
+  `make ci` and in `make check-input-stall-mutants`.
+- The sign-off bench sees `STALL_INPUT` through the ports alone, so its reads
+  are exact where the ports fix the value and held within bounds where a
+  transit overlaps a brick's compute; the random-stall run checks every read
+  exactly.
+- `scan_en`'s buffer tree is repaired for slew but not balanced. In release
+  2.0 it took about 3.2 ns at SS to the far tiles, which the interface's
+  two-cycle rule for `scan_en` covers (review row 32); the capture-mode check
+  times it, and its delay was not read again.
 - The tile's mutant proofs start from a state of all zeros, with the reset
-  low from the first frame, and their reset-length results rest on the
-  resets that follow. States that no input sequence reaches after a reset
-  are not covered (specification, section on the mutant check).
-- Unused spare flops are not tested by scan. The top's spare reach is
-  22.4 um at most, apart from repair buffers in the rows between tiles,
-  which have no room for a cluster.
-- The tile's utilization, 61.7%, sits 0.3 points under the band's top.
+  low from the first frame; `make mutant-proofs` was not run again at the
+  head, whose tile RTL is unchanged since.
+- Unused spare flops are not tested by scan.
 
 From earlier releases, still standing:
 
@@ -264,6 +311,7 @@ tb/pending is empty: no own check misses.
 
 | release | commit | what it is | record |
 |---|---|---|---|
+| 2.1 | b044029 | release 2.0's layouts with `STALL_INPUT`'s transit rule as a metal-only ECO on the routed top; SIGNOFF PASS for `gce_tile` and `gce_top_stall_input` with `--release`, HANDOFF PASS | runs/27_release.rst |
 | 2.0 | 787c282 | the base layers of release 2.1: the saturation report in the RTL, spare cells at both levels, full scan, the tile's views from the sign-off's extraction, the grid over the tiles | runs/25_release.rst |
 | 1.2 | 02459ff | release 1.1's layouts with the saturation report as a functional ECO on the routed top; SIGNOFF PASS for `gce_tile`, `gce_top` and `gce_top_eco` with `--release`, HANDOFF PASS | runs/19_release.rst |
 | 1.1 | 7427ea7 | a fifth less energy than 1.0 (106.0 mW against 133.6 mW), memory clock gates, the skew window over every memory | runs/16_release.rst |
@@ -279,11 +327,12 @@ the same way, with `make handoff`, and release 2.1 as release 1.2, with
 
     make help               the flow's targets
     make gce_tile-gds       one level through a stage
-    make signoff            every level to GDS, the sign-off runs and the own checks
-    make own-checks         the project's own checks on the routed levels
+    make signoff            every level to GDS, the sign-off of the four configurations, the own checks and the hand-off
+    make own-checks         the project's own checks on the routed levels, at 1.25 GHz with flat timing at both grades
+    make class-timing       the flat engine's worst paths by class at SS and FF (a report, in build/class_timing)
     make spares             each level's spare cells by kind and place, and their pictures
     make handoff            the hand-off folder, build/handoff
-    make ir-offsets-fine    the top's IR drop over the bump grid's period at 12.5 um steps and finer around the worst
+    make ir-offsets-fine    the top's IR drop at 1.25 GHz power over the bump grid's period at 12.5 um steps and finer around the worst
     make check-saturated-limit  SATURATED counted past its limit (about 13 minutes)
     make tile-views-compare the tile's views from the flow's extraction against the sign-off set
     make eco-signoff        an ECO on the routed top (ECO_PATCH, ECO_CONFIG, and ECO_CHANGE for a metal-only one), its sign-off, masks, spares and own checks
@@ -293,15 +342,15 @@ the same way, with `make handoff`, and release 2.1 as release 1.2, with
     make ci                 the test command that CI runs
 
 The hand-off folder holds each level's GDS, LEF, Liberty at SS, FF and TT,
-netlist, the sign-off run's SPEF, and SDC for each mode with every value
-resolved, and the reports: the clean-session timing of those files against
-the sign-off figures, the abstracts checked against the layouts, the flat
-timing into each tile, the random-stall summary, and the verdicts with the
-commit. Release 2.1's hand-off (`make eco-handoff`) holds the same files
-for the ECO's top and release 2.0's tile, and adds the list of taken spares
-and the list of masks to renew. doc/integration.rst tells the chip team how
-to place the engine, how to apply release 2.1 on release 2.0's base masks,
-and how a metal-only fix uses the spares.
+netlist and the sign-off run's SPEF once, the SDC of each mode at each speed
+grade with every value resolved, and the reports: the clean-session timing
+of those files against each configuration's sign-off figures, the abstracts
+checked against the layouts, the flat timing into each tile at both grades,
+the random-stall summary, and the verdicts of the four configurations with
+the commit. doc/integration.rst tells the chip team how to place the engine,
+how each speed grade is used, and how a metal-only fix uses the spares;
+release 2.1's hand-off at b044029 (`make eco-handoff` there) also holds the
+list of taken spares and of masks to renew.
 
 The test command, `make ci`, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the random-stall run, the
