@@ -228,8 +228,10 @@ Closed at the head, on the working build of ad7e86a (runs/30), not yet in a
 release run: SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and
 `gce_top_1250` on one layout of each level, each a whole run with
 `--record`; the own checks at 1.25 GHz with flat timing at both grades;
-HANDOFF PASS, with each grade's SDC checked against its own sign-off figures (16 within 1 ps) and the four verdicts; power at
-both grades within the limits; release 2.1's `STALL_INPUT` rule in the RTL,
+HANDOFF PASS, with each grade's SDC checked against its own sign-off figures
+(16 within 1 ps) and the four verdicts; power at both grades within the
+limits; the top's IR drop at 1.25 GHz power within its share at all 48
+bump-grid offsets; release 2.1's `STALL_INPUT` rule in the RTL,
 the model, the bench and the checks, with the change's 13 mutants caught on
 the RTL; the review of the speed grade (rows 35 to 44), whose floorplan
 guards were each seen to stop a bad input; CI with the 1.25 GHz
