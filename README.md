@@ -235,8 +235,8 @@ bump-grid offsets; release 2.1's `STALL_INPUT` rule in the RTL,
 the model, the bench and the checks, with the change's 13 mutants caught on
 the RTL; the review of the speed grade (rows 35 to 44), whose floorplan
 guards were each seen to stop a bad input; CI with the 1.25 GHz
-configurations, 16.8 minutes at 290cae2 from a clean clone with an empty
-home folder, on a loaded machine.
+configurations, 16.3 minutes at 5e06dda from a clean clone with an empty
+home folder.
 
 Open:
 
@@ -362,7 +362,7 @@ and scan check, the equivalence check of that netlist with the RTL, and
 the tile's views from the sign-off's extraction, and the same function
 checks (without coverage and mutants) and early runs on the 1.25 GHz
 configurations. From a clean clone with an empty home folder it took
-12.9 minutes at commit fc3d194, before the 1.25 GHz configurations.
+16.3 minutes at commit 5e06dda.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
