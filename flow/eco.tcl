@@ -59,18 +59,17 @@ set before [cell_states]
 global_route -start_incremental
 in_capture_mode {set_case_analysis 0 [get_ports {scan_en test_mode}]}
 
-# Scan enable tree
+# Slew, capacitance and fan-out
 # Both signed-off modes hold scan_en by case analysis, and repair passes over
-# a constant net, so the tree that fans scan_en out to the scan flops and the
-# tiles' pins is repaired with it free. A BUFx2 left driving a tile's 22 fF
-# scan_en pin read 315 ps at sign-off against the pin's 296 ps limit.
+# a constant net, so the one repair runs with scan_en free and also covers
+# the tree that fans it out to the scan flops and the tiles' pins. A BUFx2
+# left driving a tile's 22 fF scan_en pin read 315 ps at sign-off against the
+# pin's 296 ps limit. The sign-off's extraction, with via resistance, read
+# slews over this one's on weak drivers of long nets, so a fifth of the
+# limit is kept.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-
-# The sign-off's extraction, with via resistance, read slews up to 16% over
-# this one's on weak drivers of long nets, so a fifth of the limit is kept.
-repair_design -slew_margin 20
 repair_timing -setup
 repair_hold -hold_margin 10
 

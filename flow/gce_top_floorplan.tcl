@@ -57,7 +57,6 @@ set site 0.054
 set margin [expr {8 * $row}]
 set die_width 324.0
 set die_height 162.0
-set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set tile_channel [expr {100 * $site}]
 set pair_channel [expr {370 * $site}]
