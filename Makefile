@@ -58,6 +58,16 @@ HOLD_CELLS := HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 CORE_PERIOD ?= 800
 export CORE_PERIOD
 
+# Speed grades: the suffix of their sign-off configurations and their core
+# period (ps), for the own checks and the hand-off
+GRADES := 1125 1250
+grade_suffix_1125 :=
+grade_suffix_1250 := _1250
+grade_period_1125 := 889
+grade_period_1250 := 800
+grade_name_1125 := 1.125 GHz
+grade_name_1250 := 1.25 GHz
+
 MAX_FANOUT := 24
 SCAN_MAX_LENGTH := 256
 

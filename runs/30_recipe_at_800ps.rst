@@ -27,6 +27,22 @@ tile's floorplan with the repair growth raised to 1.13 stopped at
 with the south pins at 8 tracks stopped at "182 south pins at 0.384 um do not
 fit west of the first tile at 63.072 um".
 
+The workload's period
+---------------------
+
+The first whole run of ``gce_tile_1250`` failed power, and with it ir:
+
+.. code-block:: text
+
+   FAIL  power        2 of 3 items passed
+         fail period/clk: the workload test=workload runs clk at 0.889 ns, and the mode func signs it off at 0.8 ns; pass the bench that period in power.workload
+
+The bench took its default period. Both 1.25 GHz configurations now pass the
+workload ``+period_ns=0.8``, and ``gce_top_1250`` takes the tile's power from
+``gce_tile_1250``'s report rather than the 1.125 GHz run's (295bb4c). Every
+other check of that run passed but ``record``, which had no figures for the
+new configuration yet.
+
 A slew that the flow could not see
 ----------------------------------
 

@@ -88,12 +88,11 @@ check-flat-timing: $(CHECK_PARASITICS)
 
 # Flat timing at the 1.125 GHz grade on the same layouts, whose own checks
 # run at 1.25 GHz
-SLOW_GRADE_PERIOD := 889
 check-flat-timing-1125: $(CHECK_PARASITICS)
 	@mkdir -p $(CHECKS)/logs
 	@rm -f $(CHECKS)/flat_timing_1125_*.txt
 	$(foreach corner,$(CHECK_CORNERS),$(call flat_session,scripts/flat_timing.tcl,flat_timing_1125,$(corner),\
-	  CHECK_CLOCKS=$(FLAT_CLOCKS) CORE_PERIOD=$(SLOW_GRADE_PERIOD)))
+	  CHECK_CLOCKS=$(FLAT_CLOCKS) CORE_PERIOD=$(grade_period_1125)))
 	$(foreach corner,$(CHECK_CORNERS),$(call report_passes,$(CHECKS)/flat_timing_1125_$(corner).txt))
 
 # Worst paths by class, flat, setup at SS and hold at FF: a report for the

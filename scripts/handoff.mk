@@ -15,16 +15,6 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 STALL_SUMMARY ?= $(CHECKS)/stall_run/summary.txt
 MODES := func shift
 
-# Speed grades: the suffix of their sign-off configurations and their core
-# period (ps). One layout of each level serves both.
-GRADES := 1125 1250
-grade_suffix_1125 :=
-grade_suffix_1250 := _1250
-grade_period_1125 := 889
-grade_period_1250 := 800
-grade_name_1125 := 1.125 GHz
-grade_name_1250 := 1.25 GHz
-
 # Files of the hand-off folder, with the line the README gives each
 HANDOFF_FILES :=
 define handoff_file
