@@ -330,3 +330,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 0 over capacity (697 tracks over the adjusted capacity, 104% at worst)
      - 0
      - 1,708 tile, 3,793 top
+   * - `release 3.0 from a clean clone <31_release.rst>`_
+     - c4cc52d
+     - both
+     - ``make signoff`` in one run (both levels to GDS, the four sign-offs, own checks, hand-off), ``signoff run --release`` on the four configurations: SIGNOFF PASS each
+     - +19.0 tile, +26.6 top (800 ps); +108.0, +115.6 (889 ps)
+     - 0
+     - +11.2 tile, +12.3 top (FF)
+     - 0 over capacity
+     - 0
+     - 1,708 tile, 3,793 top

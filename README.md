@@ -9,17 +9,22 @@ of 16x16 multipliers with 44-bit accumulators each) around a top (`gce_top`)
 with 11 SRAMs, the sequencer, the potential unit, two AXI4-Stream ports and an
 AXI4-Lite port.
 
-![Routed top at the head (commit ad7e86a), built for 1.25 GHz in release 2.0's outline: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed_800ps.png)
+![Routed top of release 3.0 (commit c4cc52d; the layout is that of ad7e86a), built for 1.25 GHz in release 2.0's outline: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed_800ps.png)
 
-## Release 3.0, in progress at the head
+## Release 3.0
 
 Release 3.0 adds a faster part. The chip runs its engines at 1.25 GHz, and
 the 1.125 GHz part stays in production, so each level has one layout that
 signs off at both clocks, and the chip places the same engine, with the same
 abstract, in either part (doc/plan.rst, section Speed grades;
-doc/integration.rst, section Speed grades). Release 3.0 is not released
-yet: the head's working build has passed the whole recipe, as the table
-below gives, and the release run from a clean clone has not been made.
+doc/integration.rst, section Speed grades). Release 3.0 is commit c4cc52d.
+From a clean clone beside the locked limits, with an empty home folder, in
+one run at that commit (runs/31_release.rst), `make signoff` built both
+levels, gave **SIGNOFF PASS** for `gce_tile`, `gce_top`, `gce_tile_1250` and
+`gce_top_1250`, passed every own check and the hand-off, and exited 0 in 103
+minutes; `signoff run --release` then passed on all four configurations.
+Nothing was mended during the run. The layouts are those of the working
+build of runs/30 (ad7e86a), byte for byte.
 
 What changed from release 2.1, and why:
 
@@ -180,15 +185,16 @@ What changed from release 1.2:
 
 ## Targets
 
-The head's figures are from the working build of the layouts at ad7e86a
-(runs/30): the four sign-off runs and the own checks, which run at 1.25 GHz
-with flat timing at both grades. A figure that does not depend on the period
+Release 3.0's figures are from its release run at c4cc52d
+(runs/31_release.rst): the four sign-off runs and the own checks, which run
+at 1.25 GHz with flat timing at both grades. They equal those of the working
+build of runs/30, whose layouts are the same. A figure that does not depend on the period
 of one layout (section Speed grades of the specification) stands for both
 grades. Release 2.1's figures are from its release run of b044029
 (runs/27_release.rst), at 1.125 GHz. Figures marked *estimate* rest on the
 memories' typical-only timing model or their typical power.
 
-| target | limit | head at 1.25 GHz | head at 1.125 GHz | release 2.1 (1.125 GHz) | run |
+| target | limit | release 3.0 at 1.25 GHz | release 3.0 at 1.125 GHz | release 2.1 (1.125 GHz) | run |
 |---|---|---|---|---|---|
 | brick throughput | at most 6,088 cycles | 5,832 cycles | the same cycles | 5,832 cycles | bench workload, both levels |
 | power of the top on the workload run (typical) | 131 mW / 118 mW | 116.38 mW (*estimate*) | 108.19 mW (*estimate*) | 106.88 mW | sign-off |
@@ -206,7 +212,7 @@ memories' typical-only timing model or their typical power.
 | `SATURATED` and `STALL_INPUT` in the random-stall run | equal to the model | each equal in every seed; `STALL_INPUT` 10,737, 6,592, 12,783 and 7,279 at the end, and one read before a brick's first beat | the same cycles | each equal in every seed | own checks |
 | capture-mode timing from `scan_en` and the resets | 0 | setup and recovery +2,210.7 ps (SS); hold and removal +14.9 ps (FF) | the same (5.0 ns) | +2,088.8 ps / +17.3 ps | own checks |
 | static IR drop, tile / top, at the rule's bump offset | 0.5% / 2.5% | 0.33% / 1.96% (*estimate*) | 0.29% / 1.85% (*estimate*) | 0.25% / 1.88% | sign-off, bumps at (0, 37.5) um |
-| static IR drop of the top at every bump-grid offset | 2.5% | 48 of 48 offsets within the share, worst 2.37% at (62.5, 0) um (*estimate*) | bounded by the 1.25 GHz scan | not run again (release 2.0: 2.32%) | `make ir-offsets-fine` |
+| static IR drop of the top at every bump-grid offset | 2.5% | 48 of 48 offsets within the share, worst 2.37% at (62.5, 0) um (*estimate*) | bounded by the 1.25 GHz scan | not run again (release 2.0: 2.32%) | `make ir-offsets-fine`, after the release run in its clone |
 | tile / top die area | at most 3,100 / 54,500 um2 | 3,070 / 52,488 um2 | the same | 2,940 / 52,488 um2 | sign-off |
 | top pins, pin order and outline | release 2.0's | the size and all 560 pins (676 shapes) in order equal to release 1.2's abstract, which release 2.0 kept | the same | equal to release 2.0's | `make check-lef-pins` |
 | tile utilization after routing | about 58% (own band 54 to 62%) | 60.8% | the same | 61.7% | own checks |
@@ -224,10 +230,10 @@ synthesis record).
 
 ## Closed and open
 
-Closed at the head, on the working build of ad7e86a (runs/30), not yet in a
-release run: SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and
-`gce_top_1250` on one layout of each level, each a whole run with
-`--record`; the own checks at 1.25 GHz with flat timing at both grades;
+Closed in release 3.0 (c4cc52d), in its release run from a clean clone
+(runs/31_release.rst): `make signoff` in one run, with SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and
+`gce_top_1250` on one layout of each level, and `signoff run --release` on
+all four; the own checks at 1.25 GHz with flat timing at both grades;
 HANDOFF PASS, with each grade's SDC checked against its own sign-off figures
 (16 within 1 ps) and the four verdicts; power at both grades within the
 limits; the top's IR drop at 1.25 GHz power within its share at all 48
@@ -235,17 +241,11 @@ bump-grid offsets; release 2.1's `STALL_INPUT` rule in the RTL,
 the model, the bench and the checks, with the change's 13 mutants caught on
 the RTL; the review of the speed grade (rows 35 to 44), whose floorplan
 guards were each seen to stop a bad input; CI with the 1.25 GHz
-configurations, 16.3 minutes at 5e06dda from a clean clone with an empty
+configurations, 16.9 minutes at c4cc52d from a clean clone with an empty
 home folder.
 
 Open:
 
-- Release 3.0 itself: `make signoff` from a clean clone in one run, and
-  `signoff run --release` on the four configurations, are not run yet. The
-  working build walked every step of the recipe; two of them were mended on
-  the way (the 1.25 GHz workload period and the tile's power at the same
-  grade, 295bb4c; the scan enable tree's slew, ad7e86a), each followed by
-  the runs again.
 - The top's worst drop over the bump grid at 1.25 GHz, 2.37% at (62.5, 0) um,
   leaves 0.13 points of its 2.5% share; the grid was not strengthened.
 - The SRAM read into the bank read register has the top's least margin of
@@ -309,10 +309,11 @@ From earlier releases, still standing:
 
 tb/pending is empty: no own check misses.
 
-## Earlier releases
+## Releases
 
 | release | commit | what it is | record |
 |---|---|---|---|
+| 3.0 | c4cc52d | one layout of each level for 1.25 GHz and 1.125 GHz, release 2.1's function in the RTL; SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and `gce_top_1250` with `--release`, HANDOFF PASS | runs/31_release.rst |
 | 2.1 | b044029 | release 2.0's layouts with `STALL_INPUT`'s transit rule as a metal-only ECO on the routed top; SIGNOFF PASS for `gce_tile` and `gce_top_stall_input` with `--release`, HANDOFF PASS | runs/27_release.rst |
 | 2.0 | 787c282 | the base layers of release 2.1: the saturation report in the RTL, spare cells at both levels, full scan, the tile's views from the sign-off's extraction, the grid over the tiles | runs/25_release.rst |
 | 1.2 | 02459ff | release 1.1's layouts with the saturation report as a functional ECO on the routed top; SIGNOFF PASS for `gce_tile`, `gce_top` and `gce_top_eco` with `--release`, HANDOFF PASS | runs/19_release.rst |
@@ -323,7 +324,8 @@ Each release is built by `make signoff` at its commit from a clean clone;
 at 02459ff that builds release 1.1's levels and then the ECO, and `make
 eco-handoff` writes release 1.2's hand-off. Release 2.0 (787c282) is built
 the same way, with `make handoff`, and release 2.1 as release 1.2, with
-`make eco-handoff`.
+`make eco-handoff`. At c4cc52d, `make signoff` builds release 3.0 and runs
+its four sign-offs, own checks and hand-off.
 
 ## Use
 
