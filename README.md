@@ -241,8 +241,8 @@ bump-grid offsets; release 2.1's `STALL_INPUT` rule in the RTL,
 the model, the bench and the checks, with the change's 13 mutants caught on
 the RTL; the review of the speed grade (rows 35 to 44), whose floorplan
 guards were each seen to stop a bad input; CI with the 1.25 GHz
-configurations, 16.9 minutes at c4cc52d from a clean clone with an empty
-home folder.
+configurations, from a clean clone with an empty home folder: 16.9 minutes
+at c4cc52d and 14.4 minutes at c3da34e.
 
 Open:
 
@@ -364,7 +364,7 @@ and scan check, the equivalence check of that netlist with the RTL, and
 the tile's views from the sign-off's extraction, and the same function
 checks (without coverage and mutants) and early runs on the 1.25 GHz
 configurations. From a clean clone with an empty home folder it took
-16.3 minutes at commit 5e06dda.
+14.4 minutes at commit c3da34e, release 3.0's record.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
