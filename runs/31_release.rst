@@ -4,7 +4,7 @@ Release 3.0 from a clean clone
 Release 3.0 is commit c4cc52d. It was built from a clean clone of that
 commit beside the locked limits, with an empty home folder, 12 threads for
 the flow and 8 for the own checks, into a build folder that started empty,
-in one session. No file was mended during the run: every step below ran at
+one step after another. No file was mended during the run: every step below ran at
 c4cc52d. The steps and their start times (UTC, 26 December 2026), 153
 minutes from the first step to the end of the last ``--release`` run:
 

@@ -24,7 +24,8 @@ levels, gave **SIGNOFF PASS** for `gce_tile`, `gce_top`, `gce_tile_1250` and
 `gce_top_1250`, passed every own check and the hand-off, and exited 0 in 103
 minutes; `signoff run --release` then passed on all four configurations.
 Nothing was mended during the run. The layouts are those of the working
-build of runs/30 (ad7e86a), byte for byte.
+build of runs/30 (ad7e86a): the final DEFs and netlists byte for byte, and
+every layer of the GDS.
 
 What changed from release 2.1, and why:
 
