@@ -3,9 +3,9 @@ Release 3.0 from a clean clone
 
 Release 3.0 is commit c4cc52d. It was built from a clean clone of that
 commit beside the locked limits, with an empty home folder, 12 threads for
-the flow and 8 for the own checks, into a build folder that started empty,
-one step after another. No file was mended during the run: every step below ran at
-c4cc52d. The steps and their start times (UTC, 26 December 2026), 153
+the flow and 8 for the own checks, into a build folder that started
+empty, one step after another. No file was mended during the run: every
+step below ran at c4cc52d. The steps and their start times (UTC, 26 December 2026), 153
 minutes from the first step to the end of the last ``--release`` run:
 
 .. list-table::
@@ -147,7 +147,7 @@ From ``make signoff``'s own checks and hand-off:
    CAPTURE TIMING PASS (ff hold and removal)    +14.9 ps
    CLOCK REPORT PASS (ss)                       clk 429.1 ps, skew 80.8 ps; clk_axil 398.8 ps
    CLOCK REPORT PASS (ff)
-   CLOCK SLEW PASS                              8 reports, each level, mode and corner
+   CLOCK SLEW PASS (gce_tile func ss)           and 7 more such lines, one for each level, mode and corner
    TARGETS PASS                                 SLVT 11.4% of 114,786 cells; tile utilization 60.8%
    SCAN SHIFT PASS (90 chains, two loads around a capture, resets released and asserted)
    STALL PROBE PASS (freeze limit 3, operand limit 5)

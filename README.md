@@ -188,10 +188,10 @@ What changed from release 1.2:
 
 Release 3.0's figures are from its release run at c4cc52d
 (runs/31_release.rst): the four sign-off runs and the own checks, which run
-at 1.25 GHz with flat timing at both grades. They equal those of the working
-build of runs/30, whose layouts are the same. A figure that does not depend on the period
-of one layout (section Speed grades of the specification) stands for both
-grades. Release 2.1's figures are from its release run of b044029
+at 1.25 GHz with flat timing at both grades. They equal those of the
+working build of runs/30, whose layouts are the same. A figure that does
+not depend on the period of one layout (section Speed grades of the
+specification) stands for both grades. Release 2.1's figures are from its release run of b044029
 (runs/27_release.rst), at 1.125 GHz. Figures marked *estimate* rest on the
 memories' typical-only timing model or their typical power.
 
@@ -232,8 +232,9 @@ synthesis record).
 ## Closed and open
 
 Closed in release 3.0 (c4cc52d), in its release run from a clean clone
-(runs/31_release.rst): `make signoff` in one run, with SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and
-`gce_top_1250` on one layout of each level, and `signoff run --release` on
+(runs/31_release.rst): `make signoff` in one run, with SIGNOFF PASS for
+`gce_tile`, `gce_top`, `gce_tile_1250` and `gce_top_1250` on one layout of
+each level, and `signoff run --release` on
 all four; the own checks at 1.25 GHz with flat timing at both grades;
 HANDOFF PASS, with each grade's SDC checked against its own sign-off figures
 (16 within 1 ps) and the four verdicts; power at both grades within the
