@@ -2208,6 +2208,38 @@ module gce_tb;
       fail($sformatf("STALL_INPUT rose by %0d over 300 idle cycles", second - first));
     if (status[1] !== 1'b1)
       fail($sformatf("STATUS %h while idle: stall expected", status));
+
+    // SHIFT written as soon as STATUS[0] reads 0 after a brick. The brick's last plane leaves the
+    // output after that, and it must keep the shift that the brick computed with.
+    write_expect(ADDR_SHIFT, case_shift);
+    queue_brick(0);
+    shift_after_busy(level);
+    wait_output(3 * BEATS_OUT, 12000);
+    write_expect(ADDR_SHIFT, case_shift);
+  endtask
+
+  task automatic shift_after_busy(input int level);
+    logic [31:0] status;
+    logic [31:0] moved;
+    bit busy_seen;
+    int polls;
+    busy_seen = 1'b0;
+    polls = 0;
+    forever begin
+      read_value(ADDR_STATUS, status);
+      polls++;
+      if (status[0] === 1'b1)
+        busy_seen = 1'b1;
+      else if (busy_seen)
+        break;
+      if (polls > 2000) begin
+        fail("STATUS[0] did not rise and fall again for one brick");
+        break;
+      end
+    end
+    moved = case_shift;
+    moved[8*level +: 6] = case_shift[8*level +: 6] ^ 6'h04;
+    write_expect(ADDR_SHIFT, moved);
   endtask
 
   // ---------------------------------------------------------------------------------------------
