@@ -725,8 +725,12 @@ Where requests meet
      - the read goes first, and the write waits for ``wvalid`` and for the
        read's response
    * - ``SHIFT`` write while a brick computes
-     - order free per output point (old or new value). The host writes
-       ``SHIFT`` while ``STATUS[0]`` is 0
+     - order free per plane: every potential of a plane takes the shift
+       held at the ``clk`` edge at which the plane's results are loaded (old
+       or new value). The host writes ``SHIFT`` while ``STATUS[0]`` is 0, and
+       ``STATUS[0]`` falls at the edge at which the last plane's results
+       load, so a write made once it reads 0 leaves the brick before it
+       unchanged
    * - ``ERROR`` clear and a new format error in one cycle
      - order free, so the bit may stay set
    * - ``ERROR[1]`` clear and a saturating potential at one ``clk`` edge

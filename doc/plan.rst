@@ -1314,7 +1314,9 @@ are:
      - both resets together and overlapped, at the minimum length, from a
        random start state
    * - registers
-     - registers, kernel window, SLVERR while computing, read and write order
+     - registers, kernel window, SLVERR while computing, read and write
+       order, and a ``SHIFT`` write made as soon as ``STATUS[0]`` reads 0
+       after a brick, with every potential of that brick compared
    * - backpressure
      - output held over plane ends while each tile's readout is frozen, then
        in short holds

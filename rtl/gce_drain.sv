@@ -1,7 +1,10 @@
 // Result drain from the tiles to the potential unit
 //
 // After each plane we read the 64 result registers one per cycle, row by row (tile 0 to 7) and
-// column by column, by driving each tile's result select. The 44-bit results come back over one
+// column by column, by driving each tile's result select. The plane's level shift is taken from
+// SHIFT at the edge at which its results load, the edge at which STATUS[0] falls after a brick's
+// last plane, so a SHIFT write that the host makes once STATUS[0] reads 0 reaches only later
+// planes. The 44-bit results come back over one
 // bus along the spine, with one registered 3:1 stage per tile column, from the east end to the
 // west end. Every register here freezes only for output back-pressure, with the tiles' readout
 // freeze latency, so the drain moves in step with the tiles' result readout.
@@ -9,6 +12,7 @@ module gce_drain
   import gce_pkg::TILES;
   import gce_pkg::ACC_W;
   import gce_pkg::MAC_COLUMNS;
+  import gce_pkg::SHIFT_W;
 (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -20,6 +24,7 @@ module gce_drain
   input  logic [2:0]                      plane_z,
   input  logic                            plane_half,
   input  logic [1:0]                      plane_level,
+  input  logic [4*SHIFT_W-1:0]            shift,
 
   output logic [TILES-1:0][2:0]           feed_res_sel,
   input  logic [TILES-1:0][ACC_W-1:0]     res_data,
@@ -28,7 +33,7 @@ module gce_drain
   output logic [ACC_W-1:0]                result_data,
   output logic [2:0]                      result_z,
   output logic                            result_half,
-  output logic [1:0]                      result_level
+  output logic [SHIFT_W-1:0]              result_shift
 );
 
   // Column c of the floorplan holds tiles 2c and 2c+1
@@ -76,14 +81,14 @@ module gce_drain
       read_y       <= '0;
       result_z     <= '0;
       result_half  <= 1'b0;
-      result_level <= '0;
+      result_shift <= '0;
     end else if (plane_start) begin
       reading      <= 1'b1;
       read_x       <= '0;
       read_y       <= '0;
       result_z     <= plane_z;
       result_half  <= plane_half;
-      result_level <= plane_level;
+      result_shift <= shift[SHIFT_W*plane_level +: SHIFT_W];
     end else if (reading && !hold_control) begin
       if (read_x == 3'(MAC_COLUMNS - 1)) begin
         read_x <= '0;

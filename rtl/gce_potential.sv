@@ -1,6 +1,6 @@
 // Potential unit and the two potential memories
 //
-// Each 44-bit result from the drain is shifted right by its level's amount with round half to
+// Each 44-bit result from the drain is shifted right by its plane's shift with round half to
 // even, saturated to 32 bits and added with saturation to its prefill, which we read from the
 // brick's potential memory. Four potentials make one 128-bit output beat. The arithmetic is
 // spread over four register stages (shift with the round bits, increment and saturation,
@@ -18,13 +18,12 @@ module gce_potential
   input  logic                     scan_en,
 
   input  logic                     hold_reg,
-  input  logic [4*SHIFT_W-1:0]     shift,
 
   input  logic                     result_valid,
   input  logic [ACC_W-1:0]         result_data,
   input  logic [2:0]               result_z,
   input  logic                     result_half,
-  input  logic [1:0]               result_level,
+  input  logic [SHIFT_W-1:0]       result_shift,
 
   input  logic                     pot_wr_en,
   input  logic                     pot_wr_half,
@@ -54,14 +53,14 @@ module gce_potential
     end
   end
 
-  // Level shift and input position
+  // Plane shift and input position
   logic [SHIFT_W-1:0] shift_amount;
   logic [2:0]         in_x;
   logic [2:0]         in_y;
 
   always_ff @(posedge clk) begin
     if (!hold_stage2) begin
-      shift_amount <= shift[SHIFT_W*result_level +: SHIFT_W];
+      shift_amount <= result_shift;
     end
   end
 

@@ -320,7 +320,7 @@ module gce_top
   logic [ACC_W-1:0]     result_data;
   logic [2:0]           result_z;
   logic                 result_half;
-  logic [1:0]           result_level;
+  logic [SHIFT_W-1:0]   result_shift;
   logic                 out_beat_valid;
   logic [4*POT_W-1:0]   out_beat_data;
   logic                 out_beat_last;
@@ -334,13 +334,14 @@ module gce_top
     .plane_z      (plane_z),
     .plane_half   (plane_half),
     .plane_level  (plane_level),
+    .shift        (shift),
     .feed_res_sel (feed_res_sel),
     .res_data     (res_data),
     .result_valid (result_valid),
     .result_data  (result_data),
     .result_z     (result_z),
     .result_half  (result_half),
-    .result_level (result_level)
+    .result_shift (result_shift)
   );
 
   gce_potential u_potential (
@@ -348,12 +349,11 @@ module gce_top
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .hold_reg     (hold_reg),
-    .shift        (shift),
     .result_valid (result_valid),
     .result_data  (result_data),
     .result_z     (result_z),
     .result_half  (result_half),
-    .result_level (result_level),
+    .result_shift (result_shift),
     .pot_wr_en    (pot_wr_en),
     .pot_wr_half  (pot_wr_half),
     .pot_wr_addr  (pot_wr_addr),

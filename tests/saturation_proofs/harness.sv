@@ -68,14 +68,14 @@ module harness #(
   logic [43:0]     result_data;
   logic [2:0]      result_z;
   logic            result_half;
-  logic [1:0]      result_level;
+  logic [5:0]      result_shift;
 
   gce_drain u_drain (
     .clk (clk), .rst_n (core_rst_n), .stall_reg (stall_reg), .hold_reg (hold_reg),
-    .plane_ready (plane_ready), .plane_z (plane_z), .plane_half (plane_half), .plane_level (plane_level),
+    .plane_ready (plane_ready), .plane_z (plane_z), .plane_half (plane_half), .plane_level (plane_level), .shift (shift),
     .feed_res_sel (feed_res_sel), .res_data (res_data),
     .result_valid (result_valid), .result_data (result_data), .result_z (result_z),
-    .result_half (result_half), .result_level (result_level)
+    .result_half (result_half), .result_shift (result_shift)
   );
 
   // Unmutated and mutated units
@@ -86,18 +86,18 @@ module harness #(
   logic         gold_saturation, gate_saturation;
 
   gce_potential u_gold_potential (
-    .clk (clk), .rst_n (core_rst_n), .scan_en (1'b0), .hold_reg (hold_reg), .shift (shift),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (1'b0), .hold_reg (hold_reg),
     .result_valid (result_valid), .result_data (result_data), .result_z (result_z),
-    .result_half (result_half), .result_level (result_level),
+    .result_half (result_half), .result_shift (result_shift),
     .pot_wr_en (pot_wr_en), .pot_wr_half (pot_wr_half), .pot_wr_addr (pot_wr_addr), .pot_wr_data (pot_wr_data),
     .pot_release (gold_release), .beat_valid (gold_beat_valid), .beat_data (gold_beat_data),
     .beat_last (gold_beat_last), .saturation (gold_saturation), .prefill_free (prefill_free)
   );
 
   gce_potential_m u_gate_potential (
-    .clk (clk), .rst_n (core_rst_n), .scan_en (1'b0), .hold_reg (hold_reg), .shift (shift),
+    .clk (clk), .rst_n (core_rst_n), .scan_en (1'b0), .hold_reg (hold_reg),
     .result_valid (result_valid), .result_data (result_data), .result_z (result_z),
-    .result_half (result_half), .result_level (result_level),
+    .result_half (result_half), .result_shift (result_shift),
     .pot_wr_en (pot_wr_en), .pot_wr_half (pot_wr_half), .pot_wr_addr (pot_wr_addr), .pot_wr_data (pot_wr_data),
     .pot_release (gate_release), .beat_valid (gate_beat_valid), .beat_data (gate_beat_data),
     .beat_last (gate_beat_last), .saturation (gate_saturation), .prefill_free (prefill_free)
