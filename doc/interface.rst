@@ -358,7 +358,8 @@ The input counts beats and only checks ``tuser[2]`` and ``tlast``. A beat whose
 kind or ``tlast`` does not match its position sets ``ERROR.format`` and is
 still written where its count puts it. The count does not resynchronize. A
 brick that ends early with ``tlast`` on beat 600, for example, sets the error
-and the next 39 beats are still taken as part of it.
+and the next 39 beats are still taken as part of it. ``ERROR.format`` is set
+once the bad beat is written, before the first output beat of its brick.
 
 Bricks go to halves 0, 1, 0, 1 and so on from reset. A brick's charges go to
 charge half h and its prefill to potential memory h. A half counts as loaded
@@ -501,8 +502,9 @@ and are ignored on write. The reset column gives the value after ``rst_n``.
      - RO
      -
      - [0] busy (from a brick's start until its last plane's results are
-       loaded), [1] stall register, [2] hold register, [3] half 0 loaded,
-       [4] half 1 loaded
+       loaded), [1] stall register, [2] hold register, [3] half 0 loaded
+       (from the write of its beat 639 until its brick starts), [4] the
+       same for half 1
    * - 0x008
      - ``SHIFT``
      - RW
@@ -512,7 +514,8 @@ and are ignored on write. The reset column gives the value after ``rst_n``.
      - ``BRICKS``
      - RO
      - 0
-     - bricks whose last output beat was sent, wraps at 2^32
+     - bricks whose last output beat was sent, wraps at 2^32. Goes up at
+       the ``clk`` edge after the handshake of a brick's beat 127
    * - 0x010
      - ``STALL_OUTPUT``
      - RO
@@ -544,9 +547,9 @@ and are ignored on write. The reset column gives the value after ``rst_n``.
      - not reset
      - [15:0] coefficient of kernel word w (0 to 127), lane l (0 to 3)
 
-Every other address reads 0, ignores writes and answers OKAY. ``wstrb``
-applies per byte to RW and RW1C registers, and for ``KERNEL`` only
-``wstrb[1:0]`` count.
+Every other address reads 0, ignores writes and answers OKAY. A write to an
+RO register has no effect and answers OKAY. ``wstrb`` applies per byte to RW
+and RW1C registers, and for ``KERNEL`` only ``wstrb[1:0]`` count.
 
 Lane l of kernel word w is the coefficient for level l. Word
 w = 25c + 5b + a holds K(a, b, c) for a = \|dx\|, b = \|dy\| and c = \|dz\|,
@@ -557,7 +560,9 @@ The kernel memory is read in every compute cycle, so ``KERNEL`` is open only
 while ``STATUS[0]`` is 0. An access from a brick's start until its last
 plane's results are loaded gets SLVERR, has no effect and reads 0. A kernel
 access is performed in a cycle in which the sequencer is idle, and the
-sequencer does not start a brick while an access is in progress. The host
+sequencer does not start a brick while an access is in progress, from the
+cycle in which the core takes the access until it is performed. A response
+that the host has not taken does not hold a brick back. The host
 therefore loads the kernel before the first brick of a job. The kernel keeps
 its contents through ``rst_n``.
 
@@ -581,8 +586,10 @@ which the beat can first be offered. With ``m_axis_tready`` held at 1 and
 the output FIFO empty, that is the edge at which ``m_axis_tvalid`` rises
 with the beat. A freeze holds a potential that is waiting in the potential
 unit, and it is counted once when the unit moves on, however long the
-freeze lasts. Every potential of a beat is therefore counted by the time the
-beat is offered, and a read answered after the beat's handshake sees it.
+freeze lasts. With 7 columns, in a beat whose lane 3 is padding, lane i is
+counted 2 - i edges before the edge at which the beat can first be offered.
+Every potential of a beat is therefore counted by the time the beat is
+offered, and a read accepted after the beat's handshake sees it.
 
 A write to ``ERROR`` takes effect at the second ``clk`` edge after the
 ``clk_axil`` edge at which the AW and W handshakes complete. When a clear of
@@ -660,8 +667,8 @@ edges that the AXI4-Lite side takes to see the core in reset.
        again with a phase that can differ from the one before
    * - ``s_axil_phase``, ``axil_phase``
      - keep going
-     - ``s_axil_phase`` 0 and ``axil_phase`` 1 in reset, then as described
-       under Clocks
+     - ``s_axil_phase`` 0 at once, ``axil_phase`` 1 from the first ``clk``
+       edge after the fall, then as described under Clocks
 
 Once the AXI4-Lite side sees the core in reset, it drops its request to the
 core and answers SLVERR, so nothing is performed after the release. SLVERR
@@ -723,7 +730,9 @@ Where requests meet
        cycle
    * - ``awvalid`` without ``wvalid``, together with ``arvalid``
      - the read goes first, and the write waits for ``wvalid`` and for the
-       read's response
+       read's response. The slave chooses at the ``clk_axil`` edge at which
+       it takes a request: a complete write goes before a read, and a read
+       before a write whose ``wvalid`` is 0
    * - ``SHIFT`` write while a brick computes
      - order free per plane: every potential of a plane takes the shift
        held at the ``clk`` edge at which the plane's results are loaded (old
