@@ -172,6 +172,45 @@ foreach tile $tiles {
   move_pin [$tile findITerm clk] $tap_net($column)
 }
 
+# Clock gates beside their registers
+# The tree builder puts a gate's root buffer at the centre of the gate's
+# registers, and the gate drives it at its smallest size. Placement leaves a
+# gate by its enable logic: the bank read's gates for tiles 1 to 7 stood
+# together near column 1, up to 60 um from their registers, across the
+# spine's south band, whose horizontal tracks are the die's tightest. So
+# each gate is moved to the centre of its registers before the groups are
+# drawn, and joins the tap nearest to them. Left on one tap, those seven
+# gates gave tap 1 a 280 um net with an 84 ps edge, and tiles 2 and 3 came
+# 40 ps after the other columns.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst && ([$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+      lassign [pin_xy $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock gate [$inst getName] drives no register"
+  }
+  set y [expr {$sum_y / $count}]
+  set x [free_x [expr {$sum_x / $count}] $y]
+  lassign [inst_xy $inst] old_x old_y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "Clock gate %s moved %.1f um to the centre of its %d registers" [$inst getName] \
+    [expr {abs($x - $old_x) + abs($y - $old_y)}] $count]
+}
+
 # Leaf groups
 # Registers east of the interface area join the column whose tap is nearest;
 # each group gets a root buffer beside its tap. The interface area at the
@@ -251,9 +290,15 @@ foreach inst $trunk_cells {
 set gated_nets [lmap inst [dict keys $gates] { [$inst findITerm GCLK] getNet }]
 set tree_nets [concat [lmap group $groups { set leaf_net($group) }] $gated_nets]
 estimate_parasitics -placement
+# The leaf trees take the default wire rule. With the builder's double
+# spacing, leaf nets that cross the spine's south band were taken round it
+# (a 25 um gate net routed at 110 um), and global routing's overflow over
+# the adjusted capacity doubled. The trunk and the H-tree, placed above,
+# take the default rule too. Sign-off's electrical check and the own
+# clock-slew check judge the edges that result.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 20
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 20 -apply_ndr none
 detailed_placement
 
 # Balance
