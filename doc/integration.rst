@@ -521,9 +521,11 @@ from the pins, so the tester holds them still while it shifts.
 
 There are 90 chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain
 k of tile t is top chain 9t + k (chains 0 to 71), and chains 72 to 89 are the
-top's own. The lengths come from the scan shift check on the routed netlists
-(``build/checks/scan_shift.txt``, ``make own-checks``), which shifted every
-chain and passed.
+top's own. The lengths and polarities are those of the routed netlists as the
+scan shift check reports them (``build/checks/scan_shift.txt``, ``make
+own-checks``), which shifted every chain and passed. Every scan flop drives
+the next scan input from its inverting output, so a chain of an odd number of
+flops inverts.
 
 .. list-table::
    :header-rows: 1
@@ -544,22 +546,27 @@ chain and passed.
      - 8
      - 213
      - inverted
-   * - 72 to 88
+   * - 72 to 79
      - top
-     - 17
-     - 236
-     - same polarity
-   * - 89
+     - 8
+     - 239
+     - inverted
+   * - 80 to 89
      - top
-     - 1
-     - 230
+     - 10
+     - 238
      - same polarity
 
-That is 8 x 9 + 18 = 90 chains and 19,642 flops, with the longest chain at
-236 flops against the limit of 256 (``SCAN_MAX_LENGTH`` in the Makefile). The
-pattern generator must take the last chain of each tile as inverting. The
-top's 14 registers with an asynchronous reset and the two flops of the
-core-ready synchronizer are on no chain, because they have no scan twin.
+That is 8 x 9 + 18 = 90 chains and 19,692 flops, with the longest chain at
+239 flops against the limit of 256 (``SCAN_MAX_LENGTH`` in the Makefile). The
+pattern generator must take the last chain of each tile and top chains 72 to
+79 as inverting. The top's eight flops with an asynchronous clear that are
+not reset synchronizers are chained through a scan mux (six on chain 73, one
+each on chains 84 and 88). On no chain are the six flops of the three reset
+synchronizers (``u_control.u_core_reset``, ``u_control.u_divider_reset`` and
+``u_control.u_axil_reset``), the two flops of the core-ready synchronizer
+(``u_control.u_core_ready``), and the spare flops, 20 in each tile and 51 at
+the top, whose scan inputs are tied low.
 
 
 Hand-off files

@@ -769,8 +769,9 @@ has 2 x 5.0 - 2.0 = 8.0 ns, less the clock uncertainty, to reach every pin.
 Chains 0 to 71 go straight to the tiles, with chain k of tile t on top chain
 9t + k. Chains 72 to 89 are the top's own. In the RTL the top's own
 ``scan_out`` bits and every tile's ``scan_out`` are tied to 0, and the chains
-are stitched in layout. The reset synchronizers' flops are on no chain. Every
-other flop with an asynchronous clear is chained, and ``scan_en`` at 1 holds
+are stitched in layout. The flops of the reset synchronizers and of the
+core-ready synchronizer, and the spare flops, are on no chain. Every other
+flop with an asynchronous clear is chained, and ``scan_en`` at 1 holds
 its clear off, so a reset port may be at either level during shift. In
 functional mode ``scan_en`` must be 0 for the resets to act as given under
 Resets.
