@@ -26,32 +26,32 @@ gce_tile_1250,synth_cells,9470
 gce_tile_1250,timed_endpoints,7873
 gce_tile_1250,wire_length_um,47128.3
 gce_top,bench_brick_cycles,5832
-gce_top,cell_area_um2,3792.71
+gce_top,cell_area_um2,3920.78
 gce_top,core_area_um2,50407.1
 gce_top,die_area_um2,52488
-gce_top,excepted_endpoints,1120
+gce_top,excepted_endpoints,1128
 gce_top,exceptions,11
-gce_top,hold_slack_ns,0.012273
+gce_top,hold_slack_ns,0.012117
 gce_top,max_delays_ns,5.889
 gce_top,multicycles,3
 gce_top,period_ns,0.889
-gce_top,power_mw,108.189
-gce_top,setup_slack_ns,0.11556
-gce_top,synth_cells,16796
-gce_top,timed_endpoints,20896
-gce_top,wire_length_um,321056
+gce_top,power_mw,108.615
+gce_top,setup_slack_ns,0.110446
+gce_top,synth_cells,16741
+gce_top,timed_endpoints,20912
+gce_top,wire_length_um,329441
 gce_top_1250,bench_brick_cycles,5832
-gce_top_1250,cell_area_um2,3792.71
+gce_top_1250,cell_area_um2,3920.78
 gce_top_1250,core_area_um2,50407.1
 gce_top_1250,die_area_um2,52488
-gce_top_1250,excepted_endpoints,1120
+gce_top_1250,excepted_endpoints,1128
 gce_top_1250,exceptions,11
-gce_top_1250,hold_slack_ns,0.012273
+gce_top_1250,hold_slack_ns,0.012117
 gce_top_1250,max_delays_ns,5.8
 gce_top_1250,multicycles,3
 gce_top_1250,period_ns,0.8
-gce_top_1250,power_mw,116.376
-gce_top_1250,setup_slack_ns,0.02656
-gce_top_1250,synth_cells,16796
-gce_top_1250,timed_endpoints,20896
-gce_top_1250,wire_length_um,321056
+gce_top_1250,power_mw,116.848
+gce_top_1250,setup_slack_ns,0.021446
+gce_top_1250,synth_cells,16741
+gce_top_1250,timed_endpoints,20912
+gce_top_1250,wire_length_um,329441
