@@ -620,9 +620,11 @@ Clock tree
 The top's clock is a designed trunk, not the stock tree. A buffered trunk runs
 from the southwest pin to the middle of the spine and splits there as an
 H-tree to the four tile columns. Each tap drives the north tile's clock pin,
-the south tile's clock pin and the spine's local register groups. Every tile
-has the same internal tree, so equal arrival at the eight tile pins gives
-equal arrival at every tile flop.
+the south tile's clock pin and the spine's local register groups. A clock
+gate stands at the centre of its registers, where its tree's root buffer
+goes, and hangs on the tap nearest them, and the leaf trees take the default
+wire rule (runs/32). Every tile has the same internal tree, so
+equal arrival at the eight tile pins gives equal arrival at every tile flop.
 
 The top's own leaf groups are built to land with the tiles' flops. For that
 we use the tile's internal insertion as measured on its routed database with
