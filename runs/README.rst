@@ -340,3 +340,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 0 over capacity
      - 0
      - 1,708 tile, 3,793 top
+   * - `the shift of a brick's last plane, and the top's clock tree <32_shift_mend.rst>`_
+     - 1ed322d, fddd902
+     - both, the top laid out again
+     - at 1ed322d: SIGNOFF PASS for both tile configurations, ``record`` alone failed at the top; clock-report (skew 189.1 ps) and clock-slew failed. At fddd902, on the working build: both clock checks pass, sign-off timing at 800 ps passes
+     - +21.4 top (800 ps); +110.4 (889 ps)
+     - 0
+     - +12.1 top (FF)
+     - 0 over capacity (272 tracks over the adjusted capacity at fddd902; 1,231 at 1ed322d)
+     - 0
+     - 1,708 tile, 3,921 top
