@@ -24,7 +24,8 @@ macro in the same place in either floorplan. Only the constraints and the
 power differ. The hand-off gives each mode's resolved SDC at each grade
 (``gce_top_1250_func.sdc`` for 1.25 GHz, ``gce_top_func.sdc`` for
 1.125 GHz, and likewise for the tile and for shift mode, which runs at 5.0 ns
-in both), and ``summary.txt`` carries the verdict of each grade's sign-off.
+in both), each with a twin for FF (``gce_top_1250_ff_func.sdc``), and
+``summary.txt`` carries the verdict of each grade's sign-off.
 
 The chip's side of each port keeps the same budgets in both parts: 400 ps on
 the streams against ``clk`` and 890 ps on AXI4-Lite against ``clk_axil``,
@@ -314,10 +315,11 @@ gives (``build/signoff/gce_top/report.json``, figures ``clock_arrival_*``).
      - 289.3
      - 238.1
 
-The hand-off's resolved constraints (``gce_top_func.sdc``,
-``gce_top_shift.sdc``) name, as each budget's ``-reference_pin``, the
-register that the sign-off run picks at SS; at TT and FF sign-off picks that
-corner's register again.
+The hand-off's resolved constraints name, as each budget's
+``-reference_pin``, the register that the sign-off run picks: at SS in
+``gce_top_func.sdc`` and ``gce_top_shift.sdc``, and at FF in
+``gce_top_ff_func.sdc`` and ``gce_top_ff_shift.sdc``. At TT sign-off picks
+that corner's register again.
 
 The Liberty views carry the clock pin as clock-tree-path arcs. The maximum
 rising arc of ``gce_top_ss.lib`` runs from 404.0 ps with a sharp edge at the
@@ -631,13 +633,19 @@ holds the tiles' layout. The files for ``gce_top`` are:
        rules)
      - the sign-off run's extraction, copied by ``make handoff-views``
    * - ``gce_top_func.sdc``
-     - constraints of functional mode, every value resolved at SS
+     - constraints of functional mode, every value resolved at SS, for SS
+       and TT
      - ``make handoff-sdc``
    * - ``gce_top_shift.sdc``
-     - constraints of shift mode, every value resolved at SS
+     - constraints of shift mode, every value resolved at SS, for SS and TT
+     - ``make handoff-sdc``
+   * - ``gce_top_ff_func.sdc``, ``gce_top_ff_shift.sdc``
+     - the same two modes resolved at FF, for FF
      - ``make handoff-sdc``
 
-The same nine files come for ``gce_tile``. The reports are:
+These are the files of the 1.125 GHz grade; the 1.25 GHz grade's four SDC
+files carry ``_1250`` after the level's name. The same files come for
+``gce_tile``. The reports are:
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +655,9 @@ The same nine files come for ``gce_tile``. The reports are:
      - contents
      - target
    * - ``sdc_check.txt``
-     - worst setup at SS and hold at FF of each level and mode, timed from
-       the hand-off folder alone, against the sign-off figures
+     - worst setup at SS and hold at FF of each level, mode and grade, timed
+       from the hand-off folder alone with that corner's SDC file, against
+       the sign-off figures
      - ``make check-handoff-sdc``
    * - ``lef_check.txt``
      - both abstracts against the routed DEF, with the top's supply pins on
@@ -670,9 +679,13 @@ The same nine files come for ``gce_tile``. The reports are:
      - ``make handoff-readme``
 
 The resolved SDC files are in ps and fF and source nothing. Their port budgets
-count from a register inside the level (``-reference_pin``), picked at SS
-as the sign-off run picks it: the register whose clock arrival lies nearest
-the mean arrival at the port registers. Several registers lie within a
+count from a register inside the level (``-reference_pin``), picked at the
+file's corner as the sign-off run picks it: the register whose clock arrival
+lies nearest that corner's mean arrival at the port registers. Sign-off
+times one corner a session and picks again at each. On release 3.1's top the
+register picked at SS lands 10.6 ps ahead of the mean at FF, and one
+register picked nearest both means reads setup at SS 3.4 ps off sign-off, so
+each corner has its own file (runs/33). Several registers lie within a
 fraction of a picosecond of that mean while their late arrivals differ by a
 picosecond or more, so the files are resolved by OpenROAD's timer from the
 routed DEF, with the sign-off parasitics and the clock-gate cells' changed

@@ -15,6 +15,18 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 STALL_SUMMARY ?= $(CHECKS)/stall_run/summary.txt
 MODES := func shift
 
+# Resolved constraints: one file a level, mode, grade and corner. Sign-off
+# times one corner a session and counts the port budgets from the register
+# nearest that corner's mean clock arrival, so the SS file (no suffix) and
+# the FF file (_ff) each name their corner's register.
+SDC_CORNERS := ss ff
+sdc_corner_suffix_ss :=
+sdc_corner_suffix_ff := _ff
+sdc_corner_note_ss := , for SS and TT
+sdc_corner_note_ff := , for FF
+# $(1) level, $(2) mode, $(3) grade, $(4) corner
+resolved_sdc_name = $(1)$(grade_suffix_$(3))$(sdc_corner_suffix_$(4))_$(2)
+
 # Files of the hand-off folder, with the line the README gives each
 HANDOFF_FILES :=
 define handoff_file
@@ -27,8 +39,9 @@ $(foreach level,$(LEVELS),\
   $(foreach corner,ss ff tt,$(eval $(call handoff_file,$(level)_$(corner).lib,timing model of $(level) at $(corner)))) \
   $(eval $(call handoff_file,$(level).v,routed netlist of $(level) without tap and filler cells)) \
   $(eval $(call handoff_file,$(level).spef,parasitics of $(level) as extracted by the sign-off run)) \
-  $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(eval $(call handoff_file,$(level)$(grade_suffix_$(grade))_$(mode).sdc,\
-    constraints of $(level) in $(mode) mode at $(grade_name_$(grade)) with every value resolved)))))
+  $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(SDC_CORNERS),\
+    $(eval $(call handoff_file,$(call resolved_sdc_name,$(level),$(mode),$(grade),$(corner)).sdc,\
+    constraints of $(level) in $(mode) mode at $(grade_name_$(grade)) with every value resolved$(sdc_corner_note_$(corner))))))))
 $(eval $(call handoff_file,sdc_check.txt,worst slack of each level and mode read from this folder alone against the sign-off figures))
 $(eval $(call handoff_file,lef_check.txt,check of both abstracts against the routed DEF))
 $(eval $(call handoff_file,flat_timing_ss.txt,flat setup timing at SS and 1.25 GHz of every feed path from the top into the tiles and of the whole design))
@@ -86,26 +99,29 @@ handoff-views: $(addprefix handoff-views-,$(LEVELS))
 	    $(BUILD)/$$level/$${level}_tt.lib $(HANDOFF)/; \
 	done
 
-# Constraints with every value resolved, one file a mode and grade, written
-# at SS. The session is OpenROAD's own, reading the routed DEF, as the
-# sign-off run reads it (scripts/resolve_sdc.tcl says why).
-# $(1) level, $(2) mode, $(3) grade; $(4) the file's name without .sdc
+# Constraints with every value resolved, one file a mode, grade and corner,
+# each written with its corner's libraries alone. The session is OpenROAD's
+# own, reading the routed DEF, as the sign-off run reads it
+# (scripts/resolve_sdc.tcl says why).
+sdc_libs_ss = $(SS_LIBS) $($(1)_MACRO_LIBS)
+sdc_libs_ff = $(FF_LIBS) $($(1)_MACRO_LIBS_FF)
+# $(1) level, $(2) mode, $(3) grade; $(4) the file's name without .sdc; $(5) corner
 define resolved_sdc_rule
 $(HANDOFF)/$(4).sdc: $(HANDOFF)/$(1).spef $(BUILD)/$(1)/final.def scripts/resolve_sdc.tcl scripts/clock_gate_libs.tcl $(call sdc_files,$(1))
-	@echo "== $(1) resolved constraints $(2) at $(grade_name_$(3))"
+	@echo "== $(1) resolved constraints $(2) at $(grade_name_$(3)), $(5)"
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@test -s $(BUILD)/$(1)/final.def || { echo "FAIL hand-off: $(BUILD)/$(1)/final.def is missing"; exit 1; }
-	@env DESIGN_NAME=$(1) LIB_FILES='$(SS_LIBS) $($(1)_MACRO_LIBS)' \
+	@env DESIGN_NAME=$(1) LIB_FILES='$(call sdc_libs_$(5),$(1))' SDC_CORNER=$(5) \
 	  LEF_FILES='$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)' SDC_DEF=$(BUILD)/$(1)/final.def \
 	  SDC_FILE=constraints/$(1)_$(2).sdc SDC_SPEF=$(HANDOFF)/$(1).spef SDC_OUT=$$@ THREADS=$(HANDOFF_THREADS) \
 	  SDC_WORK=$(HANDOFF_WORK)/resolve_libs_$(4) CORE_PERIOD=$(grade_period_$(3)) \
 	  timeout $(CHECK_TIMEOUT) env $$(call open_command,scripts/resolve_sdc.tcl,$(HANDOFF_WORK)/logs/resolve_sdc_$(4).log) \
 	  || { tail -5 $(HANDOFF_WORK)/logs/resolve_sdc_$(4).log; rm -f $$@; exit 1; }
 endef
-HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
-  $(HANDOFF)/$(level)$(grade_suffix_$(grade))_$(mode).sdc)))
-$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),\
-  $(eval $(call resolved_sdc_rule,$(level),$(mode),$(grade),$(level)$(grade_suffix_$(grade))_$(mode))))))
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(SDC_CORNERS),\
+  $(HANDOFF)/$(call resolved_sdc_name,$(level),$(mode),$(grade),$(corner)).sdc))))
+$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(SDC_CORNERS),\
+  $(eval $(call resolved_sdc_rule,$(level),$(mode),$(grade),$(call resolved_sdc_name,$(level),$(mode),$(grade),$(corner)),$(corner)))))))
 $(HANDOFF)/%.sdc: THREADS = $(HANDOFF_THREADS)
 
 $(HANDOFF)/%.spef:
@@ -126,9 +142,10 @@ SDC_CHECK_REPORT = $(HANDOFF_DIR)/sdc_check.txt
 
 # $(1) level, $(2) mode, $(3) corner, $(4) grade; the session runs in the work folder, away from the repository
 sdc_check_name = $(1)$(grade_suffix_$(4))_$(2)_$(3)
+lc = $(subst S,s,$(subst F,f,$(1)))
 define sdc_check_session
 	@cd $(HANDOFF_WORK_PATH) && env CHECK_HANDOFF=$(abspath $(HANDOFF_DIR)) CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
-	  CHECK_SDC_NAME=$(1)$(grade_suffix_$(4))_$(2).sdc CHECK_LIBS='$(HANDOFF_LIBS_$(3))' CHECK_BLOCKS='$($(1)_BLACKBOXES)' \
+	  CHECK_SDC_NAME=$(call resolved_sdc_name,$(1),$(2),$(4),$(call lc,$(3))).sdc CHECK_LIBS='$(HANDOFF_LIBS_$(3))' CHECK_BLOCKS='$($(1)_BLACKBOXES)' \
 	  CHECK_REPORT_JSON=$(abspath $(SIGNOFF_DIR))/$(1)$(grade_suffix_$(4))/report.json CHECK_WORK=$(HANDOFF_WORK_PATH)/clock_gate_libs \
 	  CHECK_RESULT=$(HANDOFF_WORK_PATH)/sdc_check/$(call sdc_check_name,$(1),$(2),$(3),$(4)).txt \
 	  timeout $(CHECK_TIMEOUT) $(STA_EXE) -no_splash -exit -threads $(HANDOFF_THREADS) $(abspath scripts/check_handoff_sdc.tcl) \
@@ -225,7 +242,9 @@ handoff-readme:
 	  echo "The SDC files of the faster grade carry _1250 in their names, and the slower grade's do not."; \
 	  echo; \
 	  echo "The SDC files are in ps and fF and source nothing. Port budgets count from a register inside"; \
-	  echo "the level (-reference_pin), picked at SS. A timer reproduces the sign-off figures with these"; \
+	  echo "the level (-reference_pin), the one nearest that corner's mean clock arrival, as sign-off"; \
+	  echo "picks it: files without a corner in their names are for SS (and TT), those with _ff for FF."; \
+	  echo "A timer reproduces the sign-off figures with these"; \
 	  echo "files, the netlist and SPEF of the level, the kit's Liberty, recovery, removal and clock-gating"; \
 	  echo "checks turned on, and one change to the kit's clock-gate cells: their CLK to GCLK fall arc must"; \
 	  echo "lose its when condition, or the registers behind them go unclocked in shift mode."; \

@@ -10,6 +10,14 @@
 # database with the kit's own libraries, the top's stream ports counted from
 # another register, 1.2 ps later in functional mode and 1.5 ps earlier in
 # shift mode than in sign-off (runs/14).
+#
+# Sign-off times one corner a session and picks at each corner the register
+# nearest that corner's mean, so a file is written for each corner from its
+# own libraries (SDC_CORNER). On release 3.1's top the register picked at SS
+# sits behind a clock gate with a delay buffer and lands 10.6 ps ahead of the
+# mean at FF, and the SS file read the top's hold at FF 7 to 10 ps worse than
+# sign-off; one register picked nearest both means read setup at SS 3.4 ps
+# off (runs/33).
 
 source [file join [file dirname [file normalize [info script]]] clock_gate_libs.tcl]
 
@@ -50,7 +58,7 @@ foreach command {source at_mean_arrival mean_clock_arrival} {
 }
 
 set file [open $::env(SDC_OUT) w]
-puts $file "# $::env(DESIGN_NAME), resolved from $::env(SDC_FILE) on $::env(SDC_DEF) and $::env(SDC_SPEF) (SS) by scripts/resolve_sdc.tcl"
+puts $file "# $::env(DESIGN_NAME), resolved from $::env(SDC_FILE) on $::env(SDC_DEF) and $::env(SDC_SPEF) ([string toupper $::env(SDC_CORNER)]) by scripts/resolve_sdc.tcl"
 puts $file "set_units -time ps -capacitance fF"
 puts -nonewline $file $body
 close $file
