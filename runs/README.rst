@@ -350,3 +350,13 @@ of the level (macros excluded). The record of each run tells what it showed.
      - 0 over capacity (272 tracks over the adjusted capacity at fddd902; 1,231 at 1ed322d)
      - 0
      - 1,708 tile, 3,921 top
+   * - `release 3.1 from a clean clone <33_release.rst>`_
+     - f6e4ae9
+     - both
+     - ``make signoff`` in one run (both levels to GDS, the four sign-offs, own checks, hand-off with SDC files at SS and FF), ``signoff run --release`` on the four configurations: SIGNOFF PASS each; a first run at 18a0ace failed the hand-off's SDC check alone
+     - +19.0 tile, +21.4 top (800 ps); +108.0, +110.4 (889 ps)
+     - 0
+     - +11.2 tile, +12.1 top (FF)
+     - 0 over capacity
+     - 0
+     - 1,708 tile, 3,921 top

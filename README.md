@@ -9,7 +9,57 @@ of 16x16 multipliers with 44-bit accumulators each) around a top (`gce_top`)
 with 11 SRAMs, the sequencer, the potential unit, two AXI4-Stream ports and an
 AXI4-Lite port.
 
-![Routed top of release 3.0 (commit c4cc52d; the layout is that of ad7e86a), built for 1.25 GHz in release 2.0's outline: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed_800ps.png)
+![Routed top of release 3.1 (commit f6e4ae9), built for 1.25 GHz in release 2.0's outline: eight tiles in two rows, the memories in the spine, the interfaces at the west end](doc/images/gce_top_routed_800ps.png)
+
+## Release 3.1
+
+Release 3.1 mends the shift of a brick's last plane. A host that follows the
+interface writes `SHIFT` as soon as `STATUS[0]` reads 0 after a brick; in
+release 3.0 that write reached the potentials of the brick's last plane that
+the drain had not yet read out, 12 of its 16 beats in the bench's case. Each
+plane's potentials now take the shift in effect at the `clk` edge at which
+the plane's results load (doc/interface.rst, section Where requests meet),
+and nothing else at the ports or registers changed. Release
+3.1 is commit f6e4ae9. From a clean clone beside the locked limits, with an
+empty home folder, in one run at that commit (runs/33_release.rst), `make
+signoff` built both levels, gave **SIGNOFF PASS** for `gce_tile`,
+`gce_top`, `gce_tile_1250` and `gce_top_1250`, passed every own check and
+the hand-off, and exited 0 in 70 minutes; `signoff run --release` then
+passed on all four configurations. Nothing was mended during the run.
+
+What changed from release 3.0, and why (runs/32_shift_mend.rst):
+
+- **RTL.** The drain takes its level's shift at each plane's start, with the
+  plane's level, into a register that the potential unit reads in place of
+  the live `SHIFT` field: four flops more at the top. The bench's registers
+  run writes `SHIFT` as soon as `STATUS[0]` reads 0 and compares every
+  potential of that brick; it failed on release 3.0's RTL (beat 116 of the
+  last plane) and passes now.
+- **A new layout of the top, no ECO.** The top was laid out again from its
+  RTL at both grades; no ECO or metal change was made, so no patch or change
+  script belongs to this release. The tile's RTL, constraints and scripts
+  are release 3.0's, and its routed DEF and netlist equal release 3.0's.
+- **The top's clock tree.** The new placement broke the skew limit
+  (189.1 ps against 100) and a clock edge (288.6 ps): a clock gate's
+  double-spaced net was routed round the spine's south band, and seven
+  bank read gates hung on one tap. Each clock gate now stands at the centre
+  of its registers and hangs on the tap nearest them, and the leaf trees take
+  the default wire rule: skew 81.8 ps, and global route's overflow over the
+  adjusted capacity fell from 697 tracks (release 3.0) to 272.
+- **Hand-off constraints at SS and FF.** A first release run at 18a0ace
+  passed the four sign-offs and every own check, and failed the hand-off:
+  its SDC files, resolved at SS, read the top's hold at FF 7.3 ps (func) and
+  10.2 ps (shift) under sign-off's 12.1 ps, since the register that the port
+  budgets count from lands 10.6 ps ahead of the mean at FF. Sign-off picks
+  that register again at each corner, so the hand-off now holds a file for
+  each corner, the FF ones with `_ff` after the grade (runs/33).
+- **Documents.** The interface states the edges and cases that its register,
+  reset, request and saturation tables left out, and the integration notes
+  give the scan chains of this layout (lengths and polarities, top chains 72
+  to 79 inverting) and the flops on no chain.
+
+Release 3.1 renews every layer of the top; the tile is release 3.0's, with
+the same routed DEF and netlist. Release 3.0 is built at its own commit, c4cc52d.
 
 ## Release 3.0
 
@@ -186,44 +236,45 @@ What changed from release 1.2:
 
 ## Targets
 
-Release 3.0's figures are from its release run at c4cc52d
-(runs/31_release.rst): the four sign-off runs and the own checks, which run
-at 1.25 GHz with flat timing at both grades. They equal those of the
-working build of runs/30, whose layouts are the same. A figure that does
-not depend on the period of one layout (section Speed grades of the
-specification) stands for both grades. Release 2.1's figures are from its release run of b044029
-(runs/27_release.rst), at 1.125 GHz. Figures marked *estimate* rest on the
-memories' typical-only timing model or their typical power.
+Release 3.1's figures are from its release run at f6e4ae9
+(runs/33_release.rst): the four sign-off runs and the own checks, which run
+at 1.25 GHz with flat timing at both grades. The scan over the bump grid ran
+on the working build at 18a0ace, whose final DEFs and netlists equal the
+release run's. A figure that does not depend on the period of one layout
+(section Speed grades of the specification) stands for both grades. Release
+3.0's figures are from its release run of c4cc52d (runs/31_release.rst),
+at 1.25 GHz unless marked. Figures marked *estimate* rest on the memories'
+typical-only timing model or their typical power.
 
-| target | limit | release 3.0 at 1.25 GHz | release 3.0 at 1.125 GHz | release 2.1 (1.125 GHz) | run |
+| target | limit | release 3.1 at 1.25 GHz | release 3.1 at 1.125 GHz | release 3.0 at 1.25 GHz | run |
 |---|---|---|---|---|---|
 | brick throughput | at most 6,088 cycles | 5,832 cycles | the same cycles | 5,832 cycles | bench workload, both levels |
-| power of the top on the workload run (typical) | 131 mW / 118 mW | 116.38 mW (*estimate*) | 108.19 mW (*estimate*) | 106.88 mW | sign-off |
-| setup at SS with OCV, tile / top | 0 | +19.0 ps / +26.6 ps | +108.0 ps / +115.6 ps | +27.4 ps / +48.5 ps | sign-off |
-| hold, worst corner (FF), tile / top | 0 | +11.2 ps / +12.3 ps | the same | +11.5 ps / +12.3 ps | sign-off |
-| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +145.7 ps (tile 7) / +44.0 ps | +234.7 ps / +44.0 ps | +202.1 ps / +40.2 ps | own checks |
-| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +18.4 ps / +11.2 ps | +107.4 ps / +11.2 ps | +27.4 ps / +11.5 ps | own checks |
-| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 429.1 ps (SS), 265.9 ps (FF) | the same | 423.4 ps (SS), 266.2 ps (FF) | own checks |
-| clock insertion, `clk_axil` | at most 714 ps | 398.8 ps (SS), 238.8 ps (FF) | the same | 393.5 ps (SS), 240.4 ps (FF) | own checks |
-| skew over every flop and memory of the engine | at most 100 ps | 80.8 ps (SS), 44.2 ps over the flops alone | the same | 77.0 ps (SS), 43.9 ps | own checks |
-| clock-path edge, tile / top | 60 ps / 100 ps | at most 40.2 ps in the tile and 87.5 ps at the top (SS), every clock pin within its limit | the same | 41.0 ps / 86.8 ps | own checks |
-| SLVT share | at most 25% | 11.4% of 114,786 cells (tile 12.3%, top 8.7%) | the same | 12.0% of 109,725 cells | own checks |
+| power of the top on the workload run (typical) | 131 mW / 118 mW | 116.85 mW (*estimate*) | 108.61 mW (*estimate*) | 116.38 mW; 108.19 mW at 1.125 GHz | sign-off |
+| setup at SS with OCV, tile / top | 0 | +19.0 ps / +21.4 ps | +108.0 ps / +110.4 ps | +19.0 ps / +26.6 ps | sign-off |
+| hold, worst corner (FF), tile / top | 0 | +11.2 ps / +12.1 ps | the same | +11.2 ps / +12.3 ps | sign-off |
+| flat setup (SS) / hold (FF), every feed pin into the tiles | 0 | +139.4 ps (tile 6) / +37.2 ps | +228.4 ps / +37.2 ps | +145.7 ps (tile 7) / +44.0 ps | own checks |
+| flat setup (SS) / hold (FF), worst path to every endpoint of the engine | 0 | +13.6 ps / +11.2 ps | +102.6 ps / +11.2 ps | +18.4 ps / +11.2 ps | own checks |
+| clock insertion, `clk`, flat, every flop and memory | at most 595 ps | 440.5 ps (SS), 273.7 ps (FF) | the same | 429.1 ps (SS), 265.9 ps (FF) | own checks |
+| clock insertion, `clk_axil` | at most 714 ps | 408.6 ps (SS), 247.8 ps (FF) | the same | 398.8 ps (SS), 238.8 ps (FF) | own checks |
+| skew over every flop and memory of the engine | at most 100 ps | 81.8 ps (SS), 56.2 ps over the flops alone | the same | 80.8 ps (SS), 44.2 ps | own checks |
+| clock-path edge, tile / top | 60 ps / 100 ps | at most 40.2 ps in the tile and 85.9 ps at the top (SS), every clock pin within its limit | the same | 40.2 ps / 87.5 ps | own checks |
+| SLVT share | at most 25% | 11.5% of 116,252 cells (tile 12.3%, top 9.3%) | the same | 11.4% of 114,786 cells | own checks |
 | freeze latency, forced stalls / random stalls of both sources | at most 3 cycles | 3 / 3 cycles | the same cycles | 3 / 3 cycles | own checks |
 | operand latency | at most 5 cycles | 5 (charge word 0), 4 (others) | the same cycles | the same | own checks |
-| `SATURATED` and `STALL_INPUT` in the random-stall run | equal to the model | each equal in every seed; `STALL_INPUT` 10,737, 6,592, 12,783 and 7,279 at the end, and one read before a brick's first beat | the same cycles | each equal in every seed | own checks |
-| capture-mode timing from `scan_en` and the resets | 0 | setup and recovery +2,210.7 ps (SS); hold and removal +14.9 ps (FF) | the same (5.0 ns) | +2,088.8 ps / +17.3 ps | own checks |
-| static IR drop, tile / top, at the rule's bump offset | 0.5% / 2.5% | 0.33% / 1.96% (*estimate*) | 0.29% / 1.85% (*estimate*) | 0.25% / 1.88% | sign-off, bumps at (0, 37.5) um |
-| static IR drop of the top at every bump-grid offset | 2.5% | 48 of 48 offsets within the share, worst 2.37% at (62.5, 0) um (*estimate*) | bounded by the 1.25 GHz scan | not run again (release 2.0: 2.32%) | `make ir-offsets-fine`, after the release run in its clone |
-| tile / top die area | at most 3,100 / 54,500 um2 | 3,070 / 52,488 um2 | the same | 2,940 / 52,488 um2 | sign-off |
-| top pins, pin order and outline | release 2.0's | the size and all 560 pins (676 shapes) in order equal to release 1.2's abstract, which release 2.0 kept | the same | equal to release 2.0's | `make check-lef-pins` |
-| tile utilization after routing | about 58% (own band 54 to 62%) | 60.8% | the same | 61.7% | own checks |
-| channels between tiles | at most 10 um | 5.616 um | the same | 5.4 um | own checks |
+| `SATURATED` and `STALL_INPUT` in the random-stall run | equal to the model | each equal in every seed; `STALL_INPUT` 10,737, 6,592, 12,783 and 7,279 at the end, and one read before a brick's first beat | the same cycles | the same | own checks |
+| capture-mode timing from `scan_en` and the resets | 0 | setup and recovery +2,092.9 ps (SS); hold and removal +7.7 ps (FF) | the same (5.0 ns) | +2,210.7 ps / +14.9 ps | own checks |
+| static IR drop, tile / top, at the rule's bump offset | 0.5% / 2.5% | 0.33% / 1.96% (*estimate*) | 0.29% / 1.86% (*estimate*) | 0.33% / 1.96% | sign-off, bumps at (0, 37.5) um |
+| static IR drop of the top at every bump-grid offset | 2.5% | 48 of 48 offsets within the share, worst 2.38% at (62.5, 0) um (*estimate*) | bounded by the 1.25 GHz scan | worst 2.37% at (62.5, 0) um | `make ir-offsets-fine`, on the working build |
+| tile / top die area | at most 3,100 / 54,500 um2 | 3,070 / 52,488 um2 | the same | the same | sign-off |
+| top pins, pin order and outline | release 2.0's | the size and all 560 pins (676 shapes) in order equal to release 1.2's abstract, which release 2.0 kept | the same | the same | `make check-lef-pins` |
+| tile utilization after routing | about 58% (own band 54 to 62%) | 60.8% | the same | 60.8% | own checks |
+| channels between tiles | at most 10 um | 5.616 um | the same | 5.616 um | own checks |
 | DRC, router violations | none | 0, 0 | the same | 0, 0 | sign-off |
-| scan chains | at most 256 flops | 18 top chains of 238 or 239 flops, 72 tile chains of 213 or 214; SCAN SHIFT PASS through all 90 | the same | 18 top chains of 238 or 239 | own checks |
+| scan chains | at most 256 flops | 18 top chains, 8 of 239 flops and 10 of 238, 72 tile chains of 213 or 214; SCAN SHIFT PASS through all 90 | the same | 18 top chains of 238 or 239 | own checks |
 | mutants caught, drawn / control | sign-off's limits | tile 90% / 80%, top 93.3% / 95% | the same | the same | sign-off |
 | mutants of the input stall count | every one caught | 13 of 13 on the RTL (12 by the bench, 1 by the random-stall run) | the same | 13 of 13 | `make check-input-stall-mutants` |
-| tile cells | about 22,000 | 9,470 synthesized, 10,881 placed | the same | 9,021 / 10,198 | sign-off, own checks |
-| engine cells | about 192,000 | 114,786 placed | the same | 109,725 | own checks |
+| tile cells | about 22,000 | 9,470 synthesized, 10,881 placed | the same | the same | sign-off, own checks |
+| engine cells | about 192,000 | 116,252 placed | the same | 114,786 | own checks |
 
 The engine is well below its planned size. The plan's 22,000 cells a tile was
 an estimate made before any netlist, and nothing was added to reach it (first
@@ -231,25 +282,37 @@ synthesis record).
 
 ## Closed and open
 
-Closed in release 3.0 (c4cc52d), in its release run from a clean clone
-(runs/31_release.rst): `make signoff` in one run, with SIGNOFF PASS for
-`gce_tile`, `gce_top`, `gce_tile_1250` and `gce_top_1250` on one layout of
-each level, and `signoff run --release` on
-all four; the own checks at 1.25 GHz with flat timing at both grades;
-HANDOFF PASS, with each grade's SDC checked against its own sign-off figures
-(16 within 1 ps) and the four verdicts; power at both grades within the
-limits; the top's IR drop at 1.25 GHz power within its share at all 48
-bump-grid offsets; release 2.1's `STALL_INPUT` rule in the RTL,
-the model, the bench and the checks, with the change's 13 mutants caught on
-the RTL; the review of the speed grade (rows 35 to 44), whose floorplan
-guards were each seen to stop a bad input; CI with the 1.25 GHz
-configurations, from a clean clone with an empty home folder: 16.9 minutes
-at c4cc52d and 14.4 minutes at c3da34e.
+Closed in release 3.1 (f6e4ae9), in its release run from a clean clone
+(runs/33_release.rst): the shift of a brick's last plane, with the bench's
+new check in the registers run; `make signoff` in one run, with SIGNOFF PASS
+for `gce_tile`, `gce_top`, `gce_tile_1250` and `gce_top_1250`, and `signoff
+run --release` on all four; the own checks at 1.25 GHz with flat timing at
+both grades, the clock report and clock edges of the top's new tree
+included; HANDOFF PASS, with each grade's SDC files at SS and FF checked
+against their sign-off figures (16 within 1 ps); power at both grades within
+the limits; the top's IR drop at 1.25 GHz power within its share at all 48
+bump-grid offsets, on the working build; the interface's edges and cases and
+the scan chain table of this layout; CI from a clean clone with an empty
+home folder: 9.4 minutes at f6e4ae9.
+
+Closed in release 3.0 (c4cc52d) and standing: one layout of each level
+signed off at both grades, release 2.1's `STALL_INPUT` rule in the RTL, the
+model, the bench and the checks, and the review of the speed grade (rows 35
+to 44).
 
 Open:
 
-- The top's worst drop over the bump grid at 1.25 GHz, 2.37% at (62.5, 0) um,
-  leaves 0.13 points of its 2.5% share; the grid was not strengthened.
+- The top's worst drop over the bump grid at 1.25 GHz, 2.38% at (62.5, 0) um,
+  leaves 0.12 points of its 2.5% share; the grid was not strengthened. The
+  scan ran on the working build, whose DEFs and netlists equal the release
+  run's, and not in the release clone.
+- The tiles' clock arrivals come in two sets: columns 0 and 1 land up to
+  48 ps after columns 2 and 3 at SS, because the west half of the H-tree
+  carries three memory hang buffers. The skew window holds it (81.8 ps of
+  100); the H-tree was not balanced further (runs/32).
+- Capture-mode hold from `scan_en` fell to +7.7 ps at FF (release 3.0:
+  +14.9 ps), at the scan enable of a `STALL_OUTPUT` count flop; it passes,
+  and no margin was added.
 - The SRAM read into the bank read register has the top's least margin of
   its own paths, an estimate on the memories' typical view, and no check
   holds the memories' clock lead to a minimum (review row 40).
@@ -257,7 +320,8 @@ Open:
   flow's own slew on the pin that set it was not recorded (review row 41).
 - The worst paths by class at 800 ps (runs/30) were read on the layout before
   the scan enable repair, which added 33 buffers and resized 52 cells at the
-  top; sign-off and the own checks ran on the repaired layout.
+  top; sign-off and the own checks ran on the repaired layout. `make
+  class-timing` was not run on release 3.1's layout.
 - The tile's outline holds 180 rows only up to 8 um2 more of synthesized
   cells; past that the floorplan stops rather than break the die area goal
   (review row 36).
@@ -300,21 +364,22 @@ From earlier releases, still standing:
   own clock-slew check judges the constraints' limits.
 - The kit has no GDS for its two memories and no LVS deck. Sign-off traces
   the metal to the cells' and memories' pins.
-- The hand-off SDC files carry port budgets from reference registers picked
-  at SS, so fast-corner setup, which no limit bounds, can read a few ps off
-  the sign-off figure.
+- The hand-off's SDC files are resolved at SS and at FF, each with its
+  corner's reference register; TT timing, which no limit bounds, takes the SS
+  files and can read a few ps off the sign-off figure.
 - Flat timing reads the tile instances with the sign-off's extraction and the
   top's own nets with the flow's, which has no via resistance.
 - The 16 um bump pad is assumed, since the specification gives no pad size.
   The scan ran at 12.5 um steps and at 16 finer points around the worst;
   offsets between the points were not run.
 
-tb/pending is empty: no own check misses.
+tb/pending holds its header alone: no check of the bench misses.
 
 ## Releases
 
 | release | commit | what it is | record |
 |---|---|---|---|
+| 3.1 | f6e4ae9 | release 3.0 with the shift of a brick's last plane mended in the RTL and the top laid out again (the tile is release 3.0's); SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and `gce_top_1250` with `--release`, HANDOFF PASS | runs/33_release.rst |
 | 3.0 | c4cc52d | one layout of each level for 1.25 GHz and 1.125 GHz, release 2.1's function in the RTL; SIGNOFF PASS for `gce_tile`, `gce_top`, `gce_tile_1250` and `gce_top_1250` with `--release`, HANDOFF PASS | runs/31_release.rst |
 | 2.1 | b044029 | release 2.0's layouts with `STALL_INPUT`'s transit rule as a metal-only ECO on the routed top; SIGNOFF PASS for `gce_tile` and `gce_top_stall_input` with `--release`, HANDOFF PASS | runs/27_release.rst |
 | 2.0 | 787c282 | the base layers of release 2.1: the saturation report in the RTL, spare cells at both levels, full scan, the tile's views from the sign-off's extraction, the grid over the tiles | runs/25_release.rst |
@@ -326,8 +391,8 @@ Each release is built by `make signoff` at its commit from a clean clone;
 at 02459ff that builds release 1.1's levels and then the ECO, and `make
 eco-handoff` writes release 1.2's hand-off. Release 2.0 (787c282) is built
 the same way, with `make handoff`, and release 2.1 as release 1.2, with
-`make eco-handoff`. At c4cc52d, `make signoff` builds release 3.0 and runs
-its four sign-offs, own checks and hand-off.
+`make eco-handoff`. At c4cc52d and at f6e4ae9, `make signoff` builds release 3.0 and release 3.1
+and runs their four sign-offs, own checks and hand-off.
 
 ## Use
 
@@ -349,7 +414,7 @@ its four sign-offs, own checks and hand-off.
 
 The hand-off folder holds each level's GDS, LEF, Liberty at SS, FF and TT,
 netlist and the sign-off run's SPEF once, the SDC of each mode at each speed
-grade with every value resolved, and the reports: the clean-session timing
+grade with every value resolved at SS and at FF, and the reports: the clean-session timing
 of those files against each configuration's sign-off figures, the abstracts
 checked against the layouts, the flat timing into each tile at both grades,
 the random-stall summary, and the verdicts of the four configurations with
@@ -366,7 +431,7 @@ and scan check, the equivalence check of that netlist with the RTL, and
 the tile's views from the sign-off's extraction, and the same function
 checks (without coverage and mutants) and early runs on the 1.25 GHz
 configurations. From a clean clone with an empty home folder it took
-14.4 minutes at commit c3da34e, release 3.0's record.
+9.4 minutes at f6e4ae9, release 3.1's commit.
 
 The sign-off tool `signoff` (version 1.6d) is a required tool of the project.
 The synthesis, layout, simulation and equivalence tools, their versions and
