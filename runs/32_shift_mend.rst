@@ -124,14 +124,16 @@ The taps' nets, read on the routed top of the sixth try (SS, the flow's
 extraction), showed why the gates still landed late: the groups had been
 drawn from the gates' places in placement, so all of the bank read's gates
 for tiles 1 to 7 hung on tap 1. Its net ran 278.6 um to 12 pins with an
-84.1 ps edge, against 75 to 127 um on the other taps, and tiles 2 and 3
-came about 40 ps after tiles 4 to 7. Moving the gates before the groups are
-drawn hangs each on the tap nearest its registers: tap 1's net fell to
-148.3 um and a 60.0 ps edge.
+84.1 ps edge, against 75 to 127 um on the other taps, and the clock pins
+of tiles 2 and 3 came 42 to 48 ps after those of tiles 4 to 7. Moving the
+gates before the groups are drawn hangs each on the tap nearest its
+registers: tap 1's net fell to 148.3 um and a 60.0 ps edge.
 
 The flow keeps the last try (fddd902). Its sign-off timing at 800 ps on the
 working build: setup +21.4 ps, hold +12.1 ps (``--only timing``). The
 tiles still come in two sets, columns 0 and 1 later than 2 and 3 by up to
-48 ps (tile means 412.5 to 434.9 ps against 386.9 to 401.0 ps): the west
-half of the H-tree carries three memory hang buffers and arrives 15 ps after
-the east half. The skew window holds it, and nothing further was changed.
+48 ps (tile means 412.5 to 434.9 ps against 386.9 to 401.0 ps). The west
+half of the H-tree, which also carries three memory hang buffers, arrives
+15 ps after the east half, and tap 1 still drives five bank read gates and
+two coefficient gates through delay buffers beside its tiles. The skew
+window holds it, and nothing further was changed.

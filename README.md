@@ -307,9 +307,11 @@ Open:
   scan ran on the working build, whose DEFs and netlists equal the release
   run's, and not in the release clone.
 - The tiles' clock arrivals come in two sets: columns 0 and 1 land up to
-  48 ps after columns 2 and 3 at SS, because the west half of the H-tree
-  carries three memory hang buffers. The skew window holds it (81.8 ps of
-  100); the H-tree was not balanced further (runs/32).
+  48 ps after columns 2 and 3 at SS. The west half of the H-tree, which also
+  carries three memory hang buffers, arrives 15 ps after the east half, and
+  tap 1 drives five bank read gates and two coefficient gates beside its
+  tiles. The skew window holds it (81.8 ps of 100); the H-tree was not
+  balanced further (runs/32).
 - Capture-mode hold from `scan_en` fell to +7.7 ps at FF (release 3.0:
   +14.9 ps), at the scan enable of a `STALL_OUTPUT` count flop; it passes,
   and no margin was added.
