@@ -50,17 +50,19 @@ potentials use the shift in effect at the ``clk`` edge at which that plane's
 results load (*Bignay-GCE interface*, section Where requests meet). Software
 may write ``SHIFT`` as soon as ``STATUS[0]`` reads 0 after a brick, and the
 brick's potentials keep the shift it was computed with. In release 3.0 such a
-write changed up to 16 beats of that brick's last plane.
+write changed the brick's last plane: 12 of its 16 beats in the bench's
+case.
 
 The top was laid out again from its RTL, so every layer of ``gce_top`` is new
 and replaces release 3.0's. Its outline, pins and pin order are release
 3.0's, which are release 2.0's, so the engine's place, halo, supply
 connection and bump offset rule stand. The tile was built from release 3.0's
 RTL, constraints and scripts, and its routed DEF and netlist equal release
-3.0's. The top's netlist, SPEF, Liberty views and resolved SDC are new. The
-top's chains hold the four flops that the change added; section Scan and test
-mode gives the chains of this layout, and the chip's scan patterns for the
-top are made again.
+3.0's. The top's netlist, SPEF, Liberty views and resolved SDC are new, and
+the hand-off adds each mode's SDC resolved at FF (``_ff``, section Hand-off
+files). The top's chains hold the four flops that the change added; section
+Scan and test mode gives the chains of this layout, and the chip's scan
+patterns for the top are made again.
 
 
 Release 2.1

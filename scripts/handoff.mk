@@ -15,10 +15,8 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 STALL_SUMMARY ?= $(CHECKS)/stall_run/summary.txt
 MODES := func shift
 
-# Resolved constraints: one file a level, mode, grade and corner. Sign-off
-# times one corner a session and counts the port budgets from the register
-# nearest that corner's mean clock arrival, so the SS file (no suffix) and
-# the FF file (_ff) each name their corner's register.
+# Resolved constraints: one file a level, mode, grade and corner, the SS file
+# without a suffix and the FF file with _ff (scripts/resolve_sdc.tcl says why)
 SDC_CORNERS := ss ff
 sdc_corner_suffix_ss :=
 sdc_corner_suffix_ff := _ff
