@@ -730,9 +730,10 @@ Where requests meet
        cycle
    * - ``awvalid`` without ``wvalid``, together with ``arvalid``
      - the read goes first, and the write waits for ``wvalid`` and for the
-       read's response. The slave chooses at the ``clk_axil`` edge at which
-       it takes a request: a complete write goes before a read, and a read
-       before a write whose ``wvalid`` is 0
+       read's response. The slave chooses by the valids at the ``clk_axil``
+       edge before the one at which it takes the request, where it raises its
+       ready: a complete write goes before a read, and a read before a write
+       whose ``wvalid`` is 0
    * - ``SHIFT`` write while a brick computes
      - order free per plane: every potential of a plane takes the shift
        held at the ``clk`` edge at which the plane's results are loaded (old
