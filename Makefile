@@ -128,14 +128,19 @@ gce_top_SPARES_TAKEN :=
 # The ECO repairs hold in the capture mode too
 gce_top_CAPTURE_SDC := constraints/gce_top_capture.sdc
 
+# A level's timing libraries at a corner; $(1) level
+lib_files_ss = $(SS_LIBS) $($(1)_MACRO_LIBS)
+lib_files_ff = $(FF_LIBS) $($(1)_MACRO_LIBS_FF)
+lib_files_tt = $(TT_LIBS) $($(1)_MACRO_LIBS_TT)
+
 # Settings that the layout scripts read; $(1) level
 flow_settings = DESIGN_NAME=$(1) \
   RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
   LEF_FILES='$(SC_LEFS) $($(1)_MACRO_LEFS)' \
-  LIB_FILES='$(SS_LIBS) $($(1)_MACRO_LIBS)' \
-  LIB_FILES_FF='$(FF_LIBS) $($(1)_MACRO_LIBS_FF)' \
-  LIB_FILES_TT='$(TT_LIBS) $($(1)_MACRO_LIBS_TT)' \
+  LIB_FILES='$(call lib_files_ss,$(1))' \
+  LIB_FILES_FF='$(call lib_files_ff,$(1))' \
+  LIB_FILES_TT='$(call lib_files_tt,$(1))' \
   RCX_RULES=$(RCX_RULES) \
   SDC_FILE=constraints/$(1)_func.sdc CORE_PERIOD=$(CORE_PERIOD) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_CELLS='$(HOLD_CELLS)' \
@@ -222,6 +227,7 @@ endif
 # views serve the top; both levels' views are handed off.
 VIEW_CORNERS := ss ff tt
 upper_corner = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
+lower_corner = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
 
 # The abstracts and the top's models are written with the flow's extraction
 # (final.spef). The tile's models are written with the sign-off's extraction

@@ -101,15 +101,13 @@ handoff-views: $(addprefix handoff-views-,$(LEVELS))
 # each written with its corner's libraries alone. The session is OpenROAD's
 # own, reading the routed DEF, as the sign-off run reads it
 # (scripts/resolve_sdc.tcl says why).
-sdc_libs_ss = $(SS_LIBS) $($(1)_MACRO_LIBS)
-sdc_libs_ff = $(FF_LIBS) $($(1)_MACRO_LIBS_FF)
 # $(1) level, $(2) mode, $(3) grade; $(4) the file's name without .sdc; $(5) corner
 define resolved_sdc_rule
 $(HANDOFF)/$(4).sdc: $(HANDOFF)/$(1).spef $(BUILD)/$(1)/final.def scripts/resolve_sdc.tcl scripts/clock_gate_libs.tcl $(call sdc_files,$(1))
 	@echo "== $(1) resolved constraints $(2) at $(grade_name_$(3)), $(5)"
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@test -s $(BUILD)/$(1)/final.def || { echo "FAIL hand-off: $(BUILD)/$(1)/final.def is missing"; exit 1; }
-	@env DESIGN_NAME=$(1) LIB_FILES='$(call sdc_libs_$(5),$(1))' SDC_CORNER=$(5) \
+	@env DESIGN_NAME=$(1) LIB_FILES='$(call lib_files_$(5),$(1))' SDC_CORNER=$(5) \
 	  LEF_FILES='$(TECH_LEF) $(SC_LEFS) $($(1)_MACRO_LEFS)' SDC_DEF=$(BUILD)/$(1)/final.def \
 	  SDC_FILE=constraints/$(1)_$(2).sdc SDC_SPEF=$(HANDOFF)/$(1).spef SDC_OUT=$$@ THREADS=$(HANDOFF_THREADS) \
 	  SDC_WORK=$(HANDOFF_WORK)/resolve_libs_$(4) CORE_PERIOD=$(grade_period_$(3)) \
@@ -140,10 +138,9 @@ SDC_CHECK_REPORT = $(HANDOFF_DIR)/sdc_check.txt
 
 # $(1) level, $(2) mode, $(3) corner, $(4) grade; the session runs in the work folder, away from the repository
 sdc_check_name = $(1)$(grade_suffix_$(4))_$(2)_$(3)
-lc = $(subst S,s,$(subst F,f,$(1)))
 define sdc_check_session
 	@cd $(HANDOFF_WORK_PATH) && env CHECK_HANDOFF=$(abspath $(HANDOFF_DIR)) CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
-	  CHECK_SDC_NAME=$(call resolved_sdc_name,$(1),$(2),$(4),$(call lc,$(3))).sdc CHECK_LIBS='$(HANDOFF_LIBS_$(3))' CHECK_BLOCKS='$($(1)_BLACKBOXES)' \
+	  CHECK_SDC_NAME=$(call resolved_sdc_name,$(1),$(2),$(4),$(call lower_corner,$(3))).sdc CHECK_LIBS='$(HANDOFF_LIBS_$(3))' CHECK_BLOCKS='$($(1)_BLACKBOXES)' \
 	  CHECK_REPORT_JSON=$(abspath $(SIGNOFF_DIR))/$(1)$(grade_suffix_$(4))/report.json CHECK_WORK=$(HANDOFF_WORK_PATH)/clock_gate_libs \
 	  CHECK_RESULT=$(HANDOFF_WORK_PATH)/sdc_check/$(call sdc_check_name,$(1),$(2),$(3),$(4)).txt \
 	  timeout $(CHECK_TIMEOUT) $(STA_EXE) -no_splash -exit -threads $(HANDOFF_THREADS) $(abspath scripts/check_handoff_sdc.tcl) \

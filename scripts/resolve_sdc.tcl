@@ -13,7 +13,8 @@
 #
 # Sign-off times one corner a session and picks at each corner the register
 # nearest that corner's mean, so a file is written for each corner from its
-# own libraries (SDC_CORNER). On release 3.1's top the register picked at SS
+# own libraries (LIB_FILES; SDC_CORNER names the corner in the file's first
+# line). On release 3.1's top the register picked at SS
 # sits behind a clock gate with a delay buffer and lands 10.6 ps ahead of the
 # mean at FF, and the SS file read the top's hold at FF 7 to 10 ps worse than
 # sign-off; one register picked nearest both means read setup at SS 3.4 ps
